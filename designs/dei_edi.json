@@ -1,0 +1,79 @@
+{
+  "top": "dei_edi",
+  "files": [
+    "rtl/edi/dei_edi.sv",
+    "rtl/edi/direction_select.sv",
+    "rtl/edi/edge_correlator.sv",
+    "rtl/edi/edi_interp.sv",
+    "rtl/edi/edi_window.sv",
+    "rtl/edi/line_store.sv",
+    "rtl/edi/sram_1024x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.4286,
+      "target_ns": 11.4286
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "almere_dei_tb",
+    "files": [
+      "rtl/almere_dei.sv",
+      "rtl/blender.sv",
+      "rtl/clock_mux.sv",
+      "rtl/motion_detect.sv",
+      "rtl/motion_history.sv",
+      "rtl/pad_in.sv",
+      "rtl/pad_out.sv",
+      "rtl/pad_supply.sv",
+      "rtl/reg_file.sv",
+      "rtl/reset_sync.sv",
+      "rtl/spi_slave.sv",
+      "rtl/sram_2048x64.sv",
+      "rtl/sram_2p_1024x32.sv",
+      "rtl/synchronizer.sv",
+      "rtl/vin_capture.sv",
+      "rtl/vin_fifo.sv",
+      "rtl/vout_buffer.sv",
+      "rtl/vout_fifo.sv",
+      "rtl/vout_format.sv",
+      "tb/almere_dei_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_edi",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dei_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dei_edi/config.mk",
+    "sdc": [
+      "constraints/dei_edi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,193 @@
+// Input FIFO from vin_clk to core_clk, 16 entries with Gray pointers. The core side reads only when three
+// entries are there and then reads them on three consecutive cycles.
+// A reset of either side is a flush. The side in reset stops and raises stop, the other side stops, clears
+// its own pointer and raises ack, and the first side clears its pointer on ack. Pointers are only ever
+// cleared synchronously by their own side, so a reset in one domain never disturbs the other.
+module vin_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        wr_req,
+  input  logic        wr_ready,
+  input  logic        wr_valid,
+  input  logic [35:0] wr_data,
+  output logic        wr_stop,
+
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  input  logic        rd_req,
+  input  logic        rd_ready,
+  output logic        rd_stop,
+  output logic        in_valid,
+  output logic [35:0] in_data,
+  output logic        in_flush
+);
+
+  localparam int SOL = 5;
+  localparam int SOF = 3;
+
+  logic [35:0] mem [16];
+  logic [35:0] pick2 [8];
+  logic [35:0] pick4 [4];
+  logic [35:0] pick8 [2];
+
+  logic [4:0] wr_ptr;
+  logic [4:0] wr_gray;
+  logic       wr_ack;
+  logic       wr_open;
+  logic [4:0] rd_gray_s;
+  logic       rd_stop_s;
+  logic       rd_ack_s;
+  logic [4:0] rd_bin_s;
+  logic       wr_run;
+  logic       wr_clear;
+  logic       wr_en;
+  logic [4:0] wr_ptr_next;
+
+  logic [4:0] rd_ptr;
+  logic [4:0] rd_gray;
+  logic       rd_ack;
+  logic       rd_ack_d;
+  logic [1:0] grp;
+  logic [4:0] wr_gray_s;
+  logic       wr_stop_s;
+  logic       wr_ack_s;
+  logic [4:0] wr_bin_s;
+  logic [4:0] avail;
+  logic       rd_run;
+  logic       rd_clear;
+  logic       rd_en;
+  logic [4:0] rd_ptr_next;
+
+  function automatic logic [4:0] gray_to_bin(input logic [4:0] g);
+    logic [4:0] b;
+    b[4] = g[4];
+    for (int i = 3; i >= 0; i--) begin
+      b[i] = b[i+1] ^ g[i];
+    end
+    return b;
+  endfunction
+
+  // write side (vin)
+  synchronizer #(.WIDTH(7)) u_rd_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     ({rd_gray, rd_stop, rd_ack}),
+    .q     ({rd_gray_s, rd_stop_s, rd_ack_s})
+  );
+
+  assign rd_bin_s    = gray_to_bin(rd_gray_s);
+  assign wr_run      = wr_ready && !wr_stop && !wr_ack && !rd_stop_s && !rd_ack_s;
+  assign wr_clear    = rd_stop_s || (wr_stop && rd_ack_s);
+  assign wr_en       = wr_run && wr_valid && (wr_open || (wr_data[SOF] && wr_data[SOL]))
+                       && (wr_ptr - rd_bin_s) != 5'd16;
+  assign wr_ptr_next = wr_ptr + 5'd1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+      wr_stop <= 1'b1;
+      wr_ack  <= 1'b0;
+      wr_open <= 1'b0;
+    end else begin
+      if (wr_clear) begin
+        wr_ptr  <= '0;
+        wr_gray <= '0;
+      end else if (wr_en) begin
+        wr_ptr  <= wr_ptr_next;
+        wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+      end
+
+      wr_stop <= wr_req || (wr_stop && !(rd_ack_s && wr_ptr == '0));
+      wr_ack  <= rd_stop_s && wr_ptr == '0;
+
+      // drop input until the next field's line k=0
+      if (!wr_run) begin
+        wr_open <= 1'b0;
+      end else if (wr_en) begin
+        wr_open <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        mem[i] <= '0;
+      end
+    end else if (wr_en) begin
+      mem[wr_ptr[3:0]] <= wr_data;
+    end
+  end
+
+  // read side (core)
+  synchronizer #(.WIDTH(7)) u_wr_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     ({wr_gray, wr_stop, wr_ack}),
+    .q     ({wr_gray_s, wr_stop_s, wr_ack_s})
+  );
+
+  assign wr_bin_s    = gray_to_bin(wr_gray_s);
+  assign avail       = wr_bin_s - rd_ptr;
+  assign rd_run      = rd_ready && !rd_stop && !rd_ack && !wr_stop_s && !wr_ack_s;
+  assign rd_clear    = (wr_stop_s || (rd_stop && wr_ack_s)) && grp == 2'd0;
+  assign rd_en       = !rd_req && !rd_stop && (grp != 2'd0 || (rd_run && avail >= 5'd3));
+  assign rd_ptr_next = rd_ptr + 5'd1;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr   <= '0;
+      rd_gray  <= '0;
+      rd_stop  <= 1'b1;
+      rd_ack   <= 1'b0;
+      rd_ack_d <= 1'b0;
+      grp      <= 2'd0;
+    end else begin
+      if (rd_clear) begin
+        rd_ptr  <= '0;
+        rd_gray <= '0;
+      end else if (rd_en) begin
+        rd_ptr  <= rd_ptr_next;
+        rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+      end
+
+      // a group once started is read to its end unless the core itself is reset
+      if (rd_req || rd_stop) begin
+        grp <= 2'd0;
+      end else if (grp != 2'd0) begin
+        grp <= grp - 2'd1;
+      end else if (rd_en) begin
+        grp <= 2'd2;
+      end
+
+      rd_stop  <= rd_req || (rd_stop && !(wr_ack_s && rd_ptr == '0));
+      rd_ack   <= wr_stop_s && rd_ptr == '0 && grp == 2'd0;
+      rd_ack_d <= rd_ack;
+    end
+  end
+
+  assign in_valid = rd_en;
+  // read mux as a binary tree on the pointer bits
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pick2[i] = rd_ptr[0] ? mem[2*i+1] : mem[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      pick4[i] = rd_ptr[1] ? pick2[2*i+1] : pick2[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      pick8[i] = rd_ptr[2] ? pick4[2*i+1] : pick4[2*i];
+    end
+  end
+
+  assign in_data = rd_ptr[3] ? pick8[1] : pick8[0];
+  assign in_flush = rd_ack && !rd_ack_d;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_en) begin
+      assert (avail != 5'd0) else $error("vin_fifo read while empty");
+    end
+  end
+
+endmodule

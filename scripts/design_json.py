@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Writes design.json and designs/dei_edi.json from the RTL folders (make design-json)."""
+import glob
+import json
+import os
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+os.chdir(root)
+
+chip_files = sorted(glob.glob("rtl/*.sv"))
+edi_files = sorted(glob.glob("rtl/edi/*.sv"))
+bench_files = sorted(glob.glob("tb/*.sv"))
+bench_top = "almere_dei_tb"
+plusargs = [
+    "+test=workload",
+    "+test=edges",
+    "+test=fields",
+    "+test=spi",
+    "+test=reset_core",
+    "+test=reset_video",
+    "+test=reset_chip",
+    "+test=history",
+    "+test=realign",
+    "+test=random +seed=1",
+]
+if os.path.exists("tb/runs.txt"):
+    plusargs = [line.strip() for line in open("tb/runs.txt") if line.strip() and not line.startswith("#")]
+
+chip = {
+    "top": "almere_dei",
+    "files": edi_files + chip_files,
+    "inc": [],
+    "clocks": [
+        {"port": "core_clk", "period_ns": 11.4286, "target_ns": 11.4286},
+        {"port": "vin_clk", "period_ns": 13.468, "target_ns": 13.468},
+        {"port": "spi_sclk", "period_ns": 80.0, "target_ns": 80.0},
+    ],
+    "reset": {"port": "rst_n", "active": "low", "sync": False},
+    "bench": {
+        "top": bench_top,
+        "files": bench_files,
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "plusargs": plusargs,
+    },
+    "spec": "doc/spec.rst",
+    "model": "model/dei_model.py",
+    "macros": [
+        "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+        "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+        "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+        "dei_edi",
+    ],
+    "platform": "ihp-sg13g2",
+    "flow": {"config": "flow/almere_dei/config.mk", "sdc": ["constraints/almere_dei.sdc"]},
+    "goal": {"figure": "bench_line_cycles", "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+edi = {
+    "top": "dei_edi",
+    "files": edi_files,
+    "inc": [],
+    "clocks": [{"port": "clk", "period_ns": 11.4286, "target_ns": 11.4286}],
+    "reset": {"port": "rst_n", "active": "low", "sync": False},
+    "bench": {
+        "top": bench_top,
+        "files": chip_files + bench_files,
+        "inc": [],
+        "data": ["tests/cases"],
+        "seconds": 40,
+        "instance": "dut.u_edi",
+        "plusargs": ["+test=workload"],
+    },
+    "spec": "doc/spec.rst",
+    "model": "model/dei_model.py",
+    "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+    "platform": "ihp-sg13g2",
+    "flow": {"config": "flow/dei_edi/config.mk", "sdc": ["constraints/dei_edi.sdc"]},
+    "goal": {"figure": None, "claimed": None},
+    "lineage": {"kind": "own", "documents": []},
+}
+
+with open("design.json", "w") as out:
+    json.dump(chip, out, indent=2)
+    out.write("\n")
+os.makedirs("designs", exist_ok=True)
+with open("designs/dei_edi.json", "w") as out:
+    json.dump(edi, out, indent=2)
+    out.write("\n")
