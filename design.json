@@ -63,15 +63,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
-      "+test=fields",
+      "+test=pictures",
       "+test=spi",
       "+test=reset_core",
       "+test=reset_video",
       "+test=reset_chip",
-      "+test=history",
-      "+test=realign",
-      "+test=random +seed=1"
+      "+test=cut_field",
+      "+test=video_after_core",
+      "+test=reset_sweep_a",
+      "+test=reset_sweep_b"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,6 +37,8 @@ module vin_capture (
   logic [1:0]  line_type;
   logic        line_sof;
   logic        line_f;
+  logic        blank_seen;
+  logic        field_start;
   logic        hold_valid;
   logic [29:0] hold_pix;
   logic        hold_sol;
@@ -93,17 +95,23 @@ module vin_capture (
     end
   end
 
+  // A field starts only after a blanking line has been seen since reset, so the rest of a field that a
+  // reset cut is not taken as a new field.
+  assign field_start = !y[7] && prev_type != ACTIVE && blank_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_type <= BLANK;
-      line_type <= BLANK;
-      line_sof  <= 1'b0;
-      line_f    <= 1'b0;
+      prev_type  <= BLANK;
+      line_type  <= BLANK;
+      line_sof   <= 1'b0;
+      line_f     <= 1'b0;
+      blank_seen <= 1'b0;
     end else if (sav) begin
-      prev_type <= sav_type;
-      line_type <= sav_type;
-      line_sof  <= !y[7] && prev_type != ACTIVE;
-      line_f    <= y[8];
+      prev_type  <= sav_type;
+      line_type  <= sav_type;
+      line_sof   <= field_start;
+      line_f     <= y[8];
+      blank_seen <= blank_seen || y[7];
     end
   end
 
@@ -172,7 +180,7 @@ module vin_capture (
     end else begin
       line_start <= sav;
       if (sav) begin
-        line_k0  <= !y[7] && prev_type != ACTIVE;
+        line_k0  <= field_start;
         line_fld <= y[8];
       end
     end

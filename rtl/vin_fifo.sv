@@ -132,7 +132,7 @@ module vin_fifo (
   assign avail       = wr_bin_s - rd_ptr;
   assign rd_run      = rd_ready && !rd_stop && !rd_ack && !wr_stop_s && !wr_ack_s;
   assign rd_clear    = (wr_stop_s || (rd_stop && wr_ack_s)) && grp == 2'd0;
-  assign rd_en       = !rd_req && !rd_stop && (grp != 2'd0 || (rd_run && avail >= 5'd3));
+  assign rd_en       = !rd_stop && (grp != 2'd0 || (!rd_req && rd_run && avail >= 5'd3));
   assign rd_ptr_next = rd_ptr + 5'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -152,8 +152,9 @@ module vin_fifo (
         rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
       end
 
-      // a group once started is read to its end unless the core itself is reset
-      if (rd_req || rd_stop) begin
+      // a group once started is read to its end, also when a core reset is requested, because the
+      // partition leaves the group only when its own reset arrives two cycles later
+      if (rd_stop) begin
         grp <= 2'd0;
       end else if (grp != 2'd0) begin
         grp <= grp - 2'd1;
@@ -161,7 +162,7 @@ module vin_fifo (
         grp <= 2'd2;
       end
 
-      rd_stop  <= rd_req || (rd_stop && !(wr_ack_s && rd_ptr == '0));
+      rd_stop  <= (rd_req && grp == 2'd0) || (rd_stop && !(wr_ack_s && rd_ptr == '0));
       rd_ack   <= wr_stop_s && rd_ptr == '0 && grp == 2'd0;
       rd_ack_d <= rd_ack;
     end
