@@ -71,7 +71,8 @@
       "+test=cut_field",
       "+test=video_after_core",
       "+test=reset_sweep_a",
-      "+test=reset_sweep_b"
+      "+test=reset_sweep_b",
+      "+test=frame_wrap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -243,11 +243,7 @@ later launches pixels 0 and 1 of the original line of pair k, with
 and the interpolated line starts Lout clocks after that. A pair starts for every input line, so pairs
 abut. When no input line starts, the output holds blanking level.
 
-After a video reset (``rst_n`` or VIDEO_RESET) the output carries only blanking until the counter is
-first aligned at the pair of a field's line k = 0: blanking level on every active clock, and V = 1 in
-any timing codes. From that pair on, the output is fully defined. While the core datapath alone is in
-reset, and until the pairs of the next field's line k = 0, the line and frame timing continue and the
-active clocks show whatever the output buffer last held.
+How the pairs resume after a reset is given under Resets (Output after a reset).
 
 
 SPI
@@ -488,12 +484,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - CORE_RESET
      - VIDEO_RESET
    * - ports A and B
-     - ignored
-     - ignored until the core is out of reset and the next field's line k = 0 starts
-     - ignored, then until the next field's line k = 0 starts
+     - ignored, then until the first field taken
+     - ignored, then until the first field taken
+     - ignored, then until the first field taken
    * - ``vout_p0``, ``vout_p1``
-     - 0
-     - timing continues, active data as last buffered, until the next field's pairs
+     - 0, then blanking until the counter is aligned
+     - timing continues, active data as last buffered until the first field taken
      - 0, then blanking until the counter is aligned
    * - ``vout_clk``
      - follows ``vin_clk``
@@ -504,10 +500,32 @@ No port accepts a transfer while the logic behind it is in reset.
      - normal
      - normal
 
-A field's line k = 0 is taken if its first active sample is captured 20 or more ``vin_clk`` cycles
+Output after a reset
+--------------------
+
+When the video domain leaves reset (``rst_n`` or VIDEO_RESET), the chip first needs one complete input
+line, from an EAV to the next EAV, to measure W and T. Until the pair of the line after that one starts,
+every output clock carries blanking level (Y = 040, C = 200) and no timing codes. From then on every
+input line starts a pair with its EAV and SAV codes as usual, but each output line is sent as a vertical
+blanking line (V = 1, blanking level on the active clocks) until the frame counter is aligned.
+
+The counter is aligned at the pair of line k = 0 of the first field whose last V = 1 line before
+k = 0 is complete after the reset. The video input takes the same field, so from that pair on the
+output is fully defined. As an example, a reset released in the middle of input line j makes line j+1
+the first complete line. Pairs with codes start at line j+2, and the first field whose line k = 0 is
+j+2 or later is taken.
+
+A line is complete after the reset if the EAV that opens it is captured 20 or more ``vin_clk`` cycles
 after the reset has ended (``rst_n`` high, or the write that clears the CONTROL bit landed and the
-handshake complete). It is never taken if it starts while the reset is in effect, and in between either
-outcome may occur. The same holds for the first aligned output pair.
+handshake complete). It is never complete if that EAV is captured while the reset is in effect, and in
+between either outcome may occur.
+
+While the core datapath alone is in reset, the line and frame timing continue and the active clocks
+show whatever the output buffer last held, until the pairs of the first field that the core takes. The
+core takes a field if the first active sample of its line k = 0 is captured 20 or more ``vin_clk``
+cycles after the core reset has ended, never if it comes while that reset is in effect, and either in
+between. After ``rst_n`` or both soft resets, the first field taken is the first one that satisfies
+both rules.
 
 Minimum lengths
 ---------------

@@ -95,8 +95,9 @@ module vin_capture (
     end
   end
 
-  // A field starts only after a blanking line has been seen since reset, so the rest of a field that a
-  // reset cut is not taken as a new field.
+  // A field starts only after a whole blanking line, EAV and SAV, has been seen since reset. That skips the
+  // rest of a field that a reset cut, and it is the same line that the output formatter needs for W and T
+  // before it can start the pair of the field's line k=0.
   assign field_start = !y[7] && prev_type != ACTIVE && blank_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +112,7 @@ module vin_capture (
       line_type  <= sav_type;
       line_sof   <= field_start;
       line_f     <= y[8];
-      blank_seen <= blank_seen || y[7];
+      blank_seen <= blank_seen || (y[7] && t_seen);
     end
   end
 

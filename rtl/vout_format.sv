@@ -2,7 +2,9 @@
 // active sample reaches vin_capture: the original line, then the interpolated one, each T/2 clocks with
 // the active clocks first, EAV after them and SAV in the last two clocks. The frame line counter n runs
 // through 2*Hf + 45 lines and is only reloaded when the pair of a field's line k=0 does not find it at
-// 37 + F. The counter state leads the output registers by two clocks (buffer read, then register).
+// 37 + F. Until the first such pair after reset every line is sent as vertical blanking, because the count
+// and the buffer contents mean nothing before it. The counter state leads the output registers by two
+// clocks (buffer read, then register).
 module vout_format (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +43,7 @@ module vout_format (
   logic        pend_k0;
   logic        pend_fld;
   logic        run;
+  logic        synced;
   logic        second;
   logic [10:0] pos;
   logic [10:0] n;
@@ -100,6 +103,7 @@ module vout_format (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run    <= 1'b0;
+      synced <= 1'b0;
       second <= 1'b0;
       pos    <= '0;
       n      <= '0;
@@ -108,6 +112,7 @@ module vout_format (
     end else begin
       if (pair_start) begin
         run    <= 1'b1;
+        synced <= synced || pend_k0;
         second <= 1'b0;
         pos    <= '0;
         n      <= pend_k0 ? n_align : n_next;
@@ -128,9 +133,9 @@ module vout_format (
   end
 
   // clock classification
-  assign row_active = n >= 11'd41 && n <= row_last;
+  assign row_active = synced && n >= 11'd41 && n <= row_last;
   assign n_sav      = (second && pend && pend_k0) ? n_align : n_next;
-  assign sav_active = n_sav >= 11'd41 && n_sav <= row_last;
+  assign sav_active = synced && n_sav >= 11'd41 && n_sav <= row_last;
 
   always_comb begin
     kind = BLANK;

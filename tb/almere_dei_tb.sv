@@ -13,6 +13,8 @@ module almere_dei_tb;
   localparam int EvLineCycles = 7;
   localparam int FlagSync = 1;
   localparam int FlagComplete = 2;
+  localparam int CaseLineCycles = 1;
+  localparam int CaseTestPins = 2;
   localparam int OptHoldStatus = 1;
   localparam int OptFirstWrite = 2;
 
@@ -32,9 +34,15 @@ module almere_dei_tb;
   localparam int KindLive = 1;
   localparam int KindTail = 2;
 
+  // output pair after a video reset
+  localparam int PairOff = 0;
+  localparam int PairOn = 1;
+  localparam int PairUnsure = 2;
+
   localparam int MemWords = 1 << 18;
   localparam int MaxFields = 64;
   localparam int MaxEvents = 128;
+  localparam int MaxRows = 128;
   localparam int MaxReports = 12;
   localparam int MaxErrors = 400;
   localparam logic [19:0] BlankPixel = {10'h040, 10'h200};
@@ -43,6 +51,8 @@ module almere_dei_tb;
   localparam real SpiSettle = 35.0;
   localparam real InputDelay = 4.0;
   localparam real ResetMinimum = 200.0;
+  localparam int ReleaseMargin = 20;
+  localparam longint Never = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int LineBudget = 2593;
 
   // chip pins
@@ -108,7 +118,7 @@ module almere_dei_tb;
   int fld_start[MaxFields];
   int fld_rows[MaxFields];
   int fld_pixel_errors[MaxFields];
-  logic [63:0] fld_row_mask[MaxFields];
+  logic [MaxRows-1:0] fld_row_mask[MaxFields];
 
   // clocks
   real core_period;
@@ -117,6 +127,13 @@ module almere_dei_tb;
   real vin_offset;
   longint vclk;
   realtime vclk_time;
+
+  // reset bookkeeping, in vin_clk edge numbers
+  longint core_release_edge;
+  longint video_assert_edge;
+  longint video_release_edge;
+  longint write_land_edge;
+  event write_landed;
 
   // register shadow
   logic [15:0] shadow_consist;
@@ -137,6 +154,8 @@ module almere_dei_tb;
   int status_checks;
   int status_errors;
   int schedule_errors;
+  int test_checks;
+  int test_errors;
   int coverage_errors;
   int realignments;
   int resets_applied;
@@ -264,7 +283,8 @@ module almere_dei_tb;
     case_flags = word(15);
     core_offset = real'(word(16)) / 1000.0;
     vin_offset = real'(word(17)) / 1000.0;
-    if (field_count > MaxFields || event_count > MaxEvents) fail_now("case file tables too large");
+    if (field_count > MaxFields || event_count > MaxEvents || 2 * field_lines > MaxRows)
+      fail_now("case file tables too large");
     out_length = line_length / 2;
     frame_lines = 2 * field_lines + 45;
     pair_delay = width / 2 + 120;
@@ -325,6 +345,7 @@ module almere_dei_tb;
 
   typedef struct packed {
     longint edge_no;
+    int line;
     int field;
     int k;
     int kind;
@@ -368,6 +389,7 @@ module almere_dei_tb;
         end
         if (x == 0) begin
           pair.edge_no = vclk + longint'(pair_delay);
+          pair.line = line;
           pair.field = field;
           pair.k = k;
           pair.kind = kind;
@@ -388,6 +410,7 @@ module almere_dei_tb;
   bit checker_on;
   pair_t current;
   bit have_pair;
+  int pair_shown;
   int pair_position;
   int line_n;
   bit line_v;
@@ -421,18 +444,26 @@ module almere_dei_tb;
 
   task automatic begin_line(input int which);
     int expected;
-    bit was_valid;
+    longint capture;
     expected = (line_n + 1) % frame_lines;
     if (which == 0 && pair_starts_field(current)) begin
-      was_valid = framing_valid;
-      if (current.field >= 0 && (fld_flags[current.field] & FlagSync) != 0) begin
-        if (!framing_valid) run_trusted = 1'b0;
-        framing_valid = 1'b1;
-        content_valid = 1'b1;
-      end
-      if (was_valid && expected != 37 + int'(current.fbit)) begin
-        realignments++;
-        run_trusted = 1'b0;
+      if (pair_shown == PairUnsure)
+        report("bench", "video reset released too close to the EAV before a field's line k=0");
+      if (pair_shown == PairOn) begin
+        if (!framing_valid) begin
+          framing_valid = 1'b1;
+          run_trusted = 1'b0;
+        end else if (expected != 37 + int'(current.fbit)) begin
+          realignments++;
+          run_trusted = 1'b0;
+        end
+        // the core takes the field when its first active sample comes after the core reset
+        capture = current.edge_no - longint'(pair_delay) + 1;
+        if (capture >= core_release_edge && capture < core_release_edge + ReleaseMargin)
+          report("bench", "core reset released too close to a field's line k=0");
+        if (current.field >= 0 && (fld_flags[current.field] & FlagSync) != 0 &&
+            capture >= core_release_edge + ReleaseMargin)
+          content_valid = 1'b1;
       end
       expected = 37 + int'(current.fbit);
     end
@@ -440,6 +471,18 @@ module almere_dei_tb;
     line_v = !row_active(line_n);
     line_count++;
   endtask
+
+  // After a video reset the chip starts pairs only once it has measured one whole input line (EAV to
+  // EAV), so the pair of line L is made when the EAV of line L-1 came after the release. Within
+  // ReleaseMargin clocks of the release either outcome is allowed, and the output decides at the EAV.
+  function automatic int pair_state(input pair_t pair);
+    longint capture;
+    if (framing_valid) return PairOn;
+    capture = line_edge(pair.line - 1, 0) + 1;
+    if (capture < video_release_edge) return PairOff;
+    if (capture < video_release_edge + ReleaseMargin) return PairUnsure;
+    return PairOn;
+  endfunction
 
   task automatic expect_pair(input string group, input logic [19:0] p0, input logic [19:0] p1,
                              input logic [19:0] want0, input logic [19:0] want1, input int position);
@@ -491,11 +534,15 @@ module almere_dei_tb;
     if (pairs.size() > 0 && pairs[0].edge_no == edge_no) begin
       current = pairs.pop_front();
       have_pair = 1'b1;
+      pair_shown = pair_state(current);
       pair_position = 0;
     end else if (have_pair) begin
       pair_position++;
     end
-    if (!have_pair) return;
+    if (!have_pair) begin
+      if (!framing_valid) check_unsynced(edge_no, 0, 0, p0, p1);
+      return;
+    end
     if (pair_position >= line_length) begin
       if (!driver_done || pairs.size() > 0) report("bench", "no input line started within one line time");
       have_pair = 1'b0;
@@ -514,7 +561,10 @@ module almere_dei_tb;
         report("bench", "next pair not known at the SAV");
     end
 
-    if (!framing_valid) return;
+    if (!framing_valid) begin
+      check_unsynced(edge_no, which, clock, p0, p1);
+      return;
+    end
 
     // frame measurement from the decoded EAV
     if (clock == width / 2 + 1) begin
@@ -566,13 +616,50 @@ module almere_dei_tb;
     end
   endtask
 
-  task automatic stop_checks(input bit video);
+  // Before the first aligned pair after a video reset: 0 or blanking while the reset can still be in
+  // effect, then blanking level with no codes, and from the first pair on vertical blanking lines.
+  task automatic check_unsynced(input longint edge_no, input int which, input int clock, input logic [19:0] p0,
+                                input logic [19:0] p1);
+    logic [9:0] code;
+    if (have_pair && pair_shown == PairUnsure && which == 0 && clock == width / 2) begin
+      if (p0 === CodeOnes && p1 === '0) pair_shown = PairOn;
+      else pair_shown = PairOff;
+    end
+    if (have_pair && pair_shown == PairOn) begin
+      if (clock == width / 2 || clock == out_length - 2) begin
+        expect_pair("code", p0, p1, CodeOnes, '0, clock);
+      end else if (clock == width / 2 + 1) begin
+        code = xyz(1'b0, 1'b1, 1'b1);
+        expect_pair("code", p0, p1, '0, {code, code}, clock);
+      end else if (clock == out_length - 1) begin
+        code = xyz(1'b0, 1'b1, 1'b0);
+        expect_pair("code", p0, p1, '0, {code, code}, clock);
+      end else begin
+        expect_pair("blank", p0, p1, BlankPixel, BlankPixel, clock);
+      end
+    end else if (edge_no >= video_release_edge + ReleaseMargin) begin
+      expect_pair("blank", p0, p1, BlankPixel, BlankPixel, clock);
+    end else if (edge_no >= video_assert_edge + ReleaseMargin && !(p0 === '0 && p1 === '0)) begin
+      expect_pair("blank", p0, p1, BlankPixel, BlankPixel, clock);
+    end
+  endtask
+
+  task automatic reset_begin(input bit core, input bit video);
     content_valid = 1'b0;
+    if (core) core_release_edge = Never;
     if (video) begin
       framing_valid = 1'b0;
       previous_v_known = 1'b0;
       run_trusted = 1'b0;
+      pair_shown = PairOff;
+      video_assert_edge = vclk;
+      video_release_edge = Never;
     end
+  endtask
+
+  task automatic reset_end(input bit core, input bit video, input longint edge_no);
+    if (core) core_release_edge = edge_no;
+    if (video) video_release_edge = edge_no;
   endtask
 
   // SPI host, mode 0: inputs change 35 ns after SCLK falls, MISO taken at the rising edge
@@ -585,6 +672,10 @@ module almere_dei_tb;
     #(SpiHalf - SpiSettle);
     for (int i = 0; i < bits; i++) begin
       spi_sclk = 1'b1;
+      if (i == 23) begin
+        write_land_edge = vclk + 1;
+        ->write_landed;
+      end
       in_bits = {in_bits[62:0], spi_miso};
       #(SpiHalf);
       spi_sclk = 1'b0;
@@ -667,15 +758,6 @@ module almere_dei_tb;
     check_read(RegControl, 16'h0000, 16'h0003, label);
   endtask
 
-  task automatic pin_reset(input realtime length, input string label);
-    resets_applied++;
-    stop_checks(1'b1);
-    rst_n = 1'b0;
-    #(length);
-    rst_n = 1'b1;
-    program_registers(1'b0, label);
-  endtask
-
   // events
 
   task automatic run_event(input int index);
@@ -717,7 +799,7 @@ module almere_dei_tb;
           report("bench", {label, ": reset scheduled in the past"});
         end
         resets_applied++;
-        stop_checks(1'b1);
+        reset_begin(1'b1, 1'b1);
         rst_n = 1'b0;
         if (length > 0.0) begin
           #(length);
@@ -725,6 +807,7 @@ module almere_dei_tb;
           wait_edge(line_edge(a, b), InputDelay + fine, on_time);
         end
         rst_n = 1'b1;
+        reset_end(1'b1, 1'b1, vclk + 1);
         $display("[%0t] rst_n released after %0.1f ns (%s)", $time, length > 0.0 ? length : -1.0, label);
         program_registers(c[0], {label, " rst_n"});
       end
@@ -742,11 +825,12 @@ module almere_dei_tb;
         fork
           begin
             #(SpiHalf - SpiSettle + 46.0 * SpiHalf);
-            stop_checks(a[1] || e != 0);
+            reset_begin(a[0] || e != 0, a[1] || e != 0);
             if (e != 0) begin
               rst_n = 1'b0;
               #(real'(e));
               rst_n = 1'b1;
+              reset_end(1'b1, 1'b1, vclk + 1);
             end
           end
           spi_write(RegControl, 16'(a));
@@ -760,6 +844,7 @@ module almere_dei_tb;
             check_status({13'h0, a[0], 2'(a)}, a[0] ? 16'h0007 : 16'h0003, {label, " while held"});
           end
           spi_write(RegControl, 16'h0000);
+          reset_end(a[0], a[1], write_land_edge);
           $display("[%0t] CONTROL=%0d held for one frame and released (%s)", $time, a, label);
           if (b[1]) begin
             spi_write(RegConsist, shadow_consist);
@@ -815,8 +900,13 @@ module almere_dei_tb;
     logic [15:0] data;
     logic [6:0] unused[4] = '{7'h08, 7'h0F, 7'h2A, 7'h7F};
     resets_applied++;
-    stop_checks(1'b1);
-    spi_write(RegControl, 16'h0003);
+    fork
+      spi_write(RegControl, 16'h0003);
+      begin
+        @(write_landed);
+        reset_begin(1'b1, 1'b1);
+      end
+    join
     check_read(RegControl, 16'h0003, 16'h0003, "CONTROL");
     check_status(16'h0007, 16'h0007, "both domains held in reset");
     check_read(RegId, IdValue, 16'hFFFF, "ID");
@@ -873,6 +963,7 @@ module almere_dei_tb;
     spi_write(RegMotion, shadow_motion);
     check_read(RegFieldLines, 16'(field_lines), 16'h03FF, "FIELD_LINES restored");
     spi_write(RegControl, 16'h0000);
+    reset_end(1'b1, 1'b1, write_land_edge);
     check_status(16'h0004, 16'h0007, "first frame after the release of both soft resets");
     $display("[%0t] register map checked (%s)", $time, label);
   endtask
@@ -885,10 +976,11 @@ module almere_dei_tb;
     fork
       begin
         #(SpiHalf - SpiSettle + 5.0 * 2.0 * SpiHalf - 5.0);
-        stop_checks(1'b1);
+        reset_begin(1'b1, 1'b1);
         rst_n = 1'b0;
         #(ResetMinimum);
         rst_n = 1'b1;
+        reset_end(1'b1, 1'b1, vclk + 1);
       end
       spi_frame(48, {16'h0, 1'b1, RegId, 40'h0202020202}, in_bits, 0);
     join
@@ -898,6 +990,52 @@ module almere_dei_tb;
     check_read(RegControl, 16'd0, 16'hFFFF, "CONTROL after rst_n inside a frame");
     program_registers(1'b0, {label, " rst_n inside a frame"});
     $display("[%0t] rst_n inside a read frame checked (%s)", $time, label);
+  endtask
+
+  // Test mode without shift, after the video checks: the video and SPI domains run on core_clk, so
+  // vout_clk follows it, and rst_n reaches every domain directly, so the output registers leave reset
+  // at the first edge after rst_n rises.
+  int vout_edges;
+  bit count_edges;
+
+  always @(posedge vout_clk) begin
+    if (count_edges) vout_edges++;
+  end
+
+  task automatic test_pins();
+    checker_on = 1'b0;
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    vout_edges = 0;
+    count_edges = 1'b1;
+    repeat (100) @(negedge core_clk);
+    count_edges = 1'b0;
+    test_checks++;
+    if (vout_edges != 100) begin
+      test_errors++;
+      report("test mode", $sformatf("%0d vout_clk edges in 100 core_clk periods", vout_edges));
+    end
+
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #1.0;
+    test_checks++;
+    if (vout_p0 !== '0 || vout_p1 !== '0) begin
+      test_errors++;
+      report("test mode", $sformatf("outputs %05h %05h while rst_n is low, expected 0", vout_p0, vout_p1));
+    end
+    #(ResetMinimum);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    @(posedge core_clk);
+    #1.0;
+    test_checks++;
+    if (vout_p0 !== BlankPixel || vout_p1 !== BlankPixel) begin
+      test_errors++;
+      report("test mode", $sformatf("outputs %05h %05h one edge after rst_n rose, expected blanking", vout_p0,
+                                    vout_p1));
+    end
+    test_mode = 1'b0;
   endtask
 
   // summary
@@ -948,6 +1086,9 @@ module almere_dei_tb;
              status_errors, status_errors == 0 ? "PASS" : "FAIL");
     $display("CHECK resets: %0d resets applied, %0d scheduling errors: %s", resets_applied, schedule_errors,
              schedule_errors == 0 ? "PASS" : "FAIL");
+    if ((case_flags & CaseTestPins) != 0)
+      $display("CHECK test mode: %0d checks of vout_clk and rst_n, %0d errors: %s", test_checks, test_errors,
+               test_errors == 0 && test_checks == 3 ? "PASS" : "FAIL");
   endtask
 
   // main sequence
@@ -972,6 +1113,10 @@ module almere_dei_tb;
     status_checks = 0;
     status_errors = 0;
     schedule_errors = 0;
+    test_checks = 0;
+    test_errors = 0;
+    vout_edges = 0;
+    count_edges = 1'b0;
     coverage_errors = 0;
     realignments = 0;
     resets_applied = 0;
@@ -997,6 +1142,11 @@ module almere_dei_tb;
     previous_v = 1'b1;
     previous_v_known = 1'b0;
     held_edge = 0;
+    pair_shown = PairOff;
+    core_release_edge = Never;
+    video_assert_edge = 0;
+    video_release_edge = Never;
+    write_land_edge = 0;
 
     core_period = 11.4286;
     vin_period = 13.468;
@@ -1020,6 +1170,7 @@ module almere_dei_tb;
     // chip reset released in the first clock of the first field, registers set in the first frame
     wait_edge(line_edge(lead_lines, 0), InputDelay, on_time);
     rst_n = 1'b1;
+    reset_end(1'b1, 1'b1, vclk + 1);
     program_registers(1'b0, "start");
 
     for (int i = 0; i < event_count; i++) run_event(i);
@@ -1027,13 +1178,15 @@ module almere_dei_tb;
     wait (driver_done);
     while (pairs.size() > 0) @(posedge vin_clk);
     repeat (line_length + 8) @(posedge vin_clk);
+    if ((case_flags & CaseTestPins) != 0) test_pins();
 
     summary();
-    if ((case_flags & 1) != 0 && line_cycles < 0) begin
+    if ((case_flags & CaseLineCycles) != 0 && line_cycles < 0) begin
       errors++;
       $display("ERROR throughput: LINE_CYCLES was not read");
     end
-    if (errors == 0 && coverage_errors == 0 && pixel_checks > 0 && code_checks > 0 && frames_measured > 0) begin
+    if (errors == 0 && coverage_errors == 0 && pixel_checks > 0 && code_checks > 0 && frames_measured > 0 &&
+        ((case_flags & CaseTestPins) == 0 || test_checks == 3)) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d check errors, %0d coverage errors", errors, coverage_errors);

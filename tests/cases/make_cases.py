@@ -42,9 +42,16 @@ REG_FIELD_COUNT = 0x07
 SYNC = 1
 COMPLETE = 2
 
+# case flags
+READ_LINE_CYCLES = 1
+TEST_PINS = 2
+
 # soft reset options
 HOLD_STATUS = 1
 FIRST_WRITE = 2
+
+# vin clocks from the write that sets a CONTROL bit to the one that clears it, with no option (2 us)
+RELEASE_CLOCKS = 149
 
 
 # pictures
@@ -191,12 +198,12 @@ class Case:
     # fields
 
     def add_field(self, field, luma, chroma, port_b, active=None, post=2, stop=None, check_end=None,
-                  sync=False, status=True):
+                  sync=False, status=True, extra_pre=0):
         hf = self.field_lines
         active = hf if active is None else active
         stop = hf + 2 if stop is None else stop
         check_end = stop if check_end is None else check_end
-        pre = self.pre_lines(field)
+        pre = self.pre_lines(field) + extra_pre
 
         # registers as seen at the field start
         if status:
@@ -391,7 +398,7 @@ def saturating_field(case, field):
 
 def case_workload():
     case = Case("workload", 1920, 8, seed=11)
-    case.flags = 1
+    case.flags = READ_LINE_CYCLES
     for field, luma, chroma, port_b in motion_sequence(case, 2, seed=5):
         case.add_field(field, luma, chroma, port_b, sync=(field == 0))
     case.event(EV_LINE_CYCLES, case.next_line + 1, 0)
@@ -452,6 +459,24 @@ def case_pictures():
     index = case.add_field(0, *extreme_field(case, 0))
     luma = case.fields[index]["expected"][:, 1] >> 10
     assert (luma == 4).sum() > 20 and (luma == 1019).sum() > 20
+
+    # Threshold 10 on noise: the choice steps by exactly 10 (as from +7 to -3) on a few pixels a field.
+    # Fields are added until every such step, in both directions, has been taken twice.
+    case.write(case.upcoming(2), REG_CONSIST, 10)
+    settings = FieldSettings(case.width, hf, 10)
+    steps = {(d, d - 10): 0 for d in range(3, 8)}
+    steps.update({(d - 10, d): 0 for d in range(3, 8)})
+    field = 1
+    while min(steps.values()) < 2:
+        assert len(case.fields) < 24, steps
+        luma, chroma, port_b = noisy_field(case, field)
+        for k in range(hf + 2):
+            chosen = interpolate_line(luma, chroma, port_b[k], k, settings).dsel.tolist()
+            for step in zip(chosen, chosen[1:]):
+                if step in steps:
+                    steps[step] += 1
+        case.add_field(field, luma, chroma, port_b)
+        field ^= 1
     return case
 
 
@@ -462,6 +487,7 @@ def case_spi():
     # rest of the frame carries write patterns that must be ignored, so every
     # register still reads its reset value and the next frame works
     case = Case("spi", 48, 4, seed=31)
+    case.flags = TEST_PINS
     case.add_field(0, *noisy_field(case, 0), sync=True)
 
     # the register map is checked with both domains held in reset for most of a field
@@ -537,6 +563,18 @@ def case_reset_video():
     field = case.add_field(1, *noisy_field(case, 1), stop=hf + 1)
     case.soft_reset(case.line_of(field, hf + 1), case.mid_active(), 2, 0, fine_ps=9000)
     case.add_field(0, *static_field(case, 0, frame), sync=True)
+    case.add_field(1, *static_field(case, 1, frame))
+
+    # Released in the horizontal blanking of the line before line k=0: W and T are measured too late for
+    # the pair of line k=0, so neither the output nor the core takes that field. The clearing write
+    # lands RELEASE_CLOCKS after the setting one.
+    field = case.add_field(0, *mixed_field(case, 0, True), stop=0)
+    case.soft_reset(case.line_of(field, -2), case.line_length + 120 - RELEASE_CLOCKS, 2, 0)
+    case.add_field(1, *mixed_field(case, 1, False), sync=True)
+
+    # released 40 clocks ahead of the EAV of that line: the field is taken
+    field = case.add_field(0, *mixed_field(case, 0, True), sync=True)
+    case.soft_reset(case.line_of(field, -2), case.line_length - 40 - RELEASE_CLOCKS, 2, 0)
     case.add_field(1, *static_field(case, 1, frame))
     return case
 
@@ -646,10 +684,22 @@ def case_reset_sweep(name, seed, phase_shift):
     return case
 
 
+def case_frame_wrap():
+    # A frame of 129 lines (Hf = 42), so the line counter needs eight bits, and a vertical blanking
+    # interval six lines longer than usual before the second field. The counter runs on through the
+    # end of the frame into the next one's active lines (n = 41 onwards) until that field's line k = 0
+    # realigns it. The history also spans 21 block rows here.
+    case = Case("frame_wrap", 48, 42, seed=101)
+    for step, (field, luma, chroma, port_b) in enumerate(motion_sequence(case, 4, seed=14)):
+        case.add_field(field, luma, chroma, port_b, sync=(step == 0), extra_pre=6 if step == 1 else 0)
+    return case
+
+
 def main():
     cases = [case_workload(), case_pictures(), case_spi(), case_reset_core(), case_reset_video(),
              case_reset_chip(), case_cut_field(), case_video_after_core(),
-             case_reset_sweep("reset_sweep_a", 91, 0.0), case_reset_sweep("reset_sweep_b", 97, 0.5)]
+             case_reset_sweep("reset_sweep_a", 91, 0.0), case_reset_sweep("reset_sweep_b", 97, 0.5),
+             case_frame_wrap()]
     total = 0
     for case in cases:
         path, words = case.write_file()
