@@ -18,3 +18,28 @@ vars = { SIGNOFF_SCAN = "1" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# port budgets: the chip side takes 60% of the period at the data ports and 30% at rst_n,
+# since both sides register the data ports and rst_n comes from the chip's reset synchronizer
+[[timing.port]]
+name = "in_*"
+input_pct = [0.875, 60.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.875, 60.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.875, 60.0]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.875, 30.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 0.1]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

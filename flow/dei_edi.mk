@@ -1,0 +1,57 @@
+# dei_edi partition: ORFS synthesis, then our own OpenROAD stages, each from the last stage's database
+
+EDI_BUILD ?= build/dei_edi
+EDI_THREADS ?= 4
+EDI_PLACE_DENSITY ?= 0.6
+EDI_TIMING_DRIVEN ?= 1
+EDI_VERILOG ?= $(sort $(wildcard rtl/edi/*.sv))
+
+EDI_LOGS = $(EDI_BUILD)/logs
+EDI_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/dei_edi/config.mk \
+  EDI_ROOT=$(CURDIR) EDI_VERILOG="$(abspath $(EDI_VERILOG))" \
+  WORK_HOME=$(CURDIR)/$(EDI_BUILD) \
+  RESULTS_DIR=$(CURDIR)/$(EDI_BUILD) \
+  LOG_DIR=$(CURDIR)/$(EDI_LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(EDI_BUILD)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(EDI_BUILD)/objects \
+  NUM_CORES=$(EDI_THREADS)
+EDI_OPENROAD = EDI_BUILD=$(EDI_BUILD) EDI_PLACE_DENSITY=$(EDI_PLACE_DENSITY) EDI_TIMING_DRIVEN=$(EDI_TIMING_DRIVEN) \
+  openroad -exit -no_init -threads $(EDI_THREADS)
+EDI_COMMON = flow/common/kit.tcl constraints/dei_edi.sdc
+
+.PHONY: edi-synth edi-floorplan edi-place edi-abstract edi-check
+
+edi-synth: $(EDI_BUILD)/1_synth.odb
+edi-floorplan: $(EDI_BUILD)/3_pdn.odb
+edi-place: $(EDI_BUILD)/4_place.odb
+edi-abstract: $(EDI_BUILD)/dei_edi.lef
+
+$(EDI_BUILD)/1_synth.odb: $(EDI_VERILOG) constraints/dei_edi.sdc flow/dei_edi/config.mk flow/common/synth.tcl
+	$(EDI_ORFS) synth
+	cp $(EDI_BUILD)/1_2_yosys.v $(EDI_BUILD)/1_synth.v
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/1_3_cell_count.log flow/dei_edi/synth_report.tcl
+
+$(EDI_BUILD)/2_floorplan.odb: $(EDI_BUILD)/1_synth.odb flow/dei_edi/floorplan.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/2_floorplan.log flow/dei_edi/floorplan.tcl
+
+$(EDI_BUILD)/3_pdn.odb: $(EDI_BUILD)/2_floorplan.odb flow/dei_edi/pdn.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/3_pdn.log flow/dei_edi/pdn.tcl
+
+$(EDI_BUILD)/4_1_global.odb: $(EDI_BUILD)/3_pdn.odb flow/dei_edi/global_place.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_1_global.log flow/dei_edi/global_place.tcl
+
+$(EDI_BUILD)/4_2_scan.odb: $(EDI_BUILD)/4_1_global.odb flow/dei_edi/scan.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_2_scan.log flow/dei_edi/scan.tcl
+
+$(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_3_place.log flow/dei_edi/place.tcl
+	QT_QPA_PLATFORM=offscreen $(EDI_OPENROAD) -gui -log $(EDI_LOGS)/4_4_image.log flow/dei_edi/image.tcl
+
+$(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/4_place.odb flow/dei_edi/abstract.tcl $(EDI_COMMON)
+	for corner in slow typ fast; do \
+	  EDI_CORNER=$$corner $(EDI_OPENROAD) -log $(EDI_LOGS)/5_abstract_$$corner.log flow/dei_edi/abstract.tcl || exit 1; \
+	done
+
+edi-check: $(EDI_BUILD)/4_place.odb
+	openroad -python -exit scripts/check_floorplan.py $(EDI_BUILD)/4_place.odb

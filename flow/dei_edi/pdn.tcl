@@ -1,0 +1,69 @@
+# dei_edi power grid: Metal1 rails, TopMetal1 straps and partition pins, SRAM straps
+
+source flow/common/kit.tcl
+read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+read_db $::env(EDI_BUILD)/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SRAMs by orientation
+set srams {}
+set turned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend srams [$master getName]
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+      lappend turned $inst
+    }
+  }
+}
+set srams [lsort -unique $srams]
+
+# standard-cell grid
+# The TopMetal1 straps are the partition's supply pins; the chip joins them from its TopMetal2 straps.
+# Each pair is VSS then VDD. The offset puts a VDD strap over the middle of the VDD! band of the turned SRAM
+# (the 38.8 um next to its pins), since nothing else can reach that band there.
+set strap_width 2.2
+set strap_spacing 8.0
+set strap_pitch 50.4
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set offset 20.0
+foreach inst $turned {
+  set band [[$inst findITerm VDD!] getBBox]
+  set band_centre [expr {([$band xMin] + [$band xMax]) / 2.0 / $dbu}]
+  set offset [expr {fmod($band_centre - $core_left - $strap_width - $strap_spacing, $strap_pitch)}]
+}
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $offset -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grids
+# Each SRAM brings VDD!, VDDARRAY! and VSS! up as Metal4 stripes across its short side. On the SRAMs in R0 and
+# MX, Metal5 straps cross them and reach the TopMetal1 straps above. On the turned SRAM the stripes run
+# east-west, under the TopMetal1 straps, which meet them directly.
+define_pdn_grid -macro -name sram_upright -cells $srams -orient {R0 MX R180 MY} -halo {2.0 2.0 2.0 2.0} \
+  -grid_over_boundary
+add_pdn_stripe -grid sram_upright -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 2.0
+add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
+
+define_pdn_grid -macro -name sram_turned -cells $srams -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} \
+  -grid_over_boundary
+add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+
+pdngen
+
+write_db $::env(EDI_BUILD)/3_pdn.odb
