@@ -79,6 +79,14 @@ module spi_slave (
   end
 
   // read data, changing on falling edges
+  // The SDC's multicycle from spi_cs_n to this register's reset rests on mode 0: every falling SCLK edge
+  // of a frame follows a rising one, so the reset ends a whole cycle ahead of the first active edge.
+  always @(negedge sclk) begin
+    if (frame_rst_n && !test_mode) begin
+      assert (bit_cnt != 5'd0) else $error("SCLK fell in a frame before its first rising edge");
+    end
+  end
+
   always_ff @(negedge sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       shift_out <= '0;

@@ -10,11 +10,11 @@ gds = "build/almere_dei/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/almere_dei.sdc"]
+sdc = ["constraints/almere_dei.sdc", "constraints/almere_dei_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/almere_dei_shift.sdc"]
+sdc = ["constraints/almere_dei_shift.sdc", "constraints/almere_dei_shift_scan_en.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -46,3 +46,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# output pads' outside pins: the board's 8 pF and 10 pF lie above the pad's Liberty limit and inside its tables
+[[timing.macro_pin]]
+name = ["u_pad_vout_clk/u_cell/pad", "u_pad_vout_p0_*/u_cell/pad", "u_pad_vout_p1_*/u_cell/pad", "u_pad_spi_miso/u_cell/pad"]
+reason = "sg13g2_IOPadOut16mA drives the board's load; its delay tables reach 15 pF against a 2.1 pF Liberty limit"

@@ -24,4 +24,6 @@ if {$::env(EDI_TIMING_DRIVEN)} {
   global_placement -density $density -routability_driven
 }
 
+# supplies of the cells added since the grid
+global_connect
 write_db $::env(EDI_BUILD)/4_1_global.odb

@@ -27,6 +27,8 @@ check_placement
 estimate_parasitics -placement
 
 set placed_db $::env(EDI_BUILD)/4_place.odb
+# supplies of the cells added since the grid
+global_connect
 write_db $placed_db
 write_verilog $::env(EDI_BUILD)/4_place.v
 

@@ -109,4 +109,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan flops $total, clock gates [llength $gates]"
 
+# supplies of the cells added since the grid
+global_connect
 write_db $::env(EDI_BUILD)/4_2_scan.odb

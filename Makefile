@@ -1,0 +1,45 @@
+# Almere-DEI: bench, partition and chip flows, CI and sign-off
+SHELL := /bin/bash
+THREADS ?= 4
+EDI_THREADS ?= $(THREADS)
+export TMPDIR ?= /tmp
+
+# Sources keep the date of their last content change, so a new checkout beside a kept build/ redoes only
+# the stages whose inputs really changed.
+$(shell mkdir -p build && python3 scripts/restamp.py build/source_dates.json)
+
+include flow/dei_edi.mk
+include flow/almere_dei.mk
+
+.PHONY: all test bench mutants design-json edi-ci chip-early edi-early check-placed
+
+all: edi-abstract chip-place
+
+# the README's test command: what CI runs on every landing
+test: bench edi-ci edi-early chip-early
+
+bench:
+	signoff run signoff/almere_dei.toml --only lock,design,bench,mutants
+
+design-json:
+	python3 scripts/design_json.py
+
+# partition: synthesis and placement, held to its constraints, macros, supplies and floorplan targets
+edi-ci: $(EDI_BUILD)/4_place.odb
+	CHECK_ODB=$(EDI_BUILD)/4_place.odb CHECK_SDC=constraints/dei_edi.sdc \
+	  openroad -exit -no_init scripts/check_placed.tcl > $(EDI_BUILD)/logs/check_placed.log 2>&1 || \
+	  { grep CHECK $(EDI_BUILD)/logs/check_placed.log; exit 1; }
+	grep CHECK $(EDI_BUILD)/logs/check_placed.log | tail -1
+	openroad -python -exit scripts/check_floorplan.py $(EDI_BUILD)/4_place.odb
+
+edi-early: $(EDI_BUILD)/4_place.odb
+	signoff run signoff/dei_edi.toml --early $(EDI_BUILD)/4_place.odb
+
+chip-early: $(CHIP_DIR)/1_synth.odb
+	signoff run signoff/almere_dei.toml --early $(CHIP_DIR)/1_synth.v
+
+# README picture of the placed chip, committed with this rule as its generator
+.PHONY: picture
+picture: $(CHIP_DIR)/3_place.odb flow/almere_dei/picture.tcl
+	CHIP_DIR=$(CHIP_DIR) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -gui -log $(CHIP_DIR)/logs/picture.log flow/almere_dei/picture.tcl

@@ -1,0 +1,41 @@
+# Chip top: synthesis in ORFS, then our own OpenROAD stages, each from the previous stage's database
+THREADS ?= 4
+CHIP_DIR ?= build/almere_dei
+CHIP_FLOW = flow/almere_dei
+CHIP_SDC = constraints/almere_dei.sdc constraints/almere_dei_shift.sdc
+CHIP_OPENROAD = CHIP_DIR=$(CHIP_DIR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CHIP_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(CHIP_DIR))/orfs NUM_CORES=$(THREADS)
+CHIP_ORFS_RESULTS = $(CHIP_DIR)/orfs/results/ihp-sg13g2/almere_dei/base
+
+# Partition view: the partition's abstract
+CHIP_EDI_LEF = build/dei_edi/dei_edi.lef
+
+.PHONY: chip-synth chip-floorplan chip-place
+
+chip-synth: $(CHIP_DIR)/1_synth.odb
+chip-floorplan: $(CHIP_DIR)/2_floorplan.odb
+chip-place: $(CHIP_DIR)/3_place.odb
+
+$(CHIP_DIR)/1_synth.odb: $(wildcard rtl/*.sv) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_EDI_LEF)
+	@test -f $(CHIP_EDI_LEF) || { echo "no dei_edi abstract: $(CHIP_EDI_LEF)"; exit 1; }
+	mkdir -p $(CHIP_DIR)/logs
+	rm -rf $(CHIP_ORFS_RESULTS)
+	$(CHIP_ORFS) synth > $(CHIP_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(CHIP_DIR)/logs/1_synth.log; exit 1; }
+	cp $(CHIP_ORFS_RESULTS)/1_2_yosys.v $(CHIP_DIR)/1_synth.v
+	cp $(CHIP_ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan: die, pad ring, macros and partition; scan flops; power grid
+$(CHIP_DIR)/2_1_floorplan.odb: $(CHIP_DIR)/1_synth.odb $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/load.tcl $(CHIP_SDC)
+	$(CHIP_OPENROAD) $(CHIP_FLOW)/floorplan.tcl > $(CHIP_DIR)/logs/2_1_floorplan.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/2_1_floorplan.log; exit 1; }
+
+$(CHIP_DIR)/2_2_scan.odb: $(CHIP_DIR)/2_1_floorplan.odb $(CHIP_FLOW)/scan.tcl
+	$(CHIP_OPENROAD) $(CHIP_FLOW)/scan.tcl > $(CHIP_DIR)/logs/2_2_scan.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/2_2_scan.log; exit 1; }
+
+$(CHIP_DIR)/2_floorplan.odb: $(CHIP_DIR)/2_2_scan.odb $(CHIP_FLOW)/pdn.tcl
+	$(CHIP_OPENROAD) $(CHIP_FLOW)/pdn.tcl > $(CHIP_DIR)/logs/2_3_pdn.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/2_3_pdn.log; exit 1; }
+
+# Placement with scan stitching
+$(CHIP_DIR)/3_place.odb: $(CHIP_DIR)/2_floorplan.odb $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/stitch.tcl \
+  constraints/almere_dei_func_scan.sdc
+	$(CHIP_OPENROAD) $(CHIP_FLOW)/place.tcl > $(CHIP_DIR)/logs/3_place.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/3_place.log; exit 1; }
