@@ -43,3 +43,8 @@ chip-early: $(CHIP_DIR)/1_synth.odb
 picture: $(CHIP_DIR)/3_place.odb flow/almere_dei/picture.tcl
 	CHIP_DIR=$(CHIP_DIR) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -gui -log $(CHIP_DIR)/logs/picture.log flow/almere_dei/picture.tcl
+
+# flat utilisation over both placed levels against the 48% target
+.PHONY: utilisation
+utilisation: $(EDI_BUILD)/4_place.odb $(CHIP_DIR)/3_place.odb
+	CHIP_ODB=$(CHIP_DIR)/3_place.odb EDI_ODB=$(EDI_BUILD)/4_place.odb openroad -exit -no_init scripts/utilisation.tcl

@@ -4,17 +4,19 @@ Almere-DEI design review
 
 The architecture plan was reviewed against the requirements before any design work, by working
 concrete cases through it. Each row below gives a failing case that was shown, its severity, the fix
-now in the specification, and the testbench run or flow run that covers it. Rows O1 to B5 are the
-findings of the design review. Rows R1 to R4 are further cases found by reading the plan against the
-requirements while writing the specification. No requirement was eased.
+now in the specification as built, and the testbench run or flow step that covers it. Rows O1 to B5
+are the findings of the design review. Rows R1 to R4 are further cases found by reading the plan
+against the requirements while writing the specification. No requirement was eased.
 
-Testbench runs are named by their plusargs (``+workload``, ``+edges``, ``+fields``, ``+spi``,
-``+reset_core``, ``+reset_video``, ``+reset_chip``, ``+history``, ``+realign``). Every run compares
-the output bit for bit with the reference model.
+Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``, ``spi``,
+``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
+``reset_sweep_a``, ``reset_sweep_b`` and ``frame_wrap``. Every run compares the output bit for bit with
+the reference model, and all eleven pass. Flow figures are at placement with ideal clocks. A status of
+"planned" means that the covering run or check has not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 26 22 8
+   :widths: 5 29 8 24 24 10
 
    * - id
      - failing case
@@ -29,116 +31,120 @@ the output bit for bit with the reference model.
      - medium
      - Port B enters the partition with the live line and shifts beside the live row's taps to the
        window centre.
-     - ``+fields`` on a still, textured picture, where a weave offset of one pixel fails
-     - planned
+     - ``workload`` and ``pictures``, with a static picture and a weave check
+     - pass
    * - O2
      - With port A at 74.25 MHz about one core cycle in 6.6 has no live pixel, so a word's three
        pixels could enter over six cycles and be blended at cycle 16.
      - high
      - The core takes three entries at a time, only when three are there, and the later stages
        advance on a valid bit without stalling.
-     - ``+workload`` at port A's real rate, with the 15-cycle assertion on every word
-     - planned
+     - the latency assertions in every run: 10 cycles from a line-store read to the partition
+       outputs in ``dei_edi``, then exactly 3 to the blend at the chip
+     - pass
    * - O3
      - At cycle 6 the range check for x = 100, d = -7 needed line k-2 at pixel 93, but the taps then
        spanned 94 to 112.
      - medium
      - Every window value that pixel x needs is taken when x is at the centre and carried down the
        pipeline.
-     - ``+edges``, steep edges at the extreme directions
-     - planned
+     - ``pictures``, with steep edges at which the extreme directions (-7 and +7) are chosen
+     - pass
    * - O4
      - A block's first line ends about 2,593 cycles before its second, so 240 partial motions and
        15 history words (about 1,900 flops) had to wait in flops that the estimate lacked.
      - medium
      - Partial motions go to 15 spare history words and the second line reads both again (45
        accesses a line, 4,065 of 4,096 words).
-     - ``+history`` over several fields, with the two-cycle read assertion
-     - planned
+     - the model comparison over several fields
+     - pass
    * - O5
      - Rows 1,077 to 1,079 need live lines k = 540 and 541, which fall on port A's vertical
        blanking, so a field's last three rows were never made.
      - high
-     - The core runs two tail lines on the next two blanking lines, pads the absent lines by the
-       edge rule, and port B carries its lines then.
-     - ``+fields``, every output row of whole short fields, the last three included
-     - planned
+     - The core runs two tail lines on the next two blanking lines, takes the absent lines from
+       line Hf-1 by the edge rule, and port B carries its lines then.
+     - ``pictures``, ``cut_field`` and ``frame_wrap``, every output row, the last three of a field
+       included
+     - pass
    * - L1
      - An SPI reset synchroniser clocked by the idle SCLK released on the frame's second rising edge,
        and the first write after reset was lost.
      - high
      - The frame logic is held in reset while CS is high or ``rst_n`` is low, with no synchroniser
        (completed by R1).
-     - ``+spi`` with a write and a read in the first frame after each reset
-     - planned
+     - ``spi``, with a write and a read in the first frame after each reset
+     - pass
    * - L2
      - Frames opened at each field's first line alternated between 1,126 and 1,124 lines and showed
        the bottom field's line 0 on row 0.
      - high
      - ``vout_format`` counts 1,125-line frames without restarting at a field, so a bottom field's
        picture opens in the middle of a pair.
-     - ``+fields``, frame length and each field's first and last rows
-     - planned
+     - ``pictures``, ``cut_field`` and ``frame_wrap``, frame length and every output row
+     - pass
    * - L3
      - A registered ``scan_en`` inside ``dei_edi`` lagged one cycle, so the partition's flops shifted
        on the capture edge, and the copy itself sat in a chain.
      - high
      - Only data ports are registered. ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan
        ports connect directly.
-     - scan shift simulation through all eight chains on the routed netlist
-     - planned
+     - the ports as built, and a scan shift simulation through all eight chains on the routed netlist
+     - built, simulation planned
    * - L4
      - A video soft reset cleared only the write pointer, whose Gray copy changed four bits at once,
        and the core read twelve stale entries with their line flags.
      - medium
-     - Both FIFOs are flushed on a reset of either side, now by the handshake of R2, and the writer
+     - Both FIFOs are flushed on a reset of either side, by the handshake of R2, and the writer
        drops input until the next field.
-     - ``+reset_core`` and ``+reset_video`` in mid-line, checking the next field
-     - planned
+     - ``reset_core`` and ``reset_video``
+     - pass
    * - L5
      - After reset the first field read the history SRAMs' power-up contents (X in a four-state
        simulation) and the recursion wrote them back for good.
      - medium
      - History reads are taken as 0 while the clear flag is set (completed by R4).
-     - four-state reset simulation, and ``+history`` on the netlist from random SRAM contents
-     - planned
+     - ``video_after_core`` and ``reset_core``, and a four-state reset simulation
+     - pass, four-state simulation planned
    * - B1
      - The largest slow-corner capacitance limit of an output pad is 2.63 pF, so all 42 outputs
        failed against the board's 8 pF and 10 pF.
      - high
-     - ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF, with each outside pin held to the tables'
-       range as a macro pin.
-     - sign-off ``electrical`` check, both modes
+     - ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF, with each output pad listed under
+       ``[[timing.macro_pin]]`` and held to the tables' range.
+     - sign-off ``electrical`` check, both modes, which needs the routed chip
      - planned
    * - B2
      - The north row gave 78.5 um for two 40 um gaps, and OB3's region 385 um for a 385.37 um macro.
      - medium
-     - Places derived from the LEF sizes, leaving 58 um between OB2 and OB3.
-     - floorplan check in CI, sign-off ``macros`` check
-     - planned
+     - Places derived from the LEF sizes, leaving 40 um between the north-row SRAMs and 57.5 um
+       between OB2 and OB3.
+     - the floorplan as built, the CI floorplan check, sign-off ``macros`` check of the chip
+     - CI check passes on the partition, chip check planned
    * - B3
      - A 200 um history channel left 120 um between halos (about 94,000 um2), less than the
        first-line storage alone and no room for the 200 um area of the late change.
      - medium to high
      - HIST1 moves up to open a 360 um channel, and the storage moves into spare SRAM words (O4).
-     - placement density of the chip, placement run of the late change
-     - planned
+     - the chip floorplan, placement density of the chip, placement run of the late change
+     - channel built, late change planned
    * - B4
      - In scan shift ``core_clk`` reaches the north-east through the test muxes, about 5.6 mm from
        the pad (near 4 ns), and each chain crosses between clock trees twice with about 1 ns of skew.
      - medium
      - Insertion and skew are measured over functional ``core_clk`` sinks in ``func``, and a lockup
-       latch sits at every chain crossing between trees.
-     - clock insertion and skew figure in ``func``, sign-off hold in ``shift``, scan shift simulation
-     - planned
+       latch sits at every chain crossing between trees (24 at the chip).
+     - the chip's stitching, the clock insertion and skew script in ``func``, sign-off hold in
+       ``shift``
+     - latches built, clock script planned
    * - B5
      - Correlator, selector and window (about 18,500 cells) were packed into the 784 um square at
        67%, against 48% for the chip.
      - medium
-     - ``direction_select`` and ``edi_interp`` move to the 200 um strip east of the square, leaving
-       about 51% inside it.
+     - The partition's logic is spread over all its free rows, including a strip about 190 um wide
+       east of the line stores, by routability-driven placement at a target density of 0.6.
      - placement density and global-route overflow of the partition
-     - planned
+     - 45% of the free rows, utilisation 64.1%; overflow planned
    * - R1
      - When ``rst_n`` rose while CS was low, the SPI frame logic left reset in the middle of a frame
        and took the remaining bits as a new one, so a data byte could be decoded as a command and
@@ -146,17 +152,17 @@ the output bit for bit with the reference model.
      - high
      - A flag ``armed``, cleared by ``rst_n`` low and set while CS is high, holds the frame logic in
        reset until CS has been high, so a frame cut by ``rst_n`` is ignored.
-     - ``+reset_chip`` with ``+spi``, ``rst_n`` released in each bit of a frame
-     - planned
+     - ``spi``, with ``rst_n`` asserted in the middle of a frame
+     - pass
    * - R2
      - A reset of one domain cleared the other domain's FIFO pointer asynchronously, so a release
        near the other clock's edge could leave that pointer and its Gray copy out of step, and the
        running side would read or overwrite entries.
      - high
      - Flush by a stop/ack handshake in which each side clears only its own pointer, synchronously.
-     - ``+reset_core`` and ``+reset_video`` at the minimum length in each cycle of a FIFO transfer,
-       four-state reset simulation
-     - planned
+     - ``reset_core``, ``reset_video``, ``reset_sweep_a`` and ``reset_sweep_b``, and a four-state
+       reset simulation
+     - pass, four-state simulation planned
    * - R3
      - The output frame counter never restarts at fields, so after any break in the input field
        sequence (a video reset, an upstream source change) the output frames stayed misaligned with
@@ -164,12 +170,12 @@ the output bit for bit with the reference model.
      - high
      - At the pair of a field's line k = 0 the counter must equal 37 + F, and is loaded with it if it
        does not.
-     - ``+realign``, a break in the field sequence followed by whole fields
-     - planned
+     - ``cut_field`` and ``frame_wrap``
+     - pass
    * - R4
      - A video reset during the first field after a core reset flushed the rest of that field, but
        the zero reads ended with it, so the next field read history words that were never written.
      - medium
      - The clear flag stays set until a complete field has written its last history word.
-     - ``+history`` with ``+reset_video`` in the first field, four-state reset simulation
-     - planned
+     - ``video_after_core``
+     - pass

@@ -379,7 +379,9 @@ input flops right at the port and the output flops right before it.
      - out
      - port B luma for pixel x
 
-A line's W pixels leave in order of x, at most one a cycle. Pixel x leaves only after the entry of
+After an entry with ``in_eol`` the partition runs 3D+2 = 23 padding shifts of its own, so the next
+line's first entry must come at least 24 cycles after it. A line's W pixels leave in order of x, at
+most one a cycle. Pixel x leaves only after the entry of
 pixel x+3D+2 (x+23) of its line, or the line's last entry for x >= W-23, has arrived. The chip blends
 every output pixel exactly 3 cycles after it leaves the partition.
 
@@ -394,11 +396,12 @@ Where requests meet
    * - resource
      - outcome
    * - one register, SPI write and SPI read
-     - A read frame returns the value held in core for the register at the end of the turnaround
-       byte. A write from an earlier frame has always landed by then, because it lands within 4 core
-       cycles of its 24th edge. An update that lands during the turnaround byte (STATUS, LINE_CYCLES
-       and FIELD_COUNT change on their own) may or may not be seen, so that order is free. The value
-       returned is always one that the register held, never a mix of two.
+     - A read frame returns the register's value as the core copies it, within 4 core cycles of the
+       frame's 8th rising SCLK edge (the end of the address byte). A write from an earlier frame has
+       always landed by then, because it lands within 4 core cycles of its 24th edge. An update that
+       lands within those 4 cycles (STATUS, LINE_CYCLES and FIELD_COUNT change on their own) may or
+       may not be seen, so that order is free, and a later one is not seen. The value returned is
+       always one that the register held, never a mix of two.
    * - CONTROL and the reset handshake
      - Clearing a soft reset bit ends the request. The domain leaves reset when the request has ended
        and the flush handshake is complete, whichever comes last.
@@ -465,6 +468,8 @@ clears its pointer on seeing ``ack``, and when its request has ended it drops ``
 reset. The other side then resumes and drops ``ack``, and a new ``stop`` waits for ``ack`` to be low.
 Both clocks must run for the handshake, so a soft reset never ends while the other domain's clock is
 stopped (STATUS shows it). Under ``rst_n`` both sides are reset together and no handshake is needed.
+A read of STATUS returns the reset bits as sampled within 4 core cycles of its 8th rising SCLK edge, so
+a domain that leaves reset later in that frame still reads as held.
 
 A reset of the core datapath sets the history clear flag. It stays set until a field whose line k = 0
 was processed, with no flush since, has written its last history word (line h = Hf-1). A field cut
@@ -519,6 +524,10 @@ A line is complete after the reset if the EAV that opens it is captured 20 or mo
 after the reset has ended (``rst_n`` high, or the write that clears the CONTROL bit landed and the
 handshake complete). It is never complete if that EAV is captured while the reset is in effect, and in
 between either outcome may occur.
+
+If ``vin_clk`` is stopped while ``rst_n`` rises and starts again 100 ns or more later, as at power-up
+before the video source runs, the outputs leave 0 on exactly the 8th rising ``vin_clk`` edge after the
+restart. With both clocks running, that edge depends on their phases.
 
 While the core datapath alone is in reset, the line and frame timing continue and the active clocks
 show whatever the output buffer last held, until the pairs of the first field that the core takes. The

@@ -12,9 +12,9 @@ resets.
 
 The chip is built in IHP SG13G2 as two levels: the chip ``almere_dei`` with the pad ring, video input
 and output, motion history, blender, SPI and resets, and one hardened partition ``dei_edi`` with the
-line stores and the edge-directed interpolator. N_DIR is 15 in this plan (D = 7). The requirements
-accept 9 to 19, and every size below is written in D so that it follows the value set after the first
-synthesis.
+line stores and the edge-directed interpolator. N_DIR is 15 (D = 7). The requirements accept 9 to 19,
+and the first synthesis kept 15 as the value that brings the design nearest 30,000 cells (see Size).
+Sizes below are written in D where the RTL derives them from N_DIR.
 
 This document is the plan, with its floorplan and clocking. What is seen at the ports and registers is
 specified in the interface document.
@@ -72,11 +72,12 @@ pair.
    * - ``edge_correlator``
      - edi
      - core
-     - cost of every direction over both line pairs
+     - sliding five-pixel cost of every direction over both line pairs, pairwise cost order, range
+       checks
    * - ``direction_select``
      - edi
      - core
-     - range and consistency filters, the one-cycle choice
+     - consistency mask and the one-cycle choice
    * - ``edi_interp``
      - edi
      - core
@@ -268,52 +269,100 @@ low-density area kept beside the history controller (see Floorplan).
 Window and line store
 =====================
 
-Window widths
--------------
+Window rows
+-----------
 
-Pixel x needs outer taps from x-3D-2 to x+3D+2 (the outer cost reaches 3d+j with j = -2..2) and inner
-taps from x-D-2 to x+D+2. At N_DIR = 15 that is 47 outer taps (x-23 to x+23) and 19 inner taps (x-9 to
-x+9). The outer rows (L0 and the live L3) therefore enter the window 2D = 14 pixels ahead of the inner
-rows (L1 and L2). Luma is kept for all four rows, chroma only for the inner rows near the centre (at D
-= 7 the chroma offset is at most 6, so C of L1 and L2 spans x-6 to x+6). Port B enters with the live
-line and shifts beside the outer taps, 3D+2 = 23 places, until pixel x is at the centre.
+Every window tap holds an edge-clamped luma sample, and the costs are formed as sliding five-pixel sums.
+When pixel x is at the centre, the correlator takes the absolute differences of every direction for
+pixel x+2 only and adds them to those it took for x+1 down to x-2 in the four shifts before. A row
+therefore needs taps back only to the oldest value read directly from it, not over the whole five-pixel
+span. At D = 7 the rows hold:
 
-At a line start every tap of a row is loaded with the row's first pixel when it enters, and at the
-line end the rows are padded by repeating the last pixel, which is the edge rule for luma. A line
-takes W + 3D + 2 window shifts, and the first 3D+2 of them produce no output.
+=====================  ==========  =====  ===========================================
+row                    lines       taps   span
+=====================  ==========  =====  ===========================================
+L0, L3 luma (outer)    k-3, k      43     x-19 to x+23 (x-3D+2 to x+3D+2)
+L1, L2 luma (inner)    k-2, k-1    19     x-7 to x+11
+L1, L2 chroma          k-2, k-1    18     x-6 to x+11
+port B                 k           24     x to x+23
+=====================  ==========  =====  ===========================================
+
+The outer rows reach x+3D+2 for the costs. The inner rows need x+D+2 = x+9 for the costs and x-7 for the
+directional averages, and they carry two extra taps at the front (x+10 and x+11) because of the offset
+described next. The chroma offset is at most 2 floor(D/2) = 6, so chroma is kept for the inner rows only.
+Port B enters with the live line and reaches the last of its 24 places, pixel x, when x is at the centre.
+
+Inner row offset
+----------------
+
+When x is at the centre the outer rows must already hold live pixel x+23, but the inner rows only
+x+9, so the inner rows may enter up to 2D = 14 pixels behind the outer ones. We enter them 12 pixels
+behind, the largest multiple of three not above 2D (3 floor(2D/3) in the RTL). Twelve pixels are exactly
+four words, so the inner word that a group needs is word j-4, read in the same cycle as outer word j.
+Each SRAM is read once per group of three, and every word's three pixels enter the window in the three
+cycles after its own read. The time from a read to the output of the word's last pixel is then the same
+for every word of every SRAM (10 cycles, see Pipeline and latency).
+
+With a 14-pixel offset the three inner pixels of a group would be the last two of one word and the first
+of the next. Each inner SRAM would then need two reads a group, or one pixel would wait in a register
+for the next group, whose start depends on port A's gaps.
+
+Line start and line end
+-----------------------
+
+At a line start every tap of a row is loaded with the row's first pixel when it enters, the outer rows
+with the line's first entry and the inner rows 12 entries later. After the last entry the rows repeat
+their last pixel. Together this is the edge rule for luma.
+
+After a line's last entry the line store runs 3D+2 = 23 padding shifts of its own, one a cycle. The
+outer rows repeat from the first of them. The inner rows still read their last four words in the first
+12 and repeat for the other 11. A line thus takes W + 3D + 2 window shifts, and the first 23 of them
+produce no output. The next line's first entry must come at least 24 core cycles after the last entry
+of a line, which the RTL asserts. In service the horizontal blanking leaves about 330 core cycles.
 
 Line-store schedule
 -------------------
 
 Each 1024x64 SRAM holds one field line of W/3 words (640 at W = 1920), three {Y, C} pixels a word with
-bits [63:60] written as 0. The roles rotate every line. The SRAM that held line k-3 is read for row L0
-and written with the live line k at the same addresses, and the other two feed L1 and L2.
+bits [63:60] written as 0. The roles rotate at every line start. The SRAM that held line k-3 is read for
+row L0 and then written with live line k at the same address, and the other two feed rows L1 and L2.
 
-The core takes the live pixels from ``vin_fifo`` in groups of three, one word of the live line, and
-each group runs the line store for three cycles. At D = 7 the schedule is as below, with cycle 0 the
-edge that issues the first read.
+The core takes the live pixels from ``vin_fifo`` in groups of three, one word of the live line. The
+first entry of a group issues the reads and the last one the write. Cycle 0 below is the edge that
+issues the reads.
 
-=====  ============================================  ============================================
-cycle  k-3 SRAM (row L0)                             k-2 and k-1 SRAMs (rows L1, L2)
-=====  ============================================  ============================================
-0      read word j                                   read word j-5
-1      (free)                                        read word j-4
-2      write live word j                             (free)
-=====  ============================================  ============================================
+=====  ===========================  ===========================  ===========================
+cycle  k-3 SRAM (row L0)            k-2 SRAM (row L1)            k-1 SRAM (row L2)
+=====  ===========================  ===========================  ===========================
+0      read word j                  read word j-4                read word j-4
+1      (idle)                       (idle)                       (idle)
+2      write live word j            (idle)                       (idle)
+=====  ===========================  ===========================  ===========================
 
-Every SRAM is accessed at most twice in three cycles. The read of an address on the k-3 SRAM always
-comes before the write of the live pixels to that address, two cycles later in the same group. Because
-2D = 14 is not a multiple of three, the three inner pixels that enter with outer word j are the last two
-of word j-5 and the first of word j-4, so each inner SRAM is read for both words in every group. That
-way no pixel waits in a register for the next group, whose start depends on port A's gaps, and the
-15-cycle latency holds for every pixel of every word. After the last live group, the padding shifts
-keep the same three-cycle rhythm and the inner rows finish their last 14 pixels with the same reads.
+The inner SRAMs are first read in the fifth group of a line (j = 4), and the inner rows are filled with
+that first word. The read of an address on the k-3 SRAM always comes two cycles before the write of the
+live pixels to it. The padding shifts keep the same three-cycle rhythm, so the inner rows' last four
+words are read at the same place in their groups as every other word.
 
-At the field edges some rows clamp to the same line. An inner row whose line is also an outer row's
-line takes its taps from that outer row, since the outer span covers the inner span (at k = 0 every row
-is the live line, at k = 1 the rows L0 to L2 are line 0, and on the tail lines L2 and L3, and at k =
-Hf+1 also L1, are line Hf-1). No SRAM is ever read for a line that the field has not written yet, and
-none sees more than two accesses in a group.
+Field edges
+-----------
+
+At the top and bottom of a field some window rows clamp to the same line. Two rules cover every case
+and keep the schedule above unchanged:
+
+* Line k = 0 is written into all three SRAMs. On that line the outer rows take the live pixels
+  directly (L0 is not read), and the inner rows read words j-4 of line 0, written four groups earlier
+  in the same line. Lines k = 1 and 2 then find line 0 in every SRAM that they read for a clamped row,
+  so they are ordinary lines.
+* The tail lines k = Hf and Hf+1 bring no live pixels, and nothing is written on them. The bottom row
+  L3 is read, at the outer row's address, from the SRAM that holds line Hf-1. The inner rows of that
+  same line (L2 at k = Hf, L1 and L2 at k = Hf+1) are not read. Their luma and chroma are taken from the
+  bottom row 12 pixels back, through a 12-place chroma delay on the bottom row that runs on the tail
+  lines only.
+
+No SRAM is ever read for a line that the field has not written yet. The RTL asserts that every SRAM sees
+at most one access a cycle, that entries come in groups of exactly three, and that no entry arrives
+while the line store is padding.
 
 
 Pipeline and latency
@@ -327,10 +376,11 @@ cycle  stage
 =====  ===================================================================================
 1      SRAM data registered at the pins
 2      word unpacked into the window's newest taps
-3      pixel x at the window centre, absolute differences for every direction and pair,
-       every window value that x needs captured and carried down the pipeline
-4-5    5-pixel sums, pair sum
-6      pairwise comparisons (e beats d), range checks
+3      pixel x at the window centre, absolute differences of every direction and pair for
+       pixel x+2, every window value that x needs captured and carried down the pipeline
+4      pair sums for x+2 and partial sums of the four before, range checks
+5      five-pixel costs
+6      pairwise comparisons (e beats d)
 7      consistency mask and one-hot choice, dsel registered (the only same-cycle loop)
 8      ydir, cdir, vavg, yorig, corig and pb registered at the partition outputs
 9-11   motion, blend, round and clip, blended pixel registered (chip level)
@@ -342,12 +392,13 @@ masks and a one-hot priority select, and dsel of pixel x reaches the consistency
 next cycle.
 
 The requirements allow 15 cycles from a line-store read to the blended pixel. A word's first pixel
-enters the window at cycle 2 and its last at cycle 4, so the last pixel is at the centre at cycle 5,
-at the partition outputs at cycle 10 and blended at cycle 13. That leaves two cycles. For an inner
-word read at cycle 1, the pixel used in the same group is blended at cycle 13 as well, 12 cycles after
-its read. The RTL asserts the bound in two parts. In ``dei_edi`` every pixel that a read delivers
-reaches the partition outputs, as the newest tap of the pixel at the centre, within 10 cycles of that
-read. At chip level every partition output is blended exactly 3 cycles later.
+enters the window at cycle 2 and its last at cycle 4. The pixel at the centre when that last pixel is
+the newest outer tap has its values captured at cycle 5, leaves the partition at cycle 10 and is
+blended at cycle 13, which leaves two cycles. The inner word read in the same cycle delivers its last
+pixel as the newest inner tap of that same centre pixel, so inner and outer words alike reach the
+outputs 10 cycles after their read. The RTL asserts the bound in two parts. In ``dei_edi`` the centre
+pixel that closes a word reaches the partition outputs exactly 10 cycles after the word's read, and at
+chip level every partition output is blended exactly 3 cycles later.
 
 Throughput
 ----------
@@ -357,7 +408,8 @@ W + 3D + 2 = 1,943 window shifts, one a cycle at most. It is limited by the inpu
 live pixels arrive over 1,920 vin clocks (2,263 core cycles) and the 23 padding shifts follow at the
 core rate, so a line keeps the window busy for about 2,290 cycles. The first blended pixel of a line
 waits for pixel 23, and the last one ends the padding, so LINE_CYCLES is expected near
-(1,919 - 23) x 1.178 + 23 = 2,257 cycles against the 2,593 allowed, a margin of about 13%.
+(1,919 - 23) x 1.178 + 23 = 2,257 cycles. The testbench's sustained workload measures 2,258
+(``FIGURE line_cycles``) against the 2,593 allowed, a margin of about 13%.
 
 
 Motion history memory
@@ -369,16 +421,27 @@ The address stride stays 15 words a block row for any W, so W is at most 1,920 a
 
 A block row's first line (h even) reads its 15 history words for Hold and writes 15 spare words. Its
 second line (h odd) reads the 15 history words and the 15 spare words and writes the 15 history words
-back, which is 45 accesses. A word covers 128 pixels, so the controller has at least 128 cycles for
-its three accesses, and no line's worth of history is ever held in flops. The controller reads a word
-before its first pixel reaches the blend, and writes it after its last pixel's motion is known, so
-within one line the read of a word always precedes its write. The partial word written in the first
-line is read back in the second.
+back, which is 45 accesses. No line's worth of history is ever held in flops. The controller keeps two
+word banks of flops that alternate along the line. While the pixels of one word are blended and folded
+into their bank, the other bank is written back and then loaded with the word after next. Each word
+that completes starts one access sequence, with an operation every second cycle: the write of the
+finished word, then the reads of the word after next (its history word, and its spare word in an odd
+line). At a line end the sequence instead reads the next line's first two words, which is at most five
+operations in 9 cycles. A word covers 128 pixels, so the sequence is always done before the next word
+completes. Within one line the read of a word therefore precedes its write, and the partial word
+written in the first line is read back in the second.
 
-The 2048x64 macro spends 9.0 ns of the 11.43 ns period in its read at the slow corner, and the access
-rate allows a slower path, so the history read is a two-cycle path. Data is taken exactly two cycles
-after the read, and the SRAM is never accessed in the cycle in between. Both rules are RTL assertions,
-and the timing exception has a written reason beside it.
+Because the first two words of a line are read at the end of the line before, the controller predicts
+the next line's number there. A line takes part in the history only if it is that line, so a line that
+does not follow its predecessor in the same field reads 0 and writes nothing. In normal operation every
+history line follows its predecessor, and after a flush the core restarts at line k = 0, which is not a
+history line anyway.
+
+The 2048x64 macro spends 9.0 ns of the 11.43 ns period in its read at the slow corner. The RTL takes the
+read data exactly two cycles after the read and leaves the SRAM idle in the cycle in between, and both
+rules are RTL assertions. That allows a two-cycle exception on the path, but the chip constraints do not
+declare one. The read is timed as an ordinary single-cycle path, which the chip meets at placement with
+ideal clocks.
 
 
 Output buffer and the pair offset
@@ -522,9 +585,9 @@ and ``spi_sclk`` select ``core_clk``, and the reset synchronisers are bypassed.
      - sclk to core
      - address and data held in the sclk domain, toggle synchronised into core
    * - SPI read
-     - core to sclk
-     - the register value is copied into a holding register in core during the turnaround byte and
-       loaded by the shift register at its end
+     - sclk to core, core to sclk
+     - a toggle from the 8th rising edge, synchronised into core, copies the register into a holding
+       register in core, which the shift register loads at the 16th falling edge
    * - ``VIDEO_RESET``
      - core to vin
      - two-flop synchroniser
@@ -533,13 +596,55 @@ and ``spi_sclk`` select ``core_clk``, and the reset synchronisers are bypassed.
      - two-flop synchroniser (STATUS)
    * - ``FIELD_LINES``
      - core to vin
-     - static, written while the domains are held in reset
+     - static setting, written only while both domains are held in reset
    * - ``rst_n`` release
      - to each domain
      - one two-flop reset synchroniser a domain
 
-Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most 11.4 ns together with
-``set_false_path -hold``.
+Constraints
+-----------
+
+Each level is constrained in functional mode and in scan shift. Both modes apply 5% early and late
+derates on cells and wires and the uncertainties above. In shift, ``test_mode`` is held at 1 and only
+``core_clk`` is defined, at 50 ns.
+
+At the chip every port has a pad, so the port budgets are written at the pins straight from the
+requirements:
+
+=================================  ==========================  ====================================
+ports                              reference                   delay
+=================================  ==========================  ====================================
+``pa_d``, ``pb_d``                 rising ``vin_clk``          input, min 1.5 ns, max 7.0 ns
+``vout_p0``, ``vout_p1``           rising ``vout_clk``         output, max 6.968 ns, min -1.0 ns
+``spi_cs_n``, ``spi_mosi``         rising ``spi_sclk``         input, min 40 ns, max 75 ns
+``spi_miso``                       rising ``spi_sclk``         output, max 5 ns, min 0
+=================================  ==========================  ====================================
+
+The output figures are the board's setup and hold against the next rising edge of the forwarded clock.
+The SPI figures are the requirement's 35 ns after the falling edge, written against the rising edge
+40 ns earlier. The video outputs carry 8 pF and MISO 10 pF, and every input has a 1 ns transition. The
+partition has no pads, so its SDC places the ports against the mean clock arrival at its boundary and
+gives the chip's side 60% of the period on every data port.
+
+The exceptions are few, and each has its reason beside it in the SDC:
+
+* Every crossing is bounded by ``set_max_delay -ignore_clock_latency 11.4`` with
+  ``set_false_path -hold``. This covers the first stage of every synchroniser, the FIFO entries toward
+  the reading clock, the held SPI address and data toward core, the read holding register toward SCLK
+  and ``FIELD_LINES`` toward ``vin_clk``. The paths from the ``rst_n`` port get the same bound, because
+  it asserts asynchronously and releases through the synchronisers.
+* In ``func`` the A1 to X arcs of the two test clock muxes are disabled. The timer does not cut a mux's
+  unselected input by case analysis, so ``core_clk`` would otherwise reach the video and SCLK registers
+  as a second clock.
+* A multicycle path (setup 2, hold 1) runs from ``spi_cs_n`` to the reset of the falling-edge MISO
+  register. In mode 0 every falling SCLK edge of a frame follows a rising one, so the reset ends a whole
+  cycle before that register's first active edge. An assertion in ``spi_slave`` checks that order in
+  the testbench.
+* Once the chains are stitched, the scan paths into the scan inputs are bounded at 11.4 ns and not held
+  in ``func``, where ``scan_en`` is low. They are held in ``shift``.
+
+``FIELD_LINES``, CONSIST and MOTION are static settings that the host writes only while both domains
+are held in reset. Only ``FIELD_LINES`` crosses a clock boundary, and it is bounded like the crossings.
 
 
 Resets
@@ -573,12 +678,27 @@ Test
 
 Every flop is a scan flop with an asynchronous reset. Eight chains run from ``pa_d[7:0]`` to
 ``vout_p0[7:0]`` when ``test_mode`` and ``scan_en`` are high, balanced within 10%, and each passes once
-through ``dei_edi``. The chains are inserted by the project's script after synthesis. Flops on the
-falling edge head their chain or sit behind a lockup latch, and so does every place where a chain
-passes between the ``core_clk`` tree and a muxed ``vin_clk`` or ``spi_sclk`` tree. Clock gates are
-inferred in synthesis as ``sg13g2_slgcp_1`` with ``scan_en`` on the test input. Only the data ports of
-``dei_edi`` are registered. Its ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan ports connect
-directly, so the scan enable inside the partition never lags by a cycle.
+through ``dei_edi``. At both levels the flops are replaced by scan flops before the power grid, and the
+chains are stitched after global placement, in placed order, by the project's own scripts.
+
+Clock gates are inferred in synthesis as ``sg13g2_slgcp_1`` for every bank of two or more flops with a
+common enable (21 gates over 5,385 of the partition's 5,442 flops). The scan stage joins every gate's
+test input and every flop's scan enable to ``scan_en``, so a shift reaches the gated banks.
+
+In ``dei_edi`` the flops are ordered along a serpentine over horizontal stripes about 26 um high, and
+the order is cut into eight chains of 680 or 681 flops from ``scan_in[i]`` to ``scan_out[i]``. Only the
+data ports of the partition are registered. Its ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan
+ports connect directly, so the scan enable inside the partition never lags by a cycle.
+
+At the chip, chain i starts at ``pa_d[i]`` and takes the groups in this order: the video input
+registers, the core registers nearer the partition's scan input, the partition, the core registers
+nearer its scan output, the SPI registers on the rising and then the falling SCLK edge, and the video
+output registers, ordered back from ``vout_p0[i]``. A synchroniser's first stage always travels with its
+second. A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) follows a rising-edge
+register wherever the next one hangs on another clock tree or takes the falling edge, which places 24
+latches in all. The RTL forces ``vout_p0[7:0]`` low while ``test_mode`` and ``scan_en``
+are high, and the stitching script adds the scan output select ahead of those eight pads (one AND of
+``test_mode`` and ``scan_en``, and an AND-OR gate a pad).
 
 
 Floorplan
@@ -588,7 +708,7 @@ Core and die
 ------------
 
 Utilisation is standard cells (without fill, decap and tap cells) plus macros over the core area,
-counted flat over both levels. The nine SRAMs cover 2.83 mm2:
+counted flat over both levels. The nine SRAMs cover 2,831,774 um2:
 
 =======================  =====  ==================  ==========
 macro                    count  size (um)           area (mm2)
@@ -598,151 +718,175 @@ macro                    count  size (um)           area (mm2)
 2P 1024x32               4      685.49 x 385.37     1.057
 =======================  =====  ==================  ==========
 
-About 30,500 cells at roughly 21 um2 each add 0.65 mm2. At 48% that needs (2.83 + 0.65) / 0.48 =
-7.25 mm2, a core of 2,700 um square. With 350 um a side for the 180 um pads, the seal ring and the
-spacing, the die is 3,400 um square. The pad ring alone (24 pads of 80 um a side between 180 um corners)
-would need about 2,560 um, so utilisation sets the size. The core is fixed at RTL freeze and then joins
-the limits. The planned cell count is an estimate, corrected after the first synthesis, when N_DIR is
-set to bring the total nearest 30,000 cells.
+The core was sized before synthesis from an estimate of about 30,500 cells at roughly 21 um2 each, or
+0.65 mm2. At 48% that needs (2.83 + 0.65) / 0.48 = 7.25 mm2, a core of about 2,700 um square. With
+350 um a side for the 180 um pad cells, the bond pads, the seal ring and the spacing, the die is
+3,400 x 3,400 um. The pad ring alone (24 pads of 80 um a side between 180 um corners) would need about
+2,560 um, so utilisation sets the size.
+
+As built, the core runs from (350.4, 351.5) to (3,049.9, 3,046.7) in die coordinates, 7,275,584 um2.
+At placement the standard cells of both levels (scan flops, clock gates and repair buffers included,
+fill excluded) take 764,390 um2, so flat utilisation is (764,390 + 2,831,774) / 7,275,584 = 49.4%. That
+is just above the 48% target, before the clock tree adds its buffers. The core is fixed at RTL freeze
+and joins the limits, so the excess stays an open item.
 
 Pad ring
 --------
 
-Each edge holds 24 pads, and supplies sit where they are used. The eight core supply pads are next
-to the core logic, and five of the eight IO supply pads are beside the 41 switching outputs. ``core_clk`` is the south edge's westmost pad.
+Each edge holds 24 pads, and supplies sit where they are used.
 
 =====  ================  ==========================================================================
 edge   order             pads
 =====  ================  ==========================================================================
-west   south to north    ``pa_d[0]`` to ``pa_d[9]``, IOVDD, ``vin_clk``, ``pa_d[10]`` to ``pa_d[19]``,
-                         VDD, VSS
-south  west to east      ``core_clk``, ``pb_d[0]`` to ``pb_d[9]``, IOVDD, IOVSS, VDD, VSS, ``rst_n``,
-                         ``test_mode``, ``scan_en``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
-                         ``spi_miso``, VDD, VSS
-east   south to north    IOVDD, ``vout_p0[0]`` to ``vout_p0[9]``, IOVSS, ``vout_clk``, ``vout_p0[10]``
-                         to ``vout_p0[19]``, IOVDD
-north  west to east      VDD, VSS, ``vout_p1[0]`` to ``vout_p1[9]``, IOVSS, IOVDD, ``vout_p1[10]`` to
-                         ``vout_p1[19]``
+west   south to north    ``vin_clk``, ``pa_d[0]`` to ``pa_d[19]``, VDD, VSS, IOVDD
+south  west to east      ``core_clk``, ``pb_d[0]`` to ``pb_d[9]``, VDD, VSS, ``spi_sclk``,
+                         ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, IOVDD, IOVSS, ``rst_n``,
+                         ``scan_en``, ``test_mode``, VDD, VSS
+east   south to north    ``vout_p0[0]`` to ``vout_p0[6]``, IOVDD, ``vout_p0[7]`` to ``vout_p0[13]``,
+                         IOVSS, ``vout_p0[14]`` to ``vout_p0[19]``, IOVDD, ``vout_clk``
+north  west to east      VDD, VSS, ``vout_p1[0]`` to ``vout_p1[9]``, IOVSS, ``vout_p1[10]`` to
+                         ``vout_p1[19]``, IOVDD
 =====  ================  ==========================================================================
 
-Port A is packed from the south end of the west edge, next to the input region, with ``vin_clk`` in
-the middle of its group. ``core_clk`` and port B are packed from the west end of the south edge, and
-the second south VDD/VSS pair sits under the history SRAMs. The east pads are packed toward the north
-end and the north pads toward the east end, so the output registers and their ``vin_clk`` tree stay
-in the north-east.
+Port A is packed from the south end of the west edge at a 90 um pitch, led by ``vin_clk``, and the
+west supplies are spread over the rest of the edge. ``core_clk`` is the south edge's westmost pad, with
+port B beside it at 90 um. The rest of the south edge follows at 134 um, with the two core supply pairs
+facing the partition and the history SRAMs and the IO pair by MISO. The east and north edges carry the
+outputs at an even 115 um pitch with five IO supplies among them. ``vout_clk`` is the east edge's
+northernmost pad, nearest both output buses and the output logic.
 
-Regions and macros
-------------------
+Macros
+------
 
-Coordinates are in um from the core's south-west corner. A 60 um channel runs along every core edge
-for the pad-side registers. The macro places follow from the LEF sizes with at least 40 um between
-macros, and include the design review's fixes B2, B3 and B5. Every SRAM has its signal pins on the
-bottom edge in R0, so the orientation sets the side the pins face.
+Coordinates in this table are die coordinates. Every SRAM has its signal pins on the bottom edge in R0,
+so the orientation sets the side the pins face.
 
 .. list-table:: Macro places
    :header-rows: 1
-   :widths: 34 10 22 22 12
+   :widths: 30 8 22 22 18
 
    * - instance
      - orient
      - lower left
      - upper right
      - pins face
-   * - ``u_edi/u_line_store/u_ls0``
-     - R90
-     - (60.00, 916.50)
-     - (396.46, 1,700.98)
-     - east
-   * - ``u_edi/u_line_store/u_ls1``
-     - MX
-     - (436.50, 540.00)
-     - (1,220.98, 876.46)
-     - north
-   * - ``u_edi/u_line_store/u_ls2``
+   * - ``u_edi``
      - R0
-     - (436.50, 1,741.00)
-     - (1,220.98, 2,077.46)
-     - south
+     - (410.4, 891.5)
+     - (1,770.4, 2,431.5)
+     - (see Partition)
    * - ``u_history/u_hist0``
      - MX
-     - (1,460.00, 60.00)
-     - (2,244.48, 686.70)
+     - (1,810.4, 411.5)
+     - (2,594.9, 1,038.2)
      - north
    * - ``u_history/u_hist1``
      - R0
-     - (1,460.00, 1,047.30)
-     - (2,244.48, 1,674.00)
+     - (1,810.4, 1,398.5)
+     - (2,594.9, 2,025.2)
      - south
    * - ``u_vout_buffer/u_ob0``
      - R0
-     - (60.00, 2,254.63)
-     - (745.49, 2,640.00)
+     - (410.4, 2,605.5)
+     - (1,095.9, 2,990.9)
      - south
    * - ``u_vout_buffer/u_ob1``
      - R0
-     - (785.49, 2,254.63)
-     - (1,470.98, 2,640.00)
+     - (1,135.9, 2,605.5)
+     - (1,821.4, 2,990.9)
      - south
    * - ``u_vout_buffer/u_ob2``
      - R0
-     - (1,510.98, 2,254.63)
-     - (2,196.47, 2,640.00)
+     - (1,861.4, 2,605.5)
+     - (2,546.9, 2,990.9)
      - south
    * - ``u_vout_buffer/u_ob3``
-     - R270
-     - (2,254.63, 1,714.00)
-     - (2,640.00, 2,399.49)
+     - R90
+     - (2,604.4, 2,065.5)
+     - (2,989.8, 2,751.0)
      - west
 
-The regions around them are:
+The floorplan script writes these places as offsets from the core's south-west corner (the partition
+at (60, 540), for example), and the rest of this section uses the same core coordinates. Every macro
+has a 30 um halo, made of cut rows and a hard placement blockage, and macros stand at least 40 um apart.
+The partition is 40 um west of the history SRAMs. HIST0 faces up and HIST1 faces down across a 360 um
+channel. OB0 to OB2 face down onto a 174 um band above the partition, and OB3, turned to face west,
+stands east of the band. The places come from the LEF sizes, which leaves 57.5 um between OB2 and OB3
+(B2). That gap lies inside the halos, so it holds no cells, and the ``vout_p1`` wires that pass through
+it are buffered on either side. Channels of 60 um run along the west, south and east core edges, and
+one of 56 um along the north edge.
 
-input (x 60 to 600, y 60 to 500, and the west channel)
-   ``vin_capture`` and ``vin_fifo``, next to port A and port B.
+Standard cells
+--------------
 
-partition (1,360 x 1,540 at (60, 540))
-   ``dei_edi``. The line stores sit on its west, south and north sides with their pins toward the
-   784 um square between them, which holds the window and the correlator. ``direction_select`` and
-   ``edi_interp`` fill the 200 um strip east of the square over the partition's full height. The live
-   line enters at the south-west corner and the outputs leave by the east edge below y 1,700. The
-   strip change (B5) brings the square from 67% to about 51% density, and the strip holds about 5,500
-   cells at about 40%.
+The chip's own cells are placed by the global placer at a target density of 0.55, routability driven,
+with no fences. Three things steer it:
 
-history (x 1,460 to 2,245, y 60 to 1,674)
-   HIST0 faces up and HIST1 faces down across a 360 um channel (B3), about 0.22 mm2 between the
-   halos. The motion detector and the blender sit at the channel's west mouth beside the partition's
-   outputs, and the history controller in the channel. A 200 x 200 um area at the channel's east end
-   (x 2,045 to 2,245, y 767 to 967) is held at low density by a partial placement blockage for the
-   late change.
+* The register behind every signal pad (at most two a pad) is fixed next to the core edge beside its
+  pad before placement.
+* A 200 x 200 um area at (2,045, 767), at the east end of the history channel beside the history
+  controller, is held at 30% density by a partial placement blockage for the late change.
+* The macros and pads draw their logic toward them. The floorplan is arranged so that ``vin_capture``
+  and ``vin_fifo`` sit in the south-west by ports A and B, the motion detector, the blender and the
+  history controller at the west mouth of the history channel beside the partition's outputs, and
+  ``vout_fifo``, ``vout_buffer`` and ``vout_format`` in the north-east, between HIST1, OB3 and the
+  north row. The SPI slave, the register file and the reset synchronisers belong by their south pads.
 
-north row and east
-   OB0 to OB2 face down onto a 175 um band above the partition, and OB3 faces west. The row and the
-   OB3 place come from the LEF sizes, which leaves 58 um between OB2 and OB3 (B2). The ``vout_p1``
-   outputs reach the north channel through that gap, which lies inside the halos, so they are buffered
-   on either side of it.
+Signals route on Metal2 to Metal5, with Metal1 left to cell pins and rails. Only Metal5 crosses a
+macro, so no bus is planned over one.
 
-north-east interior (x 1,460 to 2,254, y 1,714 to 2,254)
-   ``vout_fifo`` with its core side at the south-west corner, ``vout_buffer`` and ``vout_format``.
+Partition
+---------
 
-edge channels
-   The SPI slave, the register file and the reset synchronisers by their south pads, and the output
-   registers by the east and north pads.
+``dei_edi`` is 1,360 x 1,540 um, and its core keeps one row and ten sites clear of every edge. In the
+partition's own coordinates the three line-store SRAMs stand on three sides of a square of about
+825 x 860 um, with their pins toward it:
 
-Signals route on Metal1 to Metal5. Only Metal5 crosses a macro, so no bus is planned over one.
+=========  ======  ====================  =========
+SRAM       orient  lower left (approx.)  pins face
+=========  ======  ====================  =========
+west       R90     (5, 377)              east
+south      MX      (381, 4)              north
+north      R0      (381, 1,198)          south
+=========  ======  ====================  =========
+
+The line stores take every role in turn, so they are interchangeable and are placed in name order. They
+have 20 um halos. The diagonal gaps between the west SRAM and each of the others carry the live line and
+the write data into the square, so placement blockages keep cells out of them and their tracks free. A
+strip about 190 um wide runs east of the south and north SRAMs over the full height.
+
+The partition's cells are not fenced either. Global placement runs routability driven at a target
+density of 0.6, which lets the correlator spread without pulling it away from the SRAM pins. At
+placement the cells take 45% of the free rows (B5), and cells and SRAMs together 64.1% of the
+partition's area.
+
+=====  ===============  =======  ===================================================================
+edge   range (um)       layer    pins
+=====  ===============  =======  ===================================================================
+south  x 20 to 331      Metal4   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``in_*``, ``cfg_*``
+west   y 20 to 356      Metal3   ``scan_in[7:0]``
+east   y 150 to 500     Metal3   ``out_*``, ``scan_out[7:0]``
+=====  ===============  =======  ===================================================================
+
+The south pins sit below the square's south-west corner, where the live line comes up from the input
+region. The east pins face the west mouth of the history channel, and the scan inputs face port A's
+pads.
 
 
 Clock plan
 ==========
 
 ``core_clk`` enters at the south-west corner, far from the SRAMs and the correlator, and the
-requirements allow at most 3.5 ns of insertion from the pad and 0.6 ns of skew. It runs on a designed
-trunk in Metal4 and Metal5 with double width and spacing, from the pad to three taps. They are the
-partition's clock pin at its south-west corner, the west mouth of the history channel, and the centre
-near (1,440, 1,700), which serves the partition's east strip and the core side of ``vout_fifo``. Every
-functional ``core_clk`` sink lies within about 3.5 mm (Manhattan) of the pad. At roughly 0.5 ns/mm for
-a buffered trunk at the slow corner, plus the pad and the local trees, the insertion is estimated near
-3.0 ns. The first clock tree measures it, and the floorplan moves if it exceeds 3.0 ns. The taps are
-balanced by the local trees to keep the skew within 0.6 ns. SRAM clock pins may be tapped ahead of
-the register leaves, because every SRAM output is registered beside its pins.
+requirements allow at most 3.5 ns of insertion from the pad and 0.6 ns of skew. The clock tree stage is
+planned as a designed trunk in Metal4 and Metal5 with double width and spacing, from the pad to three
+taps. They are the partition's clock pin on its south edge near the south-west corner, the west mouth
+of the history channel, and the centre near (1,440, 1,700) in core coordinates, which serves the
+partition's east strip and the core side of ``vout_fifo``. Every functional ``core_clk`` sink lies
+within about 3.5 mm (Manhattan) of the pad. At roughly 0.5 ns/mm for a buffered trunk at the slow
+corner, plus the pad and the local trees, the insertion is estimated near 3.0 ns. The first clock tree
+will measure it, and the floorplan moves if it exceeds 3.0 ns. The taps are to be balanced by the local
+trees to keep the skew within 0.6 ns. SRAM clock pins may be tapped ahead of the register leaves,
+because every SRAM output is registered beside its pins.
 
 The north-east holds only ``vin_clk`` logic. ``vin_clk`` has an input group in the south-west, kept
 short so that port A and B hold is met without delay cells, and an output group in the north-east.
@@ -754,25 +898,128 @@ In scan shift, ``core_clk`` reaches every domain through the test muxes, and its
 north-east is about 5.6 mm from the pad. Insertion and skew are therefore measured over the functional
 ``core_clk`` sinks in ``func`` only, and every chain crossing between trees has a lockup latch.
 
+No clock tree has been built yet at either level, and the placement results use ideal clocks. Hold is
+repaired at the clock tree stage. Before the tree the partition's worst hold is -0.36 ns, at the
+line-store SRAM data inputs, where the macro asks for 0.86 ns of hold at the slow corner.
+
 
 Power plan
 ==========
 
-VDD and VSS run as straps on TopMetal1 (vertical) and TopMetal2 (horizontal) over the whole core, with
-a ring on both layers connected to the eight core supply pads. The SRAMs block Metal1 to Metal4, and
-their supply pins are on Metal4, so every SRAM gets Metal5 straps across it, tied up to TopMetal1. The
-partition brings its grid out as pins on TopMetal1, which the chip's straps land on. All straps stay
-within the technology's DC electromigration limits.
+The chip's VDD and VSS run as straps on TopMetal1 (vertical) and TopMetal2 (horizontal) over the whole
+core, 6 um wide at a 60 um pitch, with Metal1 rails along the rows. A 10 um ring on both layers sits in
+the 30 um between the pad cells and the core and takes its feed from the pad ring's own supply buses.
+
+The SRAMs block Metal1 to Metal4 and bring their supplies up as Metal4 stripes across their short side.
+On an SRAM in R0 or MX, Metal5 straps cross those stripes and are tied up to TopMetal1 (4 um at a 25 um
+pitch at the chip, which puts a VDD strap across the periphery supply at the pin edge in either
+orientation). OB3 is turned, so its supply stripes run east to west, the way Metal5 runs, and Metal5
+straps would lie along them instead of crossing them. OB3 gets its own TopMetal1 straps, 6 um at a
+30 um pitch, dropped onto the stripes through stacked vias.
+
+The partition brings its grid out as pins on TopMetal1: pairs of 2.2 um straps (VSS, then VDD 8 um
+away) at a 50.4 um pitch over Metal1 rails. The chip's TopMetal2 straps land on them. Inside the
+partition the south and north line stores get Metal5 straps (2 um at a 12 um pitch) up to TopMetal1.
+The west line store is turned like OB3, and it takes its supply straight from the partition's TopMetal1
+straps, whose offset puts a VDD strap over the middle of its VDD! band. All straps must stay within the
+technology's DC electromigration limits.
 
 The requirements allow 3% static drop per rail (36 mV at 1.2 V), and the drops of the two levels add.
 The partition gets 1% (12 mV) and the chip 2% (24 mV), and the sign-off configuration of each level
-holds its share. The strap pitch is set from the first static IR run.
+holds its share. Static IR drop has not been measured yet, so the strap widths and pitches above are
+still to be confirmed by it.
 
 
 Size
 ====
 
-The planned size at N_DIR = 15 is about 22,500 cells in ``dei_edi`` (correlator 12,000, selector 4,500,
-window with the carried values and port B 3,500, line store 1,500, interpolator 1,000) and 8,000 in the
-chip's own logic. These are estimates. After the first synthesis N_DIR is set (odd, 9 to 19) to bring
-the total nearest 30,000, and these figures are corrected to the counts.
+N_DIR is 15. The first synthesis (ORFS, hierarchical, ABC area script, clock gates inferred) gave these
+counts, with the chip level counted without the partition, the pads and the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 20 22 16
+
+   * - level
+     - cells
+     - without buffers
+     - without buffers and ties
+     - flops
+   * - ``dei_edi``
+     - 25,433
+     - 22,909
+     - 22,897
+     - 5,442
+   * - ``almere_dei``
+     - 8,624
+     -
+     - 8,162
+     -
+   * - both levels
+     -
+     -
+     - 31,059
+     -
+
+To set N_DIR we synthesised ``dei_edi`` generically in Yosys at two values. It gave 24,649 cells at
+N_DIR = 15 and 20,688 at N_DIR = 13, 16% fewer. Scaled by that, N_DIR = 13 would give about 27,400 logic
+cells in all (an estimate), 2,600 below 30,000, against 1,059 above at N_DIR = 15. N_DIR therefore
+stays at 15, the value nearest 30,000.
+
+The units compare with the plan as follows. The partition's figures come from the generic synthesis,
+so they add up to nearly its 24,649 cells rather than to the ORFS count.
+
+===========================================  =======  =============
+unit                                         planned  synthesised
+===========================================  =======  =============
+``edge_correlator``                          12,000   16,246
+``edi_window``, carried values and port B    3,500    5,694
+``line_store``                               1,500    1,308
+``direction_select``                         4,500    809
+``edi_interp``                               1,000    576
+``vin_fifo``                                 -        about 1,900
+``vout_fifo``                                -        about 2,100
+``motion_history``                           -        about 2,000
+===========================================  =======  =============
+
+The correlator holds the 105 pairwise cost comparisons and the range checks, so the selector keeps only
+the masks and the one-hot select. Both FIFOs hold their 16 entries in flops, 36 and 41 bits wide.
+
+
+Implementation status
+=====================
+
+The figures below were measured at commit af0de49. Placement ran in the project's own Tcl stages on
+4 threads at the slow corner, with 5% derates, the full uncertainty, scan flops and clock gates in, and
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure, at placement, ideal clocks
+     - ``dei_edi``
+     - ``almere_dei``
+   * - cells
+     - 27,249
+     - 11,888
+   * - WNS / TNS, slow corner
+     - +1.77 ns / 0
+     - +0.22 ns / 0
+   * - worst hold, before the clock tree
+     - -0.36 ns at the SRAM data inputs
+     - not reported
+   * - utilisation
+     - 64.1% of its own area
+     - 49.4% flat over both levels
+   * - scan
+     - 8 chains of 680 to 681 flops
+     - 24 lockup latches, chains traced pad to pad
+
+All eleven testbench runs pass (workload, pictures, spi, reset_core, reset_video, reset_chip, cut_field,
+video_after_core, reset_sweep_a, reset_sweep_b and frame_wrap) in about 13 s under ``signoff``, and the
+workload's line time is given under Throughput. At the last run the mutant check
+caught 25 of 30 mutants (bar 26), and 18 of 20 in control logic, so it is still below its bar.
+
+Not run yet: the clock trees, routing, static IR drop, DRC and LVS, the electrical check of the output
+pads, flat timing across the levels, the scan shift simulation and the four-state reset simulation.
