@@ -72,7 +72,8 @@
       "+test=video_after_core",
       "+test=reset_sweep_a",
       "+test=reset_sweep_b",
-      "+test=frame_wrap"
+      "+test=frame_wrap",
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/spec.rst",

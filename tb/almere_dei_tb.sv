@@ -11,12 +11,15 @@ module almere_dei_tb;
   localparam int EvSpiSuite = 5;
   localparam int EvFrameReset = 6;
   localparam int EvLineCycles = 7;
+  localparam int EvClockStop = 8;
   localparam int FlagSync = 1;
   localparam int FlagComplete = 2;
   localparam int CaseLineCycles = 1;
   localparam int CaseTestPins = 2;
   localparam int OptHoldStatus = 1;
   localparam int OptFirstWrite = 2;
+  localparam int StopPinReset = 0;
+  localparam int StopCoreReset = 1;
 
   // registers
   localparam logic [6:0] RegId = 7'h00;
@@ -51,6 +54,9 @@ module almere_dei_tb;
   localparam real SpiSettle = 35.0;
   localparam real InputDelay = 4.0;
   localparam real ResetMinimum = 200.0;
+  localparam real RestartDelay = 100.0;
+  localparam real SampleDelay = 160.0;
+  localparam int VideoReleaseEdges = 8;
   localparam int ReleaseMargin = 20;
   localparam longint Never = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int LineBudget = 2593;
@@ -134,6 +140,8 @@ module almere_dei_tb;
   longint video_release_edge;
   longint write_land_edge;
   event write_landed;
+  event address_taken;
+  bit vin_stopped;
 
   // register shadow
   logic [15:0] shadow_consist;
@@ -156,6 +164,8 @@ module almere_dei_tb;
   int schedule_errors;
   int test_checks;
   int test_errors;
+  int release_checks;
+  int release_errors;
   int coverage_errors;
   int realignments;
   int resets_applied;
@@ -232,7 +242,11 @@ module almere_dei_tb;
       end
       begin
         #(vin_offset);
-        forever #(vin_period / 2.0) vin_clk = ~vin_clk;
+        forever begin
+          #(vin_period / 2.0);
+          // a stopped clock ends its high phase and stays low, on the same edge grid
+          if (!vin_stopped || vin_clk) vin_clk = ~vin_clk;
+        end
       end
     join_none
   endtask
@@ -672,6 +686,7 @@ module almere_dei_tb;
     #(SpiHalf - SpiSettle);
     for (int i = 0; i < bits; i++) begin
       spi_sclk = 1'b1;
+      if (i == 7) ->address_taken;
       if (i == 23) begin
         write_land_edge = vclk + 1;
         ->write_landed;
@@ -890,6 +905,17 @@ module almere_dei_tb;
         end
       end
 
+      EvClockStop: begin
+        wait_edge(target, InputDelay + fine, on_time);
+        if (!on_time) begin
+          schedule_errors++;
+          report("bench", {label, ": reset scheduled in the past"});
+        end
+        resets_applied++;
+        if (a == StopPinReset) stopped_pin_reset(label);
+        else stopped_core_reset(16'(c), 16'(d), label);
+      end
+
       default: fail_now($sformatf("unknown event code %0d", code));
     endcase
   endtask
@@ -992,6 +1018,84 @@ module almere_dei_tb;
     $display("[%0t] rst_n inside a read frame checked (%s)", $time, label);
   endtask
 
+  // vin_clk stops low at its next falling edge and restarts on the same grid
+  task automatic stop_vin();
+    vin_stopped = 1'b1;
+    if (vin_clk) @(negedge vin_clk);
+  endtask
+
+  task automatic start_vin(output longint first_edge);
+    vin_stopped = 1'b0;
+    first_edge = vclk + 1;
+  endtask
+
+  // rst_n pulse with vin_clk stopped, as at power-up before the video source runs. The core side of
+  // both flush handshakes is done before the clock restarts, so the video domain alone sets the
+  // release: the outputs hold 0 for 7 edges and carry blanking from the 8th.
+  task automatic stopped_pin_reset(input string label);
+    longint first_edge;
+    logic [19:0] want;
+    reset_begin(1'b1, 1'b1);
+    stop_vin();
+    rst_n = 1'b0;
+    #(ResetMinimum);
+    rst_n = 1'b1;
+    #(RestartDelay);
+    start_vin(first_edge);
+    reset_end(1'b1, 1'b1, first_edge);
+    for (int i = 1; i <= VideoReleaseEdges; i++) begin
+      @(negedge vin_clk);
+      want = i < VideoReleaseEdges ? '0 : BlankPixel;
+      release_checks++;
+      if (vout_p0 !== want || vout_p1 !== want) begin
+        release_errors++;
+        report("release", $sformatf("%s: outputs %05h %05h after edge %0d of the restarted vin_clk, expected %05h",
+                                    label, vout_p0, vout_p1, i, want));
+      end
+    end
+    $display("[%0t] rst_n released with vin_clk stopped (%s)", $time, label);
+    program_registers(1'b0, {label, " rst_n with vin_clk stopped"});
+  endtask
+
+  // CORE_RESET set and cleared with vin_clk stopped, twice. The flush handshake needs that clock, so
+  // the core datapath stays in reset until it restarts, here after the address byte of a STATUS read,
+  // which must still show the core in reset. Two reads lie between the two restarts, so the read
+  // toggle crosses in both directions.
+  task automatic stopped_core_reset(input logic [15:0] after, input logic [15:0] mask, input string label);
+    logic [15:0] data;
+    longint first_edge;
+    for (int round = 0; round < 2; round++) begin
+      stop_vin();
+      fork
+        spi_write(RegControl, 16'h0001);
+        begin
+          @(write_landed);
+          reset_begin(1'b1, 1'b0);
+        end
+      join
+      if (round == 0) check_status(16'h0005, 16'h0007, {label, ", CORE_RESET set with vin_clk stopped"});
+      spi_write(RegControl, 16'h0000);
+      check_status(16'h0005, 16'h0007, {label, ", CORE_RESET cleared with vin_clk stopped"});
+      fork
+        spi_read(RegStatus, data);
+        begin
+          @(address_taken);
+          #(SampleDelay);
+          start_vin(first_edge);
+        end
+      join
+      status_checks++;
+      if ((data & 16'h0007) !== 16'h0005) begin
+        status_errors++;
+        report("status", $sformatf("%s: STATUS %04h with vin_clk restarted after the address byte, expected 0005",
+                                   label, data));
+      end
+      reset_end(1'b1, 1'b0, first_edge);
+      check_status(after, mask, {label, ", after vin_clk restarted"});
+    end
+    $display("[%0t] CORE_RESET with vin_clk stopped, released twice (%s)", $time, label);
+  endtask
+
   // Test mode without shift, after the video checks: the video and SPI domains run on core_clk, so
   // vout_clk follows it, and rst_n reaches every domain directly, so the output registers leave reset
   // at the first edge after rst_n rises.
@@ -1084,6 +1188,9 @@ module almere_dei_tb;
              spi_errors == 0 && spi_checks > 0 ? "PASS" : "FAIL");
     $display("CHECK status: %0d STATUS reads (reset bits, history clear flag), %0d errors: %s", status_checks,
              status_errors, status_errors == 0 ? "PASS" : "FAIL");
+    if (release_checks > 0)
+      $display("CHECK release: %0d output clocks after a vin_clk restart, %0d errors: %s", release_checks,
+               release_errors, release_errors == 0 ? "PASS" : "FAIL");
     $display("CHECK resets: %0d resets applied, %0d scheduling errors: %s", resets_applied, schedule_errors,
              schedule_errors == 0 ? "PASS" : "FAIL");
     if ((case_flags & CaseTestPins) != 0)
@@ -1114,6 +1221,9 @@ module almere_dei_tb;
     status_errors = 0;
     schedule_errors = 0;
     test_checks = 0;
+    release_checks = 0;
+    release_errors = 0;
+    vin_stopped = 1'b0;
     test_errors = 0;
     vout_edges = 0;
     count_edges = 1'b0;

@@ -28,6 +28,7 @@ EV_READ = 4
 EV_SPI_SUITE = 5
 EV_FRAME_RESET = 6
 EV_LINE_CYCLES = 7
+EV_CLOCK_STOP = 8
 
 # register addresses
 REG_ID = 0x00
@@ -49,6 +50,10 @@ TEST_PINS = 2
 # soft reset options
 HOLD_STATUS = 1
 FIRST_WRITE = 2
+
+# resets with vin_clk stopped
+STOP_PIN_RESET = 0
+STOP_CORE_RESET = 1
 
 # vin clocks from the write that sets a CONTROL bit to the one that clears it, with no option (2 us)
 RELEASE_CLOCKS = 149
@@ -261,6 +266,11 @@ class Case:
         release_line, release_position = release if release else (0, 0)
         self.event(EV_PIN_RESET, line, position, fine_ps, length_ns, a=release_line, b=release_position,
                    c=1 if first_read else 0)
+        self.model.core_reset()
+
+    def stopped_reset(self, line, position, kind):
+        # the core is reset either way; after CORE_RESET only the clear flag remains in STATUS
+        self.event(EV_CLOCK_STOP, line, position, a=kind, c=4, d=0x7)
         self.model.core_reset()
 
     def write_file(self):
@@ -695,11 +705,27 @@ def case_frame_wrap():
     return case
 
 
+def case_clock_stop():
+    # vin_clk stopped across resets, as while a video source starts: rst_n rises with the clock stopped,
+    # then CORE_RESET is set and cleared with it stopped and the clock restarts inside a STATUS read.
+    # Both happen in vertical blanking, after the last pair of the previous field has left.
+    case = Case("clock_stop", 48, 4, seed=111)
+    case.add_field(0, *noisy_field(case, 0), sync=True)
+    case.add_field(1, *noisy_field(case, 1))
+    case.stopped_reset(case.upcoming(2), 100, STOP_PIN_RESET)
+    case.add_field(0, *noisy_field(case, 0), sync=True, extra_pre=4)
+    case.add_field(1, *noisy_field(case, 1))
+    case.stopped_reset(case.upcoming(2), 100, STOP_CORE_RESET)
+    case.add_field(0, *noisy_field(case, 0), sync=True)
+    case.add_field(1, *noisy_field(case, 1))
+    return case
+
+
 def main():
     cases = [case_workload(), case_pictures(), case_spi(), case_reset_core(), case_reset_video(),
              case_reset_chip(), case_cut_field(), case_video_after_core(),
              case_reset_sweep("reset_sweep_a", 91, 0.0), case_reset_sweep("reset_sweep_b", 97, 0.5),
-             case_frame_wrap()]
+             case_frame_wrap(), case_clock_stop()]
     total = 0
     for case in cases:
         path, words = case.write_file()
