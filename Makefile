@@ -48,3 +48,8 @@ picture: $(CHIP_DIR)/3_place.odb flow/almere_dei/picture.tcl
 .PHONY: utilisation
 utilisation: $(EDI_BUILD)/4_place.odb $(CHIP_DIR)/3_place.odb
 	CHIP_ODB=$(CHIP_DIR)/3_place.odb EDI_ODB=$(EDI_BUILD)/4_place.odb openroad -exit -no_init scripts/utilisation.tcl
+
+# four-state reset check in Icarus: no output unknown after rst_n
+.PHONY: reset-x
+reset-x:
+	scripts/reset_x_check.sh
