@@ -10,8 +10,8 @@ against the requirements while writing the specification. No requirement was eas
 
 Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``, ``spi``,
 ``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
-``reset_sweep_a``, ``reset_sweep_b`` and ``frame_wrap``. Every run compares the output bit for bit with
-the reference model, and all eleven pass. Flow figures are at placement with ideal clocks. A status of
+``reset_sweep_a``, ``reset_sweep_b``, ``frame_wrap`` and ``clock_stop``. Every run compares the output
+bit for bit with the reference model, and all twelve pass. Flow figures are at placement with ideal clocks. A status of
 "planned" means that the covering run or check has not been run yet.
 
 .. list-table::
@@ -103,7 +103,7 @@ the reference model, and all eleven pass. Flow figures are at placement with ide
      - After reset the first field read the history SRAMs' power-up contents (X in a four-state
        simulation) and the recursion wrote them back for good.
      - medium
-     - History reads are taken as 0 while the clear flag is set (completed by R4).
+     - History-word reads are taken as 0 while the clear flag is set (completed by R4).
      - ``video_after_core`` and ``reset_core``, and a four-state reset simulation
      - pass, four-state simulation planned
    * - B1
@@ -178,4 +178,71 @@ the reference model, and all eleven pass. Flow figures are at placement with ide
      - medium
      - The clear flag stays set until a complete field has written its last history word.
      - ``video_after_core``
+     - pass
+
+
+Second review of the plan's changes
+===================================
+
+The changes made for rows R1 to R4 were reviewed again in the same way. Each case was first run as a
+test or an assertion against the design as it stood. Where that passed, the design was left alone and
+the test or assertion was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R5
+     - After a flush with ``vin_clk`` stopped and the pointers at 9, a side could see ``ack`` or the
+       fall of ``stop`` before its synchronised copy of the other pointer reads 0, and then count
+       stale entries.
+     - medium
+     - None needed. Each side clears its pointer a cycle before it raises ``ack`` or drops ``stop``,
+       and resumes only after a further handshake edge, so the copy reads 0 a cycle before any
+       access. The RTL cannot put ``ack`` ahead of the pointer, because it has no metastability.
+     - ``clock_stop``, now with ``vin_clk`` stopped in mid-line across CORE_RESET with both FIFOs
+       holding entries, and an assertion on each side of both FIFOs (it fires when a side resumes
+       a cycle early)
+     - pass
+   * - R6
+     - The reset table said that each soft reset resets one side of each FIFO, against the rule that
+       a side only ever clears its own pointer through the handshake.
+     - low
+     - The pointers and flush flops see ``rst_n`` only, and the table now says the soft resets flush
+       both FIFOs by the handshake.
+     - interface document, Resets
+     - pass
+   * - R7
+     - In test mode the SPI ``armed`` flop was still set from ``spi_cs_n``, so with CS high it could
+       not shift. The frame logic already took ``rst_n`` alone in test mode.
+     - medium
+     - ``test_mode`` blocks the set, so only ``rst_n`` acts on the flop, which stays a scan flop.
+     - an assertion in the SPI slave, run in ``spi``'s test-mode phase (failed before the fix)
+     - pass
+   * - R8
+     - With Hf odd the last block row has only its first line, so its history words are never
+       written and the clear flag has no good outcome.
+     - medium
+     - FIELD_LINES bit 0 is read-only 0, so Hf is even.
+     - ``spi``, where writes of odd values read back even (failed before the fix)
+     - pass
+   * - R9
+     - The documents said every history read is taken as 0 while the clear flag is set, but only the
+       history-word read (Hold) is, not the spare partial-word read.
+     - low
+     - The documents now name the history-word read only.
+     - specification, Clear flag
+     - pass
+   * - R10
+     - The priority of a set of the clear flag over a clear in the same cycle was not stated.
+     - low
+     - A set wins. The core reset sets the flag through its asynchronous reset, so the RTL already
+       does so, and the late change must keep that order.
+     - specification, Clear flag
      - pass

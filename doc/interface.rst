@@ -127,7 +127,7 @@ Fields
 ------
 
 A field is a run of V = 1 lines, then Hf lines with V = 0, then V = 1 lines, and its F bit tells top
-from bottom. Hf must equal FIELD_LINES and may be at most 540. Live line k = 0 is the field's first
+from bottom. Hf must equal FIELD_LINES, so it is even, and may be at most 540. Live line k = 0 is the field's first
 line with V = 0. The two V = 1 lines after the last active line are the tail lines k = Hf and Hf+1, on
 which port A carries blanking and port B still carries its lines in the active interval.
 
@@ -282,7 +282,8 @@ addr     name           access  reset   bits
 0x00     ID             RO      0xDE15  constant
 0x01     CONTROL        RW      0x0000  [0] CORE_RESET, 1 holds the core datapath in reset.
                                         [1] VIDEO_RESET, 1 holds the video domain in reset
-0x02     FIELD_LINES    RW      540     [9:0] Hf, active lines a field (at most 540)
+0x02     FIELD_LINES    RW      540     [9:0] Hf, active lines a field (at most 540).
+                                        Bit 0 is read-only 0, so a write of 541 reads 540
 0x03     CONSIST        RW      2       [3:0] T, consistency threshold
 0x04     MOTION         RW      2       [2:0] MSHIFT, motion shift
 0x05     STATUS         RO      -       [0] core datapath in reset. [1] video domain in
@@ -410,7 +411,7 @@ Where requests meet
    * - history word, read and write
      - Within a line the read of a word always precedes its write. A block row's partial word is
        written in its first line (h even) and read in its second (h odd). While the clear flag is set
-       every read is taken as 0.
+       the history-word read (Hold) is taken as 0, and the partial-word read is used as read.
    * - history SRAM, back-to-back accesses
      - The SRAM is never accessed in the cycle after a read, and the read data is taken exactly two
        cycles after the read.
@@ -445,20 +446,22 @@ Effects
        ``armed``. Sets the clear flag.
      - SRAM contents
    * - CORE_RESET alone
-     - the core datapath, which is the read side of ``vin_fifo``, ``dei_edi``, motion detector, history
-       controller, blender, the write side of ``vout_fifo``, LINE_CYCLES and FIELD_COUNT. Sets the
-       clear flag.
-     - register file, video domain, SPI. Output line and frame timing continue
+     - the core datapath: ``dei_edi``, motion detector, history controller, blender, LINE_CYCLES and
+       FIELD_COUNT. Sets the clear flag. Both FIFOs are flushed by the handshake, in which the core
+       side clears its own pointers.
+     - register file, video domain, SPI, the FIFO pointers and flush flops (``rst_n`` only). Output
+       line and frame timing continue
    * - VIDEO_RESET alone
-     - the video domain: ``vin_capture``, the write side of ``vin_fifo``, the read side of
-       ``vout_fifo``, ``vout_buffer``, ``vout_format`` and its frame counter
-     - register file, core datapath (which abandons its line on ``in_flush``), clear flag, SPI
+     - the video domain: ``vin_capture``, ``vout_buffer``, ``vout_format`` and its frame counter. Both
+       FIFOs are flushed by the handshake, in which the video side clears its own pointers.
+     - register file, core datapath (which abandons its line on ``in_flush``), clear flag, SPI, the
+       FIFO pointers and flush flops (``rst_n`` only)
    * - SPI frame logic
      - bit count and shift register, while ``spi_cs_n`` is high or ``armed`` is clear
      - write toggle, held address and data (reset by ``rst_n`` only)
 
 ``armed`` is cleared asynchronously while ``rst_n`` is low and set while ``spi_cs_n`` is high, with the
-clear dominant. A frame that ``rst_n`` cuts has no effect, and if ``rst_n`` rises while CS is low the
+clear dominant. In test mode the set is blocked and the frame logic is reset by ``rst_n`` alone. A frame that ``rst_n`` cuts has no effect, and if ``rst_n`` rises while CS is low the
 rest of that frame is ignored. The next frame starts at the next CS fall after CS has been high.
 
 A FIFO whose reader or writer is reset is flushed by a handshake, and neither side ever clears the
@@ -466,6 +469,10 @@ other's pointer. The requesting side stops, raises ``stop`` and waits. The other
 through its synchroniser, stops, clears its own pointer and raises ``ack``. The requesting side
 clears its pointer on seeing ``ack``, and when its request has ended it drops ``stop`` and leaves
 reset. The other side then resumes and drops ``ack``, and a new ``stop`` waits for ``ack`` to be low.
+Each side clears its pointer at least one cycle before it raises ``ack`` or drops ``stop``, and resumes
+only after a further edge of the handshake. A side therefore never runs before its synchronised copy
+of the other pointer has read 0 in an earlier cycle, which leaves a cycle for a pointer bit that
+resolves late. Immediate assertions in both FIFOs check this.
 Both clocks must run for the handshake, so a soft reset never ends while the other domain's clock is
 stopped (STATUS shows it). Under ``rst_n`` both sides are reset together and no handshake is needed.
 A read of STATUS returns the reset bits as sampled within 4 core cycles of its 8th rising SCLK edge, so
@@ -596,5 +603,7 @@ Test pins
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. With ``test_mode`` high the video and
 SPI domains run on ``core_clk`` and the reset synchronisers are bypassed, so ``rst_n`` acts directly.
 With ``test_mode`` and ``scan_en`` high, eight scan chains shift from ``pa_d[7:0]`` to
-``vout_p0[7:0]`` at up to 20 MHz on ``core_clk``, one bit a chain every rising edge. The chains are
+``vout_p0[7:0]`` at up to 20 MHz on ``core_clk``, one bit a chain every rising edge. Every flop's
+asynchronous set and clear then follow ``rst_n`` only. The SPI ``armed`` flop is a scan flop with both,
+and its set from ``spi_cs_n`` is blocked by ``test_mode``, so it shifts with CS at either level. The chains are
 balanced within 10%.

@@ -241,11 +241,14 @@ block (L = 0) is woven from port B, and a block at full motion (L = 15, w = 16) 
 Clear flag
 ----------
 
-Any reset of the core datapath sets the clear flag, and while it is set every history read is taken
-as 0. It is cleared when a field whose line k = 0 was processed, with no FIFO flush since, completes
+Any reset of the core datapath sets the clear flag, and while it is set the history-word read (Hold)
+is taken as 0. The spare partial-word read is used as read, because a block row's second line takes
+part only right after its first line, which wrote that word. The flag is cleared when a field whose line k = 0 was processed, with no FIFO flush since, completes
 the history write of its last history line (h = Hf-1). A field cut short by a flush or by missing lines
 leaves the flag as it was. So every history word has been written by a complete field before any read
-returns it.
+returns it. A set wins over a clear in the same cycle. The core reset sets the flag through the
+flop's asynchronous reset, so it always wins, and the late change must keep that order when it ORs in
+its own set.
 
 Scene cuts and the late change
 ------------------------------
@@ -418,6 +421,8 @@ Motion history memory
 At W = 1920 and Hf = 540 there are 240 x 270 blocks, 16 to a word, which makes 4,050 history words.
 With the 15 spare words for the partials the history uses 4,065 of the 4,096 words in HIST0 and HIST1.
 The address stride stays 15 words a block row for any W, so W is at most 1,920 and Hf at most 540.
+Hf must also be even, because with Hf odd the last block row would have only its first line and its
+history words would never be written. FIELD_LINES therefore holds even values only (bit 0 reads 0).
 
 A block row's first line (h even) reads its 15 history words for Hold and writes 15 spare words. Its
 second line (h odd) reads the 15 history words and the 15 spare words and writes the 15 history words
@@ -659,13 +664,18 @@ The SPI frame logic has no synchroniser, because SCLK does not run between frame
 while ``spi_cs_n`` is high or while a flag ``armed`` is clear. ``armed`` is cleared asynchronously by
 ``rst_n`` low and set while ``spi_cs_n`` is high, with the clear dominant, so after ``rst_n`` only a new
 CS fall starts a frame. The write toggle and the held address and data are reset by ``rst_n`` only.
+In test mode the set of ``armed`` is blocked and the frame logic is reset by ``rst_n``, so scan controls
+both.
 
 No FIFO pointer is ever cleared from the other domain. When one side's domain reset is requested, that
 side stops accessing the FIFO and raises ``stop``. The other side sees it through a synchroniser,
 stops, clears its own pointer synchronously and raises ``ack``. The first side clears its pointer on
 seeing ``ack``, and leaves reset only when its request has ended and ``ack`` is seen. Then ``stop``
-falls, the other side resumes and drops ``ack``, and a new ``stop`` waits for ``ack`` to be low. The
-core pulses ``in_flush`` to ``dei_edi`` when ``vin_fifo`` is flushed. The handshake needs both clocks
+falls, the other side resumes and drops ``ack``, and a new ``stop`` waits for ``ack`` to be low. A side
+resumes only after its synchronised copy of the other pointer has read 0. This holds by the order of
+the handshake, because each side clears its pointer a cycle before it raises ``ack`` or drops ``stop``
+and resumes only after a further handshake edge, so a pointer bit that resolves a cycle late has still
+arrived. The core pulses ``in_flush`` to ``dei_edi`` when ``vin_fifo`` is flushed. The handshake needs both clocks
 running, and its length is derived in the interface document with the reset lengths.
 
 After a flush the ``vin_fifo`` writer drops input until the core side is out of reset and a field's

@@ -68,7 +68,8 @@ module reg_file (
             core_reset  <= spi_wdata[0];
             video_reset <= spi_wdata[1];
           end
-          7'h02: cfg_lines   <= spi_wdata[9:0];
+          // Hf is held even, bit 0 reads 0
+          7'h02: cfg_lines   <= {spi_wdata[9:1], 1'b0};
           7'h03: cfg_consist <= spi_wdata[3:0];
           7'h04: cfg_mshift  <= spi_wdata[2:0];
           default: ;

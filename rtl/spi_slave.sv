@@ -19,6 +19,7 @@ module spi_slave (
 
   logic        armed;
   logic        armed_n;
+  logic        armed_set_n;
   logic        frame_rst_n;
   logic [4:0]  bit_cnt;
   logic        read;
@@ -26,19 +27,28 @@ module spi_slave (
   logic [15:0] shift_out;
 
   // Asynchronous set while CS is high and clear by rst_n, clear dominant. The kit's set/reset scan flop is
-  // instantiated because the library has no plain flop with both.
+  // instantiated because the library has no plain flop with both. In test mode the set is blocked, so
+  // that rst_n alone acts on it and the flop shifts like any other.
+  assign armed_set_n = test_mode || !cs_n;
+
   sg13g2_sdfbbp_1 u_armed (
     .CLK     (sclk),
     .D       (armed),
     .SCD     (1'b0),
     .SCE     (1'b0),
     .RESET_B (rst_n),
-    .SET_B   (!cs_n),
+    .SET_B   (armed_set_n),
     .Q       (armed),
     .Q_N     (armed_n)
   );
 
   assign frame_rst_n = test_mode ? rst_n : (armed && !cs_n);
+
+  always @(posedge sclk) begin
+    if (test_mode) begin
+      assert (armed_set_n) else $error("SPI armed flop set from CS in test mode");
+    end
+  end
 
   // frame logic
   always_ff @(posedge sclk or negedge frame_rst_n) begin

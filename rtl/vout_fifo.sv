@@ -40,6 +40,7 @@ module vout_fifo #(
   logic       wr_full;
   logic       wr_en;
   logic [4:0] wr_ptr_next;
+  logic       wr_settled;
 
   logic [4:0] rd_ptr;
   logic [4:0] rd_gray;
@@ -50,6 +51,7 @@ module vout_fifo #(
   logic       rd_run;
   logic       rd_clear;
   logic [4:0] rd_ptr_next;
+  logic       rd_settled;
 
   function automatic logic [4:0] gray_to_bin(input logic [4:0] g);
     logic [4:0] b;
@@ -165,5 +167,35 @@ module vout_fifo #(
   end
 
   assign rd_data = rd_ptr[3] ? pick8[1] : pick8[0];
+
+  // Flush check. A side that runs again after a flush must have seen the other side's pointer at 0 in
+  // an earlier cycle, which leaves one cycle for a pointer bit that resolves late in its synchroniser.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_settled <= 1'b0;
+    end else begin
+      wr_settled <= !wr_clear && (wr_settled || rd_gray_s == '0);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_run) begin
+      assert (wr_settled) else $error("write side runs before the read pointer reads 0 after a flush");
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_settled <= 1'b0;
+    end else begin
+      rd_settled <= !rd_clear && (rd_settled || wr_gray_s == '0);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_run) begin
+      assert (rd_settled) else $error("read side runs before the write pointer reads 0 after a flush");
+    end
+  end
 
 endmodule

@@ -282,6 +282,7 @@ module almere_dei_tb;
     if (mem[0] != 20'hDE15A) fail_now({"case file tests/cases/", test_name, ".hex missing or not a case file"});
     width = word(1);
     field_lines = word(2);
+    if (field_lines % 2 != 0) fail_now("case file gives an odd FIELD_LINES, which the register cannot hold");
     line_length = word(3);
     shadow_consist = 16'(word(4));
     shadow_motion = 16'(word(5));
@@ -944,14 +945,16 @@ module almere_dei_tb;
       logic [15:0] pattern;
       pattern = i[0] ? 16'hAAAA : 16'h5555;
       spi_write(RegFieldLines, pattern);
-      check_read(RegFieldLines, pattern, 16'h03FF, "FIELD_LINES pattern");
+      check_read(RegFieldLines, pattern & 16'hFFFE, 16'h03FF, "FIELD_LINES pattern");
       spi_write(RegConsist, ~pattern);
       check_read(RegConsist, ~pattern, 16'h000F, "CONSIST pattern");
       spi_write(RegMotion, pattern ^ 16'h0001);
       check_read(RegMotion, pattern ^ 16'h0001, 16'h0007, "MOTION pattern");
     end
     spi_write(RegFieldLines, 16'hFFFF);
-    check_read(RegFieldLines, 16'h03FF, 16'h03FF, "FIELD_LINES all ones");
+    check_read(RegFieldLines, 16'h03FE, 16'h03FF, "FIELD_LINES all ones");
+    spi_write(RegFieldLines, 16'd541);
+    check_read(RegFieldLines, 16'd540, 16'hFFFF, "FIELD_LINES odd value");
 
     // read-only registers ignore writes
     spi_write(RegStatus, 16'h0000);
@@ -1139,6 +1142,9 @@ module almere_dei_tb;
       report("test mode", $sformatf("outputs %05h %05h one edge after rst_n rose, expected blanking", vout_p0,
                                     vout_p1));
     end
+
+    // CS stays high for a while in test mode, which the SPI slave's test-mode assertion needs
+    repeat (4) @(negedge core_clk);
     test_mode = 1'b0;
   endtask
 

@@ -167,6 +167,7 @@ def saturating_port_b(luma, field_lines):
 
 class Case:
     def __init__(self, name, width, field_lines, consist=2, motion=2, seed=1):
+        assert field_lines % 2 == 0, "FIELD_LINES holds even values only"
         self.name = name
         self.width = width
         self.field_lines = field_lines
@@ -718,6 +719,14 @@ def case_clock_stop():
     case.stopped_reset(case.upcoming(2), 100, STOP_CORE_RESET)
     case.add_field(0, *noisy_field(case, 0), sync=True)
     case.add_field(1, *noisy_field(case, 1))
+
+    # Again in mid-line, so that vin_clk stops with entries in both FIFOs and their pointers away
+    # from 0. Each side must see the other's cleared pointer before it resumes, or the next field
+    # would take stale entries.
+    field = case.add_field(0, *noisy_field(case, 0), stop=3)
+    case.stopped_reset(case.line_of(field, 3), case.mid_active(), STOP_CORE_RESET)
+    case.add_field(1, *noisy_field(case, 1), sync=True)
+    case.add_field(0, *noisy_field(case, 0))
     return case
 
 
