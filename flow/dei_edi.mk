@@ -20,7 +20,7 @@ EDI_OPENROAD = EDI_BUILD=$(EDI_BUILD) EDI_PLACE_DENSITY=$(EDI_PLACE_DENSITY) EDI
   openroad -exit -no_init -threads $(EDI_THREADS)
 EDI_COMMON = flow/common/kit.tcl constraints/dei_edi.sdc
 
-.PHONY: edi-synth edi-floorplan edi-place edi-abstract edi-check
+.PHONY: edi-synth edi-floorplan edi-place edi-abstract edi-check edi-cts edi-grt
 
 edi-synth: $(EDI_BUILD)/1_synth.odb
 edi-floorplan: $(EDI_BUILD)/3_pdn.odb
@@ -55,3 +55,12 @@ $(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/4_place.odb flow/dei_edi/abstract.tcl $(E
 
 edi-check: $(EDI_BUILD)/4_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(EDI_BUILD)/4_place.odb
+
+edi-cts: $(EDI_BUILD)/5_cts.odb
+edi-grt: $(EDI_BUILD)/6_grt.odb
+
+$(EDI_BUILD)/5_cts.odb: $(EDI_BUILD)/4_place.odb flow/dei_edi/cts.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/5_cts.log flow/dei_edi/cts.tcl
+
+$(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_grt.log flow/dei_edi/global_route.tcl

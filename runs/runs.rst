@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at the slow corner (slow_1p08V_125C) with 5% derates and
-the full uncertainty, at placement with ideal clocks; no run has reached the clock tree yet. Utilisation is
-the level's own (cells and SRAMs over its core). Overflow and DRC need global and detailed routing, which no
-run has reached.
+the full uncertainty, with ideal clocks at placement and propagated clocks after the tree. Hold after the tree
+is the worse of the slow and fast corners. Utilisation is the level's own (cells and SRAMs over its core).
+Overflow is the global router's total, and DRC needs detailed routing, which no run has reached.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,25 @@ run has reached.
      - not run
      - 11,888
      - 60% (partition as a macro)
+   * - :doc:`04_edi_cts_grt`
+     - dei_edi
+     - 7b134f1 (uncommitted scripts)
+     - clock tree
+     - +1.30
+     - 0
+     - +0.10 (fast)
+     - not run
+     - not run
+     - 31,280
+     - 69%
+   * - :doc:`04_edi_cts_grt`
+     - dei_edi
+     - 7b134f1 (uncommitted scripts)
+     - global route (failed, GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 6,305
+     - not run
+     - 31,280
+     - 69%

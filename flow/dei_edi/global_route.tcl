@@ -1,0 +1,78 @@
+# dei_edi global route, antenna repair, timing on estimated parasitics
+
+source flow/common/kit.tcl
+read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+read_db $::env(EDI_BUILD)/5_cts.odb
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer Metal4
+set ::clock_tree_built 1
+read_sdc constraints/dei_edi.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+unset_case_analysis [get_ports scan_en]
+
+set reports $::env(EDI_BUILD)/reports
+file mkdir $reports
+
+# Clock arrival at the flops' clock pins, late at the slow corner and early at the fast one. Clock gates and
+# SRAMs are left out.
+proc report_register_arrivals {} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  foreach corner {slow fast} times [list [lsort -real $late] [lsort -real $early]] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "register clock arrival %s: %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" $corner \
+      [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+}
+
+# routing resources
+# The same layers and reductions as in global placement. Clock nets keep to Metal4 and Metal5, as the tree
+# was estimated.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Port budgets follow the routed tree.
+source constraints/dei_edi.sdc
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+
+# antennas
+# The margin of 20% leaves room for the detailed router's own wiring, which differs from the guides.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+check_antennas -report_file $reports/6_grt_antennas.rpt
+estimate_parasitics -global_routing
+
+set grt_db $::env(EDI_BUILD)/6_grt.odb
+# supplies of the diodes
+global_connect
+write_guides $::env(EDI_BUILD)/6_grt.guide
+write_db $grt_db
+
+# reports (setup at the slow corner, hold at both)
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} \
+  -digits 3 > $reports/6_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/6_grt_hold.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 > $reports/6_grt_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_grt_electrical.rpt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_register_arrivals
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+report_tns
+report_design_area

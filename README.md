@@ -16,11 +16,11 @@ channel, the output buffer SRAMs along the north edge.
 
 The design is **not signed off**. Both levels are synthesized and placed at full size on the designed
 floorplan; clock trees, routing, GDS and the full `signoff run` are open. Figures below come from commit
-af0de49 unless a row says otherwise.
+37f693e (the partition's RTL and flow are unchanged since af0de49, where it was placed).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | WNS +1.77 ns partition, +0.22 ns chip, TNS 0 | placement, ideal clocks (runs/) |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | WNS +1.77 ns partition, +0.24 ns chip, TNS 0 | placement, ideal clocks (runs/) |
 | hold at the fast corner | met | not measured; -0.36 ns at the partition's SRAM inputs before the tree | placement |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
@@ -29,11 +29,13 @@ af0de49 unless a row says otherwise.
 | core clock insertion / skew | 3.5 ns / 0.6 ns | not measured (no clock tree) | open |
 | output window | 1.0 to 6.5 ns after vout_clk | constrained; not timed on a routed chip | open |
 | static IR drop | 3% per rail (1% partition, 2% chip) | not measured | open |
-| scan | 8 chains, balanced within 10% | partition 680 to 681 flops a chain; chip chains traced pad to pad | placement |
+| scan | 8 chains, balanced within 10% | partition 680 to 681 flops a chain; chip chains traced pad to pad; shift simulation not written | placement |
+| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | RTL |
 | DRC, LVS, antenna | clean | not run | open |
 
-Open items and their figures are in `signoff/pending`. The bench passes all eleven runs; the mutant check
-catches 25 of 30 mutants over all modules (bar 26) and 18 of 20 in control logic.
+Open items and their figures are in `signoff/pending`. The bench passes all twelve runs; the mutant check
+catches 27 of 30 mutants over all modules (bar 26) and 20 of 20 in control logic. The early sign-off
+(`--early`) passes lock, sdc, constrained and exceptions at both levels.
 
 ## Using it
 
@@ -46,7 +48,8 @@ It runs `signoff run signoff/almere_dei.toml --only lock,design,bench,mutants`, 
 an illegal macro, an unconnected supply) and `scripts/check_floorplan.py` (utilisation, halos, pin sides,
 macro orientation, chains, routing layers), and `signoff run --early` on both levels.
 
-Other targets: `make edi-place`, `make edi-abstract`, `make chip-place`, `make picture`,
+Other targets: `make edi-place`, `make edi-abstract`, `make chip-place`, `make picture`, `make reset-x`,
+`make utilisation`,
 `make design-json` (writes `design.json` and `designs/dei_edi.json` from the RTL folders). `THREADS`
 sets the thread count (default 4). `build/` may be a link to a cache folder; a stage is redone when the
 content of its inputs changes.
