@@ -26,7 +26,8 @@ floorplan; clock trees, routing, GDS and the full `signoff run` are open. Figure
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
 | cells | about 30,000 | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15 | synthesis |
 | utilisation | 48% | 49.4% flat at placement, before tree and fill | placement |
-| core clock insertion / skew | 3.5 ns / 0.6 ns | not measured (no clock tree) | open |
+| core clock insertion / skew | 3.5 ns / 0.6 ns | partition tree alone 3.68 to 4.50 ns at its flops (spread 0.82 ns): missed | partition tree, commit 77c4ecb |
+| routing | no overflow | partition global route overflows (6,305, clock nets over the SRAMs) | commit 77c4ecb |
 | output window | 1.0 to 6.5 ns after vout_clk | constrained; not timed on a routed chip | open |
 | static IR drop | 3% per rail (1% partition, 2% chip) | not measured | open |
 | scan | 8 chains, balanced within 10% | partition 680 to 681 flops a chain; chip chains traced pad to pad; shift simulation not written | placement |
