@@ -331,7 +331,7 @@ class Case:
         return path, len(words)
 
 
-# helpers for scenario checks
+# scenario checks
 
 def differs_with_history(case, luma, chroma, port_b, field, history, spare):
     # expected output if the field read the stale history instead of zero

@@ -70,7 +70,7 @@ bench runs in Verilator. The IHP SG13G2 PDK and the ORFS platform are read where
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated test vectors and their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the floorplan, grid, scan, placement and view stages of each level |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and build scripts |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and a record of each run that decided something |
