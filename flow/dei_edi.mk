@@ -5,6 +5,8 @@ EDI_THREADS ?= 4
 EDI_PLACE_DENSITY ?= 0.6
 EDI_TIMING_DRIVEN ?= 1
 EDI_VERILOG ?= $(sort $(wildcard rtl/edi/*.sv))
+# The chip's views come from the placed partition in CI and from the routed one for sign-off.
+EDI_ABSTRACT_SOURCE ?= 4_place
 
 EDI_LOGS = $(EDI_BUILD)/logs
 EDI_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -20,7 +22,7 @@ EDI_OPENROAD = EDI_BUILD=$(EDI_BUILD) EDI_PLACE_DENSITY=$(EDI_PLACE_DENSITY) EDI
   openroad -exit -no_init -threads $(EDI_THREADS)
 EDI_COMMON = flow/common/kit.tcl constraints/dei_edi.sdc
 
-.PHONY: edi-synth edi-floorplan edi-place edi-abstract edi-check edi-cts edi-grt
+.PHONY: edi-synth edi-floorplan edi-place edi-abstract edi-check edi-cts edi-grt edi-route edi-final edi-gds
 
 edi-synth: $(EDI_BUILD)/1_synth.odb
 edi-floorplan: $(EDI_BUILD)/3_pdn.odb
@@ -48,9 +50,9 @@ $(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl $(EDI
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_3_place.log flow/dei_edi/place.tcl
 	QT_QPA_PLATFORM=offscreen $(EDI_OPENROAD) -gui -log $(EDI_LOGS)/4_4_image.log flow/dei_edi/image.tcl
 
-$(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/4_place.odb flow/dei_edi/abstract.tcl $(EDI_COMMON)
+$(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/$(EDI_ABSTRACT_SOURCE).odb flow/dei_edi/abstract.tcl $(EDI_COMMON)
 	for corner in slow typ fast; do \
-	  EDI_CORNER=$$corner $(EDI_OPENROAD) -log $(EDI_LOGS)/5_abstract_$$corner.log flow/dei_edi/abstract.tcl || exit 1; \
+	  EDI_CORNER=$$corner EDI_ABSTRACT_SOURCE=$(EDI_ABSTRACT_SOURCE) $(EDI_OPENROAD) -log $(EDI_LOGS)/5_abstract_$$corner.log flow/dei_edi/abstract.tcl || exit 1; \
 	done
 
 edi-check: $(EDI_BUILD)/4_place.odb
@@ -64,3 +66,17 @@ $(EDI_BUILD)/5_cts.odb: $(EDI_BUILD)/4_place.odb flow/dei_edi/cts.tcl $(EDI_COMM
 
 $(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_grt.log flow/dei_edi/global_route.tcl
+
+edi-route: $(EDI_BUILD)/6_route.odb
+edi-final: $(EDI_BUILD)/6_final.odb
+edi-gds: $(EDI_BUILD)/6_final.gds
+
+$(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_route.log flow/dei_edi/route.tcl
+
+$(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/final.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_final.log flow/dei_edi/final.tcl
+
+# GDS: the flow's own merge of the routed DEF with the cells' and SRAMs' layouts
+$(EDI_BUILD)/6_final.gds: $(EDI_BUILD)/6_final.odb
+	$(EDI_ORFS) do-gds > $(EDI_LOGS)/6_gds.log 2>&1 || { tail -20 $(EDI_LOGS)/6_gds.log; exit 1; }

@@ -5,11 +5,19 @@
 set corner $::env(EDI_CORNER)
 source flow/common/kit.tcl
 read_kit_libraries [list $corner] {RM_IHPSG13_1P_1024x64_c2_bm_bist}
-read_db $::env(EDI_BUILD)/4_place.odb
+set source $::env(EDI_ABSTRACT_SOURCE)
+read_db $::env(EDI_BUILD)/$source.odb
 set dei_edi_views 1
+if {$source eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/dei_edi.sdc
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  read_spef $::env(EDI_BUILD)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The chip's clock latency reaches the partition pin, so the model carries none of its own source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -9,6 +9,7 @@ export SYNTH_HDL_FRONTEND = slang
 # line-store SRAMs (Liberty from the PDK, whose output capacitance limits are readable)
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB)_typ_1p20V_25C.lib

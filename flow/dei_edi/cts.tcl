@@ -38,10 +38,11 @@ proc clock_gate_above {inst} {
 }
 
 # Clock arrival at the flops' clock pins, late at the slow corner and early at the fast one. Clock gates and
-# SRAMs are left out.
+# SRAMs are left out. Returns the mean arrival at each corner.
 proc report_register_arrivals {} {
   set late {}
   set early {}
+  set means {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
@@ -53,14 +54,17 @@ proc report_register_arrivals {} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts [format "register clock arrival %s: %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" $corner \
       [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+    lappend means $corner $mean
   }
+  return $means
 }
 
-# clock gate split
-# Synthesis gives each enable one gate, and the largest drive 1,847 and 1,035 flops spread over the whole core.
-# A tree that size comes out 0.8 ns deeper at one end than at the other. Each gate with more than 200 flops
-# is copied, and its flops are shared out by location (halved across the longer side until no group is over
-# the limit), so that every gate drives one compact group.
+# clock gate copies
+# Synthesis gives each enable one gate, and the largest drive 1,847 and 1,035 flops over the whole core.
+# Below such a gate the tree came out 0.8 ns deeper at one end than at the other, and the gated branches
+# could only be balanced by delaying the rest. Each gate is copied down to one copy for every group of at
+# most eight flops (halved across the longer side), so that the gates become the tree's last stage and
+# every flop sits the same two cells below one balanced tree.
 proc split_sinks {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -80,15 +84,31 @@ proc split_sinks {sinks limit} {
     lappend keyed [list [lindex [[$sink getInst] getLocation] $index] $sink]
   }
   set ordered {}
+  set coordinates {}
   foreach entry [lsort -integer -index 0 $keyed] {
     lappend ordered [lindex $entry 1]
+    lappend coordinates [lindex $entry 0]
   }
+  # A group that spans separate clusters of flops is cut at its widest gap, if that is over 50 um, and
+  # otherwise in half.
   set half [expr {[llength $ordered] / 2}]
+  set widest 0
+  for {set index 1} {$index < [llength $coordinates]} {incr index} {
+    set gap [expr {[lindex $coordinates $index] - [lindex $coordinates [expr {$index - 1}]]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  if {$widest > 50 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    set half $cut
+  }
   return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $limit] \
             [split_sinks [lrange $ordered $half end] $limit]]
 }
 
-set gate_limit 200
+set gate_limit 8
+set gate_copies {}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -135,7 +155,10 @@ foreach gate $gates {
     $driver setPlacementStatus PLACED
     incr copy
   }
-  puts "[$gate getName]: [llength $sinks] flops on $copy gates"
+  dict incr ::gate_copies [$gate getName] $copy
+}
+dict for {name copies} $gate_copies {
+  puts "$name: $copies copies"
 }
 detailed_placement
 
@@ -185,13 +208,178 @@ foreach sram $srams {
 }
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most eight sinks. The groups under
-# the gates span 100 to 200 um, and at a longer buffer distance their short H-tree levels got no buffers,
-# which left a root driving 32 leaves. The trunks' double-spacing rule crowded Metal4 and Metal5 so that global
-# routing had not settled after 17 minutes, so the tree gets none.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 50 -repair_clock_nets -apply_ndr none
+# The tree is built here rather than by the tree builder, whose separate trees for the gates and for the
+# ungated flops came out 1.5 ns apart, with up to 13 buffers between the pin and a gate. A trunk of large
+# buffers runs from the clk pin through the south-west channel into the square, and from there a tree of
+# equal depth splits the leaves by location, each buffer at the middle of the leaves that it serves. Every
+# flop is then the same number of cells below the pin. The leaves are the gate copies and, for the ungated
+# flops, small buffers that stand in for a gate.
+set clock_net [[$block findBTerm clk] getNet]
+set leaves {}
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend leaves $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend ungated $iterm
+  }
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc clock_buffer {master name} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $buffer
+}
+
+# leaf buffers
+# The gate's weak output made its delay follow its load, from 0.18 to 0.40 ns over one to eight flops. A
+# buffer under each gate drives the flops, so that every gate sees the same single input. The ungated flops
+# get the same pair, with a small buffer in the gate's place.
+proc add_leaf_buffer {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set buffer [clock_buffer sg13g2_buf_8 clkleaf_[incr ::clock_buffers]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+  }
+  [$buffer findITerm A] connect $net
+  place_at $buffer {*}[centroid $sinks]
+  return $buffer
+}
+
+foreach iterm $leaves {
+  set gate [$iterm getInst]
+  set buffer [add_leaf_buffer [[$gate findITerm GCLK] getNet]]
+  place_at $gate {*}[$buffer getLocation]
+}
+foreach group [split_sinks $ungated $gate_limit] {
+  set buffer [clock_buffer sg13g2_buf_2 clkgate_[incr clock_buffers]]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm X] getNet]
+  }
+  set leaf [add_leaf_buffer [[$buffer findITerm X] getNet]]
+  place_at $buffer {*}[$leaf getLocation]
+  lappend leaves [$buffer findITerm A]
+}
+
+# Split into a given number of parts of near-equal count, each cut across the longer side.
+proc split_parts {iterms parts} {
+  if {$parts <= 1} {
+    return [list $iterms]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lmap entry [lsort -real -index [expr {$across >= $up ? 0 : 1}] $keyed] {lindex $entry 2}]
+  set lower [expr {$parts / 2}]
+  set cut [expr {round([llength $ordered] * double($lower) / $parts)}]
+  return [concat [split_parts [lrange $ordered 0 [expr {$cut - 1}]] $lower] \
+            [split_parts [lrange $ordered $cut end] [expr {$parts - $lower}]]]
+}
+
+# One buffer over a set of leaves; returns its input pin. A buffer at level l serves up to 8^(depth - l) leaves.
+proc build_level {iterms level depth} {
+  set master [lindex {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8} $level]
+  set buffer [clock_buffer $master clktree_${level}_[incr ::clock_buffers]]
+  set net [[$buffer findITerm X] getNet]
+  place_at $buffer {*}[centroid $iterms]
+  if {$level == $depth - 1} {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  } else {
+    set below [expr {8 ** ($depth - $level - 1)}]
+    set parts [expr {max(2, min(8, int(ceil([llength $iterms] / double($below)))))}]
+    foreach part [split_parts $iterms $parts] {
+      [build_level $part [expr {$level + 1}] $depth] connect $net
+    }
+  }
+  return [$buffer findITerm A]
+}
+
+foreach iterm $leaves {
+  $iterm disconnect
+}
+set depth [expr {int(ceil(log([llength $leaves]) / log(8)))}]
+set root [build_level $leaves 0 $depth]
+puts "clock tree: [llength $leaves] leaves, $depth levels, [llength $ungated] ungated flops"
+
+# trunk
+# From the pin it climbs the south-west corner, crosses the channel between the west and south SRAMs into the
+# square, and runs to the root. Buffers stand at the bends and at most 450 um apart.
+set outlines {}
+foreach sram $srams {
+  lappend outlines [$sram getBBox]
+}
+set west [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $outlines] 0]
+set south [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $outlines] 0]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set entry_x [expr {[$south xMin] + ($halo + 20.0) * $dbu}]
+set entry_y [expr {[$south yMax] + ($halo + 20.0) * $dbu}]
+lassign [pin_centre $root] root_x root_y
+set bends [list [list $pin_x [expr {[$pin_box yMax] + 10.0 * $dbu}]] [list $pin_x $entry_y] \
+             [list $entry_x $entry_y] [list $entry_x $root_y]]
+set step [expr {450.0 * $dbu}]
+set stops {}
+foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
+  lappend stops $from
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
+    lappend stops [list [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
+                        [expr {$y0 + ($y1 - $y0) * $index / double($count)}]]
+  }
+}
+lappend stops [lindex $bends end]
+set feed $root
+foreach stop [lreverse $stops] {
+  set buffer [clock_buffer sg13g2_buf_16 clktrunk_[incr clock_buffers]]
+  $feed connect [[$buffer findITerm X] getNet]
+  place_at $buffer {*}$stop
+  set feed [$buffer findITerm A]
+}
+$feed connect $clock_net
+puts "clock trunk: [llength $stops] buffers"
 
 # SRAM clock buffers, one at each SRAM's clock pin
 foreach sram $srams gate $read_gates {
@@ -218,65 +406,15 @@ foreach sram $srams gate $read_gates {
   puts "[$sram getName] clocked from [$gate getName]"
 }
 
-# gates beside their trees
-# A gate drives its tree's root buffer alone, but far from it the gate's weak output took up to 0.8 ns at the
-# slow corner. Each gate goes next to its root; the buffer that feeds it drives the longer wire instead.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      $gate setLocation {*}[[$iterm getInst] getLocation]
-    }
-  }
-}
 detailed_placement
-
-# latency balance
-# The tree builder pads each gate's branch from its own delay model, and left the groups' mean arrivals 1 ns
-# apart at the slow corner. Each group's mean is measured here, and buffers go in front of the gate until it
-# is within one buffer of the latest group. Two rounds are enough, since a buffer adds about the same delay
-# wherever it stands.
-proc group_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set gate [clock_gate_above $inst]
-    if {$gate ne ""} {
-      dict lappend arrivals $gate [get_property $pin arrival_max_rise]
-    }
-  }
-  return [dict map {gate times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-}
-
 set_propagated_clock [all_clocks]
-set delay_cell sg13g2_buf_2
-set step 0.1
-for {set round 1} {$round <= 2} {incr round} {
+if {[info exists ::env(EDI_CTS_TRIAL)]} {
   estimate_parasitics -placement
-  set means [group_arrivals]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set added 0
-  dict for {gate mean} $means {
-    set count [expr {int(($target - $mean) / $step + ($round == 1 ? 0.0 : 0.5))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set number [incr ::delay_buffers]
-      set location [lmap value [$gate getLocation] {expr {$value / double($dbu)}}]
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$gate getName]/CLK] -location $location \
-        -buffer_name clkdelay_$number -net_name clkdelay_net_$number
-      incr added
-    }
-  }
-  puts [format "latency balance, round %d: latest group %.3f ns, %d buffers added" $round $target $added]
+  report_register_arrivals
+  report_clock_skew -setup -scenes slow
+  write_db $::env(EDI_CTS_TRIAL)
+  exit
 }
-detailed_placement
 
 # constraints with the built tree
 # Port budgets count from the registers' mean clock arrival, which exists only now. The SDC sets scan_en
@@ -342,7 +480,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cts -out_file $reports/5_cts_tree.rpt
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
-report_register_arrivals
+# The chip's tree allows for this latency from the clk pin to the flops.
+set latency [open $reports/clock_latency.txt w]
+dict for {corner mean} [report_register_arrivals] {
+  puts $latency [format "%s %.3f" $corner $mean]
+}
+close $latency
 foreach sram $srams {
   set pin [get_pins [$sram getName]/A_CLK]
   puts [format "%s clock arrival: slow %.3f, fast %.3f" [$sram getName] [get_property $pin arrival_max_rise] \

@@ -32,6 +32,24 @@ proc report_register_arrivals {} {
   }
 }
 
+# boundary diodes
+# The chip's wires to the partition's inputs are not seen here, and its abstract carries no antenna
+# values, so each input gets a diode beside its pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master diode_[$bterm getName]]
+  [$diode findITerm A] connect [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+
 # routing resources
 # The same layers and reductions as in global placement. Clock nets keep to Metal4 and Metal5, as the tree
 # was estimated.
