@@ -1,0 +1,57 @@
+# Flat timing of both levels in OpenSTA, and core_clk insertion and skew from it
+
+FLAT_EDI_NETLIST ?= build/dei_edi/6_final.v
+FLAT_CHIP_NETLIST ?= build/almere_dei/6_final.v
+FLAT_DIR ?= build/flat_timing
+FLAT_THREADS ?= 2
+FLAT_CLOCKS ?= propagated
+FLAT_PATHS ?= 10
+
+# Parasitics from each level's sign-off run. FLAT_SPEF=no times without them, and every figure is then an estimate.
+FLAT_SPEF ?= yes
+EDI_SPEF_SLOW ?= build/signoff/dei_edi/parasitics/slow_1p08V_125C.spef
+EDI_SPEF_FAST ?= build/signoff/dei_edi/parasitics/fast_1p32V_m40C.spef
+CHIP_SPEF_SLOW ?= build/signoff/almere_dei/parasitics/slow_1p08V_125C.spef
+CHIP_SPEF_FAST ?= build/signoff/almere_dei/parasitics/fast_1p32V_m40C.spef
+
+CLOCK_INSERTION_MAX_NS ?= 3.5
+CLOCK_SKEW_MAX_NS ?= 0.6
+
+FLAT_ENV = FLAT_EDI_NETLIST=$(FLAT_EDI_NETLIST) FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_DIR=$(FLAT_DIR) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS)
+ifneq ($(FLAT_SPEF),no)
+FLAT_ENV += EDI_SPEF_SLOW=$(EDI_SPEF_SLOW) EDI_SPEF_FAST=$(EDI_SPEF_FAST) \
+  CHIP_SPEF_SLOW=$(CHIP_SPEF_SLOW) CHIP_SPEF_FAST=$(CHIP_SPEF_FAST)
+endif
+FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
+
+.PHONY: flat-timing clock-insertion
+
+# every mode and corner is timed before the verdict, each in its own session
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep '^FLAT' $$log; \
+	    if [ $$status -ne 0 ]; then \
+	      failed=1; \
+	      grep -Eq "^FLAT ($$mode $$corner FAIL|ERROR)" $$log || { echo "FLAT $$mode $$corner did not finish:"; tail -5 $$log; }; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+clock-insertion:
+	@mkdir -p $(FLAT_DIR)
+	@$(FLAT_ENV) CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+	  $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT_DIR)/clock_insertion.log 2>&1; \
+	status=$$?; \
+	grep '^CLOCK' $(FLAT_DIR)/clock_insertion.log; \
+	if [ $$status -ne 0 ] && ! grep -Eq '^CLOCK (FAIL|ERROR)' $(FLAT_DIR)/clock_insertion.log; then \
+	  echo "CLOCK did not finish:"; tail -5 $(FLAT_DIR)/clock_insertion.log; \
+	fi; \
+	exit $$status

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Writes one SPEF for the whole chip from the chip's and the partition's own SPEF.
+
+OpenSTA keeps the parasitics of a net that crosses a hierarchical pin apart on each side, and a driver then
+sees neither side's wire. Here each partition net that reaches a port is joined to the chip net on that pin,
+so the crossing nets are one RC network, and every other partition net is renamed under the instance.
+
+Usage: spef_merge.py CHIP.spef PARTITION.spef INSTANCE OUT.spef
+"""
+import re
+import sys
+
+MAPPED = re.compile(r"\*(\d+)")
+UNESCAPED_DIVIDER = re.compile(r"(?<!\\)/")
+
+
+class Spef:
+    def __init__(self, path):
+        self.header = []
+        self.ports = []
+        self.nets = []
+        self.names = {}
+        self.units = {}
+        section = "header"
+        net = None
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "*NAME_MAP":
+                    section = "names"
+                elif key == "*PORTS":
+                    section = "ports"
+                elif key == "*D_NET":
+                    net = {"name": self.expand(words[1]), "conn": [], "cap": [], "res": []}
+                    self.nets.append(net)
+                elif key in ("*CONN", "*CAP", "*RES"):
+                    section = key[1:].lower()
+                elif key == "*END":
+                    net = None
+                elif key == "*R_NET" or key == "*INDUC":
+                    sys.exit(f"SPEF ERROR {path}: {key} is not handled")
+                elif net is not None:
+                    net[section].append([self.expand(word) if MAPPED.match(word) else word for word in words])
+                elif section == "names":
+                    self.names[key[1:]] = words[1]
+                elif section == "ports" and (MAPPED.fullmatch(key) or not key.startswith("*")):
+                    self.ports.append([self.expand(key)] + words[1:])
+                else:
+                    self.header.append(line)
+                    if key.endswith("_UNIT"):
+                        self.units[key] = words[1:]
+        if not self.nets:
+            sys.exit(f"SPEF ERROR {path}: no nets")
+
+    def expand(self, word):
+        return MAPPED.sub(lambda match: self.names[match.group(1)], word)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def write_net(out, name, conn, cap, res):
+    total = sum(float(row[-1]) for row in cap)
+    out.write(f"\n*D_NET {name} {total:.6g}\n*CONN\n")
+    out.writelines(" ".join(row) + "\n" for row in conn)
+    out.write("*CAP\n")
+    out.writelines(f"{index} {' '.join(row[1:])}\n" for index, row in enumerate(cap, 1))
+    out.write("*RES\n")
+    out.writelines(f"{index} {' '.join(row[1:])}\n" for index, row in enumerate(res, 1))
+    out.write("*END\n")
+
+
+def main():
+    chip_path, edi_path, instance, out_path = sys.argv[1:5]
+    chip = Spef(chip_path)
+    edi = Spef(edi_path)
+    if chip.units != edi.units:
+        sys.exit(f"SPEF ERROR units differ: {chip.units} and {edi.units}")
+
+    # chip nets on the instance's pins, by port name
+    pin_prefix = instance + ":"
+    chip_net_of_port = {}
+    for net in chip.nets:
+        for row in net["conn"]:
+            if row[0] == "*I" and row[1].startswith(pin_prefix):
+                chip_net_of_port[plain(row[1][len(pin_prefix):])] = net
+
+    # The partition's flat names hold '/' of their own, escaped so that only the instance is a level
+    def inner(node):
+        return instance + "/" + UNESCAPED_DIVIDER.sub(r"\\/", node)
+
+    # partition nets, renamed under the instance or joined to the chip net on their port
+    joined = {}
+    separate = []
+    edi_ports = {plain(row[0]) for row in edi.ports}
+    for net in edi.nets:
+        ports = [row[1] for row in net["conn"] if row[0] == "*P"]
+        if not ports:
+            separate.append(net)
+            continue
+        outside = {id(chip_net_of_port[plain(port)]) for port in ports if plain(port) in chip_net_of_port}
+        if not outside:
+            separate.append(net)
+        elif len(outside) == 1:
+            joined.setdefault(outside.pop(), []).append((net, ports))
+        else:
+            sys.exit(f"SPEF ERROR partition net {net['name']} reaches {len(outside)} chip nets")
+
+    unmatched = edi_ports - set(chip_net_of_port)
+    if unmatched:
+        print(f"SPEF note: {len(unmatched)} partition ports have no chip net (for example {sorted(unmatched)[0]})")
+
+    with open(out_path, "w") as out:
+        out.writelines(chip.header)
+        if chip.ports:
+            out.write("\n*PORTS\n")
+            out.writelines(" ".join(row) + "\n" for row in chip.ports)
+
+        for net in chip.nets:
+            parts = joined.get(id(net), [])
+            if not parts:
+                write_net(out, net["name"], net["conn"], net["cap"], net["res"])
+                continue
+            # each port becomes one internal node of the chip net, numbered above the net's own nodes
+            numbers = [int(word.rsplit(":", 1)[1]) for row in net["cap"] + net["res"] for word in row[1:-1]
+                       if word.startswith(net["name"] + ":") and word.rsplit(":", 1)[1].isdigit()]
+            next_number = max(numbers, default=0) + 1
+            junction = {}
+            for _, ports in parts:
+                for port in ports:
+                    junction[plain(port)] = f"{net['name']}:{next_number}"
+                    next_number += 1
+
+            def outer_node(word):
+                if word.startswith(pin_prefix) and plain(word[len(pin_prefix):]) in junction:
+                    return junction[plain(word[len(pin_prefix):])]
+                return word
+
+            def inner_node(word):
+                return junction[plain(word)] if plain(word) in junction else inner(word)
+
+            conn = [row for row in net["conn"] if not (row[0] == "*I" and outer_node(row[1]) != row[1])]
+            cap = [[row[0]] + [outer_node(word) for word in row[1:-1]] + [row[-1]] for row in net["cap"]]
+            res = [[row[0]] + [outer_node(word) for word in row[1:-1]] + [row[-1]] for row in net["res"]]
+            for part, _ in parts:
+                conn += [[row[0], inner(row[1])] + row[2:] for row in part["conn"] if row[0] == "*I"]
+                cap += [[row[0]] + [inner_node(word) for word in row[1:-1]] + [row[-1]] for row in part["cap"]]
+                res += [[row[0]] + [inner_node(word) for word in row[1:-1]] + [row[-1]] for row in part["res"]]
+            write_net(out, net["name"], conn, cap, res)
+
+        # a port that the chip leaves open keeps its node on the instance's pin
+        def separate_node(word):
+            return f"{pin_prefix}{word}" if plain(word) in edi_ports else inner(word)
+
+        for net in separate:
+            conn = [[row[0], separate_node(row[1])] + row[2:] for row in net["conn"]]
+            cap = [[row[0]] + [separate_node(word) for word in row[1:-1]] + [row[-1]] for row in net["cap"]]
+            res = [[row[0]] + [separate_node(word) for word in row[1:-1]] + [row[-1]] for row in net["res"]]
+            write_net(out, inner(net["name"]), conn, cap, res)
+
+    print(f"SPEF merged {len(chip.nets)} chip nets and {len(edi.nets)} partition nets, "
+          f"{sum(len(parts) for parts in joined.values())} of them joined at the partition's pins")
+
+
+if __name__ == "__main__":
+    main()
