@@ -75,3 +75,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 31,280
      - 69%
+   * - :doc:`07_flat_timing`
+     - both levels, flat
+     - 86b13ea (databases of 5337e06)
+     - placement
+     - +0.14
+     - 0
+     - -0.37 (before the tree)
+     - not run
+     - not run
+     - 39,570 (pad ring included)
+     - not measured
