@@ -20,7 +20,7 @@ all: edi-abstract chip-place
 test: bench edi-ci edi-early chip-early
 
 bench:
-	signoff run signoff/almere_dei.toml --only lock,design,bench,mutants
+	signoff run signoff/almere_dei.toml --only lock,design,bench,mutants,coverage
 
 design-json:
 	python3 scripts/design_json.py
