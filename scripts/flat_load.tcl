@@ -141,7 +141,9 @@ if {$edi_spef eq "" && $chip_spef eq ""} {
   if {[catch {exec python3 [file dirname [info script]]/spef_merge.py $chip_spef $edi_spef u_edi $merged} message]} {
     fail "SPEF merge: $message"
   }
-  puts "$tag $message"
+  foreach line [split $message "\n"] {
+    puts "$tag $line"
+  }
   read_spef $merged
   file delete $merged
 

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Writes one SPEF for the whole chip from the chip's and the partition's own SPEF.
-
-OpenSTA keeps the parasitics of a net that crosses a hierarchical pin apart on each side, and a driver then
-sees neither side's wire. Here each partition net that reaches a port is joined to the chip net on that pin,
-so the crossing nets are one RC network, and every other partition net is renamed under the instance.
-
-Usage: spef_merge.py CHIP.spef PARTITION.spef INSTANCE OUT.spef
-"""
+"""Joins a partition's SPEF into the chip's: spef_merge.py CHIP.spef PARTITION.spef INSTANCE OUT.spef"""
 import re
 import sys
 
@@ -75,7 +68,9 @@ def write_net(out, name, conn, cap, res):
 
 
 def main():
-    chip_path, edi_path, instance, out_path = sys.argv[1:5]
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    chip_path, edi_path, instance, out_path = sys.argv[1:]
     chip = Spef(chip_path)
     edi = Spef(edi_path)
     if chip.units != edi.units:
@@ -94,6 +89,8 @@ def main():
         return instance + "/" + UNESCAPED_DIVIDER.sub(r"\\/", node)
 
     # partition nets, renamed under the instance or joined to the chip net on their port
+    # OpenSTA keeps the parasitics of a net apart on each side of a hierarchical pin, and the driver then sees
+    # neither side's wire, so a net that reaches a port is written as part of the chip net on that pin.
     joined = {}
     separate = []
     edi_ports = {plain(row[0]) for row in edi.ports}
