@@ -18,7 +18,9 @@ Read with ``read_spef -path u_edi``, OpenSTA keeps the two parts of a net that c
 apart, and the driver then sees neither side's wire. ``report_parasitic_annotation`` showed 148 partly
 annotated drivers, exactly the crossing nets. The two SPEF files are now joined at the partition's pins into
 one before they are read (``scripts/spef_merge.py``), and the session fails if any loaded net is left without
-parasitics.
+parasitics. With the same parasitics, a path inside the partition (``u_ls0`` to ``u_line_store/pins[48]``)
+arrives at 8.012 ns both flat and in the partition timed alone, so the renamed partition nets read back
+unchanged.
 
 The functional scan constraints bound the chain links into the partition with ``-to u_edi/scan_in*``. In a
 hierarchical netlist those are no endpoints (Warning 1551), so the links were timed as full vin_clk to
