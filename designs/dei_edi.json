@@ -25,6 +25,10 @@
   "bench": {
     "top": "almere_dei_tb",
     "files": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v",
       "rtl/almere_dei.sv",
       "rtl/blender.sv",
       "rtl/clock_mux.sv",
@@ -53,7 +57,18 @@
     "seconds": 40,
     "instance": "dut.u_edi",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pictures",
+      "+test=spi",
+      "+test=reset_core",
+      "+test=reset_video",
+      "+test=reset_chip",
+      "+test=cut_field",
+      "+test=video_after_core",
+      "+test=reset_sweep_a",
+      "+test=reset_sweep_b",
+      "+test=frame_wrap",
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,6 +58,15 @@ chip = {
     "lineage": {"kind": "own", "documents": []},
 }
 
+# The partition is tested inside the chip bench, whose other macros and pads take the kit's models here,
+# because the partition's configuration names only its own SRAM.
+kit_models = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v",
+]
+
 edi = {
     "top": "dei_edi",
     "files": edi_files,
@@ -66,12 +75,12 @@ edi = {
     "reset": {"port": "rst_n", "active": "low", "sync": False},
     "bench": {
         "top": bench_top,
-        "files": chip_files + bench_files,
+        "files": kit_models + chip_files + bench_files,
         "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
         "instance": "dut.u_edi",
-        "plusargs": ["+test=workload"],
+        "plusargs": plusargs,
     },
     "spec": "doc/spec.rst",
     "model": "model/dei_model.py",
