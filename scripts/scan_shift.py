@@ -368,7 +368,8 @@ class Tracer:
         while True:
             if len(following) != 1:
                 names = ", ".join(f"{kind} {name}" for kind, name, _, _ in following) or "nothing"
-                raise NetlistError(f"{label}: net {net} after {len(steps)} elements feeds {names}")
+                where = f"{steps[-1][1]}, element {len(steps)}," if steps else f"net {net}"
+                raise NetlistError(f"{label}: {where} feeds {names}")
             kind, name, extra, inverted = following[0]
             if (kind, name) in visited:
                 raise NetlistError(f"{label}: closes a loop at {name}")
@@ -377,9 +378,9 @@ class Tracer:
                 steps.append((kind, name, self.masters[level][name]))
                 following = []
                 for pin in ("Q", "Q_N"):
-                    net = self.output_net(level, name, pin)
-                    if net:
-                        following += self.successors(level, net, inverted ^ (pin == "Q_N"))
+                    output = self.output_net(level, name, pin)
+                    if output:
+                        following += self.successors(level, output, inverted ^ (pin == "Q_N"))
             elif kind == "select":
                 net = extra
                 following = self.successors(level, net, inverted)
@@ -431,24 +432,36 @@ class Tracer:
 
 
 def trace(chip_path, edi_path, target):
+    """Trace every chain. A broken chain is recorded, and the simulation still runs, so that its
+    response shows where the shift stops."""
     tracer = Tracer(chip_path, edi_path)
-    chains = [tracer.chain(index) for index in range(CHAINS)]
-    for chain in chains:
-        print("scan_shift: traced chain {chain}: {flops} flops ({chip_flops} chip, {edi_flops} partition), "
-              "{lockup_latches} lockup latches, {start} to {end}".format(**chain))
-    # every scan flop of both netlists on exactly one chain
-    for level, label in ((tracer.chip, "chip"), (tracer.edi, "partition")):
-        flops = [name for master, name, pins in level.module.instances if kind_of(master) == "flop"]
-        counted = sum(chain["chip_flops" if label == "chip" else "edi_flops"] for chain in chains)
-        if counted != len(flops):
-            raise NetlistError(f"{label}: {len(flops)} scan flops, {counted} on the chains")
-    json.dump({"chip": chip_path, "edi": edi_path, "chains": chains}, open(target, "w"), indent=1)
+    chains = []
+    errors = []
+    for index in range(CHAINS):
+        try:
+            chain = tracer.chain(index)
+            print("scan_shift: traced chain {chain}: {flops} flops ({chip_flops} chip, {edi_flops} partition), "
+                  "{lockup_latches} lockup latches, {start} to {end}".format(**chain))
+        except NetlistError as error:
+            chain = {"chain": index, "error": str(error)}
+            print(f"scan_shift: FAIL, {error}")
+        chains.append(chain)
+
+    # every scan flop of both netlists on a chain
+    if not any("error" in chain for chain in chains):
+        for level, key, label in ((tracer.chip, "chip_flops", "chip"), (tracer.edi, "edi_flops", "partition")):
+            flops = sum(kind_of(master) == "flop" for master, name, pins in level.module.instances)
+            counted = sum(chain[key] for chain in chains)
+            if counted != flops:
+                errors.append(f"{label}: {flops} scan flops, {counted} on the chains")
+                print(f"scan_shift: FAIL, {errors[-1]}")
+    json.dump({"chip": chip_path, "edi": edi_path, "chains": chains, "errors": errors}, open(target, "w"), indent=1)
 
 
 # verdict
 
 def check(trace_path, log_path):
-    chains = json.load(open(trace_path))["chains"]
+    traced = json.load(open(trace_path))
     results = {}
     done = False
     for line in open(log_path):
@@ -465,20 +478,32 @@ def check(trace_path, log_path):
     if not done or sorted(results) != list(range(CHAINS)):
         raise NetlistError(f"{log_path}: {len(results)} of {CHAINS} chain results, end {'seen' if done else 'missing'}")
 
-    failures = 0
-    lengths = [chain["flops"] for chain in chains]
-    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-    for chain in chains:
+    failures = len(traced["errors"])
+    lengths = []
+    for chain in traced["chains"]:
         result = results[chain["chain"]]
-        passed = (result["length"] == chain["flops"] and result["mismatches"] == 0 and result["bits"] > 0)
+        shift = ("shift_length {length} bits {bits} mismatches {mismatches} (random {random}, zeros {zeros}, "
+                 "ones {ones}, after reset {reset})").format(**result)
+        if "error" in chain:
+            passed = False
+            print(f"FIGURE scan_chain_{chain['chain']} flops not traced, {shift} FAIL")
+        else:
+            passed = result["length"] == chain["flops"] and result["mismatches"] == 0 and result["bits"] > 0
+            lengths.append(chain["flops"])
+            print("FIGURE scan_chain_{chain} flops {flops} chip {chip_flops} partition {edi_flops} "
+                  "lockups {lockup_latches} {shift} {verdict}".format(**chain, shift=shift,
+                                                                      verdict="PASS" if passed else "FAIL"))
         failures += not passed
-        print("FIGURE scan_chain_{chain} flops {flops} chip {chip_flops} partition {edi_flops} lockups {lockup_latches} "
-              "shift_length {length} bits {bits} mismatches {mismatches} (random {random}, zeros {zeros}, ones {ones}, "
-              "after reset {reset}) {verdict}".format(**chain, **result, verdict="PASS" if passed else "FAIL"))
-    balanced = spread <= SPREAD_PCT
+
+    if len(lengths) == CHAINS:
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        balanced = spread <= SPREAD_PCT
+        print(f"FIGURE scan_balance {min(lengths)} to {max(lengths)} flops, spread {spread:.1f}% "
+              f"(limit {SPREAD_PCT:.0f}%) {'PASS' if balanced else 'FAIL'}")
+    else:
+        balanced = False
+        print(f"FIGURE scan_balance not measured, {CHAINS - len(lengths)} chains not traced FAIL")
     failures += not balanced
-    print(f"FIGURE scan_balance {min(lengths)} to {max(lengths)} flops, spread {spread:.1f}% "
-          f"(limit {SPREAD_PCT:.0f}%) {'PASS' if balanced else 'FAIL'}")
     print(f"scan_shift: {'PASS' if failures == 0 else 'FAIL'}")
     return failures == 0
 

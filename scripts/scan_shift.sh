@@ -35,10 +35,11 @@ python3 scripts/scan_shift.py trace "$CHIP_NETLIST" "$EDI_NETLIST" "$BUILD/trace
 
 # compile
 # The SRAM models are read in their FUNCTIONAL form, since Verilator drops the delayed signals of timing checks.
+# The C++ is built without optimisation: at this size that takes a third of the time, and the shift runs in seconds.
 start=$SECONDS
 verilator --binary --timing --build-jobs "$THREADS" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-ASSIGNIN \
   --x-assign unique --x-initial unique --timescale 1ns/1ps -DFUNCTIONAL \
-  --top-module scan_shift_tb -Mdir "$BUILD/obj" -o scan_shift \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module scan_shift_tb -Mdir "$BUILD/obj" -o scan_shift \
   tests/scan_shift_tb.sv tests/scan_shift_cells.v "$BUILD/cells.v" \
   "$CHIP_NETLIST" "$EDI_NETLIST" \
   "$KIT/sg13g2_io/verilog/sg13g2_io.v" \

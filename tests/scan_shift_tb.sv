@@ -111,7 +111,13 @@ module scan_shift_tb;
     counts["zeros"] = 0;
     counts["ones"] = 0;
     counts["reset"] = 0;
-    if (length > 0) begin
+    if (length < 0) begin
+      int ones;
+      ones = 0;
+      for (int cycle = 0; cycle < Cycles; cycle++) ones += int'(response[cycle][chain]);
+      $display("chain %0d: no delay up to %0d repeats the stimulus; the response holds %0d ones in %0d bits",
+               chain, MaxLength, ones, Cycles);
+    end else begin
       for (int cycle = 0; cycle < Cycles; cycle++) begin
         logic expected;
         string kind;
