@@ -86,3 +86,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 39,570 (pad ring included)
      - not measured
+   * - :doc:`06_scan_shift`
+     - both levels, shift simulation
+     - 9784404 (netlists of 5337e06)
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,691 scan flops in 8 chains
+     - not measured
