@@ -61,10 +61,10 @@ edi-check: $(EDI_BUILD)/4_place.odb
 edi-cts: $(EDI_BUILD)/5_cts.odb
 edi-grt: $(EDI_BUILD)/6_grt.odb
 
-$(EDI_BUILD)/5_cts.odb: $(EDI_BUILD)/4_place.odb flow/dei_edi/cts.tcl $(EDI_COMMON)
+$(EDI_BUILD)/5_cts.odb: $(EDI_BUILD)/4_place.odb flow/dei_edi/cts.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/5_cts.log flow/dei_edi/cts.tcl
 
-$(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl $(EDI_COMMON)
+$(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_grt.log flow/dei_edi/global_route.tcl
 
 edi-route: $(EDI_BUILD)/6_route.odb
@@ -74,7 +74,7 @@ edi-gds: $(EDI_BUILD)/6_final.gds
 $(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_route.log flow/dei_edi/route.tcl
 
-$(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/final.tcl $(EDI_COMMON)
+$(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/final.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_final.log flow/dei_edi/final.tcl
 
 # GDS: the flow's own merge of the routed DEF with the cells' and SRAMs' layouts

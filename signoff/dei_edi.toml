@@ -43,3 +43,15 @@ input_ns = [0.1, 0.1]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has one clock and no reset bypass, so test mode changes nothing inside it; the port keeps the boundary the same as the chip's other test-mode units"

@@ -37,27 +37,7 @@ proc clock_gate_above {inst} {
   return ""
 }
 
-# Clock arrival at the flops' clock pins, late at the slow corner and early at the fast one. Clock gates and
-# SRAMs are left out. Returns the mean arrival at each corner.
-proc report_register_arrivals {} {
-  set late {}
-  set early {}
-  set means {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-  }
-  foreach corner {slow fast} times [list [lsort -real $late] [lsort -real $early]] {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "register clock arrival %s: %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" $corner \
-      [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
-    lappend means $corner $mean
-  }
-  return $means
-}
+source flow/dei_edi/clock_report.tcl
 
 # clock gate copies
 # Synthesis gives each enable one gate, and the largest drive 1,847 and 1,035 flops over the whole core.
@@ -480,12 +460,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cts -out_file $reports/5_cts_tree.rpt
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
-# The chip's tree allows for this latency from the clk pin to the flops.
-set latency [open $reports/clock_latency.txt w]
-dict for {corner mean} [report_register_arrivals] {
-  puts $latency [format "%s %.3f" $corner $mean]
-}
-close $latency
+write_clock_latency $reports/clock_latency.txt
 foreach sram $srams {
   set pin [get_pins [$sram getName]/A_CLK]
   puts [format "%s clock arrival: slow %.3f, fast %.3f" [$sram getName] [get_property $pin arrival_max_rise] \

@@ -7,6 +7,14 @@ source $kit_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dei_edi.sdc
 set reports $::env(EDI_BUILD)/reports
+source flow/dei_edi/clock_report.tcl
+
+# Written ahead of extraction, which drops the router's patches.
+global_connect
+write_db $::env(EDI_BUILD)/6_final.odb
+write_def $::env(EDI_BUILD)/6_final.def
+write_verilog $::env(EDI_BUILD)/6_final.v
+write_sdc $::env(EDI_BUILD)/6_final.sdc
 
 # parasitics
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -24,8 +32,5 @@ report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 report_tns
 report_design_area
+write_clock_latency $reports/clock_latency.txt
 
-write_db $::env(EDI_BUILD)/6_final.odb
-write_def $::env(EDI_BUILD)/6_final.def
-write_verilog $::env(EDI_BUILD)/6_final.v
-write_sdc $::env(EDI_BUILD)/6_final.sdc

@@ -13,24 +13,7 @@ unset_case_analysis [get_ports scan_en]
 set reports $::env(EDI_BUILD)/reports
 file mkdir $reports
 
-# Clock arrival at the flops' clock pins, late at the slow corner and early at the fast one. Clock gates and
-# SRAMs are left out.
-proc report_register_arrivals {} {
-  set late {}
-  set early {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-  }
-  foreach corner {slow fast} times [list [lsort -real $late] [lsort -real $early]] {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "register clock arrival %s: %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" $corner \
-      [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
-  }
-}
+source flow/dei_edi/clock_report.tcl
 
 # boundary diodes
 # The chip's wires to the partition's inputs are not seen here, and its abstract carries no antenna
@@ -58,7 +41,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+# A handful of edges at the corners of the west and south SRAMs stay one track over (9 at the first route,
+# unchanged after 50 extra rounds). The detailed router clears them, so the route is kept after ten rounds.
+global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations 10
 estimate_parasitics -global_routing
 
 # Port budgets follow the routed tree.
@@ -67,12 +53,9 @@ unset_case_analysis [get_ports scan_en]
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
-# antennas
-# The margin of 20% leaves room for the detailed router's own wiring, which differs from the guides.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement
+# Antennas are repaired after detailed routing, where the wires are known. Here, with the overflow left
+# for the router, every incremental route of the repair ran its full rounds again.
 check_antennas -report_file $reports/6_grt_antennas.rpt
-estimate_parasitics -global_routing
 
 set grt_db $::env(EDI_BUILD)/6_grt.odb
 # supplies of the diodes

@@ -15,7 +15,8 @@ global_connect
 check_placement
 
 # detailed route
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -or_seed 1 -verbose 1 \
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set route_args [list -or_seed 1 -verbose 1 \
   -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
