@@ -21,6 +21,10 @@ set edge_pins(into) [get_pins u_edi/* -filter "direction == input && name != clk
 set edge_pins(out_of) [get_pins u_edi/* -filter "direction == output"]
 foreach direction {into out_of} {
   foreach {check delay} {setup max hold min} {
+    # A later search frees the path ends of an earlier one, and reading those crashes OpenSTA, so the
+    # violations are counted first.
+    set violated [llength [find_timing_paths -through $edge_pins($direction) -path_delay $delay -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
     set ends [find_timing_paths -through $edge_pins($direction) -path_delay $delay \
       -group_path_count $path_count -sort_by_slack]
     set heading "[string map {_ " "} $direction] the partition, $check"
@@ -29,8 +33,9 @@ foreach direction {into out_of} {
       continue
     }
     set first [lindex $ends 0]
-    puts [format "FLAT %s %s: %.3f ns, %s to %s" $label $heading [get_property $first slack] \
-      [get_full_name [get_property $first startpoint]] [get_full_name [get_property $first endpoint]]]
+    puts [format "FLAT %s %s: %.3f ns, %s to %s, %d endpoints violated" $label $heading \
+      [get_property $first slack] [get_full_name [get_property $first startpoint]] \
+      [get_full_name [get_property $first endpoint]] $violated]
     puts "\nWorst $path_count paths $heading"
     foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
       puts [format "%9.3f  %s -> %s" [get_property $end slack] [get_full_name [get_property $end startpoint]] \
