@@ -1,12 +1,12 @@
-Flat timing at placement
-========================
+Flat timing at placement and after the clock trees
+==================================================
 
 This is the first time we timed the chip flat, with the partition's netlist linked under ``u_edi`` in place
 of its Liberty view (``make flat-timing`` and ``make clock-insertion``, scripts of commit 86b13ea, OpenSTA on
-two threads). Neither level is routed yet, so the run used the placed netlists of commit 5337e06 (the
-partition's ``4_place.v``, and the chip's netlist written from ``3_place.odb`` by ``write_verilog``). The
-parasitics came from ``estimate_parasitics -placement`` on each level's database, and the clocks were
-ideal. Every figure below is therefore an estimate from placement, not from extracted parasitics::
+two threads). Neither level is routed yet, so the first run used the placed netlists of commit 5337e06 (the
+partition's ``4_place.v``, and the chip's netlist written from ``3_place.odb`` by ``write_verilog``) with
+ideal clocks. The parasitics came from ``estimate_parasitics -placement`` on each level's database, so every
+figure in this record is an estimate, not a result from extracted parasitics::
 
    make flat-timing FLAT_EDI_NETLIST=build/dei_edi/4_place.v FLAT_CHIP_NETLIST=<placed chip netlist> \
      EDI_SPEF_SLOW=... EDI_SPEF_FAST=... CHIP_SPEF_SLOW=... CHIP_SPEF_FAST=... FLAT_CLOCKS=ideal
@@ -44,8 +44,8 @@ the session.
      - -1.40 ns (scan link into the partition)
      - +0.88 ns
 
-Results
--------
+At placement
+------------
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,93 @@ showed (-0.36 ns). In shift, ``vout_clk`` misses by 10.77 ns because the test mu
 vin_clk root (3.3 pF, 16 ns slew), and ``rst_n`` misses its 11.4 ns bound by 1.23 ns at ``u_vout_format``.
 Both nets wait for the chip's clock tree and repair.
 
-Clock insertion
----------------
+After the clock trees
+---------------------
 
-The chip has no clock tree yet, so core_clk insertion and skew can't be judged. We ran the check once with the
-partition's latest tree (commit 08f6615, its ``5_cts.odb`` with placement parasitics) under the placed chip.
-It counts 1,309 chip flops, 5,442 partition flops, 8 scan lockup latches and 5 SRAM clock pins (the two
-history SRAMs and the three line stores). The partition's flops spread by 0.33 ns there, against 0.26 ns for
-the partition alone. Their arrivals (5.7 to 6.0 ns), and up to 10.6 ns at the chip's flops, come from the
-chip's unbuffered core_clk net and say nothing yet about the planned trunk.
+Both levels then got their first clock trees: the partition's of commit 08f6615 and the chip's from its
+tree stage, whose scripts are not committed yet. We wrote both netlists from the tree databases and their
+parasitics by ``estimate_parasitics -placement``, with the clock nets on Metal4's resistance as both tree
+stages estimate them. Clocks were propagated. The clock check counts 1,309 chip flops, 5,442 partition
+flops, the 8 scan lockup latches on core_clk and 5 SRAM clock pins (the two history SRAMs and the three line
+stores). At the slow corner in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk sinks
+     - pins
+     - arrival (ns)
+     - spread (ns)
+   * - chip flops
+     - 1,309
+     - 4.519 to 5.049
+     - 0.531
+   * - partition flops
+     - 5,442
+     - 2.204 to 2.468
+     - 0.264
+   * - chip lockup latches
+     - 8
+     - 4.533 to 4.926
+     - 0.393
+   * - history SRAMs
+     - 2
+     - 4.018, 4.029
+     -
+   * - line-store SRAMs
+     - 3
+     - 2.115 to 2.258
+     -
+
+::
+
+   CLOCK insertion 5.049 ns at u_blender/out_last$_DFFE_PN0P_/CLK (limit 3.50)
+   CLOCK skew over the flops 2.845 ns, u_edi/u_line_store/read_done[2]$_DFF_PN0_/CLK to u_blender/out_last$_DFFE_PN0P_/CLK (limit 0.60)
+   CLOCK FAIL: insertion and skew over the limit
+
+The chip's figures agree with its tree stage's own report (4.486 to 5.022 ns over its 1,317 register pins,
+4.00 and 4.01 ns at the history SRAMs), and the partition's spread with the partition alone (1.66 to 1.92 ns,
+reached at ``u_edi/clk`` 0.64 ns after the pad). The chip's tree alone misses the 3.5 ns insertion, and the
+partition's flops are clocked 2.3 ns ahead of the chip's (means 2.34 and 4.62 ns). That lead is what the
+flat timing shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns), endpoints
+     - worst setup into / out of the partition
+     - worst hold into / out of the partition (endpoints)
+   * - func, slow
+     - -0.15 / -0.29
+     - -1.52 / -117.9, 97
+     - +1.32 / +7.99
+     - +2.79 / -1.52 (97)
+   * - func, fast
+     - +3.18 / 0
+     - -0.75 / -60.0, 109
+     - +6.74 / +9.80
+     - +1.11 / -0.75 (97)
+   * - shift, slow
+     - +0.68 / 0
+     - -1.53 / -122.4, 104
+     - +1.09 / +46.80
+     - +2.58 / -1.53 (104)
+   * - shift, fast
+     - +6.33 / 0
+     - -0.75 / -61.5, 104
+     - +6.77 / +48.49
+     - +1.04 / -0.75 (104)
+
+Every hold miss at the slow corner is on a path out of the partition, launched 2.3 ns early and captured by
+the chip's later clock::
+
+   FLAT func slow out of the partition, hold: -1.516 ns, u_edi/u_interp/out_x[6]$_DFFE_PN0P_/Q to u_history/x9[6]$_DFFE_PN0P_/D, 97 endpoints violated
+
+The two setup misses are the chip's own (``u_vout_buffer/u_ob3/u_macro/A_MEN`` on vin_clk, -0.15 ns). The
+chip's tree has to bring its flops and the partition's clock pin together, within the 3.5 ns insertion,
+before hold is repaired at the chip.
 
 How the checks fail
 -------------------
@@ -109,13 +187,15 @@ Each script was run on bad inputs once:
 * A SPEF path that does not exist gives ``CLOCK ERROR no SPEF ...``, exit code 2.
 * The partition's placement SPEF with its clock tree netlist gives ``CLOCK ERROR 3700 loaded nets without
   parasitics and 738 only partly annotated``, exit code 2.
-* With the skew limit at 8 ns the check passes (7.366 ns on this data). At 7.3 ns it ends with
-  ``CLOCK FAIL: skew over the limit``, exit code 1.
+* On the partition's tree under the placed chip (skew 7.366 ns, from the chip's unbuffered clock net), the
+  check passes with the skew limit at 8 ns and ends with ``CLOCK FAIL: skew over the limit``, exit code 1,
+  at 7.3 ns.
 
 Not checked
 -----------
 
-No level has extracted parasitics yet, so the sign-off SPEF files have not been read. The join was tried on
+No level has extracted parasitics yet, so the sign-off SPEF files have not been read, and every figure here
+rests on placement parasitics. The join was tried on
 OpenROAD's estimated SPEF, and on a copy of both files rewritten with a name map, which gave the same joined
-file. Coupling capacitance was not in either. Flat timing used ideal clocks, and the figures were not compared
-with another flat timer.
+file. Coupling capacitance was not in either. The placement figures use ideal clocks. No other flat timer
+was run for comparison.

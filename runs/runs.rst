@@ -97,3 +97,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 7,691 scan flops in 8 chains
      - not measured
+   * - :doc:`07_flat_timing`
+     - both levels, flat
+     - f5e643e (partition tree of 08f6615, chip tree uncommitted)
+     - clock tree
+     - -0.15
+     - -0.29
+     - -1.52 (slow), out of the partition
+     - not run
+     - not run
+     - 43,977 (pad ring included)
+     - not measured
