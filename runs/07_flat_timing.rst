@@ -134,8 +134,8 @@ stores). At the slow corner in func:
    CLOCK FAIL: insertion and skew over the limit
 
 The chip's figures agree with its tree stage's own report (4.486 to 5.022 ns over its 1,317 register pins,
-4.00 and 4.01 ns at the history SRAMs), and the partition's spread with the partition alone (1.66 to 1.92 ns,
-reached at ``u_edi/clk`` 0.64 ns after the pad). The chip's tree alone misses the 3.5 ns insertion, and the
+4.00 and 4.01 ns at the history SRAMs), and the partition's spread of 0.26 ns with the partition timed alone
+(1.66 to 1.92 ns, with ``u_edi/clk`` reached 0.64 ns after the pad). The chip's tree alone misses the 3.5 ns insertion, and the
 partition's flops are clocked 2.3 ns ahead of the chip's (means 2.34 and 4.62 ns). That lead is what the
 flat timing shows:
 
@@ -174,8 +174,8 @@ the chip's later clock::
    FLAT func slow out of the partition, hold: -1.516 ns, u_edi/u_interp/out_x[6]$_DFFE_PN0P_/Q to u_history/x9[6]$_DFFE_PN0P_/D, 97 endpoints violated
 
 The two setup misses are the chip's own (``u_vout_buffer/u_ob3/u_macro/A_MEN`` on vin_clk, -0.15 ns). The
-chip's tree has to bring its flops and the partition's clock pin together, within the 3.5 ns insertion,
-before hold is repaired at the chip.
+chip's tree has to bring its own flops and the partition's within 0.6 ns of each other, and all of them
+within 3.5 ns of the pad.
 
 How the checks fail
 -------------------
@@ -195,7 +195,6 @@ Not checked
 -----------
 
 No level has extracted parasitics yet, so the sign-off SPEF files have not been read, and every figure here
-rests on placement parasitics. The join was tried on
-OpenROAD's estimated SPEF, and on a copy of both files rewritten with a name map, which gave the same joined
-file. Coupling capacitance was not in either. The placement figures use ideal clocks. No other flat timer
-was run for comparison.
+rests on placement parasitics. The join was tried on OpenROAD's estimated SPEF, and on a copy of both files
+rewritten with a name map, which gave the same joined file. Coupling capacitance was not in either. The
+placement figures use ideal clocks. No other flat timer was run for comparison.
