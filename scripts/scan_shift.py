@@ -1,7 +1,5 @@
-"""Scan chains of the chip and partition netlists: cell models for the shift simulation, a structural trace
-of the eight chains, and the verdict on the simulation's results.
+"""Cell models, chain trace and verdict of the scan shift simulation, run by scripts/scan_shift.sh
 
-Run from the repository root (scripts/scan_shift.sh calls it):
   scan_shift.py models LIBERTY LIBERTY_VERILOG OUT
   scan_shift.py trace CHIP_NETLIST EDI_NETLIST OUT_JSON
   scan_shift.py check TRACE_JSON SIMULATION_LOG
@@ -56,6 +54,7 @@ def models(liberty, source, target):
 
 # netlist reader
 
+ESCAPED, NAME, CONSTANT, NUMBER, SYMBOL = range(1, 6)
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|([()\[\]{},.;:=#])", re.S)
 
 
@@ -71,7 +70,7 @@ def tokens(path):
         position = match.end()
         if match.lastindex:
             value = match.group(match.lastindex)
-            if match.lastindex == 1:
+            if match.lastindex == ESCAPED:
                 value = value[1:]
             result.append((match.lastindex, value, match.start()))
     return text, result
@@ -114,14 +113,14 @@ class Reader:
 
     def name(self):
         kind, value, _ = self.tokens[self.index]
-        if kind not in (1, 2):
+        if kind not in (ESCAPED, NAME):
             self.fail(f"expected a name, found '{value}'")
         self.index += 1
         return value
 
     def number(self):
         kind, value, _ = self.tokens[self.index]
-        if kind != 4:
+        if kind != NUMBER:
             self.fail(f"expected a number, found '{value}'")
         self.index += 1
         return int(value)
@@ -204,7 +203,7 @@ class Reader:
             self.take("}")
             return bits
         kind, value, _ = self.tokens[self.index]
-        if kind == 3:
+        if kind == CONSTANT:
             self.index += 1
             digits = value.split("'")[1][1:].replace("_", "")
             if value.split("'")[1][0] not in "bB":
@@ -353,7 +352,7 @@ class Tracer:
                     found += self.successors(level, output, inverted ^ (kind == "inverter"), depth + 1)
             elif kind == "output_pad" and pin == "c2p" and self.output_net(level, name, "pad") in SCAN_OUTPUTS:
                 found.append(("pad", name, self.output_net(level, name, "pad"), inverted))
-            elif kind == "other" and pin != "S" and level is self.chip:
+            elif kind == "other" and level is self.chip:
                 for output in ("X", "Y"):
                     out_net = self.output_net(level, name, output)
                     if out_net and self.reaches_pad(level, out_net):

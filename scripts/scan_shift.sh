@@ -16,10 +16,15 @@ fail() {
   exit 1
 }
 
-for file in "$CHIP_NETLIST" "$EDI_NETLIST" "$LIBERTY" "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
-  "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
+MODELS=(
+  "$KIT/sg13g2_io/verilog/sg13g2_io.v"
+  "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+  "$SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
+  "$SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+for file in "$CHIP_NETLIST" "$EDI_NETLIST" "$LIBERTY" "${MODELS[@]}"; do
   [ -s "$file" ] || fail "missing $file"
 done
 mkdir -p "$BUILD"
@@ -36,18 +41,13 @@ python3 scripts/scan_shift.py trace "$CHIP_NETLIST" "$EDI_NETLIST" "$BUILD/trace
 # compile
 # The SRAM models are read in their FUNCTIONAL form, since Verilator drops the delayed signals of timing checks.
 # The C++ is built without optimisation: at this size that takes a third of the time, and the shift runs in seconds.
+# The pads' inout pins sit on the chip's input ports, which Verilator reports as ASSIGNIN.
 start=$SECONDS
-verilator --binary --timing --build-jobs "$THREADS" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-ASSIGNIN \
+timeout 1800 verilator --binary --timing --build-jobs "$THREADS" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-ASSIGNIN \
   --x-assign unique --x-initial unique --timescale 1ns/1ps -DFUNCTIONAL \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module scan_shift_tb -Mdir "$BUILD/obj" -o scan_shift \
   tests/scan_shift_tb.sv tests/scan_shift_cells.v "$BUILD/cells.v" \
-  "$CHIP_NETLIST" "$EDI_NETLIST" \
-  "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
-  "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$CHIP_NETLIST" "$EDI_NETLIST" "${MODELS[@]}" \
   > "$BUILD/verilator.log" 2>&1 || { grep -m 20 "%Error" "$BUILD/verilator.log"; fail "compile failed (see $BUILD/verilator.log)"; }
 echo "scan_shift: compiled in $((SECONDS - start)) s"
 
@@ -55,7 +55,7 @@ echo "scan_shift: compiled in $((SECONDS - start)) s"
 # Every register and latch starts at a random value, so only rst_n can give the reset state.
 start=$SECONDS
 status=0
-"$BUILD/obj/scan_shift" +verilator+rand+reset+2 +verilator+seed+7 > "$BUILD/sim.log" 2>&1 || status=$?
+timeout 600 "$BUILD/obj/scan_shift" +verilator+rand+reset+2 +verilator+seed+7 > "$BUILD/sim.log" 2>&1 || status=$?
 echo "scan_shift: simulated in $((SECONDS - start)) s"
 grep -m 40 "^chain" "$BUILD/sim.log" || true
 [ "$status" -eq 0 ] || fail "simulation exit $status (see $BUILD/sim.log)"
