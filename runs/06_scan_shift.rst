@@ -8,9 +8,10 @@ jobs) on placed netlists, because neither level is routed yet::
    make scan-shift CHIP_NETLIST=<chip netlist written from 3_place.odb> EDI_NETLIST=build/dei_edi/4_place.v
 
 The partition's netlist is its own ``4_place.v`` and the chip's was written from ``3_place.odb`` by
-``write_verilog``, both built from commit 5337e06. A second run paired the same chip netlist with one
-written from the partition's global-route database (``6_grt.odb``, built with uncommitted clock-tree
-scripts), so that the partition's clock tree and hold buffers were in the shift. Both runs pass.
+``write_verilog``, both built from commit 5337e06. Two more runs took netlists written from the
+global-route databases, built with uncommitted clock-tree scripts, so that the clock trees and hold buffers
+were in the shift: the partition's ``6_grt.odb`` with the placed chip, and then with the chip's
+``5_grt.odb`` (1,027 ``sg13g2_dlygate4sd3_1`` among its cells). All three runs pass.
 
 How the check works
 -------------------
@@ -30,7 +31,7 @@ count. The chains together must be balanced within 10% (longest against shortest
 Results
 -------
 
-Both runs gave the same figures::
+All three runs gave the same figures::
 
    FIGURE scan_chain_6 flops 967 chip 287 partition 680 lockups 3 shift_length 967 bits 8192 mismatches 0 (random 3129, zeros 2048, ones 2048, after reset 967) PASS
    FIGURE scan_balance 956 to 967 flops, spread 1.1% (limit 10%) PASS
