@@ -345,6 +345,18 @@ def differs_with_history(case, luma, chroma, port_b, field, history, spare):
     return sum(int(np.count_nonzero(x[1] != y[1])) for x, y in zip(a, b))
 
 
+def differs_with_consist(case, luma, chroma, port_b, field, consist):
+    # interpolated pixels that change if the field ran at another threshold
+    runs = []
+    for value in (case.consist, consist):
+        probe = DeinterlacerModel(case.width, case.field_lines)
+        probe.history = dict(case.model.history)
+        probe.spare = dict(case.model.spare)
+        probe.clear = case.model.clear
+        runs.append(probe.process_field(luma, chroma, port_b, field, value, case.motion))
+    return sum(int(np.count_nonzero(x[1] != y[1])) for x, y in zip(*runs))
+
+
 def motion_sequence(case, count, first_field=0, seed=0):
     # scene fields with a moving box, port B from the previous scene field
     fields = []
@@ -486,6 +498,21 @@ def case_pictures():
             for step in zip(chosen, chosen[1:]):
                 if step in steps:
                     steps[step] += 1
+        case.add_field(field, luma, chroma, port_b)
+        field ^= 1
+
+    # Every threshold from 1 to 14 on noise at MOTION = 0, where lp is 15 almost everywhere and the output is
+    # the directional pixel. A field is kept only when it differs from the same field one threshold lower,
+    # so each threshold value decides some choice of exactly its own step.
+    case.write(case.upcoming(3), REG_MOTION, 0)
+    for consist in range(1, 15):
+        case.write(case.upcoming(2), REG_CONSIST, consist)
+        for attempt in range(4):
+            luma, chroma, port_b = noisy_field(case, field)
+            if differs_with_consist(case, luma, chroma, port_b, field, consist - 1) > 0:
+                break
+        else:
+            raise AssertionError("no noise field tells CONSIST %d from %d" % (consist, consist - 1))
         case.add_field(field, luma, chroma, port_b)
         field ^= 1
     return case
