@@ -39,3 +39,44 @@ $(CHIP_DIR)/2_floorplan.odb: $(CHIP_DIR)/2_2_scan.odb $(CHIP_FLOW)/pdn.tcl
 $(CHIP_DIR)/3_place.odb: $(CHIP_DIR)/2_floorplan.odb $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/stitch.tcl \
   constraints/almere_dei_func_scan.sdc
 	$(CHIP_OPENROAD) $(CHIP_FLOW)/place.tcl > $(CHIP_DIR)/logs/3_place.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/3_place.log; exit 1; }
+
+# Clock trees and repair, with the partition's views moved by its internal clock latency
+CHIP_EDI_VIEWS = $(CHIP_DIR)/edi_views
+CHIP_STAGE = CHIP_EDI_VIEWS=$(CHIP_EDI_VIEWS) $(CHIP_OPENROAD)
+CHIP_TIMED = $(CHIP_FLOW)/load.tcl $(CHIP_SDC) constraints/almere_dei_func_scan.sdc $(CHIP_EDI_VIEWS)/clock_latency.txt
+
+.PHONY: chip-cts chip-grt chip-route chip-final
+
+chip-cts: $(CHIP_DIR)/4_cts.odb
+chip-grt: $(CHIP_DIR)/5_grt.odb
+chip-route: $(CHIP_DIR)/6_route.odb
+chip-final: $(CHIP_DIR)/6_final.gds
+
+$(CHIP_EDI_VIEWS)/clock_latency.txt: scripts/edi_clock_views.py $(wildcard build/dei_edi/dei_edi_*.lib build/dei_edi/reports/clock_latency.txt)
+	python3 scripts/edi_clock_views.py build/dei_edi $(CHIP_EDI_VIEWS)
+
+$(CHIP_DIR)/4_1_cts.odb: $(CHIP_DIR)/3_place.odb $(CHIP_FLOW)/cts.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/cts.tcl > $(CHIP_DIR)/logs/4_1_cts.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/4_1_cts.log; exit 1; }
+
+$(CHIP_DIR)/4_2_repair.odb: $(CHIP_DIR)/4_1_cts.odb $(CHIP_FLOW)/repair.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/repair.tcl > $(CHIP_DIR)/logs/4_2_repair.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/4_2_repair.log; exit 1; }
+
+$(CHIP_DIR)/4_cts.odb: $(CHIP_DIR)/4_2_repair.odb $(CHIP_FLOW)/vout_hold.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/vout_hold.tcl > $(CHIP_DIR)/logs/4_3_vout.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/4_3_vout.log; exit 1; }
+	for corner in slow fast; do \
+	  CHIP_STAGE=4_cts CHIP_CORNER=$$corner $(CHIP_STAGE) $(CHIP_FLOW)/vout_window.tcl > $(CHIP_DIR)/logs/4_4_vout_$$corner.log 2>&1 || exit 1; \
+	  grep "vout window" $(CHIP_DIR)/logs/4_4_vout_$$corner.log; \
+	done
+
+$(CHIP_DIR)/5_grt.odb: $(CHIP_DIR)/4_cts.odb $(CHIP_FLOW)/grt.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/grt.tcl > $(CHIP_DIR)/logs/5_grt.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/5_grt.log; exit 1; }
+
+$(CHIP_DIR)/6_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/route.tcl > $(CHIP_DIR)/logs/6_route.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_route.log; exit 1; }
+
+# Final views, then the GDS with the partition's, the seal ring and fill
+$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_route.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
+
+$(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh $(wildcard build/dei_edi/6_final.gds)
+	scripts/chip_gds.sh $(CHIP_DIR) > $(CHIP_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_gds.log; exit 1; }

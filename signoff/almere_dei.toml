@@ -51,3 +51,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name = ["u_pad_vout_clk/u_cell/pad", "u_pad_vout_p0_*/u_cell/pad", "u_pad_vout_p1_*/u_cell/pad", "u_pad_spi_miso/u_cell/pad"]
 reason = "sg13g2_IOPadOut16mA drives the board's load; its delay tables reach 15 pF against a 2.1 pF Liberty limit"
+
+# scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the output select ahead of vout_p0[7:0] are added in layout; with scan_en low the chip is as its RTL"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches between clock trees in the scan chains, open while the launching clock is low"

@@ -1,0 +1,25 @@
+# Chip final views: database, DEF and netlist, then parasitics and timing at both corners
+source [file dirname [info script]]/load.tcl
+chip_load 6_route constraints/almere_dei_func_scan.sdc
+set block [ord::get_db_block]
+set reports $chip_dir/reports
+
+# The router's patches live in the database and the DEF only, so both are written first.
+write_db $chip_dir/6_final.odb
+write_def $chip_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $chip_dir/6_final.v
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $chip_dir/6_final.spef
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} -digits 3 \
+  > $reports/6_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+report_tns
+report_design_area

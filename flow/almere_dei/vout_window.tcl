@@ -1,0 +1,21 @@
+# Video output window against the forwarded vout_clk, one corner a session as sign-off times it
+source [file dirname [info script]]/load.tcl
+set corner $::env(CHIP_CORNER)
+chip_load $::env(CHIP_STAGE) constraints/almere_dei_func_scan.sdc constraints/almere_dei.sdc $corner
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHIP_SPEF)]} {
+  read_spef $::env(CHIP_SPEF)
+} else {
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+}
+
+# The SDC asks for outputs that change 1.0 to 6.5 ns after the clock's edge at the pins, with the
+# uncertainty taken from the slack at each end.
+set outputs [get_ports {vout_p0[*] vout_p1[*]}]
+set late [get_property [lindex [find_timing_paths -to $outputs -path_delay max] 0] slack]
+set early [get_property [lindex [find_timing_paths -to $outputs -path_delay min] 0] slack]
+puts [format "vout window %s: outputs change %.3f to %.3f ns after vout_clk (limits 1.0 to 6.5), slack %.3f / %.3f" \
+  $corner [expr {1.0 + 0.05 + $early}] [expr {6.5 - 0.4 - $late}] $early $late]
+report_checks -to $outputs -path_delay min -format full_clock_expanded -digits 3
+report_checks -to $outputs -path_delay max -format full_clock_expanded -digits 3

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Chip GDS: cells and macros merged under the routed DEF, the kit's seal ring, then metal fill
+set -euo pipefail
+chip_dir=$1
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+edi_gds=build/dei_edi/6_final.gds
+scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
+work=$chip_dir/gds
+mkdir -p "$work"
+
+# The layer file finds its LEFs relative to the DEF's folder, so it is written for that folder.
+$PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2.lyt --output "$work/klayout.lyt" \
+  --lef-files $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef $sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+    $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef build/dei_edi/dei_edi.lef \
+  --reference-dir "$chip_dir" --map-files $platform/sg13g2.map
+
+# seal ring over the whole die
+export PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
+klayout -n sg13g2 -zz -r $scripts/sealring.py -rd width=3400.0 -rd height=3400.0 -rd output="$work/sealring.gds"
+
+# Until the partition's routed GDS exists its cell stays empty, which the merge reports.
+gds_files="$platform/gds/sg13g2_stdcell.gds $platform/gds/sg13g2_io.gds $platform/gds/bondpad_70x70.gds \
+  $sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds $sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds"
+if [ -f $edi_gds ]; then
+  gds_files="$gds_files $edi_gds"
+else
+  echo "warning: $edi_gds not found; the partition's cell in the chip GDS is empty"
+  export GDS_ALLOW_EMPTY="dei_edi"
+fi
+klayout -zz -rd design_name=almere_dei -rd in_def="$chip_dir/6_final.def" -rd in_files="$gds_files" \
+  -rd seal_file="$work/sealring.gds" -rd out_file="$work/merged.gds" -rd tech_file="$work/klayout.lyt" \
+  -rd layer_map=$platform/sg13g2.map -r $FLOW_HOME/util/def2stream.py
+
+# Metal fill from the kit's script. Its Activ and poly step does not end in reasonable time on this die.
+klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file="$chip_dir/6_final.gds" -rd no_activ "$work/merged.gds"
