@@ -108,3 +108,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 43,977 (pad ring included)
      - not measured
+   * - :doc:`05_coverage`
+     - almere_dei, dei_edi
+     - 207692d
+     - RTL (bench, coverage, mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
