@@ -45,10 +45,17 @@ picture: $(CHIP_DIR)/3_place.odb flow/almere_dei/picture.tcl
 	CHIP_DIR=$(CHIP_DIR) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -gui -log $(CHIP_DIR)/logs/picture.log flow/almere_dei/picture.tcl
 
-# flat utilisation over both placed levels against the 48% target
+# flat utilisation over both levels against the 48% target, placed or (for sign-off) final
+UTIL_EDI_ODB ?= $(EDI_BUILD)/4_place.odb
+UTIL_CHIP_ODB ?= $(CHIP_DIR)/3_place.odb
 .PHONY: utilisation
-utilisation: $(EDI_BUILD)/4_place.odb $(CHIP_DIR)/3_place.odb
-	CHIP_ODB=$(CHIP_DIR)/3_place.odb EDI_ODB=$(EDI_BUILD)/4_place.odb openroad -exit -no_init scripts/utilisation.tcl
+utilisation: $(UTIL_EDI_ODB) $(UTIL_CHIP_ODB)
+	CHIP_ODB=$(UTIL_CHIP_ODB) EDI_ODB=$(UTIL_EDI_ODB) openroad -exit -no_init scripts/utilisation.tcl
+
+# both levels from the sources to GDS, sign-off at each, and the project's own checks
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # four-state reset check in Icarus: no output unknown after rst_n
 .PHONY: reset-x

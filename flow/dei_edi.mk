@@ -71,8 +71,11 @@ edi-route: $(EDI_BUILD)/6_route.odb
 edi-final: $(EDI_BUILD)/6_final.odb
 edi-gds: $(EDI_BUILD)/6_final.gds
 
-$(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI_COMMON)
-	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_route.log flow/dei_edi/route.tcl
+$(EDI_BUILD)/6_1_droute.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_1_route.log flow/dei_edi/route.tcl
+
+$(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl $(EDI_COMMON)
+	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_2_antenna.log flow/dei_edi/antenna.tcl
 
 $(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/final.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_final.log flow/dei_edi/final.tcl

@@ -1,4 +1,4 @@
-# dei_edi detailed route, filler cells and antenna repair
+# dei_edi filler cells and detailed route
 
 source flow/common/kit.tcl
 read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
@@ -14,19 +14,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# detailed route
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set route_args [list -or_seed 1 -verbose 1 \
-  -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5]
-detailed_route {*}$route_args
+detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5
+check_antennas -report_file $reports/6_route_antennas_before.rpt
 
-# antennas
-# Each round of diodes needs the router again; three rounds have been enough on this kit.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/6_route_antennas.rpt
-
-write_db $::env(EDI_BUILD)/6_route.odb
+write_db $::env(EDI_BUILD)/6_1_droute.odb
