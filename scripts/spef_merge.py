@@ -4,6 +4,7 @@ import re
 import sys
 
 MAPPED = re.compile(r"\*(\d+)")
+SCALES = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "OHM": 1, "KOHM": 1e3}
 UNESCAPED_DIVIDER = re.compile(r"(?<!\\)/")
 
 
@@ -73,8 +74,21 @@ def main():
     chip_path, edi_path, instance, out_path = sys.argv[1:]
     chip = Spef(chip_path)
     edi = Spef(edi_path)
-    if chip.units != edi.units:
-        sys.exit(f"SPEF ERROR units differ: {chip.units} and {edi.units}")
+
+    # the partition's values in the chip's units
+    factor = {}
+    for key in ("*C_UNIT", "*R_UNIT"):
+        try:
+            chip_unit, edi_unit = (float(units[key][0]) * SCALES[units[key][1].upper()]
+                                   for units in (chip.units, edi.units))
+        except (KeyError, IndexError, ValueError):
+            sys.exit(f"SPEF ERROR {key} not read: {chip.units.get(key)} and {edi.units.get(key)}")
+        factor[key] = edi_unit / chip_unit
+    if factor["*C_UNIT"] != 1 or factor["*R_UNIT"] != 1:
+        for net in edi.nets:
+            for section, key in (("cap", "*C_UNIT"), ("res", "*R_UNIT")):
+                for row in net[section]:
+                    row[-1] = f"{float(row[-1]) * factor[key]:.6g}"
 
     # chip nets on the instance's pins, by port name
     pin_prefix = instance + ":"
@@ -111,6 +125,36 @@ def main():
     if unmatched:
         print(f"SPEF note: {len(unmatched)} partition ports have no chip net (for example {sorted(unmatched)[0]})")
 
+    # each joined port becomes an internal node of its chip net, numbered above the net's own nodes
+    junction = {}
+    for net in chip.nets:
+        numbers = [int(word.rsplit(":", 1)[1]) for row in net["cap"] + net["res"] for word in row[1:-1]
+                   if word.startswith(net["name"] + ":") and word.rsplit(":", 1)[1].isdigit()]
+        next_number = max(numbers, default=0) + 1
+        for _, ports in joined.get(id(net), []):
+            for port in ports:
+                junction[plain(port)] = f"{net['name']}:{next_number}"
+                next_number += 1
+
+    # Coupling capacitors name nodes of other nets, so every node is renamed the same way wherever it stands.
+    def chip_node(word):
+        if word.startswith(pin_prefix) and plain(word[len(pin_prefix):]) in junction:
+            return junction[plain(word[len(pin_prefix):])]
+        return word
+
+    def edi_node(word):
+        if plain(word) in junction:
+            return junction[plain(word)]
+        if plain(word) in edi_ports:
+            return pin_prefix + word
+        return inner(word)
+
+    def rows(table, node):
+        return [[row[0]] + [node(word) for word in row[1:-1]] + [row[-1]] for row in table]
+
+    def pins(conn):
+        return [[row[0], inner(row[1])] + row[2:] for row in conn if row[0] == "*I"]
+
     with open(out_path, "w") as out:
         out.writelines(chip.header)
         if chip.ports:
@@ -118,46 +162,17 @@ def main():
             out.writelines(" ".join(row) + "\n" for row in chip.ports)
 
         for net in chip.nets:
-            parts = joined.get(id(net), [])
-            if not parts:
-                write_net(out, net["name"], net["conn"], net["cap"], net["res"])
-                continue
-            # each port becomes one internal node of the chip net, numbered above the net's own nodes
-            numbers = [int(word.rsplit(":", 1)[1]) for row in net["cap"] + net["res"] for word in row[1:-1]
-                       if word.startswith(net["name"] + ":") and word.rsplit(":", 1)[1].isdigit()]
-            next_number = max(numbers, default=0) + 1
-            junction = {}
-            for _, ports in parts:
-                for port in ports:
-                    junction[plain(port)] = f"{net['name']}:{next_number}"
-                    next_number += 1
-
-            def outer_node(word):
-                if word.startswith(pin_prefix) and plain(word[len(pin_prefix):]) in junction:
-                    return junction[plain(word[len(pin_prefix):])]
-                return word
-
-            def inner_node(word):
-                return junction[plain(word)] if plain(word) in junction else inner(word)
-
-            conn = [row for row in net["conn"] if not (row[0] == "*I" and outer_node(row[1]) != row[1])]
-            cap = [[row[0]] + [outer_node(word) for word in row[1:-1]] + [row[-1]] for row in net["cap"]]
-            res = [[row[0]] + [outer_node(word) for word in row[1:-1]] + [row[-1]] for row in net["res"]]
-            for part, _ in parts:
-                conn += [[row[0], inner(row[1])] + row[2:] for row in part["conn"] if row[0] == "*I"]
-                cap += [[row[0]] + [inner_node(word) for word in row[1:-1]] + [row[-1]] for row in part["cap"]]
-                res += [[row[0]] + [inner_node(word) for word in row[1:-1]] + [row[-1]] for row in part["res"]]
+            conn = [row for row in net["conn"] if not (row[0] == "*I" and chip_node(row[1]) != row[1])]
+            cap = rows(net["cap"], chip_node)
+            res = rows(net["res"], chip_node)
+            for part, _ in joined.get(id(net), []):
+                conn += pins(part["conn"])
+                cap += rows(part["cap"], edi_node)
+                res += rows(part["res"], edi_node)
             write_net(out, net["name"], conn, cap, res)
 
-        # a port that the chip leaves open keeps its node on the instance's pin
-        def separate_node(word):
-            return f"{pin_prefix}{word}" if plain(word) in edi_ports else inner(word)
-
         for net in separate:
-            conn = [[row[0], separate_node(row[1])] + row[2:] for row in net["conn"]]
-            cap = [[row[0]] + [separate_node(word) for word in row[1:-1]] + [row[-1]] for row in net["cap"]]
-            res = [[row[0]] + [separate_node(word) for word in row[1:-1]] + [row[-1]] for row in net["res"]]
-            write_net(out, inner(net["name"]), conn, cap, res)
+            write_net(out, inner(net["name"]), pins(net["conn"]), rows(net["cap"], edi_node), rows(net["res"], edi_node))
 
     print(f"SPEF merged {len(chip.nets)} chip nets and {len(edi.nets)} partition nets, "
           f"{sum(len(parts) for parts in joined.values())} of them joined at the partition's pins")
