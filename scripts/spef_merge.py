@@ -5,7 +5,6 @@ import sys
 
 MAPPED = re.compile(r"\*(\d+)")
 SCALES = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "OHM": 1, "KOHM": 1e3}
-UNESCAPED_DIVIDER = re.compile(r"(?<!\\)/")
 
 
 class Spef:
@@ -14,7 +13,7 @@ class Spef:
         self.ports = []
         self.nets = []
         self.names = {}
-        self.units = {}
+        self.settings = {}
         section = "header"
         net = None
         with open(path) as lines:
@@ -44,8 +43,8 @@ class Spef:
                     self.ports.append([self.expand(key)] + words[1:])
                 else:
                     self.header.append(line)
-                    if key.endswith("_UNIT"):
-                        self.units[key] = words[1:]
+                    if key.endswith("_UNIT") or key.endswith("DIVIDER") or key.endswith("DELIMITER"):
+                        self.settings[key] = words[1:]
         if not self.nets:
             sys.exit(f"SPEF ERROR {path}: no nets")
 
@@ -75,14 +74,21 @@ def main():
     chip = Spef(chip_path)
     edi = Spef(edi_path)
 
+    for key in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER"):
+        if key not in chip.settings or key not in edi.settings:
+            sys.exit(f"SPEF ERROR no {key}")
+    if chip.settings["*DELIMITER"] != [":"] or edi.settings["*DELIMITER"] != [":"] \
+            or chip.settings["*BUS_DELIMITER"] != edi.settings["*BUS_DELIMITER"]:
+        sys.exit("SPEF ERROR pin or bus delimiters differ from ':' and each other")
+
     # the partition's values in the chip's units
     factor = {}
     for key in ("*C_UNIT", "*R_UNIT"):
         try:
-            chip_unit, edi_unit = (float(units[key][0]) * SCALES[units[key][1].upper()]
-                                   for units in (chip.units, edi.units))
+            chip_unit, edi_unit = (float(settings[key][0]) * SCALES[settings[key][1].upper()]
+                                   for settings in (chip.settings, edi.settings))
         except (KeyError, IndexError, ValueError):
-            sys.exit(f"SPEF ERROR {key} not read: {chip.units.get(key)} and {edi.units.get(key)}")
+            sys.exit(f"SPEF ERROR {key} not read: {chip.settings.get(key)} and {edi.settings.get(key)}")
         factor[key] = edi_unit / chip_unit
     if factor["*C_UNIT"] != 1 or factor["*R_UNIT"] != 1:
         for net in edi.nets:
@@ -98,9 +104,13 @@ def main():
             if row[0] == "*I" and row[1].startswith(pin_prefix):
                 chip_net_of_port[plain(row[1][len(pin_prefix):])] = net
 
-    # The partition's flat names hold '/' of their own, escaped so that only the instance is a level
+    # The partition is flat, so a divider in its names is part of the name. Where the chip's divider is '/',
+    # it is escaped, so that only the instance is a level.
+    divider = chip.settings["*DIVIDER"][0]
+
     def inner(node):
-        return instance + "/" + UNESCAPED_DIVIDER.sub(r"\\/", node)
+        name = node.replace("\\/", "/") if edi.settings["*DIVIDER"][0] == "/" else node
+        return instance + divider + (name.replace("/", "\\/") if divider == "/" else name)
 
     # partition nets, renamed under the instance or joined to the chip net on their port
     # OpenSTA keeps the parasitics of a net apart on each side of a hierarchical pin, and the driver then sees
