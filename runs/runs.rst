@@ -119,3 +119,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - not run
      - not run
+   * - :doc:`07_flat_timing`
+     - both levels, flat
+     - bb1821a (partition routed, chip tree, uncommitted scripts)
+     - partition routed, chip clock tree
+     - -0.13
+     - -0.25
+     - -2.52 (slow, chip video inputs)
+     - not run
+     - not run
+     - 44,834 (pad ring included)
+     - not measured
