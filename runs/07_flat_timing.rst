@@ -220,8 +220,8 @@ passes, though with only 33 ps to spare on the skew:
    CLOCK PASS
 
 With the partition flow's own extraction in place of sign-off's (one RC for both corners, without the
-12% slow-corner scale), the partition's flops arrive about 0.05 ns earlier and the skew reads 0.616 ns, a miss. The
-margin is therefore smaller than the uncertainty of the chip's estimated wires.
+12% slow-corner scale), the partition's flops arrive about 0.05 ns earlier and the skew reads 0.616 ns, a
+miss. The margin is therefore smaller than the uncertainty of the chip's estimated wires.
 
 .. list-table::
    :header-rows: 1
