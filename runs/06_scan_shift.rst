@@ -2,16 +2,33 @@ Scan shift through the eight chains
 ===================================
 
 This is the first shift through the chip's scan chains, each from ``pa_d[i]`` through the partition to
-``vout_p0[i]``. It was run with ``make scan-shift`` (scripts of commit 9784404, Verilator 5.046, two build
-jobs) on placed netlists, because neither level is routed yet::
+``vout_p0[i]``. It was run with ``make scan-shift`` (Verilator 5.046, two build jobs) on four pairs of
+netlists, as the levels moved on from placement to routing::
 
-   make scan-shift CHIP_NETLIST=<chip netlist written from 3_place.odb> EDI_NETLIST=build/dei_edi/4_place.v
+   make scan-shift CHIP_NETLIST=<chip netlist> EDI_NETLIST=<partition netlist>
 
-The partition's netlist is its own ``4_place.v`` and the chip's was written from ``3_place.odb`` by
-``write_verilog``, both built from commit 5337e06. Two more runs took netlists written from the
-global-route databases, built with uncommitted clock-tree scripts, so that the clock trees and hold buffers
-were in the shift: the partition's ``6_grt.odb`` with the placed chip, and then with the chip's
-``5_grt.odb`` (1,027 ``sg13g2_dlygate4sd3_1`` among its cells). All three runs pass.
+.. list-table::
+   :header-rows: 1
+
+   * - chip netlist
+     - partition netlist
+     - scripts
+   * - written from ``3_place.odb`` (commit 5337e06)
+     - ``4_place.v`` (commit 5337e06)
+     - 9784404
+   * - the same
+     - written from ``6_grt.odb`` (uncommitted clock-tree scripts)
+     - 9784404
+   * - written from ``5_grt.odb`` (uncommitted clock-tree scripts)
+     - the same
+     - cefa1e6
+   * - written from ``6_route.odb`` (uncommitted route scripts)
+     - ``6_final.v`` (commit 4d63bb3)
+     - cefa1e6
+
+The chip netlists were written by ``write_verilog``. The later ones hold the clock trees and the hold
+buffers (1,027 ``sg13g2_dlygate4sd3_1`` in the chip at global route). The chip's own ``6_final.v`` was not
+written yet, so the last run took its detailed-route database. All four runs pass.
 
 How the check works
 -------------------
@@ -31,7 +48,7 @@ count. The chains together must be balanced within 10% (longest against shortest
 Results
 -------
 
-All three runs gave the same figures::
+All four runs gave the same figures::
 
    FIGURE scan_chain_6 flops 967 chip 287 partition 680 lockups 3 shift_length 967 bits 8192 mismatches 0 (random 3129, zeros 2048, ones 2048, after reset 967) PASS
    FIGURE scan_balance 956 to 967 flops, spread 1.1% (limit 10%) PASS
@@ -123,6 +140,7 @@ its bit half a cycle early, so chain 3 shifts in 958 cycles against 959 flops, a
 Not checked
 -----------
 
-The routed netlists, which are still to come. The simulation is two-state and zero-delay, so it shows no
-unknowns and no timing; shift timing is left to the ``shift`` mode of sign-off. Capture is not simulated,
+The chip's final netlist was not simulated, so the open item stays until ``make scan-shift`` passes on it.
+The simulation is two-state and zero-delay, so it shows no unknowns and no timing. Shift timing is left to
+the ``shift`` mode of sign-off. Capture is not simulated,
 and the other clock pins are held low, so the test clock muxes are seen only on their ``core_clk`` side.

@@ -130,3 +130,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 44,834 (pad ring included)
      - not measured
+   * - :doc:`06_scan_shift`
+     - both levels, shift simulation
+     - cefa1e6 (partition of 4d63bb3)
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,691 scan flops in 8 chains
+     - not measured
