@@ -142,5 +142,5 @@ Not checked
 
 The chip's final netlist was not simulated, so the open item stays until ``make scan-shift`` passes on it.
 The simulation is two-state and zero-delay, so it shows no unknowns and no timing. Shift timing is left to
-the ``shift`` mode of sign-off. Capture is not simulated,
-and the other clock pins are held low, so the test clock muxes are seen only on their ``core_clk`` side.
+the ``shift`` mode of sign-off. Capture is not simulated, and the other clock pins are held low, so the test
+clock muxes are seen only on their ``core_clk`` side.
