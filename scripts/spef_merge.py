@@ -182,7 +182,8 @@ def main():
             write_net(out, net["name"], conn, cap, res)
 
         for net in separate:
-            write_net(out, inner(net["name"]), pins(net["conn"]), rows(net["cap"], edi_node), rows(net["res"], edi_node))
+            write_net(out, inner(net["name"]), pins(net["conn"]), rows(net["cap"], edi_node),
+                      rows(net["res"], edi_node))
 
     print(f"SPEF merged {len(chip.nets)} chip nets and {len(edi.nets)} partition nets, "
           f"{sum(len(parts) for parts in joined.values())} of them joined at the partition's pins")
