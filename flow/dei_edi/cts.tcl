@@ -368,7 +368,13 @@ foreach sram $srams gate $read_gates {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  # Where the gate's clock net already drives eight loads, the SRAM hangs one level higher, to keep
+  # Liberty's fanout limit.
+  set feed [[$gate findITerm CLK] getNet]
+  while {[llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= 8} {
+    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   $pin connect $net
   # just outside the halo, across from the pin
@@ -412,8 +418,9 @@ report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 report_tns
 
-# The gates now stand by their trees, which lengthens the enable and scan enable nets to them.
-repair_design
+# Margins of 20% cover the routed wires, which left two SRAM data inputs at 0.74 ns of slew (limit
+# 0.60) and six high-fanout register outputs up to 327 fF (limit 300) when repaired without them.
+repair_design -slew_margin 20 -cap_margin 20
 
 # tree cells held in place
 # The tree's cells stay where they are while the repair buffers are legalised. Moved by up to 130 um, they
@@ -437,7 +444,7 @@ puts "clock tree cells held in place: [llength $tree_cells]"
 # The hold margin covers the move from estimated to routed parasitics. The SRAMs need 0.86 ns of hold at
 # their data inputs at the slow corner, which repair treats like any other check.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 optimize_mirroring
 check_placement

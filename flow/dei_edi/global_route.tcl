@@ -24,7 +24,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] eq "clk"} {
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master diode_[$bterm getName]]
+  set diode [odb::dbInst_create $block $diode_master diode_[string map {[ _ ] {}} [$bterm getName]]]
   [$diode findITerm A] connect [$bterm getNet]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -50,6 +50,38 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
   -offset $offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# channel straps
+# The west SRAM cuts the rows, so the straps over it and the cells in the west corners would meet the rest
+# of the partition only through the chip's TopMetal2. Our own check and LVS need one grid inside the
+# partition, so a Metal5 pair runs east-west through each corner channel, where no SRAM lies under it.
+set west_box [[lindex $turned 0] getBBox]
+set south_top 0
+set north_bottom [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && $inst ni $turned} {
+    set box [$inst getBBox]
+    if {[$box yMax] < [$west_box yMin]} {
+      set south_top [$box yMax]
+    } else {
+      set north_bottom [$box yMin]
+    }
+  }
+}
+# Each strap lies on a rail of its own net, which it meets directly, three rows from its partner. Between
+# two rails it left the rails' via stacks to TopMetal1 no room.
+set row_height 3.78
+set channel_spacing [expr {3 * $row_height - $strap_width}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set south_channel [expr {([$west_box yMin] + $south_top) / 2.0 / $dbu - $core_bottom}]
+set north_channel [expr {([$west_box yMax] + $north_bottom) / 2.0 / $dbu - $core_bottom}]
+set first_rail [expr {2 * round(($south_channel / $row_height - 1.5) / 2.0)}]
+set channel_offset [expr {$first_rail * $row_height - $strap_width / 2.0}]
+set channel_pitch [expr {2 * round(($north_channel - $south_channel) / $row_height / 2.0) * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing $channel_spacing -pitch $channel_pitch \
+  -offset $channel_offset
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
 # SRAM grids
 # Each SRAM brings VDD!, VDDARRAY! and VSS! up as Metal4 stripes across its short side. On the SRAMs in R0 and
 # MX, Metal5 straps cross them and reach the TopMetal1 straps above. On the turned SRAM the stripes run
