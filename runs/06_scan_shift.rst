@@ -2,7 +2,7 @@ Scan shift through the eight chains
 ===================================
 
 This is the first shift through the chip's scan chains, each from ``pa_d[i]`` through the partition to
-``vout_p0[i]``. It was run with ``make scan-shift`` (Verilator 5.046, two build jobs) on four pairs of
+``vout_p0[i]``. It was run with ``make scan-shift`` (Verilator 5.046, two build jobs) on five pairs of
 netlists, as the levels moved on from placement to routing::
 
    make scan-shift CHIP_NETLIST=<chip netlist> EDI_NETLIST=<partition netlist>
@@ -25,10 +25,13 @@ netlists, as the levels moved on from placement to routing::
    * - written from ``6_route.odb`` (uncommitted route scripts)
      - ``6_final.v`` (commit 4d63bb3)
      - cefa1e6
+   * - ``6_final.v`` (uncommitted route scripts)
+     - the same
+     - cefa1e6
 
 The chip netlists were written by ``write_verilog``. The later ones hold the clock trees and the hold
-buffers (1,027 ``sg13g2_dlygate4sd3_1`` in the chip at global route). The chip's own ``6_final.v`` was not
-written yet, so the last run took its detailed-route database. All four runs pass.
+buffers (1,027 ``sg13g2_dlygate4sd3_1`` in the chip at global route). The last run is plain ``make
+scan-shift``, on both levels' final netlists. All five runs pass.
 
 How the check works
 -------------------
@@ -48,7 +51,7 @@ count. The chains together must be balanced within 10% (longest against shortest
 Results
 -------
 
-All four runs gave the same figures::
+All five runs gave the same figures::
 
    FIGURE scan_chain_6 flops 967 chip 287 partition 680 lockups 3 shift_length 967 bits 8192 mismatches 0 (random 3129, zeros 2048, ones 2048, after reset 967) PASS
    FIGURE scan_balance 956 to 967 flops, spread 1.1% (limit 10%) PASS
@@ -140,7 +143,7 @@ its bit half a cycle early, so chain 3 shifts in 958 cycles against 959 flops, a
 Not checked
 -----------
 
-The chip's final netlist was not simulated, so the open item stays until ``make scan-shift`` passes on it.
-The simulation is two-state and zero-delay, so it shows no unknowns and no timing. Shift timing is left to
+The final netlists were those in the build folder at 23:52 UTC, and the partition has changed since
+(commit 7875c3d), so the run is to be repeated once both levels are routed again. The simulation is two-state and zero-delay, so it shows no unknowns and no timing. Shift timing is left to
 the ``shift`` mode of sign-off. Capture is not simulated, and the other clock pins are held low, so the test
 clock muxes are seen only on their ``core_clk`` side.

@@ -133,7 +133,7 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
    * - :doc:`06_scan_shift`
      - both levels, shift simulation
      - cefa1e6 (partition of 4d63bb3)
-     - detailed route
+     - routed (both ``6_final.v``)
      - not timed
      - not timed
      - not timed
