@@ -143,7 +143,8 @@ its bit half a cycle early, so chain 3 shifts in 958 cycles against 959 flops, a
 Not checked
 -----------
 
-The final netlists were those in the build folder at 23:52 UTC, and the partition has changed since
-(commit 7875c3d), so the run is to be repeated once both levels are routed again. The simulation is two-state and zero-delay, so it shows no unknowns and no timing. Shift timing is left to
-the ``shift`` mode of sign-off. Capture is not simulated, and the other clock pins are held low, so the test
-clock muxes are seen only on their ``core_clk`` side.
+The final netlists were those in the build folder at 23:52 UTC, and the partition has changed since (commit
+7875c3d), so the run is to be repeated once both levels are routed again. The simulation is two-state and
+zero-delay, so it shows no unknowns and no timing. Shift timing is left to the ``shift`` mode of sign-off.
+Capture is not simulated, and the other clock pins are held low, so the test clock muxes are seen only on
+their ``core_clk`` side.
