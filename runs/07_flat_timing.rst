@@ -1,12 +1,12 @@
-Flat timing from placement to the routed partition
-==================================================
+Flat timing from placement to both levels routed
+================================================
 
 This is the first time we timed the chip flat, with the partition's netlist linked under ``u_edi`` in place
 of its Liberty view (``make flat-timing`` and ``make clock-insertion``, scripts of commit 86b13ea, OpenSTA on
 two threads). Neither level was routed at first, so the first run used the placed netlists of commit 5337e06 (the
 partition's ``4_place.v``, and the chip's netlist written from ``3_place.odb`` by ``write_verilog``) with
-ideal clocks. The parasitics came from ``estimate_parasitics -placement`` on each level's database. The chip
-is still not routed, so every figure in this record is an estimate::
+ideal clocks. The parasitics came from ``estimate_parasitics -placement`` on each level's database, so those
+figures are estimates::
 
    make flat-timing FLAT_EDI_NETLIST=build/dei_edi/4_place.v FLAT_CHIP_NETLIST=<placed chip netlist> \
      EDI_SPEF_SLOW=... EDI_SPEF_FAST=... CHIP_SPEF_SLOW=... CHIP_SPEF_FAST=... FLAT_CLOCKS=ideal
@@ -177,13 +177,14 @@ The two setup misses are the chip's own (``u_vout_buffer/u_ob3/u_macro/A_MEN`` o
 chip's tree has to bring its own flops and the partition's within 0.6 ns of each other, and all of them
 within 3.5 ns of the pad.
 
-Routed partition under the chip's second tree
----------------------------------------------
+Both levels routed
+------------------
 
-The partition was then routed, and its sign-off run wrote ``layout/final.v`` and the slow and fast SPEF,
-which we read as they are. The chip's tree stage was rerun (scripts still uncommitted), and its netlist and
-parasitics were taken as before, so the chip's side is still estimated from placement. The clock check
-passes, though with only 33 ps to spare on the skew:
+Last, both levels were routed: the partition of commit 4d63bb3, read as its sign-off run wrote it
+(``layout/final.v`` and the slow and fast SPEF), and the chip of commit 4003619 with route changes not yet
+committed, read as its flow wrote it (``6_final.v`` and the flow's own extraction). The chip has no sign-off
+SPEF yet, so its one extraction serves both corners, without sign-off's corner scale on capacitance (1.12 at
+slow, 0.88 at fast). The clock check passes:
 
 .. list-table::
    :header-rows: 1
@@ -194,34 +195,32 @@ passes, though with only 33 ps to spare on the skew:
      - spread (ns)
    * - chip flops
      - 1,309
-     - 2.711 to 3.241
-     - 0.531
+     - 2.616 to 2.969
+     - 0.353
    * - partition flops
      - 5,442
-     - 2.675 to 3.028
+     - 2.598 to 2.951
      - 0.353
    * - chip lockup latches
      - 8
-     - 2.879 to 3.118
-     - 0.239
+     - 2.673 to 2.866
+     - 0.192
    * - history SRAMs
      - 2
-     - 2.109, 2.110
+     - 1.888, 1.889
      -
    * - line-store SRAMs
      - 3
-     - 2.576 to 2.814
+     - 2.499 to 2.737
      -
 
 ::
 
-   CLOCK insertion 3.241 ns at u_blender/out_last$_DFFE_PN0P_/CLK (limit 3.50)
-   CLOCK skew over the flops 0.567 ns, u_edi/u_line_store/read_done[2]$_DFF_PN0_/CLK to u_blender/out_last$_DFFE_PN0P_/CLK (limit 0.60)
+   CLOCK insertion 2.969 ns at u_vout_fifo/mem[197]$_DFFE_PN0P_/CLK (limit 3.50)
+   CLOCK skew over the flops 0.371 ns, u_edi/u_line_store/read_done[2]$_DFF_PN0_/CLK to u_vout_fifo/mem[197]$_DFFE_PN0P_/CLK (limit 0.60)
    CLOCK PASS
 
-With the partition flow's own extraction in place of sign-off's (one RC for both corners, without the
-12% slow-corner scale), the partition's flops arrive about 0.05 ns earlier and the skew reads 0.616 ns, a
-miss. The margin is therefore smaller than the uncertainty of the chip's estimated wires.
+On the chip's second tree, before it was routed, the same check read 3.241 ns and 0.567 ns.
 
 .. list-table::
    :header-rows: 1
@@ -232,32 +231,39 @@ miss. The margin is therefore smaller than the uncertainty of the chip's estimat
      - worst setup into / out of the partition
      - worst hold into / out of the partition
    * - func, slow
-     - -0.13 / -0.25
-     - -2.52 / -73.3, 30
-     - +3.61 / +6.14
-     - +0.74 / +0.30
+     - +0.48 / 0
+     - -2.37 / -67.5, 30
+     - +4.18 / +6.05
+     - +0.58 / +0.38
    * - func, fast
-     - +2.88 / 0
-     - -0.31 / -7.7, 33
-     - +8.06 / +9.08
-     - +0.24 / +0.05
+     - +2.92 / 0
+     - -0.29 / -6.1, 37
+     - +8.29 / +9.06
+     - +0.19 / +0.07
    * - shift, slow
-     - +0.72 / 0
-     - +0.05 / 0, 0
-     - +1.32 / +44.71
-     - +0.74 / +0.30
+     - +1.27 / 0
+     - -0.27 / -0.60, 6
+     - +1.58 / +44.62
+     - +0.58 / +0.38
    * - shift, fast
-     - +6.34 / 0
-     - -0.02 / -0.05, 3
-     - +7.15 / +47.65
-     - +0.24 / +0.05
+     - +6.97 / 0
+     - -0.16 / -0.65, 16
+     - +7.41 / +47.63
+     - +0.19 / +0.07
 
-Every path across the partition's edge now meets setup and hold. The misses left are the chip's own, the
-video input hold at ``u_vin_capture`` (``pa_q[1]`` -2.52 ns at slow, ``pb_q[7]`` -0.31 ns at fast) and the
-output buffer's ``A_MEN`` setup (-0.13 ns), and three line-store data inputs inside the partition at the fast
-corner (``u_ls1`` ``A_DIN[16]`` to ``[18]``, -0.02 ns). The partition timed alone on the same SPEF misses that
-last one by 0.023 ns too, so it is not a flat effect. A path inside the partition times the same flat and alone
-on sign-off's SPEF, cell by cell.
+Every path across the partition's edge meets setup and hold in both modes and at both corners. The closest
+is a hold path out of the partition at the fast corner::
+
+   FLAT func fast out of the partition, hold: 0.066 ns, u_edi/u_interp/out_corig[1]$_DFFE_PN0P_/Q to u_motion_detect/out_corig[1]$_DFFE_PN0P_/D, 0 endpoints violated
+
+The misses left are the chip's own and one inside the partition:
+
+* the video input hold at ``u_vin_capture`` (``pb_q[8]``, -2.37 ns at slow and -0.29 ns at fast),
+* the scan link into the falling-edge MISO register in shift (``u_spi/shift_out[10]`` SCD, -0.27 ns at slow),
+* the output hold at ``vout_p0[2]`` at fast (-0.02 ns),
+* three line-store data inputs of ``u_ls1`` at fast (``A_DIN[16]`` to ``[18]``, -0.02 ns). The partition
+  timed alone on the same SPEF misses there by 0.023 ns too, so it is not a flat effect. A path inside the
+  partition times the same flat and alone on sign-off's SPEF, cell by cell.
 
 How the checks fail
 -------------------
@@ -276,8 +282,8 @@ Each script was run on bad inputs once:
 Not checked
 -----------
 
-The chip has no extracted parasitics yet, so its side of every run rests on placement estimates, and the
-chip's sign-off SPEF has never been read. The join was tried on OpenROAD's estimated SPEF, on a copy of it
-with a name map, on the partition flow's extraction (ohm, coupling capacitors) and on sign-off's ('|' as
-divider, scaled capacitance unit). The placement figures use ideal clocks. No other flat timer was run for
-comparison.
+The chip's sign-off SPEF has not been read, because the chip has had no sign-off timing run yet. Its side of
+the last run rests on the flow's one extraction for both corners. The join was tried on OpenROAD's estimated
+SPEF, on a copy of it with a name map, on the partition flow's extraction (ohm, coupling capacitors) and on
+sign-off's ('|' as divider, scaled capacitance unit). The placement figures use ideal clocks. No other flat
+timer was run for comparison.

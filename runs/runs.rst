@@ -121,14 +121,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
    * - :doc:`07_flat_timing`
      - both levels, flat
-     - bb1821a (partition routed, chip tree, uncommitted scripts)
-     - partition routed, chip clock tree
-     - -0.13
-     - -0.25
-     - -2.52 (slow, chip video inputs)
+     - 1250f1e (partition 4d63bb3, chip 4003619 with uncommitted route changes)
+     - both levels routed
+     - +0.48
+     - 0
+     - -2.37 (slow, chip video inputs)
      - not run
      - not run
-     - 44,834 (pad ring included)
+     - 45,272 (pad ring included)
      - not measured
    * - :doc:`06_scan_shift`
      - both levels, shift simulation
