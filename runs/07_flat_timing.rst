@@ -89,11 +89,11 @@ showed (-0.36 ns). In shift, ``vout_clk`` misses by 10.77 ns because the test mu
 vin_clk root (3.3 pF, 16 ns slew), and ``rst_n`` misses its 11.4 ns bound by 1.23 ns at ``u_vout_format``.
 Both nets wait for the chip's clock tree and repair.
 
-After the clock trees
----------------------
+First clock trees
+-----------------
 
 Both levels then got their first clock trees: the partition's of commit 08f6615 and the chip's from its
-tree stage, whose scripts are not committed yet. We wrote both netlists from the tree databases and their
+tree stage, whose scripts were committed later (4003619). We wrote both netlists from the tree databases and their
 parasitics by ``estimate_parasitics -placement``, with the clock nets on Metal4's resistance as both tree
 stages estimate them. Clocks were propagated. The clock check counts 1,309 chip flops, 5,442 partition
 flops, the 8 scan lockup latches on core_clk and 5 SRAM clock pins (the two history SRAMs and the three line
@@ -135,9 +135,9 @@ stores). At the slow corner in func:
 
 The chip's figures agree with its tree stage's own report (4.486 to 5.022 ns over its 1,317 register pins,
 4.00 and 4.01 ns at the history SRAMs), and the partition's spread of 0.26 ns with the partition timed alone
-(1.66 to 1.92 ns, with ``u_edi/clk`` reached 0.64 ns after the pad). The chip's tree alone misses the 3.5 ns insertion, and the
-partition's flops are clocked 2.3 ns ahead of the chip's (means 2.34 and 4.62 ns). That lead is what the
-flat timing shows:
+(1.66 to 1.92 ns, with ``u_edi/clk`` reached 0.64 ns after the pad). The chip's tree alone misses the 3.5 ns
+insertion, and the partition's flops are clocked 2.3 ns ahead of the chip's (means 2.34 and 4.62 ns). That
+lead is what the flat timing shows:
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +174,7 @@ the chip's later clock::
    FLAT func slow out of the partition, hold: -1.516 ns, u_edi/u_interp/out_x[6]$_DFFE_PN0P_/Q to u_history/x9[6]$_DFFE_PN0P_/D, 97 endpoints violated
 
 The two setup misses are the chip's own (``u_vout_buffer/u_ob3/u_macro/A_MEN`` on vin_clk, -0.15 ns). The
-chip's tree has to bring its own flops and the partition's within 0.6 ns of each other, and all of them
-within 3.5 ns of the pad.
+chip's later trees brought its flops and the partition's together, as the next section shows.
 
 Both levels routed
 ------------------
