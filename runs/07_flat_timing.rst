@@ -3,11 +3,11 @@ Flat timing from placement to both levels routed
 
 This is the first time we timed the chip flat, with the partition's netlist linked under ``u_edi`` in place
 of its Liberty view (``make flat-timing`` and ``make clock-insertion``, scripts of commits 86b13ea to
-1250f1e, OpenSTA on two threads). We ran them at each stage the two levels reached today. Neither level was
-routed at first, so the first run used the placed netlists of commit 5337e06 (the partition's
-``4_place.v``, and the chip's netlist written from ``3_place.odb`` by ``write_verilog``) with ideal clocks.
-The parasitics came from ``estimate_parasitics -placement`` on each level's database, so those figures are
-estimates::
+1250f1e, OpenSTA on two threads), as the two levels went through placement, clock trees and routing.
+Neither level was routed at first, so the first run used the placed netlists of commit 5337e06 (the
+partition's ``4_place.v``, and the chip's netlist written from ``3_place.odb`` by ``write_verilog``) with
+ideal clocks. The parasitics came from ``estimate_parasitics -placement`` on each level's database, so those
+figures are estimates::
 
    make flat-timing FLAT_EDI_NETLIST=build/dei_edi/4_place.v FLAT_CHIP_NETLIST=<placed chip netlist> \
      EDI_SPEF_SLOW=... EDI_SPEF_FAST=... CHIP_SPEF_SLOW=... CHIP_SPEF_FAST=... FLAT_CLOCKS=ideal
