@@ -737,8 +737,12 @@ The core was sized before synthesis from an estimate of about 30,500 cells at ro
 As built, the core runs from (350.4, 351.5) to (3,049.9, 3,046.7) in die coordinates, 7,275,584 um2.
 At placement the standard cells of both levels (scan flops, clock gates and repair buffers included,
 fill excluded) take 764,390 um2, so flat utilisation is (764,390 + 2,831,774) / 7,275,584 = 49.4%. That
-is just above the 48% target, before the clock tree adds its buffers. The core is fixed at RTL freeze
-and joins the limits, so the excess stays an open item.
+is just above the 48% target, before the clock tree adds its buffers.
+
+The RTL was frozen at commit 37f693e, the last change under ``rtl/``. Since then an RTL change needs a reason
+from a report, a review or a failing test. At freeze the core was kept at the size above: a core sized
+from the placed figure would be about 2,740 um square (die about 3,440 um), 40 um wider a side, and moving
+the die would have meant laying out the chip level again. The 1.4 points over the target stay an open item.
 
 Pad ring
 --------

@@ -67,19 +67,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Each strap lies on a rail of its own net, which it meets directly, three rows from its partner. Between
-# two rails it left the rails' via stacks to TopMetal1 no room.
+# Each strap lies midway between two rails, three rows from its partner, and meets TopMetal1 only. Vias
+# down to a rail under it along its length made a wall on Metal2 to Metal4 that global routing overflowed
+# by 1,424. The offset gives the strap's centre line.
 set row_height 3.78
 set channel_spacing [expr {3 * $row_height - $strap_width}]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set south_channel [expr {([$west_box yMin] + $south_top) / 2.0 / $dbu - $core_bottom}]
 set north_channel [expr {([$west_box yMax] + $north_bottom) / 2.0 / $dbu - $core_bottom}]
 set first_rail [expr {2 * round(($south_channel / $row_height - 1.5) / 2.0)}]
-set channel_offset [expr {$first_rail * $row_height - $strap_width / 2.0}]
+set channel_offset [expr {($first_rail + 0.5) * $row_height}]
 set channel_pitch [expr {2 * round(($north_channel - $south_channel) / $row_height / 2.0) * $row_height}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing $channel_spacing -pitch $channel_pitch \
   -offset $channel_offset
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids
@@ -97,5 +97,23 @@ define_pdn_grid -macro -name sram_turned -cells $srams -orient {R90 R270 MXR90 M
 add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 
 pdngen
+
+# The channel straps are needed only as far as the first TopMetal1 straps east of the west SRAM. Beyond
+# that they are cut back, to leave Metal5 to the signals.
+set reach [expr {[$west_box xMax] + round(100.0 * $dbu)}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box xMin] < [$west_box xMax]
+          && [$box xMax] > $reach} {
+        set layer [$box getTechLayer]
+        set type [$box getWireShapeType]
+        lassign [list [$box xMin] [$box yMin] [$box yMax]] x0 y0 y1
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x0 $y0 $reach $y1 $type
+      }
+    }
+  }
+}
 
 write_db $::env(EDI_BUILD)/3_pdn.odb
