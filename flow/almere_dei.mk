@@ -71,11 +71,19 @@ $(CHIP_DIR)/4_cts.odb: $(CHIP_DIR)/4_2_repair.odb $(CHIP_FLOW)/vout_hold.tcl $(C
 $(CHIP_DIR)/5_grt.odb: $(CHIP_DIR)/4_cts.odb $(CHIP_FLOW)/grt.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/grt.tcl > $(CHIP_DIR)/logs/5_grt.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/5_grt.log; exit 1; }
 
-$(CHIP_DIR)/6_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_TIMED)
-	$(CHIP_STAGE) $(CHIP_FLOW)/route.tcl > $(CHIP_DIR)/logs/6_route.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_route.log; exit 1; }
+$(CHIP_DIR)/6_1_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/route.tcl > $(CHIP_DIR)/logs/6_1_route.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_1_route.log; exit 1; }
+
+$(CHIP_DIR)/6_route.odb: $(CHIP_DIR)/6_1_route.odb $(CHIP_FLOW)/route_antenna.tcl $(CHIP_TIMED)
+	$(CHIP_STAGE) $(CHIP_FLOW)/route_antenna.tcl > $(CHIP_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_2_antenna.log; exit 1; }
+
+# ECO against extracted parasitics: those of a sign-off run on the routed database (CHIP_SPEF_DIR)
+CHIP_SPEF_DIR ?= build/signoff-chip/parasitics
+$(CHIP_DIR)/6_3_eco.odb: $(CHIP_DIR)/6_route.odb $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
+	CHIP_SPEF_DIR=$(CHIP_SPEF_DIR) $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_3_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_3_eco.log; exit 1; }
 
 # Final views, then the GDS with the partition's, the seal ring and fill
-$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_route.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_3_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
 
 $(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh $(wildcard build/dei_edi/6_final.gds)

@@ -20,14 +20,16 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2
 export PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 klayout -n sg13g2 -zz -r $scripts/sealring.py -rd width=3400.0 -rd height=3400.0 -rd output="$work/sealring.gds"
 
-# Until the partition's routed GDS exists its cell stays empty, which the merge reports.
+# The SRAMs' bit-cell kit holds cells with no layout of their own. Until the partition's routed GDS
+# exists its cell stays empty too, which the merge would otherwise report as an error.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 gds_files="$platform/gds/sg13g2_stdcell.gds $platform/gds/sg13g2_io.gds $platform/gds/bondpad_70x70.gds \
   $sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds $sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds"
 if [ -f $edi_gds ]; then
   gds_files="$gds_files $edi_gds"
 else
   echo "warning: $edi_gds not found; the partition's cell in the chip GDS is empty"
-  export GDS_ALLOW_EMPTY="dei_edi"
+  export GDS_ALLOW_EMPTY="$GDS_ALLOW_EMPTY|dei_edi"
 fi
 klayout -zz -rd design_name=almere_dei -rd in_def="$chip_dir/6_final.def" -rd in_files="$gds_files" \
   -rd seal_file="$work/sealring.gds" -rd out_file="$work/merged.gds" -rd tech_file="$work/klayout.lyt" \

@@ -16,6 +16,10 @@ sdc = ["constraints/almere_dei.sdc", "constraints/almere_dei_func_scan.sdc"]
 name = "shift"
 sdc = ["constraints/almere_dei_shift.sdc", "constraints/almere_dei_shift_scan_en.sdc"]
 
+[decks]
+# the extra rules take over an hour on this die, and a release leaves them out at this size
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -63,3 +67,49 @@ reason = "scan flops, chains, lockup latches and the output select ahead of vout
 what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "lockup latches between clock trees in the scan chains, open while the launching clock is low"
+
+# clock-domain crossings, as the interface document describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.video_reset", "u_spi.rd_toggle", "u_spi.wr_toggle", "u_video_rst_sync.rst_q", "u_vin_fifo.rd_ack", "u_vin_fifo.rd_gray", "u_vin_fifo.rd_ptr[4]", "u_vin_fifo.rd_stop", "u_vin_fifo.wr_ack", "u_vin_fifo.wr_gray", "u_vin_fifo.wr_ptr[4]", "u_vin_fifo.wr_stop", "u_vout_fifo.rd_ack", "u_vout_fifo.rd_gray", "u_vout_fifo.rd_ptr[4]", "u_vout_fifo.rd_stop", "u_vout_fifo.wr_ack", "u_vout_fifo.wr_gray", "u_vout_fifo.wr_ptr[4]", "u_vout_fifo.wr_stop"]
+reason = "Gray FIFO pointers, flush handshakes, SPI toggles and the soft reset request, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.*"]
+modes = ["func"]
+reason = "the SPI registers take rst_n directly, since SCLK runs only within frames, which the host starts after reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and releases through one synchroniser per domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vin_fifo.mem", "u_vout_fifo.mem"]
+reason = "FIFO words, read only once the synchronised write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.wdata", "u_spi.addr"]
+reason = "SPI address and write data, held from the frame until the register file takes them two core cycles after the synchronised write or read toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_reg_file.cfg_lines"]
+reason = "FIELD_LINES is changed by the host only while the video domain is held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_file.spi_rdata"]
+to = ["u_spi.shift_out"]
+reason = "read data, held in the core domain from the read toggle until the SCLK shift register loads it in the turnaround byte, a whole SCLK cycle later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_scan_lockup_*_*"]
+to = ["u_edi.scan_in"]
+reason = "scan chain links into the partition; scan_en is low in functional mode, so no data is captured there"

@@ -90,3 +90,15 @@ proc release_tree_cells {held} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Antennas left by the detailed router: the fill is taken out so that diodes find room, and put back
+# before the router mends the changed nets
+proc mend_antennas {fill_cells drc_report} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}

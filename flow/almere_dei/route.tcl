@@ -15,4 +15,4 @@ global_connect
 detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $reports/6_route_maze.log -verbose 1
 check_antennas -report_file $reports/6_route_antennas.rpt
 
-write_db $chip_dir/6_route.odb
+write_db $chip_dir/6_1_route.odb

@@ -19,3 +19,6 @@ puts [format "vout window %s: outputs change %.3f to %.3f ns after vout_clk (lim
   $corner [expr {1.0 + 0.05 + $early}] [expr {6.5 - 0.4 - $late}] $early $late]
 report_checks -to $outputs -path_delay min -format full_clock_expanded -digits 3
 report_checks -to $outputs -path_delay max -format full_clock_expanded -digits 3
+if {$early < 0 || $late < 0} {
+  error "vout window missed at $corner"
+}
