@@ -141,3 +141,36 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 7,691 scan flops in 8 chains
      - not measured
+   * - :doc:`08_edi_clock_tree`
+     - dei_edi
+     - 08f6615
+     - clock tree
+     - +0.94
+     - 0
+     - +0.10 (fast)
+     - not run
+     - not run
+     - about 29,900 (no fill)
+     - 67%
+   * - :doc:`08_edi_clock_tree`
+     - dei_edi
+     - d946b4e
+     - global route
+     - +1.41
+     - 0
+     - +0.07 (fast)
+     - 21
+     - not run
+     - about 29,900 (no fill)
+     - 67%
+   * - :doc:`09_edi_route_signoff`
+     - dei_edi
+     - 4d63bb3
+     - GDS, full sign-off
+     - +1.78 (own extraction)
+     - 0
+     - -0.006 (fast, sign-off)
+     - 21
+     - 0 router markers
+     - about 29,900 (no fill)
+     - 67%

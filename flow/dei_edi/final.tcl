@@ -2,7 +2,7 @@
 
 source flow/common/kit.tcl
 read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
-read_db $::env(EDI_BUILD)/6_route.odb
+read_db $::env(EDI_BUILD)/6_eco.odb
 source $kit_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dei_edi.sdc

@@ -1,0 +1,74 @@
+# dei_edi ECO on the routed database: drivers over their capacitance or slew limit
+
+source flow/common/kit.tcl
+read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+read_db $::env(EDI_BUILD)/6_route.odb
+source $kit_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/dei_edi.sdc
+set reports $::env(EDI_BUILD)/reports
+set block [ord::get_db_block]
+
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner, which took three register outputs
+# on the pb_line buses from just under 300 fF to up to 335 fF. Every driver within 15% of its limit is
+# listed, and a scan flop among them gets the _2 size, whose output takes 600 fF. The repair reads
+# parasitics only from SPEF, not straight from the extraction.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(EDI_BUILD)/6_route.spef
+read_spef $::env(EDI_BUILD)/6_route.spef
+set_max_capacitance 0.255 [current_design]
+with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
+puts $capacitance_report
+
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+set stronger [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+foreach line [split $capacitance_report "\n"] {
+  if {![regexp {^(\S+)/Q\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "ECO: no single cell $name"
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    $inst swapMaster $stronger
+    puts "ECO: $name resized to sg13g2_sdfrbpq_2"
+  }
+}
+detailed_placement
+
+# Nets whose pins were added, moved or resized lose their wires, so that the router lays them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5
+check_antennas -report_file $reports/6_eco_antennas.rpt
+
+write_db $::env(EDI_BUILD)/6_eco.odb
