@@ -11,10 +11,7 @@ set block [ord::get_db_block]
 
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner, which took three register outputs
 # on the pb_line buses from just under 300 fF to up to 335 fF. Every driver within 15% of its limit is
-# listed, and a scan flop among them gets the _2 size, whose output takes 600 fF. The repair reads
-# parasitics only from SPEF, not straight from the extraction.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $::env(EDI_BUILD)/6_route.spef
+# listed, and a scan flop among them gets the _2 size, whose output takes 600 fF.
 read_spef $::env(EDI_BUILD)/6_route.spef
 set_max_capacitance 0.255 [current_design]
 with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
