@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner, which took three register outputs
 # on the pb_line buses from just under 300 fF to up to 335 fF. Every driver within 15% of its limit is
-# listed, and a scan flop among them gets the _2 size, whose output takes 600 fF.
+# listed. A scan flop among them gets the _2 size, whose output takes 600 fF, and a port buffer of size 1
+# the next size up (one input buffer measured 318 fF at sign-off).
 read_spef $::env(EDI_BUILD)/6_route.spef
 set_max_capacitance 0.255 [current_design]
 with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
@@ -23,9 +24,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-set stronger [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set stronger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_buf_1 sg13g2_buf_2}
 foreach line [split $capacitance_report "\n"] {
-  if {![regexp {^(\S+)/Q\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)/[QX]\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
     continue
   }
   set cells [get_cells -quiet $name]
@@ -33,9 +34,10 @@ foreach line [split $capacitance_report "\n"] {
     error "ECO: no single cell $name"
   }
   set inst [sta::sta_to_db_inst $cells]
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-    $inst swapMaster $stronger
-    puts "ECO: $name resized to sg13g2_sdfrbpq_2"
+  set size [[$inst getMaster] getName]
+  if {[dict exists $stronger $size]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $size]]
+    puts "ECO: $name resized from $size to [dict get $stronger $size]"
   }
 }
 detailed_placement
