@@ -174,3 +174,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - 0 router markers
      - about 29,900 (no fill)
      - 67%
+   * - :doc:`10_chip_route_signoff`
+     - almere_dei
+     - 189bef4
+     - GDS, full sign-off
+     - +0.017 (sign-off)
+     - 0
+     - -0.023 (fast, video outputs)
+     - 0
+     - 3,072 (back end), density not finished
+     - about 15,200 (no fill)
+     - 60.9%

@@ -25,8 +25,11 @@ remove_fillers
 global_route -start_incremental
 set tree_cells [hold_tree_cells]
 
-# The inverter that starts SCLK's falling-edge tree drove 0.44 pF through a long wire.
-[$block findInst u_spi/_164_] swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+# The inverter that starts SCLK's falling-edge tree drove 0.44 pF through a long wire. The larger cell
+# must be free to move, or it stays off the rows' sites.
+set sclk_inverter [$block findInst u_spi/_164_]
+$sclk_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+$sclk_inverter setPlacementStatus PLACED
 
 # Ports A and B were held late at the slow corner: the first hold repair counted on estimated wires.
 repair_design
