@@ -39,10 +39,11 @@ edi-early: $(EDI_BUILD)/4_place.odb
 chip-early: $(CHIP_DIR)/1_synth.odb
 	signoff run signoff/almere_dei.toml --early $(CHIP_DIR)/1_synth.v
 
-# README picture of the placed chip, committed with this rule as its generator
+# README picture of the routed chip, committed with this rule as its generator
+PICTURE_ODB ?= $(CHIP_DIR)/6_final.odb
 .PHONY: picture
-picture: $(CHIP_DIR)/3_place.odb flow/almere_dei/picture.tcl
-	CHIP_DIR=$(CHIP_DIR) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(PICTURE_ODB) flow/almere_dei/picture.tcl
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -gui -log $(CHIP_DIR)/logs/picture.log flow/almere_dei/picture.tcl
 
 # flat utilisation over both levels against the 48% target, placed or (for sign-off) final

@@ -1,9 +1,10 @@
-# Small placed-chip picture for the README (doc/layout.png)
+# Small routed-chip picture for the README (doc/layout.png); the partition shows as its abstract
 
-read_db $::env(CHIP_DIR)/3_place.odb
+read_db $::env(PICTURE_ODB)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
