@@ -62,13 +62,34 @@ The SRAM clocks now hang higher in the tree, so two SRAMs see the edge about 0.6
      - 0
    * - antenna nets before repair / after
      - 163 / 0
-     - 151 / see below
+     - 151 / 0
    * - flop clock arrival, slow
      - 1.61 to 1.94 ns (mean 1.77)
-     - 1.68 to 1.94 ns after the tree (mean 1.81)
+     - 1.63 to 1.95 ns (mean 1.78)
    * - setup WNS, extracted
      - +1.78 ns
-     - see below
+     - +1.38 ns
    * - hold WNS, extracted, slow / fast
      - +0.01 / +0.02 ns
-     - see below
+     - +0.16 / +0.08 ns
+   * - sign-off verdict
+     - FAIL (13 passed)
+     - PASS (28 passed, commit c0df907)
+
+Second route and ECO
+--------------------
+
+The second route (commit 73a5a3e) passed every check but electrical: three ``pb_line`` register outputs
+reached 335 fF at slow against 300, once sign-off scaled the extracted capacitance by 1.12, and after the
+first ECO one port buffer (``input6521``) read 318 fF. The ECO stage (``eco.tcl``) reads the routed
+database and a SPEF extracted in a session of its own, lists every driver within 15% of its limit, gives
+the four scan flops the ``_2`` size and the port buffer the next size, clears the wires of the 30 nets
+they touch and routes them again. Extraction in the ECO's own session had changed the router's wires at the
+west SRAM's pins, and detailed routing then stopped on non-orthogonal segments (DRT-1010), hence the
+separate session. The final run::
+
+   SIGNOFF PASS dei_edi: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   figures: ... power_mw=13.722 period_ns=11.429 setup_slack_ns=0.70096 hold_slack_ns=0.065215
+
+The recorded figures are in ``runs/signoff.csv``. Not checked at this level: density (judged at the chip),
+and the inside of the SRAMs (the kit's black boxes).

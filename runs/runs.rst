@@ -185,3 +185,25 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - 3,072 (back end), density not finished
      - about 15,200 (no fill)
      - 60.9%
+   * - :doc:`09_edi_route_signoff`
+     - dei_edi
+     - c0df907
+     - GDS after ECO, sign-off PASS
+     - +0.70 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 41
+     - 0 router markers, DRC and LVS clean
+     - 29,886 (no fill)
+     - 67%
+   * - :doc:`11_final_checks`
+     - both levels, flat
+     - c0df907 (chip of 03b99cd)
+     - both routed
+     - +0.150
+     - 0
+     - -0.022 (fast, video outputs); -0.132 (shift, fast)
+     - not run
+     - not run
+     - 6,751 flops on core_clk
+     - 51.1% flat
