@@ -1032,8 +1032,11 @@ ideal clocks.
 
 All eleven testbench runs pass (workload, pictures, spi, reset_core, reset_video, reset_chip, cut_field,
 video_after_core, reset_sweep_a, reset_sweep_b and frame_wrap) in about 13 s under ``signoff``, and the
-workload's line time is given under Throughput. At the last run the mutant check
-caught 25 of 30 mutants (bar 26), and 18 of 20 in control logic, so it is still below its bar.
+workload's line time is given under Throughput. At that commit the mutant check caught 25 of 30 mutants
+(bar 26) and 18 of 20 in control logic; with the later runs it catches 27 of 30 and 20 of 20 at the chip,
+and 26 of 30 and 18 of 20 at the partition. A twelfth run, clock_stop, was added later.
 
-Not run yet: the clock trees, routing, static IR drop, DRC and LVS, the electrical check of the output
-pads, flat timing across the levels, the scan shift simulation and the four-state reset simulation.
+Since then both levels have been routed to GDS. The partition passes its own sign-off in both modes at
+every corner, and the chip's first full sign-off run left the open items that the README and the list of
+open items give with their figures. The run records in ``runs/`` hold the figures of each stage, and the
+four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.
