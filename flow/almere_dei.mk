@@ -8,8 +8,14 @@ CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(abspath $(CHIP_DIR))/orfs NUM_CORES=$(THREADS)
 CHIP_ORFS_RESULTS = $(CHIP_DIR)/orfs/results/ihp-sg13g2/almere_dei/base
 
-# Partition view: the partition's abstract
+# Partition view: the partition's abstract. The chip's stages follow a copy that changes only with the
+# abstract's content, since every partition run writes the abstract again.
 CHIP_EDI_LEF = build/dei_edi/dei_edi.lef
+CHIP_EDI_LEF_COPY = $(CHIP_DIR)/dei_edi.lef
+
+$(CHIP_EDI_LEF_COPY): $(CHIP_EDI_LEF)
+	mkdir -p $(CHIP_DIR)
+	cmp -s $< $@ || cp $< $@
 
 .PHONY: chip-synth chip-floorplan chip-place
 
@@ -17,7 +23,7 @@ chip-synth: $(CHIP_DIR)/1_synth.odb
 chip-floorplan: $(CHIP_DIR)/2_floorplan.odb
 chip-place: $(CHIP_DIR)/3_place.odb
 
-$(CHIP_DIR)/1_synth.odb: $(wildcard rtl/*.sv) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_EDI_LEF)
+$(CHIP_DIR)/1_synth.odb: $(wildcard rtl/*.sv) $(CHIP_SDC) $(CHIP_FLOW)/config.mk $(CHIP_EDI_LEF_COPY)
 	@test -f $(CHIP_EDI_LEF) || { echo "no dei_edi abstract: $(CHIP_EDI_LEF)"; exit 1; }
 	mkdir -p $(CHIP_DIR)/logs
 	rm -rf $(CHIP_ORFS_RESULTS)
@@ -52,8 +58,14 @@ chip-grt: $(CHIP_DIR)/5_grt.odb
 chip-route: $(CHIP_DIR)/6_route.odb
 chip-final: $(CHIP_DIR)/6_final.gds
 
+# Views are written to a scratch folder and copied only where they changed, so that a partition run that
+# leaves them as they were starts no chip stage again
 $(CHIP_EDI_VIEWS)/clock_latency.txt: scripts/edi_clock_views.py $(wildcard build/dei_edi/dei_edi_*.lib build/dei_edi/reports/clock_latency.txt)
-	python3 scripts/edi_clock_views.py build/dei_edi $(CHIP_EDI_VIEWS)
+	rm -rf $(CHIP_EDI_VIEWS).new
+	python3 scripts/edi_clock_views.py build/dei_edi $(CHIP_EDI_VIEWS).new
+	mkdir -p $(CHIP_EDI_VIEWS)
+	for file in $(CHIP_EDI_VIEWS).new/*; do cmp -s $$file $(CHIP_EDI_VIEWS)/$${file##*/} || cp $$file $(CHIP_EDI_VIEWS)/; done
+	rm -rf $(CHIP_EDI_VIEWS).new
 
 $(CHIP_DIR)/4_1_cts.odb: $(CHIP_DIR)/3_place.odb $(CHIP_FLOW)/cts.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/cts.tcl > $(CHIP_DIR)/logs/4_1_cts.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/4_1_cts.log; exit 1; }
@@ -77,14 +89,52 @@ $(CHIP_DIR)/6_1_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_T
 $(CHIP_DIR)/6_route.odb: $(CHIP_DIR)/6_1_route.odb $(CHIP_FLOW)/route_antenna.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/route_antenna.tcl > $(CHIP_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_2_antenna.log; exit 1; }
 
-# ECO against extracted parasitics: those of a sign-off run on the routed database (CHIP_SPEF_DIR)
-CHIP_SPEF_DIR ?= build/signoff-chip/parasitics
-$(CHIP_DIR)/6_3_eco.odb: $(CHIP_DIR)/6_route.odb $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
-	CHIP_SPEF_DIR=$(CHIP_SPEF_DIR) $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_3_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_3_eco.log; exit 1; }
+# Extraction of a routed stage, in a session of its own
+$(CHIP_DIR)/%.spef: $(CHIP_DIR)/%.odb $(CHIP_FLOW)/extract.tcl
+	CHIP_STAGE=$* $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_DIR)/logs/extract_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/extract_$*.log; exit 1; }
+
+# ECO rounds against extracted parasitics: by default the flow's own extraction of the stage's input, else
+# a sign-off run's (CHIP_ECO_SPEF_SLOW and CHIP_ECO_SPEF_FAST from its parasitics folder)
+CHIP_ECO_SPEF = $(if $(CHIP_ECO_SPEF_SLOW),$(CHIP_ECO_SPEF_SLOW) $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1).spef)
+CHIP_ECO_ENV = CHIP_SPEF_SLOW=$(or $(CHIP_ECO_SPEF_SLOW),$(CHIP_DIR)/$(1).spef) CHIP_SPEF_FAST=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1).spef)
+
+$(CHIP_DIR)/6_3_eco.odb: $(CHIP_DIR)/6_route.odb $(call CHIP_ECO_SPEF,6_route) $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_route) $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_3_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_3_eco.log; exit 1; }
+
+# The video outputs' early slack at the fast corner alone, for the next round's delay cells
+$(CHIP_DIR)/reports/vout_slack_%_fast.txt: $(CHIP_DIR)/%.odb $(call CHIP_ECO_SPEF,%) $(CHIP_FLOW)/vout_window.tcl $(CHIP_TIMED)
+	CHIP_SPEF=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$*.spef) CHIP_STAGE=$* CHIP_CORNER=fast CHIP_WINDOW_NO_STOP=1 \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/vout_window.tcl > $(CHIP_DIR)/logs/vout_slack_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/vout_slack_$*.log; exit 1; }
+
+$(CHIP_DIR)/6_4_eco.odb: $(CHIP_DIR)/6_3_eco.odb $(CHIP_DIR)/reports/vout_slack_6_3_eco_fast.txt $(call CHIP_ECO_SPEF,6_3_eco) \
+  $(CHIP_FLOW)/eco2.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_3_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_3_eco_fast.txt \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/eco2.tcl > $(CHIP_DIR)/logs/6_4_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_4_eco.log; exit 1; }
+
+$(CHIP_DIR)/6_5_eco.odb: $(CHIP_DIR)/6_4_eco.odb $(CHIP_DIR)/reports/vout_slack_6_4_eco_fast.txt $(call CHIP_ECO_SPEF,6_4_eco) \
+  $(CHIP_FLOW)/eco3.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_4_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_4_eco_fast.txt \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/eco3.tcl > $(CHIP_DIR)/logs/6_5_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_5_eco.log; exit 1; }
+
+$(CHIP_DIR)/6_6_1_eco.odb: $(CHIP_DIR)/6_5_eco.odb $(CHIP_DIR)/reports/vout_slack_6_5_eco_fast.txt $(call CHIP_ECO_SPEF,6_5_eco) \
+  $(CHIP_FLOW)/eco4.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_5_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_5_eco_fast.txt \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/eco4.tcl > $(CHIP_DIR)/logs/6_6_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_6_eco.log; exit 1; }
+
+$(CHIP_DIR)/6_7_1_eco.odb: $(CHIP_DIR)/6_6_eco.odb $(call CHIP_ECO_SPEF,6_6_eco) $(CHIP_FLOW)/eco5.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_6_eco) $(CHIP_STAGE) $(CHIP_FLOW)/eco5.tcl > $(CHIP_DIR)/logs/6_7_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_7_eco.log; exit 1; }
+
+$(CHIP_DIR)/6_8_1_eco.odb: $(CHIP_DIR)/6_7_eco.odb $(call CHIP_ECO_SPEF,6_7_eco) $(CHIP_FLOW)/eco6.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,6_7_eco) $(CHIP_STAGE) $(CHIP_FLOW)/eco6.tcl > $(CHIP_DIR)/logs/6_8_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_8_eco.log; exit 1; }
+
+# The last rounds' antennas, each in a session of its own, with a diode beside each gate that breaks the rule
+$(CHIP_DIR)/6_%_eco.odb: $(CHIP_DIR)/6_%_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
+	CHIP_ANTENNA_IN=6_$*_1_eco CHIP_ANTENNA_OUT=6_$*_eco CHIP_ANTENNA_GUIDES=6_$*_1_eco \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/antenna_diodes.tcl > $(CHIP_DIR)/logs/6_$*_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$*_antenna.log; exit 1; }
 
 # Final views, then the GDS with the partition's, the seal ring and fill
-$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_3_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_8_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
 
-$(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh $(wildcard build/dei_edi/6_final.gds)
+$(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py $(wildcard build/dei_edi/6_final.gds)
 	scripts/chip_gds.sh $(CHIP_DIR) > $(CHIP_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_gds.log; exit 1; }

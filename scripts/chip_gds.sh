@@ -35,5 +35,7 @@ klayout -zz -rd design_name=almere_dei -rd in_def="$chip_dir/6_final.def" -rd in
   -rd seal_file="$work/sealring.gds" -rd out_file="$work/merged.gds" -rd tech_file="$work/klayout.lyt" \
   -rd layer_map=$platform/sg13g2.map -r $FLOW_HOME/util/def2stream.py
 
-# Metal fill from the kit's script. Its Activ and poly step does not end in reasonable time on this die.
-klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file="$chip_dir/6_final.gds" -rd no_activ "$work/merged.gds"
+# Metal fill from the kit's script. Its Activ and poly step does not end in reasonable time on this die,
+# so that fill is our own, outside every cell.
+klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file="$work/metal_fill.gds" -rd no_activ "$work/merged.gds"
+klayout -b -r scripts/chip_fill_feol.py -rd input="$work/metal_fill.gds" -rd output="$chip_dir/6_final.gds" -rd threads=4

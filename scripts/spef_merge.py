@@ -104,13 +104,17 @@ def main():
             if row[0] == "*I" and row[1].startswith(pin_prefix):
                 chip_net_of_port[plain(row[1][len(pin_prefix):])] = net
 
-    # The partition is flat, so a divider in its names is part of the name. Where the chip's divider is '/',
-    # it is escaped, so that only the instance is a level.
-    divider = chip.settings["*DIVIDER"][0]
+    # The merged file divides levels with '/'. The chip is flat, so its names hold no divider, and '/' in a
+    # partition name is part of the name, so it is escaped, so that only the instance is a level. (With
+    # sign-off's '|' the timer still took the partition's '/' as a level.)
+    if any("|" in net["name"] for net in chip.nets) and chip.settings["*DIVIDER"][0] == "|":
+        sys.exit("SPEF ERROR the chip's names hold its divider '|'")
+    chip.header = ["*DIVIDER /\n" if line.split()[:1] == ["*DIVIDER"] else line for line in chip.header]
+    divider = "/"
 
     def inner(node):
         name = node.replace("\\/", "/") if edi.settings["*DIVIDER"][0] == "/" else node
-        return instance + divider + (name.replace("/", "\\/") if divider == "/" else name)
+        return instance + divider + name.replace("/", "\\/")
 
     # partition nets, renamed under the instance or joined to the chip net on their port
     # OpenSTA keeps the parasitics of a net apart on each side of a hierarchical pin, and the driver then sees

@@ -61,7 +61,7 @@ reason = "sg13g2_IOPadOut16mA drives the board's load; its delay tables reach 15
 hold = { scan_en = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops, chains, lockup latches and the output select ahead of vout_p0[7:0] are added in layout; with scan_en low the chip is as its RTL"
+reason = "scan flops, chains, lockup latches, the output select ahead of vout_p0[7:0] and the select ahead of each partition scan input are added in layout; with scan_en low the chip is as its RTL"
 
 [[allow]]
 what = "latch"
@@ -110,6 +110,6 @@ reason = "read data, held in the core domain from the read toggle until the SCLK
 
 [[crossing]]
 scheme = "other"
-from = ["u_scan_lockup_*_*"]
+from = ["pa_d"]
 to = ["u_edi.scan_in"]
-reason = "scan chain links into the partition; scan_en is low in functional mode, so no data is captured there"
+reason = "port A's low byte reaches the partition's scan inputs in functional mode, as in the RTL; scan_en is low there, so the partition captures none of it"

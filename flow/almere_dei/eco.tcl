@@ -8,18 +8,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_propagated_clock [all_clocks]
-set spef_dir $::env(CHIP_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+read_spef -corner slow $::env(CHIP_SPEF_SLOW)
+read_spef -corner fast $::env(CHIP_SPEF_FAST)
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
-# Cell places before the change, to find the nets whose pins move
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
+set before [placement_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -37,27 +32,7 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 release_tree_cells $tree_cells
 
-# Nets of new, resized or moved cells are routed again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $name ne "u_spi/_164_"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
-puts "nets routed again: $touched"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-mend_antennas $fill_cells $reports/6_eco_drc.rpt
+route_changed $before $fill_cells $reports/6_eco_drc.rpt
 check_antennas -report_file $reports/6_eco_antennas.rpt
 
 write_db $chip_dir/6_3_eco.odb

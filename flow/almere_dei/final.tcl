@@ -1,8 +1,30 @@
 # Chip final views: database, DEF and netlist, then parasitics and timing at both corners
 source [file dirname [info script]]/load.tcl
-chip_load 6_3_eco constraints/almere_dei_func_scan.sdc
+chip_load 6_8_eco constraints/almere_dei_func_scan.sdc
 set block [ord::get_db_block]
 set reports $chip_dir/reports
+
+# Signal ports
+# Each signal port's shape lies on its bond pad, whose pin stack runs from Metal2 to TopMetal2. The shape
+# goes on the stack's Metal5, so that no signal net is drawn above the routing layers.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $metal5 {*}$corners
+        incr moved_ports
+      }
+    }
+  }
+}
+puts "signal ports on Metal5: $moved_ports"
 
 # The router's patches live in the database and the DEF only, so both are written first.
 write_db $chip_dir/6_final.odb
