@@ -111,7 +111,7 @@ proc mend_antennas {fill_cells drc_report} {
   }
 }
 
-# ECO helpers on a routed database
+# ECO steps on a routed database
 
 # A session on a routed stage with both modes at both corners, timed on the extracted parasitics that
 # CHIP_SPEF_SLOW and CHIP_SPEF_FAST name
