@@ -1037,6 +1037,6 @@ workload's line time is given under Throughput. At that commit the mutant check 
 and 26 of 30 and 18 of 20 at the partition. A twelfth run, clock_stop, was added later.
 
 Since then both levels have been routed to GDS. The partition passes its own sign-off in both modes at
-every corner, and the chip's first full sign-off run left the open items that the README and the list of
-open items give with their figures. The run records in ``runs/`` hold the figures of each stage, and the
+every corner. The chip, after six ECO rounds on its routed database, passes every check of its sign-off
+but DRC, whose open items the README and the list of open items give with their figures. The run records in ``runs/`` hold the figures of each stage, and the
 four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.

@@ -207,3 +207,25 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 6,751 flops on core_clk
      - 51.1% flat
+   * - :doc:`12_chip_eco_signoff`
+     - almere_dei
+     - 96a4f30
+     - GDS after six ECO rounds, full sign-off
+     - +0.081 (sign-off)
+     - 0
+     - +0.045 (slow), +0.069 (fast)
+     - 0
+     - back end, front end and wells clean; density windows in the partition; LVS clean
+     - 15,706 (no fill)
+     - 51.2% flat
+   * - :doc:`12_chip_eco_signoff`
+     - both levels, flat
+     - 96a4f30
+     - both routed
+     - -0.050 (a chip path)
+     - -0.054
+     - -0.001 (slow, ``pa_q[7]``)
+     - not run
+     - not run
+     - 6,751 flops on core_clk
+     - 51.2% flat

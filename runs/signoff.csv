@@ -1,4 +1,19 @@
 name,figure,value
+almere_dei,bench_line_cycles,2258
+almere_dei,cell_area_um2,304317
+almere_dei,core_area_um2,7.27558e+06
+almere_dei,die_area_um2,1.156e+07
+almere_dei,excepted_endpoints,9996
+almere_dei,exceptions,35
+almere_dei,hold_slack_ns,0.044561
+almere_dei,max_delays_ns,11.4
+almere_dei,multicycles,3
+almere_dei,period_ns,11.4286
+almere_dei,power_mw,38.4659
+almere_dei,setup_slack_ns,0.081059
+almere_dei,synth_cells,8677
+almere_dei,timed_endpoints,14699
+almere_dei,wire_length_um,1.42145e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,590480
 dei_edi,core_area_um2,2.06708e+06

@@ -344,6 +344,9 @@ class Tracer:
                 found.append(("flop", name, None, inverted))
             elif kind == "latch" and pin == "D":
                 found.append(("latch", name, None, inverted))
+            elif level is self.chip and master.startswith("sg13g2_mux2") and pin == "A1" \
+                    and self.selects_in_shift(level, name) and depth < 20:
+                found += self.successors(level, self.output_net(level, name, "X"), inverted, depth + 1)
             elif level is self.chip and master == "dei_edi" and pin.startswith("scan_in["):
                 found.append(("partition", name, pin, inverted))
             elif kind in ("buffer", "inverter") and depth < 20:
@@ -358,6 +361,11 @@ class Tracer:
                     if out_net and self.reaches_pad(level, out_net):
                         found.append(("select", name, out_net, inverted))
         return found
+
+    def selects_in_shift(self, level, name):
+        """A multiplexer whose select is a branch of the scan enable, so that shift takes its A1."""
+        select = self.output_net(level, name, "S")
+        return any(kind_of(master) == "flop" and pin == "SCE" for master, _, pin in level.loads.get(select, []))
 
     def follow(self, level, net, label):
         """Walk a chain from a net to its end at a pad or a partition port."""

@@ -9,37 +9,37 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip of commit 03b99cd (`make picture`, signal wiring shown, supplies hidden):
-the partition on the west as its abstract, the history SRAMs in the east channel, the output buffer SRAMs
-along the north edge.
+The picture is the routed chip after its last ECO round, commit 96a4f30 (`make picture`, signal wiring
+shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in the east
+channel, the output buffer SRAMs along the north edge.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS. The partition `dei_edi` gives SIGNOFF PASS
-in both modes at every corner (commit c0df907, `runs/09_edi_route_signoff.rst`). The chip `almere_dei`
-ran its full sign-off on a routed, filled GDS with seal ring (`runs/10_chip_route_signoff.rst`, commit
-03b99cd), but that run did not reach a verdict (the density rules had not ended), and the checks that
-finished left the open items in `signoff/pending`: hold at the video outputs and in shift, capacitance,
-clock-pin slew, one antenna net, one off-row cell, Metal1 pins off grid, the bond-pad wires on TopMetal2,
-the rewired partition scan inputs in equiv and rtl, and the partition copy in the chip GDS. The RTL was
-frozen at commit 37f693e; since then an RTL change needs a reason from a report, a review or a failing
-test. Figures below come from the runs named in `runs/`.
+in both modes at every corner (commit c0df907, `runs/09_edi_route_signoff.rst`). The chip `almere_dei`,
+after six ECO rounds on its routed database, ran its full sign-off on the GDS of commit 96a4f30
+(`runs/12_chip_eco_signoff.rst`). Its verdict was SIGNOFF FAIL with 29 checks passed, LVS and the kit's
+back-end, front-end and well rules among them, and one failed: DRC, whose density rules find 18 windows of
+800 um with less than 25% of metal and fill on Metal1 to Metal5, the worst inside the partition. That item
+now stands in `signoff/pending`, so the same run would read SIGNOFF OPEN. The RTL was frozen at commit
+37f693e; since then an RTL change needs a reason from a report, a review or a failing test. Figures below
+come from the runs named in `runs/`; the open items stand in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.017 ns (its sign-off stages, run 10); flat +0.150 ns | sign-off runs |
-| hold at the fast corner | met | partition +0.065 ns; chip -0.023 ns at 4 video outputs, -0.082 ns on 2 shift paths (flat -0.022 / -0.132 ns): missed | sign-off runs |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat -0.050 ns on one chip path that the chip's sign-off reads at +0.081 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat -0.001 ns at slow on `pa_q[7]` (chip sign-off +0.045 ns) | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
 | cells | about 30,000 | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15 | synthesis |
-| utilisation | 48% | 51.1% flat on the routed levels (49.4% at placement): missed, core kept at freeze | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns | 2.967 ns / 0.356 ns over 6,751 flops of both levels, slow corner | `make clock-insertion`, flat |
-| routing | no overflow, clean | 0 global-route overflow and 0 router markers at both levels; partition 0 antenna nets, chip 1 (ratio 257 against 200) | detailed route |
-| output window | 1.0 to 6.5 ns after vout_clk | 1.19 to 5.79 ns over both corners on estimated wires; 4 outputs 0.023 ns early at fast in the chip's sign-off | chip sign-off |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1% (sign-off `ir`); chip 0.11% before its last ECO | sign-off runs |
+| utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | `make utilisation` |
+| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.049 ns / 0.474 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | `make clock-insertion`, flat |
+| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off `routing`, `antenna` |
+| output window | 1.0 to 6.5 ns after vout_clk | 3.08 to 5.16 ns at slow, 1.12 to 2.28 ns at fast, on sign-off's parasitics | `vout_window.tcl` |
+| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | sign-off `ir` |
 | scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | RTL |
-| DRC, LVS | clean | partition clean; chip 3,072 `metal1_pin_Offgrid` markers, density not finished, LVS 25 of 26 (its merged partition copy is older) | sign-off runs |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end and well rules clean (Pad.fR noted), density: 18 windows under 25% of metal on Metal1 to Metal5, the worst inside the partition (Metal2 12.9%): missed | sign-off runs |
 | coverage | 90% lines and branches | 100% of both at each level | sign-off `coverage`, in CI |
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
@@ -64,7 +64,10 @@ database, `make chip-final`), runs `signoff run` at each level, and then the pro
 timing over both levels (`make flat-timing`), core_clk insertion and skew from it (`make
 clock-insertion`), the shift simulation through the eight chains (`make scan-shift`), the four-state
 reset check (`make reset-x`) and flat utilisation (`make utilisation`). It takes a few hours and fails if
-any step fails.
+any step fails. The chip's ECO rounds two to six were written for the database of this run and used the
+parasitics of sign-off runs on it (`CHIP_ECO_SPEF_SLOW`, `CHIP_ECO_SPEF_FAST`); on a rebuild they take
+the flow's own extraction, and the cells they name may differ or be missing, so a rebuild is not expected
+to repeat the figures above without new rounds.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
@@ -77,6 +80,8 @@ folder; a stage is redone when the content of its inputs changes.
 The machine's `signoff` command (version 1.6d) is the project's sign-off; its configurations are
 `signoff/almere_dei.toml` and `signoff/dei_edi.toml` with the specification's limits beside them. The flow uses
 OpenROAD-flow-scripts for synthesis (Yosys with `read_slang`), then the project's own OpenROAD stages. The
+chip GDS takes the kit's seal ring and metal fill, and an Activ and GatPoly fill of the project's own
+(`scripts/chip_fill_feol.py`), since the kit's step for those layers does not end on this die. The
 bench and the shift simulation run in Verilator, the reset check in Icarus, and flat timing in OpenSTA. The IHP
 SG13G2 PDK and the ORFS platform are read where they are installed.
 
