@@ -95,7 +95,9 @@ partition's routing seldom leaves. A trial with 2 um squares at 0.6 um spacing, 
 own, from grid straps on the middle layers or a fill of its own before its sign-off.
 
 Sign-off does not check the antenna rule on the partition's inputs and the output pads, for want of
-antenna values in their LEFs (a note in its antenna check).
+antenna values in their LEFs (a note in its antenna check). A stricter copy of the kit's antenna deck,
+which counts no driver that only a higher metal joins, was started on the final GDS and stopped after
+65 minutes at its Metal4 ratios, unfinished, so those nets stay unchecked.
 
 A full run on the GDS of round 2 (``so-pre``) found none of the 3,072 ``metal1_pin_Offgrid`` markers of
 run 10. They lay in the kit's SRAMs inside the partition. Most likely sign-off read the partition in full
