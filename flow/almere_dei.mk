@@ -136,5 +136,5 @@ $(CHIP_DIR)/6_%_eco.odb: $(CHIP_DIR)/6_%_1_eco.odb $(CHIP_FLOW)/antenna_diodes.t
 $(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_8_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
 
-$(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py $(wildcard build/dei_edi/6_final.gds)
+$(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py scripts/fill_metal.py scripts/density_windows.py $(wildcard build/dei_edi/6_final.gds)
 	scripts/chip_gds.sh $(CHIP_DIR) > $(CHIP_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_gds.log; exit 1; }

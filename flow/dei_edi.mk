@@ -85,6 +85,11 @@ $(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/eco.tcl flow/dei_e
 $(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_eco.odb flow/dei_edi/final.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_final.log flow/dei_edi/final.tcl
 
-# GDS: the flow's own merge of the routed DEF with the cells' and SRAMs' layouts
-$(EDI_BUILD)/6_final.gds: $(EDI_BUILD)/6_final.odb
+# GDS: the flow's own merge of the routed DEF with the cells' and SRAMs' layouts, then metal fill
+# of our own, so that the partition meets the density rules wherever the chip places it
+$(EDI_BUILD)/6_final.gds: $(EDI_BUILD)/6_final.odb scripts/fill_metal.py scripts/density_windows.py
 	$(EDI_ORFS) do-gds > $(EDI_LOGS)/6_gds.log 2>&1 || { tail -20 $(EDI_LOGS)/6_gds.log; exit 1; }
+	mv $(EDI_BUILD)/6_final.gds $(EDI_BUILD)/6_2_unfilled.gds
+	klayout -b -r scripts/fill_metal.py -rd input=$(EDI_BUILD)/6_2_unfilled.gds -rd output=$@ \
+	  -rd threads=$(EDI_THREADS) > $(EDI_LOGS)/6_fill.log 2>&1 || { tail -20 $(EDI_LOGS)/6_fill.log; exit 1; }
+	grep "^density" $(EDI_LOGS)/6_fill.log

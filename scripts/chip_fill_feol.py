@@ -145,56 +145,9 @@ print("fill: written %s" % output_file)
 
 
 # Density by 200 um tile, for information
-class TileAreas(db.TileOutputReceiver):
-    def __init__(self):
-        self.areas = {}
+sys.path.insert(0, "scripts")
+from density_windows import report  # noqa: E402
 
-    def put(self, ix, iy, tile_box, area, dbu_value, clip):
-        self.areas[(ix, iy)] = area
-
-
-def tile_areas(layers):
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = threads
-    processor.tile_size(200.0, 200.0)
-    processor.tile_origin(die.left * dbu, die.bottom * dbu)
-    processor.frame = die.to_dtype(dbu)
-    names = []
-    for number, (layer, datatype) in enumerate(layers):
-        index = layout.find_layer(layer, datatype)
-        if index is not None:
-            processor.input("l%d" % number, top.begin_shapes_rec(index))
-            names.append("l%d" % number)
-    receiver = TileAreas()
-    processor.output("areas", receiver)
-    union = " + ".join(names) if names else "Region.new"
-    processor.queue("_output(areas, to_f(((%s) & _tile).area))" % union)
-    processor.execute("density")
-    return receiver.areas
-
-
-def report(name, layers, window=800.0):
-    areas = tile_areas(layers)
-    columns = max(ix for ix, _ in areas) + 1
-    rows = max(iy for _, iy in areas) + 1
-    span = int(window / 200.0)
-    total = sum(areas.values()) / die.area()
-    starts_x = sorted(set(list(range(0, columns - span + 1, span // 2)) + [max(columns - span, 0)]))
-    starts_y = sorted(set(list(range(0, rows - span + 1, span // 2)) + [max(rows - span, 0)]))
-    lowest = None
-    for sx in starts_x:
-        for sy in starts_y:
-            box = db.Box(die.left + sx * tile, die.bottom + sy * tile,
-                         min(die.left + (sx + span) * tile, die.right), min(die.bottom + (sy + span) * tile, die.top))
-            ratio = sum(areas.get((ix, iy), 0.0) for ix in range(sx, sx + span)
-                        for iy in range(sy, sy + span)) / box.area()
-            if lowest is None or ratio < lowest[0]:
-                lowest = (ratio, box)
-    print("density %s: global %.1f %%, lowest %.0f um window %.1f %% at %s" % (
-        name, 100 * total, window, 100 * lowest[0], lowest[1].to_dtype(dbu)))
-
-
-report("Activ", [(1, 0), (1, 20), (1, 22)])
-report("GatPoly", [(5, 0), (5, 22)])
+report(layout, "Activ", [(1, 0), (1, 20), (1, 22)], threads)
+report(layout, "GatPoly", [(5, 0), (5, 22)], threads)
 print("fill: done in %.0f s" % (time.time() - start))

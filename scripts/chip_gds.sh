@@ -38,4 +38,7 @@ klayout -zz -rd design_name=almere_dei -rd in_def="$chip_dir/6_final.def" -rd in
 # Metal fill from the kit's script. Its Activ and poly step does not end in reasonable time on this die,
 # so that fill is our own, outside every cell.
 klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file="$work/metal_fill.gds" -rd no_activ "$work/merged.gds"
-klayout -b -r scripts/chip_fill_feol.py -rd input="$work/metal_fill.gds" -rd output="$chip_dir/6_final.gds" -rd threads=4
+
+# The kit's squares sit on one grid and miss most gaps between routes; ours fill what they leave.
+klayout -b -r scripts/fill_metal.py -rd input="$work/metal_fill.gds" -rd output="$work/metal_fill2.gds" -rd threads=4
+klayout -b -r scripts/chip_fill_feol.py -rd input="$work/metal_fill2.gds" -rd output="$chip_dir/6_final.gds" -rd threads=4

@@ -91,3 +91,10 @@ load_ff = 8000
 [[goal]]
 figure = "bench_line_cycles"
 max = 2593
+
+# outline at RTL freeze: 48% of the core holds the frozen netlist's routed standard cells
+# (894,800 um2, both levels) and the nine SRAMs (2,831,774 um2), a core of 2,786 um square;
+# with 350 um a side for the pad ring and seal ring, a square die of at most 3,490 um
+[[goal]]
+figure = "die_area_um2"
+max = 12180100
