@@ -292,7 +292,10 @@ addr     name           access  reset   bits
                                         blended pixel x = 0 to its pixel x = W-1
 0x07     FIELD_COUNT    RO      0       [15:0] fields whose last line (k = Hf+1) the core
                                         completed, wrapping
-0x08-0F  spare          RO      0       reserved for the motion-total clear
+0x08     CUT_THRESHOLD  RW      0xFFFF  [15:0] scene-cut threshold of the late change (ECO).
+                                        The clear flag is set at a field's end when the
+                                        field's motion total >> 8 exceeds it
+0x09-0F  spare          RO      0       writes ignored
 others   -              RO      0       writes ignored
 =======  =============  ======  ======  ===================================================
 
@@ -305,6 +308,16 @@ FIELD_LINES, CONSIST and MOTION are read by the datapath all the time, and FIELD
 into the video domain without a handshake. They must be written while CONTROL holds both domains in
 reset (0x0003). A change during traffic takes effect at an unspecified pixel and can disturb the
 field in progress and the output frame up to the next realignment.
+
+CUT_THRESHOLD belongs to the late change, which goes into the routed chip as an ECO. Before it, address
+0x08 is spare and reads 0. The datapath reads it once a field, at the compare, so it may be written
+during traffic. Its reset value 0xFFFF can never be exceeded, so the chip then behaves as without the
+change. The motion total of a field is the sum of lp over the W x Hf pixels of its history lines,
+restarted at line k = 0 and held at 16,777,215 instead of wrapping. It is compared when the core
+completes the history write of line h = Hf-1, which is also where the clear flag is cleared, and that
+line's last pixel counts. The flag is then set instead of cleared if the total is at least
+256 x (CUT_THRESHOLD + 1). For example, CUT_THRESHOLD = 4 sets it after a field that sums 1,280 or more
+and leaves it clear after one that sums 1,279.
 
 
 Partition ports
@@ -412,6 +425,15 @@ Where requests meet
      - Within a line the read of a word always precedes its write. A block row's partial word is
        written in its first line (h even) and read in its second (h odd). While the clear flag is set
        the history-word read (Hold) is taken as 0, and the partial-word read is used as read.
+   * - clear flag at a field's end (late change)
+     - The set from a motion total over CUT_THRESHOLD replaces the clear in the same cycle. A reset of
+       the core datapath in that cycle wins and leaves the flag set. A field cut short before line
+       h = Hf-1 (new field start, flush or missing line) makes no compare and leaves the flag as it was.
+       The two blanking lines after the last active line are always taken as tail lines, so a bottom
+       field that lacks only its last active line is compared like a complete one.
+   * - CUT_THRESHOLD, write and compare
+     - The compare uses the value held in its cycle. A write that lands earlier in the field applies to
+       that field, and one that lands in the same cycle or later applies to the next field.
    * - history SRAM, back-to-back accesses
      - The SRAM is never accessed in the cycle after a read, and the read data is taken exactly two
        cycles after the read.
@@ -446,8 +468,8 @@ Effects
        ``armed``. Sets the clear flag.
      - SRAM contents
    * - CORE_RESET alone
-     - the core datapath: ``dei_edi``, motion detector, history controller, blender, LINE_CYCLES and
-       FIELD_COUNT. Sets the clear flag. Both FIFOs are flushed by the handshake, in which the core
+     - the core datapath: ``dei_edi``, motion detector, history controller (with the motion total of
+       the late change), blender, LINE_CYCLES and FIELD_COUNT. Sets the clear flag. Both FIFOs are flushed by the handshake, in which the core
        side clears its own pointers.
      - register file, video domain, SPI, the FIFO pointers and flush flops (``rst_n`` only). Output
        line and frame timing continue
@@ -480,7 +502,9 @@ a domain that leaves reset later in that frame still reads as held.
 
 A reset of the core datapath sets the history clear flag. It stays set until a field whose line k = 0
 was processed, with no flush since, has written its last history word (line h = Hf-1). A field cut
-short by a flush or by missing lines leaves it set.
+short by a flush or by missing lines leaves it set. With the late change, a field whose motion total
+exceeds CUT_THRESHOLD sets the flag at that same point instead of clearing it (see Registers), and the
+core reset also clears the motion total.
 
 Ports during reset
 ------------------

@@ -89,7 +89,8 @@ pair.
    * - ``motion_history``
      - chip
      - core
-     - two 2048x64 SRAMs, read-modify-write of the 4-bit history, clear flag
+     - two 2048x64 SRAMs, read-modify-write of the 4-bit history, clear flag, field motion total
+       (late change)
    * - ``blender``
      - chip
      - core
@@ -247,8 +248,8 @@ part only right after its first line, which wrote that word. The flag is cleared
 the history write of its last history line (h = Hf-1). A field cut short by a flush or by missing lines
 leaves the flag as it was. So every history word has been written by a complete field before any read
 returns it. A set wins over a clear in the same cycle. The core reset sets the flag through the
-flop's asynchronous reset, so it always wins, and the late change must keep that order when it ORs in
-its own set.
+flop's asynchronous reset, so it always wins. The late change keeps that order, and at the clear it
+leaves the flag set when the field's motion total exceeds CUT_THRESHOLD (see the next section).
 
 Scene cuts and the late change
 ------------------------------
@@ -262,11 +263,86 @@ weight w stays above 8 for about eight fields and reaches 0 only after 15. The n
 is therefore rebuilt from a single field for several fields, soft and with line flicker, and on a
 monitor this shows as a trail of the cut. This is the ghost reported from the field trial.
 
-The late change adds a motion total per field and, when a field's total exceeds a threshold register,
-sets the clear flag. The next field then reads the history as 0, blends on its own motion only, and
-writes fresh history, so the new scene is woven at once where it is still. The change goes in as an
-ECO after sign-off. Its registers use the spare addresses 0x08 to 0x0F, and its logic is placed in the
-low-density area kept beside the history controller (see Floorplan).
+The late change adds a motion total per field. When a field's total exceeds the threshold register
+CUT_THRESHOLD, the clear flag is set at the end of that field instead of cleared. The next field then
+reads the history as 0, blends on its own motion only and writes fresh history, so the new scene is
+woven at once where it is still. The frozen RTL is left as it is. The change is kept as a patch against
+it and goes into the routed chip as an ECO after sign-off. Its logic is placed in the low-density area
+kept beside the history controller (see Floorplan).
+
+The total sums lp over every pixel of the field's history lines (0 <= h <= Hf-1), which is W x Hf
+pixels. It is compared when the core completes the history write of line h = Hf-1, in the same cycle
+and under the same conditions as the clear of the flag, and that line's last pixel is included::
+
+   total   = sum of lp over the history lines, restarted at 0 on line k = 0     (24 bits)
+   total   = min(total, 16,777,215)                                      (held, never wrapped)
+   set     = (total >> 8) > CUT_THRESHOLD                                   (CUT_THRESHOLD 16 bits)
+   flag    = set, at the field's end                        (where the frozen chip writes 0)
+
+A field within the limits sums at most 1,920 x 540 x 15 = 15,552,000, so in service the total is exact
+and the hold only keeps a FIELD_LINES written out of range from wrapping it to a small value. The
+threshold resets to 0xFFFF (full scale). Since total >> 8 can never exceed 65,535, the flag is then
+never set, and the chip behaves exactly as frozen until the host writes a lower value. The flag is set
+when total >= 256 x (CUT_THRESHOLD + 1), so CUT_THRESHOLD = 0 sets it after any field that sums 256 or
+more.
+
+As an example, at 1080i with MSHIFT = 2 a still picture keeps lp near 0, while a cut gives lp = 15 on
+most pixels, about 15 million. To clear on fields whose mean lp exceeds 8, we write
+8 x 1,036,800 / 256 = 32,400. In the testbench's short fields (W = 48, Hf = 6) a cut sums about 3,900 and
+a still field at most 336 (CUT_THRESHOLD = 4 sets the flag from 1,280).
+
+The compare can meet other events, with these outcomes:
+
+* A reset of the core datapath (``rst_n`` or CORE_RESET) clears the total and sets the flag through the
+  asynchronous reset, so it wins over a compare in the same cycle and the flag ends up set either way.
+  ``rst_n`` also returns CUT_THRESHOLD to 0xFFFF, while CORE_RESET and VIDEO_RESET keep it.
+* A field cut short before its line h = Hf-1, by a new field start, a flush (VIDEO_RESET) or a missing
+  line, makes no compare and leaves the flag as it was, and its partial total is dropped at the next
+  line k = 0. The two blanking lines after the last active line are always processed as the field's
+  tail lines, so a bottom field that lacks only its last active line still reaches h = Hf-1 and is
+  compared (and clears the flag) like a complete one.
+* CUT_THRESHOLD may be written during traffic. The compare uses the value held in its cycle, so a write
+  that lands earlier in the field applies to that field, and one that lands in the same cycle or later
+  applies to the next field.
+
+The new flops are ``motion_total[23:0]`` in ``motion_history`` (reset with the core datapath) and
+``cfg_cut_threshold[15:0]`` in ``reg_file`` (reset by ``rst_n``). The first synthesis of the patched RTL
+(Yosys, generic cell mapping, hierarchical) gives 40 more flops and about 260 more cells, 174 in the
+history controller and 83 in the register file. Before scan and clock gating, that is about 3% of the
+chip level's 8,162 logic cells and 0.8% of both levels.
+
+Verification of the late change
+-------------------------------
+
+The testbench run ``scene_cut`` takes the cut_field sequence at the reset value of CUT_THRESHOLD, where
+the chip must behave as frozen, then a core reset, CUT_THRESHOLD = 4, two fields of a still scene A, a
+cut to a still scene B and four fields of B. It goes on with a write of 0xFFFF in line k = 2 of a
+saturating field (no set), a saturating field cut short after k = Hf-2 (no set), and totals of exactly
+1,279 and 1,280 (no set, then a set that needs the field's last pixel). STATUS bit 2 is read at every
+field start. The sign-off command accepts at most twelve runs, so in the bench of the late change
+``scene_cut`` takes the place of ``cut_field``, whose fields it repeats.
+
+.. list-table:: ``scene_cut`` results
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - frozen RTL
+     - patched RTL
+   * - pixel pairs that differ from the model
+     - 144, 144 and 110 in the first three fields after the cut (every interpolated pair of the first
+       two), and the run stopped at 400 errors
+     - none in 22 fields (5,736 pairs)
+   * - CUT_THRESHOLD read back
+     - 0 (spare address)
+     - as written
+   * - STATUS bit 2 at the field starts
+     - 0 at the start of the field after the cut, where 1 is expected
+     - 23 of 23 reads as the model
+
+In the model the ghost of the frozen chip shows as 288 interpolated pixels changed in each of the four
+fields after the cut, by 1 to 4.5 luma codes on average, because scene B is smooth. A picture with more
+vertical detail shows more.
 
 
 Window and line store

@@ -6,6 +6,8 @@ CLIP_LOW = 4
 CLIP_HIGH = 1019
 FRAME_FIRST_ACTIVE = 41
 PAIR_ALIGN = 37
+CUT_THRESHOLD_RESET = 0xFFFF
+MOTION_TOTAL_MAX = (1 << 24) - 1
 
 
 def clip(values):
@@ -113,9 +115,13 @@ def interpolate_line(luma, chroma, port_b, k, settings):
 
 
 class DeinterlacerModel:
-    """Pixel function with the motion history that carries from field to field."""
+    """Pixel function with the motion history that carries from field to field.
 
-    def __init__(self, width, field_lines, n_dir=15):
+    With late_change set, the model also sums the field's motion and sets the clear flag for the next
+    field when the total exceeds cut_threshold (the CUT_THRESHOLD register).
+    """
+
+    def __init__(self, width, field_lines, n_dir=15, late_change=False):
         self.width = width
         self.field_lines = field_lines
         self.n_dir = n_dir
@@ -123,10 +129,17 @@ class DeinterlacerModel:
         self.spare = {}
         self.clear = True
         self.field_count = 0
+        self.late_change = late_change
+        self.cut_threshold = CUT_THRESHOLD_RESET
+        self.motion_total = 0
 
     def core_reset(self):
         self.clear = True
         self.field_count = 0
+        self.motion_total = 0
+
+    def scene_cut(self):
+        return self.late_change and (self.motion_total >> 8) > self.cut_threshold
 
     def blocks(self):
         return self.width // 8
@@ -157,7 +170,10 @@ class DeinterlacerModel:
         # history read and write
         history_line = k - 2 + field
         hold = np.zeros(width, dtype=np.int64)
+        if k == 0:
+            self.motion_total = 0
         if 0 <= history_line < self.field_lines:
+            self.motion_total = min(MOTION_TOTAL_MAX, self.motion_total + int(level.sum()))
             block_row = history_line >> 1
             block_level = [int(level[8 * b:8 * b + 8].max()) for b in range(blocks)]
             if not self.clear:
@@ -172,7 +188,7 @@ class DeinterlacerModel:
                     partial = max(self.spare[b], block_level[b])
                     self.history[(block_row, b)] = max(partial, int(hold[8 * b]) - 1, 0)
             if history_line == self.field_lines - 1:
-                self.clear = False
+                self.clear = self.scene_cut()
 
         # blend
         blend_level = np.maximum(level, hold)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Writes design.json and designs/dei_edi.json from the RTL folders (make design-json)."""
+"""Writes design.json and designs/dei_edi.json from the RTL folders (make design-json), or the chip's alone
+for a patched copy of them (make eco-rtl)."""
+import argparse
 import glob
 import json
 import os
@@ -7,9 +9,17 @@ import os
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 os.chdir(root)
 
-chip_files = sorted(glob.glob("rtl/*.sv"))
-edi_files = sorted(glob.glob("rtl/edi/*.sv"))
-bench_files = sorted(glob.glob("tb/*.sv"))
+parser = argparse.ArgumentParser()
+parser.add_argument("--source", default="", help="folder holding rtl/ and tb/, relative to the root")
+parser.add_argument("--out", default="design.json", help="chip JSON to write")
+args = parser.parse_args()
+source = os.path.join(args.source, "")
+
+chip_files = sorted(glob.glob(source + "rtl/*.sv"))
+edi_files = sorted(glob.glob(source + "rtl/edi/*.sv"))
+bench_files = sorted(glob.glob(source + "tb/*.sv"))
+if not chip_files or not bench_files:
+    raise SystemExit("no RTL or bench under %s" % (args.source or "the root"))
 bench_top = "almere_dei_tb"
 plusargs = [
     "+test=workload",
@@ -23,8 +33,8 @@ plusargs = [
     "+test=realign",
     "+test=random +seed=1",
 ]
-if os.path.exists("tb/runs.txt"):
-    plusargs = [line.strip() for line in open("tb/runs.txt") if line.strip() and not line.startswith("#")]
+if os.path.exists(source + "tb/runs.txt"):
+    plusargs = [line.strip() for line in open(source + "tb/runs.txt") if line.strip() and not line.startswith("#")]
 
 chip = {
     "top": "almere_dei",
@@ -91,9 +101,11 @@ edi = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-with open("design.json", "w") as out:
+with open(args.out, "w") as out:
     json.dump(chip, out, indent=2)
     out.write("\n")
+if args.source:
+    raise SystemExit(0)
 os.makedirs("designs", exist_ok=True)
 with open("designs/dei_edi.json", "w") as out:
     json.dump(edi, out, indent=2)

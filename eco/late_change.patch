@@ -1,0 +1,243 @@
+diff --git a/rtl/almere_dei.sv b/rtl/almere_dei.sv
+index b2f62f6..2a3d6a5 100644
+--- a/rtl/almere_dei.sv
++++ b/rtl/almere_dei.sv
+@@ -48,6 +48,7 @@ module almere_dei (
+   logic [9:0]  cfg_lines;
+   logic [3:0]  cfg_consist;
+   logic [2:0]  cfg_mshift;
++  logic [15:0] cfg_cut_threshold;
+ 
+   // input video
+   logic        cap_valid;
+@@ -380,6 +381,7 @@ module almere_dei (
+     .clk       (clk_core),
+     .rst_n     (rst_dp_n),
+     .cfg_lines (cfg_lines),
++    .cfg_cut_threshold (cfg_cut_threshold),
+     .flush     (in_flush),
+     .pix_valid (edi_valid),
+     .pix_x     (edi_x),
+@@ -520,7 +522,8 @@ module almere_dei (
+     .video_reset    (video_reset),
+     .cfg_lines      (cfg_lines),
+     .cfg_consist    (cfg_consist),
+-    .cfg_mshift     (cfg_mshift)
++    .cfg_mshift     (cfg_mshift),
++    .cfg_cut_threshold (cfg_cut_threshold)
+   );
+ 
+ endmodule
+diff --git a/rtl/motion_history.sv b/rtl/motion_history.sv
+index 965fb81..bf93523 100644
+--- a/rtl/motion_history.sv
++++ b/rtl/motion_history.sv
+@@ -3,11 +3,13 @@
+ // into their bank, the other bank is written back and loaded with the word after next. A block row's
+ // first line keeps its block maxima in spare words, and its second line reads them back and writes the
+ // new history. We read a line's first two words at the end of the line before, so a line whose number
+-// does not follow the previous one takes no part in the history.
++// does not follow the previous one takes no part in the history. We also sum the motion of the field's
++// history lines, and a field whose total exceeds CUT_THRESHOLD leaves the clear flag set for the next field.
+ module motion_history (
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic [9:0]  cfg_lines,
++  input  logic [15:0] cfg_cut_threshold,
+   input  logic        flush,
+ 
+   input  logic        pix_valid,
+@@ -90,6 +92,12 @@ module motion_history (
+   logic [3:0]  merged;
+   logic [3:0]  blk_new;
+ 
++  // field motion total
++  logic [23:0] motion_total;
++  logic [24:0] total_sum;
++  logic [23:0] total_next;
++  logic        scene_cut;
++
+   logic        op_write;
+   logic        op_read;
+   logic        op_part;
+@@ -178,6 +186,21 @@ module motion_history (
+     end
+   end
+ 
++  // field motion total, compared as it takes the last pixel of the field
++  assign total_sum  = {1'b0, motion_total} + {21'd0, lp};
++  assign total_next = total_sum[24] ? '1 : total_sum[23:0];
++  assign scene_cut  = total_next[23:8] > cfg_cut_threshold;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      motion_total <= '0;
++    end else if (pix_valid && pix_sol && pix_line == '0) begin
++      motion_total <= '0;
++    end else if (lp_valid && cur_part) begin
++      motion_total <= total_next;
++    end
++  end
++
+   // the prefetch for the line after this one
+   assign next_sum      = {1'b0, cur_k} + {10'd0, cur_fld} + 11'd1;
+   assign next_in_range = next_sum >= 11'd2 && next_sum <= {1'b0, cfg_lines} + 11'd1;
+@@ -195,7 +218,7 @@ module motion_history (
+         pred_k     <= cur_k + 10'd1;
+         pred_fld   <= cur_fld;
+         if (cur_part && cur_final && field_ok) begin
+-          clear <= 1'b0;
++          clear <= scene_cut;
+         end
+       end
+     end
+diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
+index bc81dc5..9a84229 100644
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -22,7 +22,8 @@ module reg_file (
+   output logic        video_reset,
+   output logic [9:0]  cfg_lines,
+   output logic [3:0]  cfg_consist,
+-  output logic [2:0]  cfg_mshift
++  output logic [2:0]  cfg_mshift,
++  output logic [15:0] cfg_cut_threshold
+ );
+ 
+   localparam logic [15:0] CHIP_ID = 16'hde15;
+@@ -58,6 +59,7 @@ module reg_file (
+       cfg_lines   <= 10'd540;
+       cfg_consist <= 4'd2;
+       cfg_mshift  <= 3'd2;
++      cfg_cut_threshold <= 16'hffff;
+       spi_rdata   <= '0;
+     end else begin
+       wr_toggle_q <= toggle_s[1];
+@@ -72,6 +74,7 @@ module reg_file (
+           7'h02: cfg_lines   <= {spi_wdata[9:1], 1'b0};
+           7'h03: cfg_consist <= spi_wdata[3:0];
+           7'h04: cfg_mshift  <= spi_wdata[2:0];
++          7'h08: cfg_cut_threshold <= spi_wdata;
+           default: ;
+         endcase
+       end
+@@ -91,6 +94,7 @@ module reg_file (
+       7'h05:   read_value = {13'd0, hist_clear, video_in_reset_s, !dp_rst_n};
+       7'h06:   read_value = {4'd0, line_cycles};
+       7'h07:   read_value = field_count;
++      7'h08:   read_value = cfg_cut_threshold;
+       default: read_value = '0;
+     endcase
+   end
+diff --git a/tb/almere_dei_tb.sv b/tb/almere_dei_tb.sv
+index e0986d7..1a2290f 100644
+--- a/tb/almere_dei_tb.sv
++++ b/tb/almere_dei_tb.sv
+@@ -1,4 +1,4 @@
+-// Self-checking testbench of almere_dei against the vectors of tests/cases/make_cases.py
++// Self-checking testbench of almere_dei against the vectors in tests/cases/
+ `timescale 1ns / 1ps
+ 
+ module almere_dei_tb;
+@@ -30,7 +30,9 @@ module almere_dei_tb;
+   localparam logic [6:0] RegStatus = 7'h05;
+   localparam logic [6:0] RegLineCycles = 7'h06;
+   localparam logic [6:0] RegFieldCount = 7'h07;
++  localparam logic [6:0] RegCutThreshold = 7'h08;
+   localparam logic [15:0] IdValue = 16'hDE15;
++  localparam logic [15:0] CutThresholdReset = 16'hFFFF;
+ 
+   // input line kinds
+   localparam int KindBlank = 0;
+@@ -146,6 +148,7 @@ module almere_dei_tb;
+   // register shadow
+   logic [15:0] shadow_consist;
+   logic [15:0] shadow_motion;
++  logic [15:0] shadow_cut_threshold;
+ 
+   // check accounting
+   int pixel_checks;
+@@ -286,6 +289,7 @@ module almere_dei_tb;
+     line_length = word(3);
+     shadow_consist = 16'(word(4));
+     shadow_motion = 16'(word(5));
++    shadow_cut_threshold = CutThresholdReset;
+     field_count = word(6);
+     event_count = word(7);
+     lead_lines = word(8);
+@@ -772,6 +776,12 @@ module almere_dei_tb;
+     check_read(RegConsist, shadow_consist, 16'h000F, label);
+     check_read(RegMotion, shadow_motion, 16'h0007, label);
+     check_read(RegControl, 16'h0000, 16'h0003, label);
++
++    // only cases that program CUT_THRESHOLD spend the frames, so the others keep their schedule
++    if (shadow_cut_threshold != CutThresholdReset) begin
++      spi_write(RegCutThreshold, shadow_cut_threshold);
++      check_read(RegCutThreshold, shadow_cut_threshold, 16'hFFFF, label);
++    end
+   endtask
+ 
+   // events
+@@ -875,6 +885,7 @@ module almere_dei_tb;
+         spi_write(7'(a), 16'(b));
+         if (7'(a) == RegConsist) shadow_consist = 16'(b);
+         if (7'(a) == RegMotion) shadow_motion = 16'(b);
++        if (7'(a) == RegCutThreshold) shadow_cut_threshold = 16'(b);
+         check_read(7'(a), 16'(b), register_mask(7'(a)), label);
+       end
+ 
+@@ -925,7 +936,7 @@ module almere_dei_tb;
+   task automatic spi_suite(input string label);
+     logic [63:0] in_bits;
+     logic [15:0] data;
+-    logic [6:0] unused[4] = '{7'h08, 7'h0F, 7'h2A, 7'h7F};
++    logic [6:0] unused[4] = '{7'h09, 7'h0F, 7'h2A, 7'h7F};
+     resets_applied++;
+     fork
+       spi_write(RegControl, 16'h0003);
+@@ -939,6 +950,7 @@ module almere_dei_tb;
+     check_read(RegId, IdValue, 16'hFFFF, "ID");
+     spi_write(RegId, 16'h1234);
+     check_read(RegId, IdValue, 16'hFFFF, "ID after a write");
++    check_read(RegCutThreshold, CutThresholdReset, 16'hFFFF, "CUT_THRESHOLD");
+ 
+     // read-write registers
+     for (int i = 0; i < 2; i++) begin
+@@ -950,6 +962,8 @@ module almere_dei_tb;
+       check_read(RegConsist, ~pattern, 16'h000F, "CONSIST pattern");
+       spi_write(RegMotion, pattern ^ 16'h0001);
+       check_read(RegMotion, pattern ^ 16'h0001, 16'h0007, "MOTION pattern");
++      spi_write(RegCutThreshold, pattern);
++      check_read(RegCutThreshold, pattern, 16'hFFFF, "CUT_THRESHOLD pattern");
+     end
+     spi_write(RegFieldLines, 16'hFFFF);
+     check_read(RegFieldLines, 16'h03FE, 16'h03FF, "FIELD_LINES all ones");
+@@ -990,6 +1004,7 @@ module almere_dei_tb;
+     spi_write(RegFieldLines, 16'(field_lines));
+     spi_write(RegConsist, shadow_consist);
+     spi_write(RegMotion, shadow_motion);
++    spi_write(RegCutThreshold, shadow_cut_threshold);
+     check_read(RegFieldLines, 16'(field_lines), 16'h03FF, "FIELD_LINES restored");
+     spi_write(RegControl, 16'h0000);
+     reset_end(1'b1, 1'b1, write_land_edge);
+@@ -1017,6 +1032,7 @@ module almere_dei_tb;
+     check_read(RegMotion, 16'd2, 16'hFFFF, "MOTION after rst_n inside a frame");
+     check_read(RegConsist, 16'd2, 16'hFFFF, "CONSIST after rst_n inside a frame");
+     check_read(RegControl, 16'd0, 16'hFFFF, "CONTROL after rst_n inside a frame");
++    check_read(RegCutThreshold, CutThresholdReset, 16'hFFFF, "CUT_THRESHOLD after rst_n inside a frame");
+     program_registers(1'b0, {label, " rst_n inside a frame"});
+     $display("[%0t] rst_n inside a read frame checked (%s)", $time, label);
+   endtask
+diff --git a/tb/runs.txt b/tb/runs.txt
+index b86bde4..f1149ca 100644
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -5,7 +5,7 @@
+ +test=reset_core
+ +test=reset_video
+ +test=reset_chip
+-+test=cut_field
+++test=scene_cut
+ +test=video_after_core
+ +test=reset_sweep_a
+ +test=reset_sweep_b
