@@ -10,6 +10,7 @@ $(shell mkdir -p build && python3 scripts/restamp.py build/source_dates.json)
 
 include flow/dei_edi.mk
 include flow/almere_dei.mk
+include flow/almere_dei_eco.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: all test bench mutants design-json edi-ci chip-early edi-early check-placed

@@ -12,7 +12,7 @@ Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``,
 ``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
 ``reset_sweep_a``, ``reset_sweep_b``, ``frame_wrap`` and ``clock_stop``. Every run compares the output
 bit for bit with the reference model, and all twelve pass. Flow figures are at placement with ideal clocks. A status of
-"planned" means that the covering run or check has not been run yet.
+"open" means that the covering run or check has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - Only data ports are registered. ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan
        ports connect directly.
      - the ports as built, and a scan shift simulation through all eight chains on the routed netlist
-     - built, simulation planned
+     - pass (``make scan-shift`` on the routed netlists)
    * - L4
      - A video soft reset cleared only the write pointer, whose Gray copy changed four bits at once,
        and the core read twelve stale entries with their line flags.
@@ -105,7 +105,7 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - medium
      - History-word reads are taken as 0 while the clear flag is set (completed by R4).
      - ``video_after_core`` and ``reset_core``, and a four-state reset simulation
-     - pass, four-state simulation planned
+     - pass (``make reset-x``)
    * - B1
      - The largest slow-corner capacitance limit of an output pad is 2.63 pF, so all 42 outputs
        failed against the board's 8 pF and 10 pF.
@@ -113,14 +113,14 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF, with each output pad listed under
        ``[[timing.macro_pin]]`` and held to the tables' range.
      - sign-off ``electrical`` check, both modes, which needs the routed chip
-     - planned
+     - pass (chip sign-off, run record 12)
    * - B2
      - The north row gave 78.5 um for two 40 um gaps, and OB3's region 385 um for a 385.37 um macro.
      - medium
      - Places derived from the LEF sizes, leaving 40 um between the north-row SRAMs and 57.5 um
        between OB2 and OB3.
      - the floorplan as built, the CI floorplan check, sign-off ``macros`` check of the chip
-     - CI check passes on the partition, chip check planned
+     - pass (CI floorplan check, chip sign-off ``macros``)
    * - B3
      - A 200 um history channel left 120 um between halos (about 94,000 um2), less than the
        first-line storage alone and no room for the 200 um area of the late change.
@@ -136,7 +136,8 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
        latch sits at every chain crossing between trees (24 at the chip).
      - the chip's stitching, the clock insertion and skew script in ``func``, sign-off hold in
        ``shift``
-     - latches built, clock script planned
+     - pass: 24 latches, shift hold met at sign-off; insertion 3.049 ns and skew 0.474 ns in ``func``
+       (``make clock-insertion``)
    * - B5
      - Correlator, selector and window (about 18,500 cells) were packed into the 784 um square at
        67%, against 48% for the chip.
@@ -144,7 +145,7 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - The partition's logic is spread over all its free rows, including a strip about 190 um wide
        east of the line stores, by routability-driven placement at a target density of 0.6.
      - placement density and global-route overflow of the partition
-     - 45% of the free rows, utilisation 64.1%; overflow planned
+     - pass: 45% of the free rows, utilisation 64.1%, no global-route overflow once routed
    * - R1
      - When ``rst_n`` rose while CS was low, the SPI frame logic left reset in the middle of a frame
        and took the remaining bits as a new one, so a data byte could be decoded as a command and
@@ -162,7 +163,7 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - Flush by a stop/ack handshake in which each side clears only its own pointer, synchronously.
      - ``reset_core``, ``reset_video``, ``reset_sweep_a`` and ``reset_sweep_b``, and a four-state
        reset simulation
-     - pass, four-state simulation planned
+     - pass (``make reset-x``)
    * - R3
      - The output frame counter never restarts at fields, so after any break in the input field
        sequence (a video reset, an upstream source change) the output frames stayed misaligned with

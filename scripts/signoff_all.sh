@@ -21,6 +21,13 @@ step make scan-shift
 step make reset-x
 step make utilisation UTIL_EDI_ODB=build/dei_edi/6_final.odb UTIL_CHIP_ODB=build/almere_dei/6_final.odb
 
+# the late change, on the frozen chip's routed database
+step make eco-rtl
+step make eco-final THREADS=$threads
+step make eco-moved
+step signoff run signoff/almere_dei_eco.toml
+step make eco-checks
+
 if [ ${#failed[@]} -gt 0 ]; then
   echo "== failed:"
   printf '   %s\n' "${failed[@]}"

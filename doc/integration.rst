@@ -1,0 +1,330 @@
+=============================
+Almere-DEI integration notes
+=============================
+
+Almere-DEI is a 3,400 x 3,400 um die in IHP SG13G2 that turns 1080i60 into 1080p60. The video source
+drives port A (the live field, BT.1120 4:2:2), port B (the previous field's luma) and ``vin_clk``, and
+the chip sends the progressive picture two pixels a clock on ``vout_p0`` and ``vout_p1`` with the
+forwarded ``vout_clk``. A host sets it up over SPI. These notes are for the board and chip teams that
+take the chip over. The pins and their places are listed in the pinout document, and every behaviour
+seen at the pins and registers is specified in the interface document, which these notes do not repeat.
+
+The design is not signed off. The views handed over are those of the frozen chip, and the open items
+that stand against it are listed at the end.
+
+
+Supplies
+========
+
+The chip has two supply pairs on 16 of its 96 pads. The core, the SRAMs and the partition run from VDD,
+and the pad drivers and receivers from IOVDD. The timing was closed at 1.08 V and 125 C (slow) and at
+1.32 V and -40 C (fast), with the pad ring's own views at 3.0 V and 3.6 V.
+
+=======  =======  =====  ==================================================
+net      nominal  pads   sides
+=======  =======  =====  ==================================================
+VDD      1.2 V    4      west 1, south 2, north 1
+VSS      0 V      4      west 1, south 2, north 1
+IOVDD    3.3 V    5      west 1, south 1, east 2, north 1
+IOVSS    0 V      3      south 1, east 1, north 1
+=======  =======  =====  ==================================================
+
+Every supply pad must be bonded. The two core supply pairs on the south edge face the partition and the
+history SRAMs, and the IO pairs sit among the switching outputs on the east and north edges and by MISO
+on the south edge.
+
+The two levels' sign-off runs give 38.5 mW for the chip without the partition (16.7 mW of it in the pads
+and 14.4 mW in the SRAMs) and 13.7 mW for the partition, on the testbench workload's activity, so about
+52 mW in all. The chip's run counts the partition as a block without power data, so the two figures add.
+
+
+Clocks
+======
+
+The three functional clocks are asynchronous to each other. Nothing on the chip derives one from
+another except ``vout_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - source
+     - frequency
+   * - ``core_clk``
+     - south edge, westmost
+     - board oscillator
+     - 87.5 MHz, 20 MHz at most in scan shift
+   * - ``vin_clk``
+     - west edge, southmost
+     - video source, with ports A and B
+     - 74.25 MHz
+   * - ``vout_clk``
+     - east edge, northmost
+     - ``vin_clk`` forwarded by the chip
+     - 74.25 MHz
+   * - ``spi_sclk``
+     - south edge
+     - host, in frames only
+     - 12.5 MHz at most
+
+``vout_clk`` leaves from the root of the ``vin_clk`` tree, ahead of the output registers, so the data
+trails it at the pins and the receiver captures on the next rising edge. ``vin_clk`` may be absent when
+``rst_n`` rises, as at power-up before the video source runs. SCLK need not run between frames.
+
+
+Reset and start-up
+==================
+
+``rst_n`` is active low and asserts asynchronously in every flop, so no clock has to run while it is low.
+It must be held low for at least 200 ns. It releases through one synchroniser in each clock domain.
+CONTROL.CORE_RESET and CONTROL.VIDEO_RESET reset the core datapath and the video domain alone, and each
+must be set in one SPI frame and cleared in a later one. Both clocks must run while a soft reset ends,
+because it waits for the FIFO flush handshake between them.
+
+The register reset values (540 active lines a field, consistency threshold 2, motion shift 2) suit
+1080i, so in service the chip needs no programming at all. A start-up that changes a setting looks as
+follows:
+
+1. Hold ``rst_n`` low for 200 ns or more, then release it.
+2. Write CONTROL = 0x0003 to hold both domains in reset.
+3. Write FIELD_LINES, CONSIST and MOTION. These are static and are defined only when written with both
+   domains in reset.
+4. Write CONTROL = 0x0000.
+5. Read STATUS until bits [1:0] read 0.
+
+The output carries blanking level until the chip has measured one whole input line, then vertical
+blanking lines until its frame counter is aligned at the first whole field after the reset. From that
+field on the output is fully defined (interface document, Output after a reset).
+
+
+SPI programming
+===============
+
+The host talks to the chip in SPI mode 0, MSB first, in frames of four bytes with ``spi_cs_n`` low for
+the whole frame and high for at least one SCLK period between frames. The first byte holds the read bit
+and a 7-bit address, and the next two carry the 16-bit data. As an example, the write of CONTROL =
+0x0003 is the bytes 0x01, 0x00, 0x03 and one byte that is ignored. The read of STATUS sends 0x85, and the
+chip returns the data in bytes 2 and 3 after a turnaround byte. A write lands within 4 core cycles of
+the frame's 24th rising SCLK edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - use
+   * - ID
+     - 0x00
+     - reads 0xDE15, to check the SPI link after reset
+   * - CONTROL
+     - 0x01
+     - soft resets of the core datapath and the video domain
+   * - FIELD_LINES, CONSIST, MOTION
+     - 0x02 to 0x04
+     - static settings, written only with both domains in reset
+   * - STATUS
+     - 0x05
+     - domains in reset and the history clear flag
+   * - LINE_CYCLES, FIELD_COUNT
+     - 0x06, 0x07
+     - line time in core cycles and completed fields, to see that the video runs
+   * - spare
+     - 0x08 to 0x0F
+     - reserved for the late change
+
+The full register map, with every bit and the order of requests that meet on one register, is in the
+interface document (Registers, Where requests meet).
+
+
+Port timing at the pins
+=======================
+
+The board must meet the input budgets, and the chip meets the output windows at its pins with the
+board's loads of 8 pF on the video outputs and ``vout_clk`` and 10 pF on MISO. Inputs are timed with a
+1 ns transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - required
+     - measured at sign-off
+   * - ``pa_d``, ``pb_d``
+     - rising ``vin_clk``
+     - input changes 1.5 to 7.0 ns after the edge
+     - met
+   * - ``vout_p0``, ``vout_p1``
+     - rising ``vout_clk``
+     - output changes 1.0 to 6.5 ns after the edge
+     - 3.08 to 5.16 ns (slow), 1.12 to 2.28 ns (fast)
+   * - ``spi_cs_n``, ``spi_mosi``
+     - falling ``spi_sclk``
+     - input settles within 35 ns
+     - met
+   * - ``spi_miso``
+     - falling ``spi_sclk``
+     - output settles within 35 ns
+     - met
+
+Note that the fast corner leaves only 0.12 ns of the output window's lower margin, so a board that adds
+skew between ``vout_clk`` and the data lines eats into it directly. The output window figures come from
+the chip flow's output window check on sign-off's parasitics.
+
+
+Scan
+====
+
+Every flop of both levels is a scan flop. Eight chains run from ``pa_d[i]`` to ``vout_p0[i]`` (i = 0 to
+7), each passing once through the partition, with 24 lockup latches where a chain crosses between clock
+trees. The chains hold 956 to 967 flops each.
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and clocks ``core_clk`` at 20 MHz at most,
+one bit a chain every rising edge. With ``test_mode`` high the video and SPI domains run on
+``core_clk`` and ``rst_n`` reaches every flop directly, so it must be held high through shift and
+capture. Capture is a ``core_clk`` pulse with ``scan_en`` low and ``test_mode`` still high. In
+functional operation both pins must be tied low on the board.
+
+No test patterns are generated for the chip. The chains have been checked by the project's shift
+simulation on the routed netlists of both levels, in which every bit shifts through every chain.
+
+
+Results of the frozen chip
+==========================
+
+The chip's figures come from its full sign-off run on the GDS of commit 96a4f30, after six ECO rounds on
+its routed database (run record "Chip ECO rounds and sign-off"), and the partition's from its passing
+sign-off at commit c0df907 (run record "Partition routed, and its first full sign-off"). Both modes were
+timed at every corner with extracted parasitics and 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chip
+     - partition
+   * - verdict
+     - SIGNOFF FAIL, 29 checks passed, DRC failed
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, func, slow
+     - +0.081 ns
+     - +0.701 ns
+   * - hold slack, func, slow / fast
+     - +0.045 / +0.069 ns
+     - +0.184 / +0.065 ns
+   * - setup slack, shift, slow
+     - +0.713 ns
+     - +17.6 ns
+   * - hold slack, shift, slow / fast
+     - +0.142 / +0.096 ns
+     - +0.184 / +0.065 ns
+   * - static IR drop
+     - 0.21% on VDD, 0.17% on VSS (budget 2%)
+     - 0.037% (budget 1%)
+   * - scan chains
+     - 8 chains of 956 to 967 flops (1.1% apart), shift simulation passes
+     - one pass of every chain
+   * - LVS
+     - 26 of 26 items
+     - clean
+
+Flat timing over both routed levels reads -0.050 ns of setup and -0.001 ns of hold at the slow corner on
+two paths inside the chip, where the chip's own sign-off reads +0.081 ns and +0.045 ns on the same
+paths. Every path across the partition's edge meets in both modes at both corners.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the frozen chip into ``build/handoff/almere_dei`` and the
+partition's into ``build/handoff/dei_edi``, from the routed databases. They are build products and are
+not kept in the repository. ``make handoff-eco`` writes the same chip views from the late change's
+routed database into ``build/handoff/almere_dei_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - chip
+     - partition
+   * - GDS
+     - final layout with the seal ring and fill
+     - routed layout
+   * - LEF
+     - abstract with the 80 signal pins on Metal5 and the 16 supply pads' pins on TopMetal2
+     - abstract as the chip flow reads it
+   * - Liberty
+     - timing models at the slow and fast corners, functional mode
+     - timing models at the slow, typical and fast corners
+   * - netlist
+     - Verilog without fill cells
+     - Verilog with its fill cells
+   * - SPEF
+     - the final extraction, under the slow and fast names
+     - the final extraction
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The kit's extraction rules hold a single process corner, so the slow and fast SPEF of the chip are the
+same extraction. When that SPEF is read back, two nets of a cloned clock gate in the output format
+(``clone_1_u_vout_format/_1252_`` and ``clonenet_1_u_vout_format/_0622_``) are not found, because their
+names hold a slash that is no hierarchy, and the timer estimates them. Sign-off extracts its own
+parasitics and is not affected. The timing models carry the functional mode only, and the scan paths
+are timed from the SDC of the shift mode with the netlist and SPEF.
+
+
+Known limits and unchecked items
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - metal density
+     - 18 windows of 800 um under 25% of metal and fill on Metal1 to Metal5, the worst inside the
+       partition (Metal2 12.9%)
+     - the partition's routing leaves little room for the kit's fill squares, so the partition needs
+       more metal of its own
+   * - flat timing
+     - -0.050 ns setup and -0.001 ns hold at func slow
+     - the chip's own sign-off reads the same paths as passing, and the cause of the difference was not
+       found
+   * - ``core_clk`` insertion
+     - 3.049 ns, skew 0.474 ns
+     - within the 3.5 ns limit but over the 3.0 ns at which the plan moves the floorplan, which was not
+       moved
+   * - utilisation
+     - 51.2% flat (target 48%)
+     - the core was kept at its size at RTL freeze
+   * - antenna rule at the partition's inputs and the output pads
+     - not checked
+     - their LEFs carry no antenna values, and a stricter copy of the kit's deck did not finish in
+       65 minutes
+   * - the kit's extra DRC rules
+     - not run
+     - they take over an hour on this die and are left out of sign-off at this size
+   * - ``Pad.fR``
+     - 1,117 markers
+     - where the kit's bond pads meet their I/O cells, noted and not counted by sign-off
+   * - SRAM contents
+     - not checked
+     - the kit's SRAMs are black boxes to DRC and LVS
+   * - rebuild
+     - not repeated
+     - the chip's ECO rounds two to six were written for this database, so a rebuild from the sources
+       gives other cell names and needs new rounds
+   * - test patterns
+     - none
+     - the chains are checked by shift simulation only
+
+
+Late change
+===========
+
+The late change adds a motion total per field that sets the history clear flag on a scene cut, with its
+threshold register at address 0x08. It goes in as an ECO on the routed chip and has not run yet, so its timing, IR
+and scan results will be added here once it has.

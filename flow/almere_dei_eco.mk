@@ -1,0 +1,65 @@
+# Late change: an ECO on the frozen chip's routed database, from the patched RTL's synthesis
+ECO_DIR ?= build/almere_dei_eco
+ECO_SRC ?= build/eco/src
+ECO_FLOW = flow/almere_dei_eco
+ECO_OPENROAD = CHIP_DIR=$(ECO_DIR) CHIP_EDI_VIEWS=$(CHIP_EDI_VIEWS) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit -threads $(THREADS)
+ECO_ORFS_RESULTS = $(ECO_DIR)/orfs/results/ihp-sg13g2/almere_dei/base
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach m,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) \
+  $(CHIP_EDI_LEF_COPY)
+
+.PHONY: eco-synth eco-route eco-final eco-moved eco-checks
+
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-route: $(ECO_DIR)/6_1_eco.odb
+eco-final: $(ECO_DIR)/6_final.gds
+
+# Synthesis of the patched chip RTL with the frozen chip's settings
+$(ECO_DIR)/1_synth.v: build/eco/design.json $(CHIP_FLOW)/config.mk $(CHIP_SDC) $(CHIP_EDI_LEF_COPY)
+	mkdir -p $(ECO_DIR)/logs
+	rm -rf $(ECO_ORFS_RESULTS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CHIP_FLOW)/config.mk) \
+	  WORK_HOME=$(abspath $(ECO_DIR))/orfs NUM_CORES=$(THREADS) CHIP_RTL="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+	  synth > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -40 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+
+# The changed cones, against the frozen synthesis and the routed netlist
+$(ECO_DIR)/eco_patch.json: $(ECO_DIR)/1_synth.v $(CHIP_DIR)/1_synth.v $(CHIP_DIR)/6_final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(CHIP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(CHIP_DIR)/6_final.v $(ECO_LEFS) \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib -o $@ > $(ECO_DIR)/logs/eco_cones.log
+	head -2 $(ECO_DIR)/logs/eco_cones.log
+
+$(ECO_DIR)/6_0_frozen.odb: $(CHIP_DIR)/6_final.odb
+	mkdir -p $(ECO_DIR)/logs
+	cp $< $@
+
+# The new logic placed, repaired and routed, timed on the frozen chip's extraction
+$(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/6_0_frozen.odb $(ECO_DIR)/eco_patch.json $(ECO_FLOW)/eco.tcl $(CHIP_TIMED) $(CHIP_DIR)/6_final.spef
+	CHIP_SPEF_SLOW=$(CHIP_DIR)/6_final.spef CHIP_SPEF_FAST=$(CHIP_DIR)/6_final.spef \
+	  $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl > $(ECO_DIR)/logs/6_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_1_eco.log; exit 1; }
+
+$(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
+	CHIP_ANTENNA_IN=6_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_1_eco \
+	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_antenna.log; exit 1; }
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_2_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+	CHIP_FINAL_FROM=6_2_eco $(ECO_OPENROAD) $(CHIP_FLOW)/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_final.log; exit 1; }
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py scripts/fill_metal.py \
+  scripts/density_windows.py $(wildcard build/dei_edi/6_final.gds)
+	scripts/chip_gds.sh $(ECO_DIR) > $(ECO_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_gds.log; exit 1; }
+
+# Frozen standard cells that the ECO moved, resized or removed, against the late change's 3%
+eco-moved: $(ECO_DIR)/6_final.odb
+	FROZEN_ODB=$(CHIP_DIR)/6_final.odb ECO_ODB=$(ECO_DIR)/6_final.odb openroad -python -exit scripts/eco_moved.py
+
+# The project's own checks on the ECO's netlist and its sign-off parasitics
+ECO_SIGNOFF = build/signoff/almere_dei_eco
+eco-checks:
+	$(MAKE) --no-print-directory flat-timing clock-insertion FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v FLAT_DIR=build/flat_timing_eco \
+	  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_DIR)/6_final.v
+	BUILD=build/reset_x_eco RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" scripts/reset_x_check.sh
+	$(MAKE) --no-print-directory utilisation UTIL_EDI_ODB=$(EDI_BUILD)/6_final.odb UTIL_CHIP_ODB=$(ECO_DIR)/6_final.odb

@@ -1,0 +1,331 @@
+# Late change on the signed-off chip: the patched netlist's changed cones go into the routed database
+# (scripts/eco_cones.py), beside the logic that they connect to. Only new cells move, and repair touches
+# only new cells and nets.
+source flow/almere_dei/load.tcl
+package require json
+eco_session 6_0_frozen
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $chip_dir/reports
+file mkdir $reports
+
+set file [open $chip_dir/eco_patch.json]
+set patch [json::json2dict [read $file]]
+close $file
+
+eco_start
+
+# The database keeps the netlist's brackets escaped in cell names
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Nets of the patch
+set new_nets [dict create]
+proc patch_net {ref} {
+  global block new_nets
+  set kind [lindex [dict keys $ref] 0]
+  set value [dict get $ref $kind]
+  switch $kind {
+    new {
+      if {![dict exists $new_nets $value]} {
+        dict set new_nets $value [odb::dbNet_create $block eco_net_[dict size $new_nets]]
+      }
+      return [dict get $new_nets $value]
+    }
+    pin {
+      lassign $value inst_name pin_name
+      set inst [$block findInst [db_name $inst_name]]
+      if {$inst eq "NULL"} {
+        error "patch refers to $inst_name, which the routed database lacks"
+      }
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_net_[dict size $new_nets]_$pin_name]
+        dict set new_nets $inst_name/$pin_name $net
+        $iterm connect $net
+      }
+      return $net
+    }
+    net {
+      set net [$block findNet [db_name $value]]
+      if {$net eq "NULL"} {
+        error "patch refers to net $value, which the routed database lacks"
+      }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $value]
+      if {$bterm eq "NULL"} {
+        error "patch refers to port $value, which the routed database lacks"
+      }
+      return [$bterm getNet]
+    }
+  }
+  error "patch net not understood: $ref"
+}
+
+# New cells
+# Registers keep the names of the patched netlist, so that equivalence pairs them. Gates get new names.
+set new_insts {}
+set clock_pins {}
+set created 0
+dict for {name cell} [dict get $patch new_cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "no master [dict get $cell master]"
+  }
+  if {[lsearch -exact [dict get $patch new_registers] $name] >= 0} {
+    set inst_name $name
+  } else {
+    set inst_name [file dirname $name]/eco_[file tail $name]
+    regsub {^\./} $inst_name {} inst_name
+  }
+  set inst [odb::dbInst_create $block $master [db_name $inst_name]]
+  incr created
+  lappend new_insts $inst
+  dict for {pin ref} [dict get $cell pins] {
+    if {[dict exists $ref clock]} {
+      lappend clock_pins [$inst findITerm $pin] [dict get $ref clock]
+    } else {
+      [$inst findITerm $pin] connect [patch_net $ref]
+    }
+  }
+}
+puts "new cells: $created, new nets: [dict size $new_nets]"
+
+# Changed endpoints of frozen cells
+set lost_loads {}
+foreach endpoint [dict get $patch endpoints] {
+  set cell [dict get $endpoint cell]
+  set pin [dict get $endpoint pin]
+  if {$cell eq ""} {
+    error "a chip output port changed: $pin"
+  }
+  set inst [$block findInst [db_name $cell]]
+  if {$inst eq "NULL"} {
+    error "changed endpoint $cell/$pin is not in the routed database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    if {[$old getWire] ne "NULL"} {
+      odb::dbWire_destroy [$old getWire]
+    }
+    lappend lost_loads $old
+  }
+  $iterm connect [patch_net [dict get $endpoint net]]
+}
+puts "endpoints connected to new logic: [llength [dict get $patch endpoints]]"
+
+# The replaced cones stay in place without loads, so that no frozen cell moves and the frozen nets keep
+# their loads and wires. Nets that lost a load are routed again.
+proc real_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+set dead 0
+foreach net [lsort -unique $lost_loads] {
+  if {[real_loads $net] == 0} {
+    incr dead
+  }
+}
+puts "frozen nets left without loads: $dead"
+
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set frozen_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst]} {
+    lappend frozen_insts $inst
+  }
+}
+
+# Placement
+# Each new cell starts at the mean of the pins that it connects to, frozen pins fixed, until the new
+# cells settle. The placer then legalises them with every frozen cell locked.
+set position [dict create]
+foreach inst $new_insts {
+  dict set position $inst {}
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $position $other_inst]} {
+          set xy [dict get $position $other_inst]
+          if {$xy eq {}} {
+            continue
+          }
+        } else {
+          set xy [iterm_xy $other]
+        }
+        set sum_x [expr {$sum_x + [lindex $xy 0]}]
+        set sum_y [expr {$sum_y + [lindex $xy 1]}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set position $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  set xy [dict get $position $inst]
+  if {$xy eq {}} {
+    error "new cell [$inst getName] connects to nothing placed"
+  }
+  move_to $inst $xy
+}
+
+# Clock pins
+# A new register joins the leaf net of its clock's tree that lies nearest and has room under the
+# fanout limit of 8.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+foreach {iterm ref} $clock_pins {
+  lassign $ref root_inst root_pin
+  set root [[[$block findInst [db_name $root_inst]] findITerm $root_pin] getNet]
+  set xy [iterm_xy $iterm]
+  set best {}
+  foreach net [tree_nets $root] {
+    set sinks 0
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr sinks
+        if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+    }
+    if {$registers == 0 || $sinks >= 8} {
+      continue
+    }
+    set gap [distance $xy [iterm_xy [$net getFirstOutput]]]
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $net $gap]
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf of the tree from $root_inst/$root_pin has room for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 0]
+  puts "clock of [[$iterm getInst] getName]: [[lindex $best 0] getName], [expr {[lindex $best 1] / 1000.0}] um from its driver"
+}
+
+# New clock gates take scan_en on their test pin, as the frozen ones do
+set scan_enable {}
+foreach inst $frozen_insts {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set scan_enable [[$inst findITerm SCE] getNet]
+    break
+  }
+}
+foreach inst $new_insts {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set test_pin [$inst findITerm SCE]
+    set tie_net [$test_pin getNet]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    if {[real_loads $tie_net] == 0} {
+      set tie [[$tie_net getFirstOutput] getInst]
+      set new_insts [lsearch -all -inline -not -exact $new_insts $tie]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Legalisation with the frozen cells locked
+proc place_new_cells {frozen_insts} {
+  set status [dict create]
+  foreach inst $frozen_insts {
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  global_connect
+}
+place_new_cells $frozen_insts
+
+# Repair of the new logic alone
+# Frozen cells and nets are marked do-not-touch in the database for the repair, and get their own marks
+# back after it. The frozen parasitics stay read, and the new nets are short, so they are timed on pin
+# loads until the final extraction.
+set touch_marks {}
+foreach inst $frozen_insts {
+  lappend touch_marks $inst [$inst isDoNotTouch]
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend touch_marks $net [$net isDoNotTouch]
+    $net setDoNotTouch 1
+  }
+}
+report_scenes "with the new logic"
+repair_design
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1
+place_new_cells $frozen_insts
+foreach {object mark} $touch_marks {
+  $object setDoNotTouch $mark
+}
+report_scenes "after repair of the new logic"
+
+set frozen_names [lmap inst $frozen_insts {$inst getName}]
+# Buffers from repair carry the prefix of the new logic too, so that the frozen comparison can tell them
+set frozen_name_set [dict create]
+foreach name $frozen_names {
+  dict set frozen_name_set $name 1
+}
+set registers [lmap name [dict get $patch new_registers] {db_name $name}]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen_name_set $name] && ![string match *eco_* $name] && $name ni $registers
+      && ![string match FILLER_* $name]} {
+    $inst rename eco_$name
+    incr renamed
+  }
+}
+puts "repair cells renamed: $renamed"
+
+eco_finish 6_1_eco 0

@@ -71,8 +71,10 @@ to repeat the figures above without new rounds.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
-`chip-route`, `chip-final`, `picture`, `design-json` (writes `design.json` and `designs/dei_edi.json`
-from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
+`chip-route`, `chip-final`, `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
+their routed databases, into `build/handoff/`), `handoff-eco` (the same for the late change's database),
+`pinout` (writes `doc/pinout.rst` from the routed chip), `picture`, `design-json` (writes `design.json`
+and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
 ## Tools
@@ -95,5 +97,5 @@ SG13G2 PDK and the ORFS platform are read where they are installed.
 | `flow/` | synthesis settings and the floorplan, grid, scan, placement and view stages of each level |
 | `scripts/`, `mk/` | the project's own checks and build scripts, and their make rules |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, pinout |
 | `runs/` | the run table and a record of each run that decided something |
