@@ -229,3 +229,14 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - 6,751 flops on core_clk
      - 51.2% flat
+   * - :doc:`13_mutants`
+     - almere_dei, dei_edi
+     - fd64227 (bench and cases of the commit that adds this record)
+     - RTL (bench, mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -18,6 +18,7 @@ module almere_dei_tb;
   localparam int CaseTestPins = 2;
   localparam int OptHoldStatus = 1;
   localparam int OptFirstWrite = 2;
+  localparam int OptHeldPair = 4;
   localparam int StopPinReset = 0;
   localparam int StopCoreReset = 1;
 
@@ -166,6 +167,9 @@ module almere_dei_tb;
   int test_errors;
   int release_checks;
   int release_errors;
+  int held_requests;
+  int held_checks;
+  int held_errors;
   int coverage_errors;
   int realignments;
   int resets_applied;
@@ -176,6 +180,9 @@ module almere_dei_tb;
   bit events_done;
   bit framing_valid;
   bit content_valid;
+  bit held_known;
+  int held_field;
+  int held_k;
 
   initial begin
     core_clk = 1'b0;
@@ -477,8 +484,10 @@ module almere_dei_tb;
         if (capture >= core_release_edge && capture < core_release_edge + ReleaseMargin)
           report("bench", "core reset released too close to a field's line k=0");
         if (current.field >= 0 && (fld_flags[current.field] & FlagSync) != 0 &&
-            capture >= core_release_edge + ReleaseMargin)
+            capture >= core_release_edge + ReleaseMargin) begin
           content_valid = 1'b1;
+          held_known = 1'b0;
+        end
       end
       expected = 37 + int'(current.fbit);
     end
@@ -535,6 +544,20 @@ module almere_dei_tb;
       report("pixels", $sformatf("field %0d (F=%0d) k=%0d %s line, row %0d, x=%0d: got %05h %05h, expected %05h %05h",
                                  field, fld_bit[field], current.k, which != 0 ? "interpolated" : "original", row,
                                  2 * clock, p0, p1, want0, want1));
+    end
+  endtask
+
+  // While the core is in reset and until it takes a field, the active clocks repeat the last pair that
+  // reached the output buffer.
+  task automatic check_held(input int which, input int clock, input logic [19:0] p0, input logic [19:0] p1);
+    int address;
+    address = exp_base + ((held_field * (field_lines + 2) + held_k) * 2 + which) * width + 2 * clock;
+    held_checks++;
+    if (p0 !== mem[address] || p1 !== mem[address + 1]) begin
+      held_errors++;
+      report("held", $sformatf("line n=%0d x=%0d: got %05h %05h, expected %05h %05h from field %0d k=%0d %s line",
+                               line_n, 2 * clock, p0, p1, mem[address], mem[address + 1], held_field, held_k,
+                               which != 0 ? "interpolated" : "original"));
     end
   endtask
 
@@ -618,6 +641,8 @@ module almere_dei_tb;
       else if (content_valid && current.kind != KindBlank && current.field >= 0 &&
                current.k < fld_check_end[current.field])
         check_pixels(which, clock, p0, p1);
+      else if (held_known)
+        check_held(which, clock, p0, p1);
     end else if (clock == width / 2 || clock == out_length - 2) begin
       expect_pair("code", p0, p1, CodeOnes, '0, clock);
     end else if (clock == width / 2 + 1) begin
@@ -661,6 +686,7 @@ module almere_dei_tb;
 
   task automatic reset_begin(input bit core, input bit video);
     content_valid = 1'b0;
+    held_known = 1'b0;
     if (core) core_release_edge = Never;
     if (video) begin
       framing_valid = 1'b0;
@@ -776,6 +802,24 @@ module almere_dei_tb;
 
   // events
 
+  // a core reset between two live lines keeps the earlier line's pair in the output buffer
+  task automatic hold_pair(input int line, input string label);
+    int field;
+    int kind;
+    int k;
+    logic fbit;
+    logic vbit;
+    held_requests++;
+    line_info(line, field, kind, k, fbit, vbit);
+    if (field < 0 || kind == KindBlank || k == 0) begin
+      report("bench", {label, ": held pair asked for outside a field's lines k >= 1"});
+      return;
+    end
+    held_field = field;
+    held_k = k - 1;
+    held_known = 1'b1;
+  endtask
+
   task automatic run_event(input int index);
     int base;
     int code;
@@ -842,6 +886,7 @@ module almere_dei_tb;
           begin
             #(SpiHalf - SpiSettle + 46.0 * SpiHalf);
             reset_begin(a[0] || e != 0, a[1] || e != 0);
+            if (b[2]) hold_pair(line, label);
             if (e != 0) begin
               rst_n = 1'b0;
               #(real'(e));
@@ -1194,6 +1239,9 @@ module almere_dei_tb;
              spi_errors == 0 && spi_checks > 0 ? "PASS" : "FAIL");
     $display("CHECK status: %0d STATUS reads (reset bits, history clear flag), %0d errors: %s", status_checks,
              status_errors, status_errors == 0 ? "PASS" : "FAIL");
+    if (held_requests > 0)
+      $display("CHECK held: %0d active clocks after %0d core resets showed the last buffered pair, %0d errors: %s",
+               held_checks, held_requests, held_errors, held_errors == 0 && held_checks > 0 ? "PASS" : "FAIL");
     if (release_checks > 0)
       $display("CHECK release: %0d output clocks after a vin_clk restart, %0d errors: %s", release_checks,
                release_errors, release_errors == 0 ? "PASS" : "FAIL");
@@ -1229,6 +1277,12 @@ module almere_dei_tb;
     test_checks = 0;
     release_checks = 0;
     release_errors = 0;
+    held_requests = 0;
+    held_checks = 0;
+    held_errors = 0;
+    held_known = 1'b0;
+    held_field = 0;
+    held_k = 0;
     vin_stopped = 1'b0;
     test_errors = 0;
     vout_edges = 0;
@@ -1302,7 +1356,7 @@ module almere_dei_tb;
       $display("ERROR throughput: LINE_CYCLES was not read");
     end
     if (errors == 0 && coverage_errors == 0 && pixel_checks > 0 && code_checks > 0 && frames_measured > 0 &&
-        ((case_flags & CaseTestPins) == 0 || test_checks == 3)) begin
+        ((case_flags & CaseTestPins) == 0 || test_checks == 3) && (held_requests == 0 || held_checks > 0)) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d check errors, %0d coverage errors", errors, coverage_errors);

@@ -50,6 +50,7 @@ TEST_PINS = 2
 # soft reset options
 HOLD_STATUS = 1
 FIRST_WRITE = 2
+HELD_PAIR = 4
 
 # resets with vin_clk stopped
 STOP_PIN_RESET = 0
@@ -57,6 +58,10 @@ STOP_CORE_RESET = 1
 
 # vin clocks from the write that sets a CONTROL bit to the one that clears it, with no option (2 us)
 RELEASE_CLOCKS = 149
+
+# clock of line k = 1, from its EAV, on which the core reset that keeps line k = 0's pair lands; with
+# W = 48 and T = 328 the held pair is seen from 40 to 310, and 150 sits in the middle
+HELD_POSITION = 150
 
 
 # pictures
@@ -412,6 +417,18 @@ def mixed_field(case, field, static_left):
     return luma, chroma, port_b
 
 
+def ramp_field(case, field):
+    # a luma ramp along every line, so on line k = 0, where all window rows are line 0, every direction
+    # passes the range test and only the costs keep d = 0; chroma is noise, so a direction other than 0
+    # shows in the chroma of the interpolated line
+    hf = case.field_lines
+    ramp = np.linspace(60, 980, case.width).round().astype(np.int64)
+    luma = np.repeat(ramp[None, :], hf, axis=0)
+    chroma = case.rng.integers(4, 1020, (hf, case.width))
+    port_b = case.rng.integers(0, 1024, (hf + 2, case.width))
+    return luma, chroma, port_b
+
+
 def saturating_field(case, field):
     luma, chroma, _ = noisy_field(case, field)
     return luma, chroma, saturating_port_b(luma, case.field_lines)
@@ -573,6 +590,12 @@ def case_reset_core():
     case.soft_reset(case.line_of(field, 4), case.mid_active() + 5, 1, 0, fine_ps=3100)
     case.add_field(1, *noisy_field(case, 1), sync=True)
     case.add_field(0, *static_field(case, 0, frame))
+
+    # Reset in the horizontal blanking before line k = 1, after line k = 0's pair has reached the output
+    # buffer and before line k = 1's entries arrive. Every active line up to the next field shows that pair.
+    field = case.add_field(1, *ramp_field(case, 1), stop=1)
+    case.soft_reset(case.line_of(field, 1), HELD_POSITION, 1, HELD_PAIR)
+    case.add_field(0, *noisy_field(case, 0), sync=True)
     return case
 
 
@@ -667,7 +690,9 @@ def case_video_after_core():
     # case 4: a video soft reset during the first field after a core reset cuts
     # that field short, so the clear flag stays set (STATUS bit 2) and the next
     # field must still read the history as zero
-    case = Case("video_after_core", 48, 6, seed=81)
+    # W = 312 ends each line 56 pixels into history word 2, in bank 0, so stray pixels after a line's
+    # last one would land in the bank that already holds the next line's word 0.
+    case = Case("video_after_core", 312, 6, seed=81)
     hf = case.field_lines
     for field, luma, chroma, port_b in motion_sequence(case, 2, seed=12):
         case.add_field(field, luma, chroma, port_b, sync=(field == 0))

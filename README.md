@@ -43,7 +43,7 @@ come from the runs named in `runs/`; the open items stand in `signoff/pending`.
 | coverage | 90% lines and branches | 100% of both at each level | sign-off `coverage`, in CI |
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
-30 at the chip and 26 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14).
+30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14).
 
 ## Using it
 
