@@ -1110,9 +1110,11 @@ All eleven testbench runs pass (workload, pictures, spi, reset_core, reset_video
 video_after_core, reset_sweep_a, reset_sweep_b and frame_wrap) in about 13 s under ``signoff``, and the
 workload's line time is given under Throughput. At that commit the mutant check caught 25 of 30 mutants
 (bar 26) and 18 of 20 in control logic; with the later runs it catches 27 of 30 and 20 of 20 at the chip,
-and 26 of 30 and 18 of 20 at the partition. A twelfth run, clock_stop, was added later.
+and 28 of 30 and 18 of 20 at the partition, where the held output pair and a wider line were added to
+the bench for two survivors. A twelfth run, clock_stop, was added later.
 
 Since then both levels have been routed to GDS. The partition passes its own sign-off in both modes at
-every corner. The chip, after six ECO rounds on its routed database, passes every check of its sign-off
-but DRC, whose open items the README and the list of open items give with their figures. The run records in ``runs/`` hold the figures of each stage, and the
+every corner, now with its own metal fill. The chip, after six ECO rounds on its routed database, passed
+every check of its sign-off but DRC density, which the partition's fill addresses. The README and the
+list of open items give the current figures. The run records in ``runs/`` hold the figures of each stage, and the
 four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.

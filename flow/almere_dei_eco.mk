@@ -41,7 +41,7 @@ $(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/6_0_frozen.odb $(ECO_DIR)/eco_patch.json $(EC
 	  $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl > $(ECO_DIR)/logs/6_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_1_eco.log; exit 1; }
 
 $(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
-	CHIP_ANTENNA_IN=6_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_1_eco \
+	CHIP_ANTENNA_IN=6_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_1_eco CHIP_ANTENNA_HOLD=1 \
 	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_antenna.log; exit 1; }
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_2_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Timing is at the slow corner (slow_1p08V_125C) with 5% derates and
 the full uncertainty, with ideal clocks at placement and propagated clocks after the tree. Hold after the tree
 is the worse of the slow and fast corners. Utilisation is the level's own (cells and SRAMs over its core).
-Overflow is the global router's total, and DRC needs detailed routing, which no run has reached.
+Overflow is the global router's total. DRC counts are sign-off's, on each level's GDS with its fill, and
+hold after an ECO is sign-off's on its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,25 @@ Overflow is the global router's total, and DRC needs detailed routing, which no 
      - not run
      - not run
      - not run
+   * - :doc:`14_metal_fill`
+     - dei_edi
+     - dbb5404
+     - GDS with fill, sign-off PASS
+     - +0.701
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 25,433 (synthesis)
+     - as in 09_edi_route_signoff
+   * - :doc:`14_metal_fill`
+     - almere_dei
+     - b80ebd6
+     - GDS with both levels' fill, all 30 checks pass (verdict FAIL on a stale pending row)
+     - +0.081
+     - 0
+     - +0.045
+     - 0
+     - 0 (Pad.fR noted)
+     - 15,706 (no fill)
+     - 51.2% flat

@@ -12,8 +12,8 @@ gds = "build/almere_dei_eco/6_final.gds"
 [frozen]
 start = "build/almere_dei/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*eco_*", "u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "FILLER_*"]
-reason = "the late change adds its gates (eco_*), the field motion total and the cut threshold registers, which join the core clock's tree; fill cells are placed again around them"
+except = ["u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "u_history/_3755_", "u_reg_file/_552_", "eco_clkbuf_*"]
+reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3755_, _552_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell"
 
 [[mode]]
 name = "func"

@@ -35,15 +35,35 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
   set diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_antenna_*]]
+  set new_diodes {}
   foreach pin $gates {
     incr diodes
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] eco_antenna_$diodes]
+    lappend new_diodes $diode
     [$diode findITerm A] connect [$pin getNet]
     move_to $diode [iterm_xy $pin]
-    odb::dbWire_destroy [[$pin getNet] getWire]
+    # two gates of one net can both be marked, and the net's wire goes with the first
+    set wire [[$pin getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   puts "round $round: [llength $gates] diodes"
+
+  # On a signed-off database (CHIP_ANTENNA_HOLD set) only the new diodes may move.
+  set held {}
+  if {[info exists ::env(CHIP_ANTENNA_HOLD)]} {
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $new_diodes $inst] < 0} {
+        lappend held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
   detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
   check_placement -verbose
   route_changed $before $fill_cells $reports/${stage_out}_drc.rpt 0
 }

@@ -202,11 +202,13 @@ foreach inst $new_insts {
 # A new register joins the leaf net of its clock's tree that lies nearest and has room under the
 # fanout limit of 8.
 proc tree_nets {root} {
+  global is_new
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![dict exists $is_new $inst]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
@@ -232,7 +234,8 @@ foreach {iterm ref} $clock_pins {
         }
       }
     }
-    if {$registers == 0 || $sinks >= 8} {
+    # the delay cells' branches set the port registers' skew, so they take no new load
+    if {$registers == 0 || $sinks >= 8 || [string match *clkdelay* [[[$net getFirstOutput] getInst] getName]]} {
       continue
     }
     set gap [distance $xy [iterm_xy [$net getFirstOutput]]]
@@ -246,6 +249,94 @@ foreach {iterm ref} $clock_pins {
   $iterm connect [lindex $best 0]
   puts "clock of [[$iterm getInst] getName]: [[lindex $best 0] getName], [expr {[lindex $best 1] / 1000.0}] um from its driver"
 }
+
+# Taps on frozen nets
+# The new logic's loads on a frozen net sit behind buffers of their own, at most 8 loads each, driven
+# from the copy of the net (through the frozen buffers) that lies nearest and has room, so that no frozen
+# net takes more than one load a group and repair never has to rebuffer a frozen net.
+set taps 0
+set new_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [string match eco_* [$net getName]]
+        || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    dict lappend new_loads $net $iterm
+  }
+}
+dict for {net loads} $new_loads {
+  set loads [lsort -command {apply {{a b} {expr {[lindex [iterm_xy $a] 0] - [lindex [iterm_xy $b] 0]}}}} $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [iterm_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set xy [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set best {}
+    foreach copy [tree_nets $net] {
+      set sinks 0
+      foreach load [$copy getITerms] {
+        if {[$load isInputSignal] && [lsearch -exact $loads $load] < 0
+            && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          incr sinks
+        }
+      }
+      set driver [$copy getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gap [distance $xy [iterm_xy $driver]]
+      set full [expr {$sinks >= 8}]
+      if {$best eq {} || [list $full $gap] < [lrange $best 1 2]} {
+        set best [list $copy $full $gap]
+      }
+    }
+    if {$best eq {}} {
+      error "no driven copy of [$net getName]"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_tap_$taps]
+    set branch [odb::dbNet_create $block eco_tapnet_$taps]
+    incr taps
+    lassign $best copy full
+    [$buffer findITerm A] connect $copy
+    [$buffer findITerm X] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    # A full net hands its frozen load nearest to the tap over to it, to stay within the fanout limit.
+    if {$full} {
+      set nearest {}
+      foreach load [$copy getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $buffer
+            || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        set gap [distance $xy [iterm_xy $load]]
+        if {$nearest eq {} || $gap < [lindex $nearest 1]} {
+          set nearest [list $load $gap]
+        }
+      }
+      set moved [lindex $nearest 0]
+      $moved disconnect
+      $moved connect $branch
+      puts "tap on full net [$copy getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
+    }
+    # next to the copy's driver, so that the frozen net gains a short stub and the new branch the wire
+    move_to $buffer [iterm_xy [$copy getFirstOutput]]
+    lappend new_insts $buffer
+    dict set is_new $buffer 1
+  }
+}
+puts "tap buffers on frozen nets: $taps"
 
 # New clock gates take scan_en on their test pin, as the frozen ones do
 set scan_enable {}
@@ -269,6 +360,46 @@ foreach inst $new_insts {
     }
   }
 }
+
+# Gated clocks of the new logic
+# A new clock gate drives its registers through buffers of at most 8 loads each, placed at the middle of
+# their registers, since its output alone is held to the same fanout limit as the tree's leaves.
+set clock_buffers 0
+foreach inst $new_insts {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [lsort -command {apply {{a b} {expr {[lindex [iterm_xy $a] 0] - [lindex [iterm_xy $b] 0]}}}} \
+    [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+    set group [lrange $sinks $start [expr {$start + $size - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_clkbuf_$clock_buffers]
+    set branch [odb::dbNet_create $block eco_clknet_$clock_buffers]
+    $branch setSigType CLOCK
+    incr clock_buffers
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [dict get $position [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    move_to $buffer [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    lappend new_insts $buffer
+  }
+  $gated setSigType CLOCK
+}
+puts "clock buffers for the new gated clocks: $clock_buffers"
 
 # Legalisation with the frozen cells locked
 proc place_new_cells {frozen_insts} {
@@ -300,9 +431,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-report_scenes "with the new logic"
+# The new nets have no extracted parasitics, so repair works on wires estimated from placement.
+estimate_parasitics -placement
+report_scenes "with the new logic, wires estimated"
 repair_design
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 place_new_cells $frozen_insts
 foreach {object mark} $touch_marks {

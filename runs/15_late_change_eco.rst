@@ -1,0 +1,70 @@
+Late change as an ECO on the frozen chip
+========================================
+
+The late change (scene-cut clear of the motion history, CUT_THRESHOLD at 0x08) went into the frozen
+chip's routed database ``build/almere_dei/6_final.odb`` as a functional ECO. The die, pads, macros and
+partition are unchanged. Its RTL is ``eco/late_change.patch``, applied to a copy by ``make eco-rtl``.
+
+Finding the change
+------------------
+
+The patched chip RTL was synthesized with the frozen chip's settings (``make eco-synth``). Synthesis
+numbers its own cells across the whole design, and ABC restructured modules that the patch does not
+touch (the blender's cell mix changed), so a plain netlist compare found 789 changed endpoints and
+3,942 cells to copy. ``scripts/eco_cones.py`` now pairs auto-named clock gates by the registers they
+drive, stops cones at the RTL's module ports, and compares every endpoint of another structure by
+function in z3. Of 613 such endpoints 146 differ, and 129 of those only read history-bank bits that
+synthesis named in another order (the bank is a two-word array). The remaining 117 read a new register
+or port::
+
+    eco cones: 613 endpoints of another structure, 146 of them of another function, 129 of those only through registers named in another order
+    eco cones: 177 boundary cells paired by their loads, 117 changed endpoints, 404 new cells (42 registers, clock gates or macros), 0 module port nets with a new driver, 0 registers removed
+
+The 117 are the clear flag, the 16 SPI read-data bits, and the 40 new registers (``motion_total``, 24,
+and ``cfg_cut_threshold``, 16) with their two clock gates. 17 frozen endpoints take the new logic.
+
+Placing and routing it
+----------------------
+
+``flow/almere_dei_eco/eco.tcl`` creates the 404 cells, starts each at the mean of the pins it connects
+to and legalises them with every frozen cell locked. Registers keep the patched netlist's names, so that
+equivalence pairs them. The two new clock gates join the nearest leaf of the core clock's tree with room
+(not a delay-cell branch, which sets the port registers' skew), and reach their 24 and 16 registers
+through five ``buf_4`` of at most eight loads. Loads on frozen nets sit behind 97 ``buf_2`` taps of their
+own, so that no frozen net gains more than one load a group; six full nets handed their nearest frozen
+load to the tap. Repair then runs with every frozen cell and net marked do-not-touch, on wires estimated
+from placement, and the changed nets are routed again. The replaced cones stay in place without loads.
+The antenna stage puts diodes in with every other cell locked (``CHIP_ANTENNA_HOLD``).
+
+A first pass had left the new logic on pin loads alone and on the frozen nets themselves. Its sign-off
+on every check but the function group, DRC, LVS and IR read::
+
+    fail setup/func/slow_1p08V_125C: -2.794 ns (at least 0), u_history/motion_total[1]$_DFFE_PN0P_/Q to u_history/clear$_DFFE_PN1P_/D
+    fail fanout/func/slow_1p08V_125C: 6 pins over; worst u_core_dp_rst_sync/_8_/Y 27 (at most 8), u_history/_3755_/GCLK 24 (at most 8)
+    fail slew/func/typ_1p20V_25C: 665.25 ps (at most 150), u_history/motion_total[6]$_DFFE_PN0P_/CLK; 40 of 2313 pins over
+    fail port_skew/shift/slow_1p08V_125C/core_clk: 1.5019 ns (at most 1.5), u_spi/shift_out[15]$_DFF_NN0_/CLK
+
+Those four causes (no wire estimate in repair, the reset and threshold loads hung on frozen nets, the
+gated clock's 24 loads, a clock gate on a delay-cell branch) are what the taps, clock buffers, estimate
+and leaf choice above address. The same pass's antenna stage also moved two frozen inverters by a few
+microns while seating its diodes, which is why that stage now holds every other cell.
+
+The second pass, with the taps, read a combinational loop at five taps: a new synthesis buffer sat
+both among a tap's loads and ahead of the net the tap was driven from. The search for a tap's driving
+net now goes through frozen buffers only, and a tap sits next to its driver, since the first taps at
+the middle of their loads hung up to 432 fF of wire on the frozen net (``cfg_consist[2]``). The same
+pass showed why repair had passed the long path from ``motion_total`` to ``clear``: each scene of the
+ECO session times on the frozen SPEF, so the new nets had no wire at all in repair, while sign-off read
+1.6 ns edges on them. That path still missed by 2.15 ns there.
+
+Where it stands
+---------------
+
+Frozen standard cells moved, resized or removed: 0 of 15,346 (``make eco-moved``, limit 3%); it read
+4.32% on the frozen chip's own ECO rounds, which is the failing input it was seen on. The ECO's bench
+(twelve runs with ``scene_cut``), coverage and mutants pass on the patched RTL::
+
+    SIGNOFF PARTIAL almere_dei_eco (not signed off): 5 passed
+
+A full sign-off of the ECO has not been run. The next pass must time the new nets on wire (an extraction
+in the ECO session, or a second ECO round on the routed database with its own extraction) before repair.

@@ -9,21 +9,30 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip after its last ECO round, commit 96a4f30 (`make picture`, signal wiring
+The picture is the routed frozen chip after its last ECO round, commit 96a4f30 (`make picture`, signal wiring
 shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in the east
 channel, the output buffer SRAMs along the north edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The partition `dei_edi` gives SIGNOFF PASS
-in both modes at every corner (commit c0df907, `runs/09_edi_route_signoff.rst`). The chip `almere_dei`,
-after six ECO rounds on its routed database, ran its full sign-off on the GDS of commit 96a4f30
-(`runs/12_chip_eco_signoff.rst`). Its verdict was SIGNOFF FAIL with 29 checks passed, LVS and the kit's
-back-end, front-end and well rules among them, and one failed: DRC, whose density rules find 18 windows of
-800 um with less than 25% of metal and fill on Metal1 to Metal5, the worst inside the partition. That item
-now stands in `signoff/pending`, so the same run would read SIGNOFF OPEN. The RTL was frozen at commit
-37f693e; since then an RTL change needs a reason from a report, a review or a failing test. Figures below
-come from the runs named in `runs/`; the open items stand in `signoff/pending`.
+The frozen design is **not yet signed off by a single clean run**, though every check of both levels now
+passes. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS (`signoff run
+signoff/dei_edi.toml --record`, commit dbb5404, `runs/14_metal_fill.rst`). The chip `almere_dei` ran its
+full sign-off on the GDS with the partition's fill (commit b80ebd6): all 30 checks passed, DRC among them
+with no density window under 25% on any metal, and the verdict read SIGNOFF FAIL only because the
+density row was still in `signoff/pending` ("nothing fails under the pending row almere_dei:drc: remove
+the row"). The row is removed; the run with it removed had not ended when this commit was made.
+
+The chip's closure still rests on the hand ECO rounds two to six, which name cells of one database, so a
+`make signoff` from a clean checkout has not been run and is not expected to repeat these figures
+without new rounds. The outline (51.2% flat utilisation against 48%), core clock insertion over the
+plan's 3.0 ns, and flat timing's few picoseconds against the chip's own sign-off stay open in
+`signoff/pending`.
+
+The late change (scene-cut clear of the motion history) is specified, modelled and tested, and went into
+the frozen chip's routed database as an ECO (`runs/15_late_change_eco.rst`). It is **not signed off**:
+its sign-off has been run on the timing, layout-database and function checks, not yet on DRC, LVS and IR
+over its GDS. The RTL was frozen at commit 37f693e. Figures below come from the runs named in `runs/`.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -31,7 +40,7 @@ come from the runs named in `runs/`; the open items stand in `signoff/pending`.
 | hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat -0.001 ns at slow on `pa_q[7]` (chip sign-off +0.045 ns) | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
-| cells | about 30,000 | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15 | synthesis |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | synthesis |
 | utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | `make utilisation` |
 | core clock insertion / skew | 3.5 ns / 0.6 ns | 3.049 ns / 0.474 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off `routing`, `antenna` |
@@ -39,7 +48,7 @@ come from the runs named in `runs/`; the open items stand in `signoff/pending`.
 | static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | sign-off `ir` |
 | scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end and well rules clean (Pad.fR noted), density: 18 windows under 25% of metal on Metal1 to Metal5, the worst inside the partition (Metal2 12.9%): missed | sign-off runs |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 34.6% (Metal3) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | sign-off `coverage`, in CI |
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
@@ -63,8 +72,10 @@ rebuilds both levels from the sources to GDS (`make edi-gds`, the partition's vi
 database, `make chip-final`), runs `signoff run` at each level, and then the project's own checks: flat
 timing over both levels (`make flat-timing`), core_clk insertion and skew from it (`make
 clock-insertion`), the shift simulation through the eight chains (`make scan-shift`), the four-state
-reset check (`make reset-x`) and flat utilisation (`make utilisation`). It takes a few hours and fails if
-any step fails. The chip's ECO rounds two to six were written for the database of this run and used the
+reset check (`make reset-x`) and flat utilisation (`make utilisation`). It then builds the late change
+on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
+runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`).
+It takes a few hours and fails if any step fails. The chip's ECO rounds two to six were written for the database of this run and used the
 parasitics of sign-off runs on it (`CHIP_ECO_SPEF_SLOW`, `CHIP_ECO_SPEF_FAST`); on a rebuild they take
 the flow's own extraction, and the cells they name may differ or be missing, so a rebuild is not expected
 to repeat the figures above without new rounds.
@@ -73,18 +84,24 @@ Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
 `chip-route`, `chip-final`, `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
 their routed databases, into `build/handoff/`), `handoff-eco` (the same for the late change's database),
-`pinout` (writes `doc/pinout.rst` from the routed chip), `picture`, `design-json` (writes `design.json`
+`pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
+`eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
+its GDS), `eco-moved` (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the
+project's scripts on the ECO), `picture`, `design-json` (writes `design.json`
 and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
 ## Tools
 
 The machine's `signoff` command (version 1.6d) is the project's sign-off; its configurations are
-`signoff/almere_dei.toml` and `signoff/dei_edi.toml` with the specification's limits beside them. The flow uses
+`signoff/almere_dei.toml` and `signoff/dei_edi.toml` with the specification's limits beside them, and
+`signoff/almere_dei_eco.toml` for the late change (the chip's limits and a `[frozen]` table). The flow uses
 OpenROAD-flow-scripts for synthesis (Yosys with `read_slang`), then the project's own OpenROAD stages. The
 chip GDS takes the kit's seal ring and metal fill, and an Activ and GatPoly fill of the project's own
-(`scripts/chip_fill_feol.py`), since the kit's step for those layers does not end on this die. The
-bench and the shift simulation run in Verilator, the reset check in Icarus, and flat timing in OpenSTA. The IHP
+(`scripts/chip_fill_feol.py`), since the kit's step for those layers does not end on this die. Both
+levels' GDS get a Metal1 to Metal5 fill of the project's own (`scripts/fill_metal.py`) where the kit's
+squares find no room. The late change's cone search (`scripts/eco_cones.py`) calls the z3 solver, and
+`make eco-rtl` needs `patch`. The bench and the shift simulation run in Verilator, the reset check in Icarus, and flat timing in OpenSTA. The IHP
 SG13G2 PDK and the ORFS platform are read where they are installed.
 
 ## Layout of the repository
