@@ -6,7 +6,8 @@ The architecture plan was reviewed against the requirements before any design wo
 concrete cases through it. Each row below gives a failing case that was shown, its severity, the fix
 now in the specification as built, and the testbench run or flow step that covers it. Rows O1 to B5
 are the findings of the design review. Rows R1 to R4 are further cases found by reading the plan
-against the requirements while writing the specification. No requirement was eased.
+against the requirements while writing the specification. Rows S1 to S9 are findings of a review of
+the routed levels' results. No requirement was eased.
 
 Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``, ``spi``,
 ``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
@@ -113,7 +114,7 @@ bit for bit with the reference model, and all twelve pass. Flow figures are at p
      - ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF, with each output pad listed under
        ``[[timing.macro_pin]]`` and held to the tables' range.
      - sign-off ``electrical`` check, both modes, which needs the routed chip
-     - pass (chip sign-off, run record 12)
+     - pass (chip sign-off, run record "Chip ECO rounds and sign-off")
    * - B2
      - The north row gave 78.5 um for two 40 um gaps, and OB3's region 385 um for a 385.37 um macro.
      - medium
@@ -246,4 +247,66 @@ the test or assertion was kept.
      - A set wins. The core reset sets the flag through its asynchronous reset, so the RTL already
        does so, and the late change must keep that order.
      - specification, Clear flag
+     - pass
+   * - S1
+     - The chip's closure rests on ECO rounds two to six, which name cells of one database and read a
+       sign-off run's parasitics, so ``make signoff`` from a clean checkout would not repeat it.
+     - high
+     - Not done yet: each round's fix is to move into the stage where its cause lies, with one scripted
+       ECO stage that finds its work from the flow's own reports.
+     - a clean ``make signoff``
+     - open
+   * - S2
+     - Eighteen 800 um windows held under 25% of metal and fill, the worst over the partition (Metal2
+       12.9%), since the partition's GDS had no fill and the kit's grid of squares missed its gaps.
+     - high
+     - The partition gets fill of its own before the chip merges it, and the chip a second pass
+       (the project's fill script).
+     - chip sign-off DRC, run record "Metal fill of the partition, and the chip's density windows"
+     - pass (lowest window 34.6%)
+   * - S3
+     - Flat timing read -0.050 ns setup and -0.001 ns hold on two chip paths that the chip's own
+       sign-off reads at +0.081 and +0.045 ns.
+     - medium
+     - Cause not found yet.
+     - ``make flat-timing``
+     - open
+   * - S4
+     - Flat utilisation on the routed levels is 51.2% against 48%, since the core was sized from an
+       estimate before synthesis.
+     - medium
+     - Not done yet: a larger square core within the die goal, after cutting what repair adds.
+     - ``make utilisation``
+     - open
+   * - S5
+     - core_clk insertion is 3.049 ns, over the 3.0 ns at which the plan moves the floorplan.
+     - medium
+     - Not done yet: a trunk on upper metal from the southwest pad.
+     - ``make clock-insertion``
+     - open
+   * - S6
+     - The partition's abstract and the output pads carry no antenna values, so nets across the
+       partition's edge and into pads are not checked by ``check_antennas`` or sign-off.
+     - medium
+     - The kit's antenna deck in its stricter form on the chip's GDS.
+     - the stricter deck, run in the background
+     - open (run unfinished)
+   * - S7
+     - The open items listed a miss (locked cell counts) that is a ceiling at twice the estimates.
+     - low
+     - The row is removed; the README gives the estimates beside the counts.
+     - ``signoff/pending``
+     - pass
+   * - S8
+     - Mutants survived at both levels.
+     - medium
+     - Two partition survivors now have tests (held output pair, a wider line); seven change nothing
+       at the ports under the specification's clocks and resets.
+     - run record "Mutant survivors after the ECO rounds"
+     - pass (28 of 30 at the partition), seven listed
+   * - S9
+     - This table and the run list still read "planned" for runs that had been made.
+     - low
+     - Brought to the current runs.
+     - this table
      - pass
