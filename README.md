@@ -51,6 +51,12 @@ over its GDS. The RTL was frozen at commit 37f693e. Figures below come from the 
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 34.6% (Metal3) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | sign-off `coverage`, in CI |
 
+Also open: a line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an
+assertion of the frozen history controller ("history word done while the sequence is busy"), though four
+fields matched the model with assertions off (`runs/13_mutants.rst`); nets across the partition's edge
+and into the output pads are not checked for antennas by sign-off, and the kit's stricter antenna deck
+on the chip's GDS had not finished when this commit was made.
+
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
 30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14).
 
