@@ -68,3 +68,15 @@ Frozen standard cells moved, resized or removed: 0 of 15,346 (``make eco-moved``
 
 A full sign-off of the ECO has not been run. The next pass must time the new nets on wire (an extraction
 in the ECO session, or a second ECO round on the routed database with its own extraction) before repair.
+
+The third pass (taps through frozen buffers, taps at the driver, clock buffers) routed clean of
+antennas, and its repair round on its own extraction (``eco_timing.tcl``) then crashed inside the
+resizer's buffer removal::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_history/eco__2753_/X
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+
+That round is to run again without buffer removal (its drivers are the adder's own gates). The third
+pass has not been signed off.
