@@ -40,8 +40,12 @@ foreach netlist $netlists {
   close $channel
 }
 
+# Standard cells come from the flow's platform, the views both levels were built and signed off with.
+# The kit's own copy is a later revision whose pin capacitance ranges load late paths more and early
+# ones less, which cost 0.13 ns of setup slack on one chip path against the chip's sign-off.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set libraries [list $platform/sg13g2_stdcell_$cell_view.lib $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib]
 foreach memory [lsort -unique $memories] {
   lappend libraries $kit/sg13g2_sram/lib/${memory}_$memory_view.lib
 }

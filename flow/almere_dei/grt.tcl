@@ -1,6 +1,6 @@
 # Chip global route: antenna diodes at the partition's edge, routing, antenna repair, timing on the guides
 source [file dirname [info script]]/load.tcl
-chip_load_modes 4_cts
+chip_load_modes 4_cts {} [chip_repair_sdc]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $chip_dir/reports
@@ -10,9 +10,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# the forwarded clock's window is set one corner at a time (vout_hold.tcl)
-set_mode func
-set_false_path -to [get_ports {vout_p0[*] vout_p1[*]}]
 
 # partition antennas
 # The partition's abstract has no antenna values, so a net across its edge can break the rule in the

@@ -1,6 +1,6 @@
 # Chip timing repair after the tree: setup and hold in both modes at both corners
 source [file dirname [info script]]/load.tcl
-chip_load_modes 4_1_cts
+chip_load_modes 4_1_cts {} [chip_repair_sdc]
 set block [ord::get_db_block]
 set reports $chip_dir/reports
 
@@ -8,10 +8,6 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_s
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layer Metal4
 
-# With both corners in one mode the forwarded clock's latency mixes them, so the video outputs are left
-# out here and their window is set one corner at a time (vout_hold.tcl).
-set_mode func
-set_false_path -to [get_ports {vout_p0[*] vout_p1[*]}]
 estimate_parasitics -placement
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts "before repair, $scene"

@@ -151,45 +151,127 @@ foreach inst [$block getInsts] {
 }
 
 # Placement
-# Each new cell starts at the mean of the pins that it connects to, frozen pins fixed, until the new
-# cells settle. The placer then legalises them with every frozen cell locked.
+# Each new cell goes to the mean of the pins that it connects to, frozen pins fixed, until the new cells
+# settle. The history controller around them is over 90% full, so a first pass that stopped there spread
+# the new logic over 200 um in legalisation, and its wires cost the motion total's compare 2.8 ns. The
+# cells are therefore also drawn to the nearest place with room for them, then legalised with every
+# frozen cell locked.
 set position [dict create]
 foreach inst $new_insts {
   dict set position $inst {}
 }
-for {set round 0} {$round < 40} {incr round} {
-  foreach inst $new_insts {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[dict exists $position $other_inst]} {
-          set xy [dict get $position $other_inst]
-          if {$xy eq {}} {
-            continue
-          }
-        } else {
-          set xy [iterm_xy $other]
-        }
-        set sum_x [expr {$sum_x + [lindex $xy 0]}]
-        set sum_y [expr {$sum_y + [lindex $xy 1]}]
-        incr count
-      }
-    }
-    if {$count} {
-      dict set position $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+proc settle_new_cells {rounds anchor weight} {
+  global new_insts position
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $new_insts {
+      settle_cell $inst $anchor $weight
     }
   }
 }
+proc settle_cell {inst anchor weight} {
+  global position
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  if {$anchor ne {}} {
+    set sum_x [expr {$weight * [lindex $anchor 0]}]
+    set sum_y [expr {$weight * [lindex $anchor 1]}]
+    set count $weight
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $position $other_inst]} {
+        set xy [dict get $position $other_inst]
+        if {$xy eq {}} {
+          continue
+        }
+      } else {
+        set xy [iterm_xy $other]
+      }
+      set sum_x [expr {$sum_x + [lindex $xy 0]}]
+      set sum_y [expr {$sum_y + [lindex $xy 1]}]
+      incr count
+    }
+  }
+  if {$count} {
+    dict set position $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+  }
+}
+settle_new_cells 40 {} 0
+
+# Free row area in 50 um bins around the settled cells; the anchor is the nearest bin whose 3 x 3
+# neighbourhood has twice the new cells' area free
+set bin 50000
+set new_area 0.0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set new_area [expr {$new_area + [$master getWidth] * double([$master getHeight])}]
+  lassign [dict get $position $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre [list [expr {$sum_x / [llength $new_insts]}] [expr {$sum_y / [llength $new_insts]}]]
+set free [dict create]
+proc add_area {bx by area} {
+  global free
+  set key $bx,$by
+  dict set free $key [expr {([dict exists $free $key] ? [dict get $free $key] : 0.0) + $area}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin + 1) * $bin}]} {
+    set end [expr {min([$box xMax], ($x / $bin + 1) * $bin)}]
+    add_area [expr {$x / $bin}] [expr {[$box yMin] / $bin}] [expr {($end - $x) * double([$box dy])}]
+  }
+}
+foreach inst $frozen_insts {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [string match FILLER_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  add_area [expr {$x / $bin}] [expr {$y / $bin}] [expr {-[$master getWidth] * double([$master getHeight])}]
+}
+set anchor {}
+set centre_bx [expr {int([lindex $centre 0]) / $bin}]
+set centre_by [expr {int([lindex $centre 1]) / $bin}]
+for {set bx [expr {$centre_bx - 8}]} {$bx <= $centre_bx + 8} {incr bx} {
+  for {set by [expr {$centre_by - 8}]} {$by <= $centre_by + 8} {incr by} {
+    set room 0.0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$bx + $dx}],[expr {$by + $dy}]
+        if {[dict exists $free $key]} {
+          set room [expr {$room + [dict get $free $key]}]
+        }
+      }
+    }
+    if {$room < 2 * $new_area} {
+      continue
+    }
+    set xy [list [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]]
+    set gap [distance $xy $centre]
+    if {$anchor eq {} || $gap < [lindex $anchor 1]} {
+      set anchor [list $xy $gap]
+    }
+  }
+}
+if {$anchor eq {}} {
+  error "no room for the new logic within 400 um of [lmap v $centre {expr {$v / 1000.0}}]"
+}
+puts "new logic: [format %.0f [expr {$new_area / 1e6}]] um2, settled at [lmap v $centre {expr {int($v) / 1000}}] um, drawn to [lmap v [lindex $anchor 0] {expr {$v / 1000}}] um"
+settle_new_cells 40 [lindex $anchor 0] 2
+
 foreach inst $new_insts {
   set xy [dict get $position $inst]
   if {$xy eq {}} {

@@ -47,9 +47,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
+# 11), and the new logic has only the buffers that synthesis and the first round gave it.
 repair_design
-repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 
 set status [dict create]
 foreach inst $frozen_insts {
