@@ -268,9 +268,11 @@ the test or assertion was kept.
      - Flat timing read -0.050 ns setup and -0.001 ns hold on two chip paths that the chip's own
        sign-off reads at +0.081 and +0.045 ns.
      - medium
-     - Cause not found yet.
-     - ``make flat-timing``
-     - open
+     - Flat timing read the kit's later standard-cell Liberty, whose pin capacitance ranges differ from
+       the flow platform's views that both levels and sign-off use. It now reads the platform's views and
+       equals the chip's sign-off on both paths.
+     - ``make flat-timing`` (runs/16)
+     - pass
    * - S4
      - Flat utilisation on the routed levels is 51.2% against 48%, since the core was sized from an
        estimate before synthesis.
@@ -279,7 +281,7 @@ the test or assertion was kept.
      - ``make utilisation``
      - open
    * - S5
-     - core_clk insertion is 3.049 ns, over the 3.0 ns at which the plan moves the floorplan.
+     - core_clk insertion is 3.021 ns (3.049 ns before flat timing read the platform's cell views), over the 3.0 ns at which the plan moves the floorplan.
      - medium
      - Not done yet: a trunk on upper metal from the southwest pad.
      - ``make clock-insertion``

@@ -193,9 +193,10 @@ simulation on the routed netlists of both levels, in which every bit shifts thro
 Results of the frozen chip
 ==========================
 
-The chip's figures come from its full sign-off run on the GDS of commit 96a4f30, after six ECO rounds on
-its routed database (run record "Chip ECO rounds and sign-off"), and the partition's from its passing
-sign-off at commit c0df907 (run record "Partition routed, and its first full sign-off"). Both modes were
+The chip's figures come from its passing sign-off on the GDS with both levels' metal fill, at commit
+0d74b22, after six ECO rounds on its routed database (run records "Chip ECO rounds and sign-off" and
+"Metal fill of the partition"), and the partition's from its passing sign-off on its filled GDS at commit
+dbb5404. Both modes were
 timed at every corner with extracted parasitics and 5% on-chip variation.
 
 .. list-table::
@@ -205,7 +206,7 @@ timed at every corner with extracted parasitics and 5% on-chip variation.
      - chip
      - partition
    * - verdict
-     - SIGNOFF FAIL, 29 checks passed, DRC failed
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 28 checks
    * - setup slack, func, slow
      - +0.081 ns
@@ -229,9 +230,9 @@ timed at every corner with extracted parasitics and 5% on-chip variation.
      - 26 of 26 items
      - clean
 
-Flat timing over both routed levels reads -0.050 ns of setup and -0.001 ns of hold at the slow corner on
-two paths inside the chip, where the chip's own sign-off reads +0.081 ns and +0.045 ns on the same
-paths. Every path across the partition's edge meets in both modes at both corners.
+Flat timing over both routed levels, with the partition's netlist in place of its timing model, passes
+in both modes at both corners: +0.081 ns of setup and +0.045 ns of hold at the slow corner, as in the
+chip's own sign-off, and +0.065 ns of hold at the fast corner inside the partition.
 
 
 Hand-off views
@@ -284,19 +285,14 @@ Known limits and unchecked items
    * - item
      - figure
      - reason
-   * - metal density
-     - 18 windows of 800 um under 25% of metal and fill on Metal1 to Metal5, the worst inside the
-       partition (Metal2 12.9%)
-     - the partition's routing leaves little room for the kit's fill squares, so the partition needs
-       more metal of its own
-   * - flat timing
-     - -0.050 ns setup and -0.001 ns hold at func slow
-     - the chip's own sign-off reads the same paths as passing, and the cause of the difference was not
-       found
    * - ``core_clk`` insertion
-     - 3.049 ns, skew 0.474 ns
+     - 3.021 ns, skew 0.472 ns
      - within the 3.5 ns limit but over the 3.0 ns at which the plan moves the floorplan, which was not
        moved
+   * - standard-cell Liberty revision
+     - -0.050 ns setup and -0.001 ns hold at func slow on the kit's revision 0.1.4
+     - both levels are built and signed off on the flow platform's revision 0.1.3, whose single pin
+       capacitances read +0.081 and +0.045 ns on the same paths
    * - utilisation
      - 51.2% flat (target 48%)
      - the core was kept at its size at RTL freeze

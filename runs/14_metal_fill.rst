@@ -69,3 +69,11 @@ sign-off does not check density ("density was not checked"); the chip's does.
 Fill is floating metal that sign-off's extraction and ours leave out, so the coupling it adds to
 neighbouring wires is not in any timing figure here. With 0.42 um to every wire and squares of at most
 4.4 um we expect it to be small against the margins, but that is an estimate and was not measured.
+
+The chip's full sign-off on the GDS with both levels' fill (``signoff run signoff/almere_dei.toml -j 8
+--record``, commit b80ebd6) passed all 30 checks, density among them, but its verdict read SIGNOFF FAIL
+because the density row was still in ``signoff/pending``. With the row removed, the same run at commit
+0d74b22 gave the verdict, with the same figures (setup +0.081 ns, hold +0.045 ns, power 38.5 mW, LVS 26
+of 26)::
+
+    SIGNOFF PASS almere_dei: 30 passed; not applicable: frozen, rebuilt, faults, record

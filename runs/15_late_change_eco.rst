@@ -57,6 +57,30 @@ pass showed why repair had passed the long path from ``motion_total`` to ``clear
 ECO session times on the frozen SPEF, so the new nets had no wire at all in repair, while sign-off read
 1.6 ns edges on them. That path still missed by 2.15 ns there.
 
+Third pass
+----------
+
+The third pass (taps through frozen buffers, taps at their driver, the clock buffers) routed clean of
+antennas. Timed on its own extraction, it still missed by 2.82 ns on the same path, from
+``u_history/motion_total[1]`` to ``u_history/clear``. The path has 20 new gates, and its nets were 130 to
+270 um long (``eco_net_95``: 164 um between pins, 273 um routed, 0.07 pF), with slews up to 1.03 ns on
+``nand3_1`` gates. The new cells had settled at the mean of their pins, in the middle of the history
+controller, whose 50 um bins there are 88% to 101% full. Legalisation then spread the 286 cells there over
+230 by 220 um.
+
+``eco.tcl`` now draws the settled cells to the nearest 150 um window with twice their area of free rows
+(here 1975, 1225 um, at about 40% use), by adding that point to each cell's mean with the weight of two
+pins. The first round then read +0.84 ns on its own extraction, and the repair round on that extraction
+(``eco_timing.tcl``, now without buffer removal, whose unbuffer move had crashed the resizer) found
+nothing of the new logic to mend.
+
+The same look showed that every chip repair session had timed func with ideal clocks. A command after
+``read_sdc -mode`` acts on the last mode read, whatever ``set_mode`` names, so ``set_propagated_clock``
+and the repair sessions' false path to the video outputs had both gone to shift alone. That held in the
+frozen chip's grt and repair stages and in its ECO rounds too, whose figures come from sign-off on their
+results, so none of them changes. ``chip_load_modes`` now reads those lines into each mode from files of
+their own.
+
 Where it stands
 ---------------
 

@@ -263,3 +263,25 @@ hold after an ECO is sign-off's on its extraction.
      - 0 (Pad.fR noted)
      - 15,706 (no fill)
      - 51.2% flat
+   * - :doc:`14_metal_fill`
+     - almere_dei
+     - 0d74b22
+     - GDS with both levels' fill, SIGNOFF PASS
+     - +0.081
+     - 0
+     - +0.045
+     - 0
+     - 0 (Pad.fR noted)
+     - 15,706 (no fill)
+     - 51.2% flat
+   * - :doc:`16_flat_timing_views`
+     - both levels, flat
+     - 12a2f45
+     - both routed, the chip's sign-off parasitics of 0d74b22
+     - +0.081
+     - 0
+     - +0.045 (slow), +0.065 (fast)
+     - not run
+     - not run
+     - 6,751 flops on core_clk
+     - 51.2% flat

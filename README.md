@@ -15,34 +15,32 @@ channel, the output buffer SRAMs along the north edge.
 
 ## Status
 
-The frozen design is **not yet signed off by a single clean run**, though every check of both levels now
-passes. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS (`signoff run
-signoff/dei_edi.toml --record`, commit dbb5404, `runs/14_metal_fill.rst`). The chip `almere_dei` ran its
-full sign-off on the GDS with the partition's fill (commit b80ebd6): all 30 checks passed, DRC among them
-with no density window under 25% on any metal, and the verdict read SIGNOFF FAIL only because the
-density row was still in `signoff/pending` ("nothing fails under the pending row almere_dei:drc: remove
-the row"). The row is removed; the run with it removed had not ended when this commit was made.
+The frozen design is **signed off**. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS
+(`signoff run signoff/dei_edi.toml --record`, commit dbb5404, `runs/14_metal_fill.rst`), and so does the
+chip `almere_dei` on its GDS with both levels' fill (`signoff run signoff/almere_dei.toml --record`,
+commit 0d74b22): 30 checks passed, DRC with density among them. Flat timing over both routed levels now
+passes in both modes at both corners and equals the chip's sign-off on its worst paths, since it reads the
+same standard-cell views (`runs/16_flat_timing_views.rst`).
 
 The chip's closure still rests on the hand ECO rounds two to six, which name cells of one database, so a
 `make signoff` from a clean checkout has not been run and is not expected to repeat these figures
-without new rounds. The outline (51.2% flat utilisation against 48%), core clock insertion over the
-plan's 3.0 ns, and flat timing's few picoseconds against the chip's own sign-off stay open in
-`signoff/pending`.
+without new rounds. The outline (51.2% flat utilisation against 48%) and core clock insertion over the
+plan's 3.0 ns stay open in `signoff/pending`.
 
 The late change (scene-cut clear of the motion history) is specified, modelled and tested, and went into
-the frozen chip's routed database as an ECO (`runs/15_late_change_eco.rst`). It is **not signed off**:
-its sign-off has been run on the timing, layout-database and function checks, not yet on DRC, LVS and IR
-over its GDS. The RTL was frozen at commit 37f693e. Figures below come from the runs named in `runs/`.
+the frozen chip's routed database as an ECO (`runs/15_late_change_eco.rst`). Its full sign-off was
+running when this commit was made, so it is **not signed off** here. The RTL was frozen at commit
+37f693e. Figures below come from the runs named in `runs/`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat -0.050 ns on one chip path that the chip's sign-off reads at +0.081 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat -0.001 ns at slow on `pa_q[7]` (chip sign-off +0.045 ns) | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat +0.081 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat +0.045 ns (slow) and +0.065 ns (fast, inside the partition) | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
 | cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | synthesis |
 | utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.049 ns / 0.474 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | `make clock-insertion`, flat |
+| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.021 ns / 0.472 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off `routing`, `antenna` |
 | output window | 1.0 to 6.5 ns after vout_clk | 3.08 to 5.16 ns at slow, 1.12 to 2.28 ns at fast, on sign-off's parasitics | `vout_window.tcl` |
 | static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | sign-off `ir` |
