@@ -291,8 +291,8 @@ the test or assertion was kept.
        partition's edge and into pads are not checked by ``check_antennas`` or sign-off.
      - medium
      - The kit's antenna deck in its stricter form on the chip's GDS.
-     - the stricter deck, run in the background
-     - open (run unfinished)
+     - the stricter deck (runs/17): 30 gates between 200 and 219, none over 220, none with a diode
+     - open (30 gates over 200)
    * - S7
      - The open items listed a miss (locked cell counts) that is a ceiling at twice the estimates.
      - low

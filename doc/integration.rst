@@ -297,9 +297,9 @@ Known limits and unchecked items
      - 51.2% flat (target 48%)
      - the core was kept at its size at RTL freeze
    * - antenna rule at the partition's inputs and the output pads
-     - not checked
-     - their LEFs carry no antenna values, and a stricter copy of the kit's deck did not finish in
-       65 minutes
+     - 30 gates at ratios of 200 to 219 (limit 200), none over 220
+     - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's
+       deck made stricter, run for 189 minutes on the frozen chip's GDS
    * - the kit's extra DRC rules
      - not run
      - they take over an hour on this die and are left out of sign-off at this size
@@ -321,6 +321,53 @@ Known limits and unchecked items
 Late change
 ===========
 
-The late change adds a motion total per field that sets the history clear flag on a scene cut, with its
-threshold register at address 0x08. It goes in as an ECO on the routed chip and has not run yet, so its timing, IR
-and scan results will be added here once it has.
+The late change adds a motion total per field that sets the history clear flag on a scene cut. Its
+threshold register CUT_THRESHOLD sits at address 0x08 and resets to 0xFFFF, at which the flag is never
+set, so the chip behaves as the frozen one until the host writes a lower value. To clear on fields whose
+mean motion exceeds 8 at 1080i, write 32,400 (the specification, Late change, gives the law and the
+outcomes where the compare meets a reset or a register write).
+
+It went into the frozen chip's routed database as an ECO (run record "Late change as an ECO on the
+frozen chip"). Die, pads, macros, the partition and every frozen standard cell are where they were
+(0 of 15,346 moved, resized or removed). The added cells are 413 of new logic, 97 taps that buffer the
+new loads on frozen nets, five clock buffers and four antenna diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen chip
+     - late change
+   * - verdict
+     - SIGNOFF PASS, 30 checks (0d74b22)
+     - SIGNOFF PASS, 31 checks (56ccfbb)
+   * - setup slack, func, slow
+     - +0.081 ns
+     - +0.066 ns (``cfg_lines[3]`` to ``v_q``, a frozen path with one more load)
+   * - hold slack, func, slow / fast
+     - +0.045 / +0.069 ns
+     - +0.045 / +0.097 ns
+   * - core_clk insertion and skew, flat
+     - 3.021 / 0.472 ns
+     - 3.310 / 0.718 ns, over the 0.6 ns target at the 40 new registers
+   * - static IR drop
+     - 0.21% on VDD, 0.17% on VSS
+     - 0.21% on VDD, 0.17% on VSS
+   * - power, typical, workload
+     - 38.5 mW
+     - 38.5 mW
+   * - scan chains
+     - 8 chains of 956 to 967 flops
+     - the same chains; the 40 new registers are on no chain
+   * - LVS
+     - 26 of 26 items
+     - 26 of 26 items
+
+The 40 new registers (``motion_total``, ``cfg_cut_threshold``) are plain flops outside the scan chains,
+since the chains are part of the frozen layout. Test patterns for the chip therefore do not reach the
+new logic, and a tester sees it only through the register at 0x08 and the history clear flag in STATUS.
+
+The new registers' clock comes from two new clock gates on a leaf of the history registers' tree, each
+followed by a buffer, so they are clocked up to 0.5 ns after the frozen flops. Sign-off times every path
+with that skew and passes, but the chip-wide skew of 0.718 ns misses the 0.6 ns target. Hanging the
+gates one or two levels higher in the tree would meet it, at the cost of another ECO route and sign-off.

@@ -81,26 +81,77 @@ frozen chip's grt and repair stages and in its ECO rounds too, whose figures com
 results, so none of them changes. ``chip_load_modes`` now reads those lines into each mode from files of
 their own.
 
-Where it stands
----------------
+Sign-off
+--------
 
-Frozen standard cells moved, resized or removed: 0 of 15,346 (``make eco-moved``, limit 3%); it read
-4.32% on the frozen chip's own ECO rounds, which is the failing input it was seen on. The ECO's bench
-(twelve runs with ``scene_cut``), coverage and mutants pass on the patched RTL::
+On the third pass's GDS (kit seal ring and filler, the project's metal, Activ and GatPoly fill), the full
+sign-off of the late change passed every check (``signoff run signoff/almere_dei_eco.toml -j 7
+--record``, commit 56ccfbb)::
 
-    SIGNOFF PARTIAL almere_dei_eco (not signed off): 5 passed
+    SIGNOFF PASS almere_dei_eco: 31 passed; not applicable: rebuilt, faults, record
 
-A full sign-off of the ECO has not been run. The next pass must time the new nets on wire (an extraction
-in the ECO session, or a second ECO round on the routed database with its own extraction) before repair.
+``[frozen]`` found no change to ports, pins, pin order, outline, the placement of frozen cells or the
+clock tree beyond the names under ``except``, and equivalence proved all 2,289 registers and 42 outputs
+equal to the patched synthesis. Frozen standard cells moved, resized or removed: 0 of 15,346 (``make
+eco-moved``, limit 3%). The script had read 4.32% on the frozen chip's own ECO rounds, which is the
+failing input it was seen on.
 
-The third pass (taps through frozen buffers, taps at the driver, clock buffers) routed clean of
-antennas, and its repair round on its own extraction (``eco_timing.tcl``) then crashed inside the
-resizer's buffer removal::
+.. list-table:: Frozen chip and late change, sign-off figures
+   :header-rows: 1
 
-    [WARNING RSZ-0075] makeBufferedNet failed for driver u_history/eco__2753_/X
-    Signal 11 received
-     3# rsz::Resizer::stitchTrees(...)
-     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+   * - figure
+     - frozen (0d74b22)
+     - late change (56ccfbb)
+   * - setup, func slow (ns)
+     - +0.081, ``OB0 A_ADDR[5]``
+     - +0.066, ``cfg_lines[3]`` to ``v_q``
+   * - hold, func slow / fast (ns)
+     - +0.045 / +0.069
+     - +0.045 / +0.097
+   * - hold, shift slow / fast (ns)
+     - +0.142 / +0.096
+     - +0.184 / +0.096
+   * - cells synthesised (chip level)
+     - 8,677
+     - 8,892
+   * - cell area (um2)
+     - 304,317
+     - 310,593
+   * - power, typical, workload (mW)
+     - 38.47
+     - 38.54
+   * - IR drop VDD / VSS
+     - 0.21% / 0.17%
+     - 0.21% / 0.17%
+   * - flat utilisation
+     - 51.2%
+     - 51.3%
+   * - DRC, LVS
+     - clean, 26 of 26
+     - clean, 26 of 26
 
-That round is to run again without buffer removal (its drivers are the adder's own gates). The third
-pass has not been signed off.
+The worst setup path is a frozen one. The new logic reads ``cfg_lines[3]`` through a tap on the net of
+``u_reg_file/_320_``, which took that inverter from 153 to 183 fF and the path from above +0.081 to
++0.066 ns. No path of the new logic is among the 30 worst setup paths of sign-off's report at func slow.
+
+Flat timing over the late change's netlist and both sign-off extractions passes in both modes at both
+corners (func slow setup +0.066 ns, hold +0.045 ns; ``make eco-checks``). The flat clock check does
+not::
+
+    CLOCK chip flops: 1349 pins, 2.592 to 3.310 ns, mean 2.779, spread 0.718 (latest u_history/motion_total[4]$_DFFE_PN0P_/CLK)
+    CLOCK insertion 3.310 ns at u_history/motion_total[4]$_DFFE_PN0P_/CLK (limit 3.50)
+    CLOCK skew over the flops 0.718 ns, u_reg_file/field_count[9]$_DFFE_PN0P_/CLK to u_history/motion_total[4]$_DFFE_PN0P_/CLK (limit 0.60)
+    CLOCK FAIL: skew over the limit
+
+The two new clock gates hang on a leaf net of the history registers' tree, whose flops see the clock at
+about 2.8 ns, and reach their registers through the gate (0.24 ns) and an ``eco_clkbuf`` (0.26 ns). The
+40 new registers are therefore clocked 0.3 to 0.5 ns after the frozen flops. Sign-off times those
+paths with that skew and they meet, but the skew target of 0.6 ns is missed. The fix is to hang each gate
+on the tree net whose arrival, plus the gate and its buffer, meets the frozen flops' mean, one or two
+levels above the leaf. It needs the ECO's routing, GDS and sign-off again (about three hours), so it is
+left open in ``signoff/pending``.
+
+The project's other checks on the late change: the shift simulation passes through the same eight chains (956
+to 967 flops), the four-state reset check passes on the patched RTL, and flat utilisation is 51.3%. The
+40 new registers are plain flops outside the chains, since the chains belong to the frozen layout, so
+scan does not reach the new logic.

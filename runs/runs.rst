@@ -285,3 +285,25 @@ hold after an ECO is sign-off's on its extraction.
      - not run
      - 6,751 flops on core_clk
      - 51.2% flat
+   * - :doc:`15_late_change_eco`
+     - almere_dei_eco
+     - 56ccfbb
+     - GDS of the late change, SIGNOFF PASS
+     - +0.066
+     - 0
+     - +0.045 (slow), +0.097 (fast)
+     - 0
+     - 0 (Pad.fR noted)
+     - 8,892 (synthesis), 0 of 15,346 frozen cells moved
+     - 51.3% flat
+   * - :doc:`17_strict_antenna`
+     - almere_dei
+     - b80ebd6 (GDS)
+     - GDS, the kit's antenna deck made stricter
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30 gates at antenna ratios 200 to 219 (limit 200)
+     - not run
+     - not run

@@ -18,45 +18,58 @@ channel, the output buffer SRAMs along the north edge.
 The frozen design is **signed off**. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS
 (`signoff run signoff/dei_edi.toml --record`, commit dbb5404, `runs/14_metal_fill.rst`), and so does the
 chip `almere_dei` on its GDS with both levels' fill (`signoff run signoff/almere_dei.toml --record`,
-commit 0d74b22): 30 checks passed, DRC with density among them. Flat timing over both routed levels now
-passes in both modes at both corners and equals the chip's sign-off on its worst paths, since it reads the
-same standard-cell views (`runs/16_flat_timing_views.rst`).
+commit 0d74b22): 30 checks passed, DRC with density among them. Flat timing over both routed levels
+passes in both modes at both corners and equals the chip's sign-off on its worst paths, since it now
+reads the same standard-cell views (`runs/16_flat_timing_views.rst`).
 
-The chip's closure still rests on the hand ECO rounds two to six, which name cells of one database, so a
-`make signoff` from a clean checkout has not been run and is not expected to repeat these figures
-without new rounds. The outline (51.2% flat utilisation against 48%) and core clock insertion over the
-plan's 3.0 ns stay open in `signoff/pending`.
+The late change (scene-cut clear of the motion history, CUT_THRESHOLD at 0x08) went into the frozen
+chip's routed database as an ECO and is **signed off** as well: `signoff run
+signoff/almere_dei_eco.toml --record` gave SIGNOFF PASS with 31 checks at commit 56ccfbb, with no frozen
+standard cell moved, resized or removed (`runs/15_late_change_eco.rst`). Of the project's own checks on
+it, the flat clock check fails: the 40 new registers are clocked up to 0.5 ns after the frozen flops,
+which takes core_clk skew to 0.718 ns against 0.6 ns.
 
-The late change (scene-cut clear of the motion history) is specified, modelled and tested, and went into
-the frozen chip's routed database as an ECO (`runs/15_late_change_eco.rst`). Its full sign-off was
-running when this commit was made, so it is **not signed off** here. The RTL was frozen at commit
-37f693e. Figures below come from the runs named in `runs/`.
+Still open, each with its figure in `signoff/pending`:
 
-| target | specification | measured | where |
-|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat +0.081 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat +0.045 ns (slow) and +0.065 ns (fast, inside the partition) | sign-off runs, flat |
-| throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | bench workload |
-| line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | synthesis |
-| utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.021 ns / 0.472 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | `make clock-insertion`, flat |
-| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off `routing`, `antenna` |
-| output window | 1.0 to 6.5 ns after vout_clk | 3.08 to 5.16 ns at slow, 1.12 to 2.28 ns at fast, on sign-off's parasitics | `vout_window.tcl` |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | sign-off `ir` |
-| scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | `make scan-shift` |
-| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 34.6% (Metal3) | sign-off runs, `runs/14_metal_fill.rst` |
-| coverage | 90% lines and branches | 100% of both at each level | sign-off `coverage`, in CI |
+- the ECO's clock skew above;
+- the outline, at 51.2% flat utilisation against 48%, and core clock insertion at 3.021 ns, over the
+  plan's 3.0 ns;
+- a clean `make signoff`, since the chip's closure still rests on the hand ECO rounds two to six, which
+  name cells of one database, and with it release 1.0, which was not made.
+
+The RTL was frozen at commit 37f693e. The figures below come from the runs named in `runs/` and were
+brought up to date at the commit that adds this text.
+
+| target | specification | frozen chip | late change (ECO) | where |
+|---|---|---|---|---|
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat +0.081 ns | chip +0.066 ns; flat +0.066 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat +0.045 ns (slow) and +0.065 ns (fast, inside the partition) | chip +0.045 ns (slow) and +0.097 ns (fast), shift +0.096 ns; flat as frozen | sign-off runs, flat |
+| throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
+| line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 515 logic cells and 4 antenna diodes added in layout | synthesis, `make eco-moved` |
+| moved cells (late change) | at most 3% | | 0 of 15,346 | `make eco-moved` |
+| utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | 51.3% | `make utilisation` |
+| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.021 ns / 0.472 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | 3.310 ns / 0.718 ns: skew missed, at the new registers | `make clock-insertion`, flat |
+| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | 0 opens, shorts, rule violations and antenna nets | sign-off `routing`, `antenna` |
+| output window | 1.0 to 6.5 ns after vout_clk | 3.08 to 5.16 ns at slow, 1.12 to 2.28 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off; the window was not measured again | `vout_window.tcl`, sign-off |
+| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | 0.21% and 0.17% | sign-off `ir` |
+| power, typical, workload | | 38.5 mW | 38.5 mW | sign-off `power` |
+| scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | the same chains pass; the 40 new registers are on no chain | `make scan-shift` |
+| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL | RTL |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 34.6% (Metal3) | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
+| coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
 Also open: a line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an
 assertion of the frozen history controller ("history word done while the sequence is busy"), though four
-fields matched the model with assertions off (`runs/13_mutants.rst`); nets across the partition's edge
-and into the output pads are not checked for antennas by sign-off, and the kit's stricter antenna deck
-on the chip's GDS had not finished when this commit was made.
+fields matched the model with assertions off (`runs/13_mutants.rst`). Sign-off does not check antennas
+on nets across the partition's edge or into the output pads. The kit's antenna deck made stricter, run on
+the frozen chip's GDS, finds 30 gates at ratios from 200 to 219 against the limit of 200, none with a
+diode (`runs/17_strict_antenna.rst`). The chip's setup margin on `OB0 A_ADDR[5]` rests on the flow
+platform's standard-cell Liberty (revision 0.1.3); on the kit's revision 0.1.4 that path misses by 50 ps.
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
-30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14).
+30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14). On the
+patched RTL it catches 27 of 30 and 19 of 20.
 
 ## Using it
 
