@@ -47,6 +47,15 @@ picture: $(PICTURE_ODB) flow/almere_dei/picture.tcl
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -gui -log $(CHIP_DIR)/logs/picture.log flow/almere_dei/picture.tcl
 
+# the routed partition, and the late change's area with its new cells highlighted
+.PHONY: picture-edi picture-eco
+picture-edi:
+	PICTURE_ODB=$(EDI_BUILD)/6_final.odb PICTURE=doc/layout_edi.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -gui -log $(EDI_BUILD)/logs/picture.log flow/almere_dei/picture.tcl
+picture-eco:
+	PICTURE_ODB=$(ECO_DIR)/6_final.odb PICTURE=doc/layout_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -gui -log $(ECO_DIR)/logs/picture.log flow/almere_dei_eco/picture.tcl
+
 # flat utilisation over both levels against the 48% target, placed or (for sign-off) final
 UTIL_EDI_ODB ?= $(EDI_BUILD)/4_place.odb
 UTIL_CHIP_ODB ?= $(CHIP_DIR)/3_place.odb

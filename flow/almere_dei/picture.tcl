@@ -1,4 +1,4 @@
-# Small routed-chip picture for the README (doc/layout.png); the partition shows as its abstract
+# Small routed picture of a level for the documents; at the chip the partition shows as its abstract
 
 read_db $::env(PICTURE_ODB)
 

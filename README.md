@@ -13,6 +13,13 @@ The picture is the routed frozen chip after its last ECO round, commit 96a4f30 (
 shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in the east
 channel, the output buffer SRAMs along the north edge.
 
+![routed partition](doc/layout_edi.png) ![late change](doc/layout_eco.png)
+
+On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
+database that signed off at dbb5404). On the right, the late change's area beside the history controller
+(`make picture-eco`, from the database that signed off at 56ccfbb), with the new cells, their taps on
+frozen nets and clock buffers in green among the frozen cells.
+
 ## Status
 
 The frozen design is **signed off**. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS
@@ -104,7 +111,7 @@ their routed databases, into `build/handoff/`), `handoff-eco` (the same for the 
 `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
 its GDS), `eco-moved` (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the
-project's scripts on the ECO), `picture`, `design-json` (writes `design.json`
+project's scripts on the ECO), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
 and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
