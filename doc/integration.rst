@@ -369,5 +369,6 @@ new logic, and a tester sees it only through the register at 0x08 and the histor
 
 The new registers' clock comes from two new clock gates on a leaf of the history registers' tree, each
 followed by a buffer, so they are clocked up to 0.5 ns after the frozen flops. Sign-off times every path
-with that skew and passes, but the chip-wide skew of 0.718 ns misses the 0.6 ns target. Hanging the
-gates one or two levels higher in the tree would meet it, at the cost of another ECO route and sign-off.
+with that skew and passes, but the chip-wide skew of 0.718 ns misses the 0.6 ns target. The ECO script
+now hangs the gates two levels higher, which gave 0.509 ns on the flow's own extraction, but that
+database has not been through its GDS and full sign-off yet.

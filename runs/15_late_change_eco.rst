@@ -148,8 +148,22 @@ about 2.8 ns, and reach their registers through the gate (0.24 ns) and an ``eco_
 40 new registers are therefore clocked 0.3 to 0.5 ns after the frozen flops. Sign-off times those
 paths with that skew and they meet, but the skew target of 0.6 ns is missed. The fix is to hang each gate
 on the tree net whose arrival, plus the gate and its buffer, meets the frozen flops' mean, one or two
-levels above the leaf. It needs the ECO's routing, GDS and sign-off again (about three hours), so it is
-left open in ``signoff/pending``.
+levels above the leaf.
+
+``eco.tcl`` now does that by timing: each gate takes the tree net within 150 um whose arrival lies
+nearest 0.5 ns before the nearest leaf's. A first try without the distance bound hung the threshold
+register's gate 395 um from its net, on a branch that also clocks ``cfg_lines``, and the frozen path from
+``cfg_lines[3]`` to ``v_q`` read -0.022 ns. With the bound both gates sit on
+``clk_core_hist_regs_2_1_net``, 114 and 145 um away. That database was routed to its final stage in a
+scratch folder and judged by sign-off without its GDS (``--only logic,layout,timing``)::
+
+    SIGNOFF PARTIAL almere_dei_eco (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+Setup reads +0.077 ns and hold +0.045 ns. The flat clock check on the flow's own extraction (not
+sign-off's, so an estimate) reads 3.033 ns insertion and 0.509 ns skew, against 3.223 and 0.707 ns for the
+signed-off database on the same extraction. Its GDS, DRC, LVS and a full sign-off have not been run, so
+the signed-off late change remains the one built by ``eco.tcl`` of commit 56ccfbb, and the skew miss stays
+in ``signoff/pending`` until the new one signs off.
 
 The project's other checks on the late change: the shift simulation passes through the same eight chains (956
 to 967 flops), the four-state reset check passes on the patched RTL, and flat utilisation is 51.3%. The

@@ -281,8 +281,7 @@ foreach inst $new_insts {
 }
 
 # Clock pins
-# A new register joins the leaf net of its clock's tree that lies nearest and has room under the
-# fanout limit of 8.
+# A new cell's clock pin joins a net of its clock's tree with room under the fanout limit of 8.
 proc tree_nets {root} {
   global is_new
   set nets [list $root]
@@ -300,11 +299,26 @@ proc tree_nets {root} {
   }
   return $nets
 }
+# A new clock gate and the buffers behind it add about 0.5 ns, so a gate on a leaf net clocked its
+# registers up to 0.5 ns after the frozen flops (flat skew 0.718 ns). Each gate instead takes the tree net,
+# out of the delay cells' branches (they set the port registers' skew) and under the fanout limit, whose
+# arrival lies nearest 0.5 ns before the nearest leaf's, with 0.05 ns a 100 um against distance. A net
+# over 150 um away is not taken: a gate 395 um from its net loaded that branch of the register file's
+# clock and cost a frozen path 0.09 ns.
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  if {[catch {get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise} arrival]} {
+    return {}
+  }
+  return $arrival
+}
 foreach {iterm ref} $clock_pins {
   lassign $ref root_inst root_pin
   set root [[[$block findInst [db_name $root_inst]] findITerm $root_pin] getNet]
   set xy [iterm_xy $iterm]
-  set best {}
+  set candidates {}
+  set leaf {}
   foreach net [tree_nets $root] {
     set sinks 0
     set registers 0
@@ -316,20 +330,36 @@ foreach {iterm ref} $clock_pins {
         }
       }
     }
-    # the delay cells' branches set the port registers' skew, so they take no new load
-    if {$registers == 0 || $sinks >= 8 || [string match *clkdelay* [[[$net getFirstOutput] getInst] getName]]} {
+    if {$sinks >= 8 || [string match *clkdelay* [[[$net getFirstOutput] getInst] getName]]} {
       continue
     }
     set gap [distance $xy [iterm_xy [$net getFirstOutput]]]
-    if {$best eq {} || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
+    set arrival [driver_arrival $net]
+    if {$arrival eq {}} {
+      continue
+    }
+    lappend candidates [list $net $gap $arrival]
+    if {$registers > 0 && ($leaf eq {} || $gap < [lindex $leaf 1])} {
+      set leaf [list $net $gap $arrival]
     }
   }
-  if {$best eq {}} {
+  if {$leaf eq {}} {
     error "no leaf of the tree from $root_inst/$root_pin has room for [[$iterm getInst] getName]"
   }
+  set target [expr {[lindex $leaf 2] - 0.5}]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net gap arrival
+    if {$gap > 150000 && $net ne [lindex $leaf 0]} {
+      continue
+    }
+    set score [expr {abs($arrival - $target) + $gap / 1000.0 * 0.0005}]
+    if {$best eq {} || $score < [lindex $best 3]} {
+      set best [list $net $gap $arrival $score]
+    }
+  }
   $iterm connect [lindex $best 0]
-  puts "clock of [[$iterm getInst] getName]: [[lindex $best 0] getName], [expr {[lindex $best 1] / 1000.0}] um from its driver"
+  puts "clock of [[$iterm getInst] getName]: [[lindex $best 0] getName] at [lindex $best 2] ns (leaf [lindex $leaf 2] ns), [expr {[lindex $best 1] / 1000.0}] um from its driver"
 }
 
 # Taps on frozen nets

@@ -34,7 +34,10 @@ chip's routed database as an ECO and is **signed off** as well: `signoff run
 signoff/almere_dei_eco.toml --record` gave SIGNOFF PASS with 31 checks at commit 56ccfbb, with no frozen
 standard cell moved, resized or removed (`runs/15_late_change_eco.rst`). Of the project's own checks on
 it, the flat clock check fails: the 40 new registers are clocked up to 0.5 ns after the frozen flops,
-which takes core_clk skew to 0.718 ns against 0.6 ns.
+which takes core_clk skew to 0.718 ns against 0.6 ns. `flow/almere_dei_eco/eco.tcl` now hangs the new
+clock gates higher in the tree; its database passes sign-off's logic, layout and timing groups with
+0.509 ns of skew (estimate, on the flow's extraction), but its GDS and full sign-off have not been run,
+so the signed-off late change is the one built at 56ccfbb.
 
 Still open, each with its figure in `signoff/pending`:
 
