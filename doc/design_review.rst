@@ -252,10 +252,14 @@ the test or assertion was kept.
      - The chip's closure rests on ECO rounds two to six, which name cells of one database and read a
        sign-off run's parasitics, so ``make signoff`` from a clean checkout would not repeat it.
      - high
-     - Not done yet: each round's fix is to move into the stage where its cause lies, with one scripted
-       ECO stage that finds its work from the flow's own reports.
-     - a clean ``make signoff``
-     - open
+     - Each round's fix moved into the stage where its cause lies (scan-input selects at stitching,
+       macro output buffers at placement and global route, the SCLK inverter, dummy loads and far
+       registers in the clock tree stage), and ``eco.tcl`` is one scripted round, run twice, that finds
+       its work in its own reports. It reads the flow's extraction with sign-off's corner scaling, which
+       the rounds had lacked: the unscaled extraction read up to 0.67 ns more setup slack than sign-off.
+     - run records "The flow's extraction against sign-off's" and "The chip rebuilt on the 48% outline";
+       a clean ``make signoff`` has not been run
+     - partly open (clean run)
    * - S2
      - Eighteen 800 um windows held under 25% of metal and fill, the worst over the partition (Metal2
        12.9%), since the partition's GDS had no fill and the kit's grid of squares missed its gaps.
@@ -277,9 +281,10 @@ the test or assertion was kept.
      - Flat utilisation on the routed levels is 51.2% against 48%, since the core was sized from an
        estimate before synthesis.
      - medium
-     - Not done yet: a larger square core within the die goal, after cutting what repair adds.
-     - ``make utilisation``
-     - open
+     - The chip is laid out again on a 3,490 um die (the goal's limit) with a 2,789 um core, the
+       plan's places scaled with it; hold buffers fell by 10,000 um2 with the shorter core tree.
+     - ``make utilisation`` on the routed levels: 47.8%
+     - pass
    * - S5
      - core_clk insertion is 3.021 ns (3.049 ns before flat timing read the platform's cell views), over the 3.0 ns at which the plan moves the floorplan.
      - medium

@@ -810,15 +810,21 @@ The core was sized before synthesis from an estimate of about 30,500 cells at ro
 3,400 x 3,400 um. The pad ring alone (24 pads of 80 um a side between 180 um corners) would need about
 2,560 um, so utilisation sets the size.
 
-As built, the core runs from (350.4, 351.5) to (3,049.9, 3,046.7) in die coordinates, 7,275,584 um2.
-At placement the standard cells of both levels (scan flops, clock gates and repair buffers included,
-fill excluded) take 764,390 um2, so flat utilisation is (764,390 + 2,831,774) / 7,275,584 = 49.4%. That
-is just above the 48% target, before the clock tree adds its buffers.
+The first layout kept that core, from (350.4, 351.5) to (3,049.9, 3,046.7) in die coordinates,
+7,275,584 um2. At placement the standard cells of both levels (scan flops, clock gates and repair buffers
+included, fill excluded) took 764,390 um2, 49.4% flat, and the routed levels 51.2%.
 
 The RTL was frozen at commit 37f693e, the last change under ``rtl/``. Since then an RTL change needs a reason
-from a report, a review or a failing test. At freeze the core was kept at the size above: a core sized
-from the placed figure would be about 2,740 um square (die about 3,440 um), 40 um wider a side, and moving
-the die would have meant laying out the chip level again. The 1.4 points over the target stay an open item.
+from a report, a review or a failing test. At freeze the outline became a goal of the limits: 48% of the
+core holds the frozen netlist's routed standard cells of both levels (894,800 um2) and the nine SRAMs, a
+core of 2,786 um square, and with 350 um a side for the pad ring and seal ring a square die of at most
+3,490 um (12,180,100 um2).
+
+The chip is now laid out on that die: 3,490 x 3,490 um, with the core from (350.4, 351.5) to
+(3,139.7, 3,137.4), 7,770,544 um2. The plan's macro places, drawn for the 2,700 um core, are scaled with
+the core, except that the north row of output buffer SRAMs keeps 40 um between its macros, and the pads
+keep their order with their places stretched along the longer edges. The partition is unchanged.
+The places are listed under Macros.
 
 Pad ring
 --------
@@ -838,12 +844,13 @@ north  west to east      VDD, VSS, ``vout_p1[0]`` to ``vout_p1[9]``, IOVSS, ``vo
                          ``vout_p1[19]``, IOVDD
 =====  ================  ==========================================================================
 
-Port A is packed from the south end of the west edge at a 90 um pitch, led by ``vin_clk``, and the
+Port A is packed from the south end of the west edge at a 93 um pitch, led by ``vin_clk``, and the
 west supplies are spread over the rest of the edge. ``core_clk`` is the south edge's westmost pad, with
-port B beside it at 90 um. The rest of the south edge follows at 134 um, with the two core supply pairs
+port B beside it at 93 um. The rest of the south edge follows at 138 um, with the two core supply pairs
 facing the partition and the history SRAMs and the IO pair by MISO. The east and north edges carry the
-outputs at an even 115 um pitch with five IO supplies among them. ``vout_clk`` is the east edge's
-northernmost pad, nearest both output buses and the output logic.
+outputs at an even 119 um pitch with five IO supplies among them. (The plan's pitches of 90, 134 and
+115 um were drawn for the 3,400 um die; each is stretched by 2,850 / 2,760 to this die's longer edge.)
+``vout_clk`` is the east edge's northernmost pad, nearest both output buses and the output logic.
 
 Macros
 ------
@@ -862,49 +869,50 @@ so the orientation sets the side the pins face.
      - pins face
    * - ``u_edi``
      - R0
-     - (410.4, 891.5)
-     - (1,770.4, 2,431.5)
+     - (412.3, 909.7)
+     - (1,772.3, 2,449.7)
      - (see Partition)
    * - ``u_history/u_hist0``
      - MX
-     - (1,810.4, 411.5)
-     - (2,594.9, 1,038.2)
+     - (1,859.0, 413.7)
+     - (2,643.5, 1,040.4)
      - north
    * - ``u_history/u_hist1``
      - R0
-     - (1,810.4, 1,398.5)
-     - (2,594.9, 2,025.2)
+     - (1,859.0, 1,433.5)
+     - (2,643.5, 2,060.2)
      - south
    * - ``u_vout_buffer/u_ob0``
      - R0
-     - (410.4, 2,605.5)
-     - (1,095.9, 2,990.9)
+     - (412.3, 2,680.9)
+     - (1,097.8, 3,066.2)
      - south
    * - ``u_vout_buffer/u_ob1``
      - R0
-     - (1,135.9, 2,605.5)
-     - (1,821.4, 2,990.9)
+     - (1,138.1, 2,680.9)
+     - (1,823.6, 3,066.2)
      - south
    * - ``u_vout_buffer/u_ob2``
      - R0
-     - (1,861.4, 2,605.5)
-     - (2,546.9, 2,990.9)
+     - (1,863.4, 2,680.9)
+     - (2,548.9, 3,066.2)
      - south
    * - ``u_vout_buffer/u_ob3``
      - R90
-     - (2,604.4, 2,065.5)
-     - (2,989.8, 2,751.0)
+     - (2,679.4, 2,122.7)
+     - (3,064.7, 2,808.2)
      - west
 
-The floorplan script writes these places as offsets from the core's south-west corner (the partition
-at (60, 540), for example), and the rest of this section uses the same core coordinates. Every macro
-has a 30 um halo, made of cut rows and a hard placement blockage, and macros stand at least 40 um apart.
-The partition is 40 um west of the history SRAMs. HIST0 faces up and HIST1 faces down across a 360 um
-channel. OB0 to OB2 face down onto a 174 um band above the partition, and OB3, turned to face west,
-stands east of the band. The places come from the LEF sizes, which leaves 57.5 um between OB2 and OB3
-(B2). That gap lies inside the halos, so it holds no cells, and the ``vout_p1`` wires that pass through
-it are buffered on either side. Channels of 60 um run along the west, south and east core edges, and
-one of 56 um along the north edge.
+The floorplan script writes these places as the plan's offsets from the core's south-west corner for
+its 2,700 um core (the partition at (60, 540), for example), scaled by 2,790 / 2,700;
+the rest of this section gives core coordinates on this core. Every macro has a 30 um halo, made of cut
+rows and a hard placement blockage, and macros stand at least 40 um apart. The partition is 87 um west
+of the history SRAMs. HIST0 faces up and HIST1 faces down across a 393 um channel. OB0 to OB2 face down
+onto a 231 um band above the partition, 40 um apart as the plan draws them, and OB3, turned to face
+west, stands east of the band. The plan left 57.5 um between OB2 and OB3 (B2), inside the halos; on this
+core the gap is 130.5 um, with 70 um of rows in its middle for the buffers of the ``vout_p1`` wires that
+pass through it. Channels of 62 um run along the west and south core edges, 75 um along the east and
+71 um along the north edge.
 
 Standard cells
 --------------
@@ -914,7 +922,7 @@ with no fences. Three things steer it:
 
 * The register behind every signal pad (at most two a pad) is fixed next to the core edge beside its
   pad before placement.
-* A 200 x 200 um area at (2,045, 767), at the east end of the history channel beside the history
+* A 200 x 200 um area at (2,113, 793) in core coordinates, at the east end of the history channel beside the history
   controller, is held at 30% density by a partial placement blockage for the late change.
 * The macros and pads draw their logic toward them. The floorplan is arranged so that ``vin_capture``
   and ``vin_fifo`` sit in the south-west by ports A and B, the motion detector, the blender and the

@@ -89,52 +89,45 @@ $(CHIP_DIR)/6_1_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_T
 $(CHIP_DIR)/6_route.odb: $(CHIP_DIR)/6_1_route.odb $(CHIP_FLOW)/route_antenna.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/route_antenna.tcl > $(CHIP_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_2_antenna.log; exit 1; }
 
-# Extraction of a routed stage, in a session of its own
-$(CHIP_DIR)/%.spef: $(CHIP_DIR)/%.odb $(CHIP_FLOW)/extract.tcl
+# Extraction of a routed stage, in a session of its own, with its corner copies (spef_corners.tcl)
+$(CHIP_DIR)/%_slow.spef: $(CHIP_DIR)/%.odb $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/spef_corners.tcl
 	CHIP_STAGE=$* $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_DIR)/logs/extract_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/extract_$*.log; exit 1; }
 
-# ECO rounds against extracted parasitics: by default the flow's own extraction of the stage's input, else
-# a sign-off run's (CHIP_ECO_SPEF_SLOW and CHIP_ECO_SPEF_FAST from its parasitics folder)
-CHIP_ECO_SPEF = $(if $(CHIP_ECO_SPEF_SLOW),$(CHIP_ECO_SPEF_SLOW) $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1).spef)
-CHIP_ECO_ENV = CHIP_SPEF_SLOW=$(or $(CHIP_ECO_SPEF_SLOW),$(CHIP_DIR)/$(1).spef) CHIP_SPEF_FAST=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1).spef)
+$(CHIP_DIR)/%_fast.spef: $(CHIP_DIR)/%_slow.spef
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
-$(CHIP_DIR)/6_3_eco.odb: $(CHIP_DIR)/6_route.odb $(call CHIP_ECO_SPEF,6_route) $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_route) $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_3_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_3_eco.log; exit 1; }
+# kept for the ECO rounds' records, though make reaches them through patterns only
+.PRECIOUS: $(CHIP_DIR)/%_slow.spef $(CHIP_DIR)/%_fast.spef $(CHIP_DIR)/reports/vout_slack_%_fast.txt $(CHIP_DIR)/6_%_1_eco.odb
 
-# The video outputs' early slack at the fast corner alone, for the next round's delay cells
+# The ECO stage on the routed database, in two rounds, each against the flow's own extraction of its
+# input (or a sign-off run's, CHIP_ECO_SPEF_SLOW and CHIP_ECO_SPEF_FAST from its parasitics folder). Each
+# round finds its work in its own reports (eco.tcl); its antennas are mended in a session of their own.
+CHIP_ECO_SPEF = $(if $(CHIP_ECO_SPEF_SLOW),$(CHIP_ECO_SPEF_SLOW) $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1)_slow.spef $(CHIP_DIR)/$(1)_fast.spef)
+CHIP_ECO_ENV = CHIP_SPEF_SLOW=$(or $(CHIP_ECO_SPEF_SLOW),$(CHIP_DIR)/$(1)_slow.spef) CHIP_SPEF_FAST=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1)_fast.spef)
+
+# The video outputs' early slack at the fast corner alone, for the round's delay cells
 $(CHIP_DIR)/reports/vout_slack_%_fast.txt: $(CHIP_DIR)/%.odb $(call CHIP_ECO_SPEF,%) $(CHIP_FLOW)/vout_window.tcl $(CHIP_TIMED)
-	CHIP_SPEF=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$*.spef) CHIP_STAGE=$* CHIP_CORNER=fast CHIP_WINDOW_NO_STOP=1 \
+	CHIP_SPEF=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$*_fast.spef) CHIP_STAGE=$* CHIP_CORNER=fast CHIP_WINDOW_NO_STOP=1 \
 	  $(CHIP_STAGE) $(CHIP_FLOW)/vout_window.tcl > $(CHIP_DIR)/logs/vout_slack_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/vout_slack_$*.log; exit 1; }
 
-$(CHIP_DIR)/6_4_eco.odb: $(CHIP_DIR)/6_3_eco.odb $(CHIP_DIR)/reports/vout_slack_6_3_eco_fast.txt $(call CHIP_ECO_SPEF,6_3_eco) \
-  $(CHIP_FLOW)/eco2.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_3_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_3_eco_fast.txt \
-	  $(CHIP_STAGE) $(CHIP_FLOW)/eco2.tcl > $(CHIP_DIR)/logs/6_4_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_4_eco.log; exit 1; }
+# round 1 from the routed stage, round 2 from round 1
+CHIP_ECO_FROM_6_3 = 6_route
+CHIP_ECO_FROM_6_4 = 6_3_eco
+.SECONDEXPANSION:
+$(CHIP_DIR)/6_%_1_eco.odb: $(CHIP_DIR)/$$(CHIP_ECO_FROM_6_$$*).odb $(CHIP_DIR)/reports/vout_slack_$$(CHIP_ECO_FROM_6_$$*)_fast.txt \
+  $$(call CHIP_ECO_SPEF,$$(CHIP_ECO_FROM_6_$$*)) $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,$(CHIP_ECO_FROM_6_$*)) CHIP_ECO_IN=$(CHIP_ECO_FROM_6_$*) CHIP_ECO_OUT=6_$*_1_eco \
+	  CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_$(CHIP_ECO_FROM_6_$*)_fast.txt \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_$*_1_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$*_1_eco.log; exit 1; }
 
-$(CHIP_DIR)/6_5_eco.odb: $(CHIP_DIR)/6_4_eco.odb $(CHIP_DIR)/reports/vout_slack_6_4_eco_fast.txt $(call CHIP_ECO_SPEF,6_4_eco) \
-  $(CHIP_FLOW)/eco3.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_4_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_4_eco_fast.txt \
-	  $(CHIP_STAGE) $(CHIP_FLOW)/eco3.tcl > $(CHIP_DIR)/logs/6_5_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_5_eco.log; exit 1; }
-
-$(CHIP_DIR)/6_6_1_eco.odb: $(CHIP_DIR)/6_5_eco.odb $(CHIP_DIR)/reports/vout_slack_6_5_eco_fast.txt $(call CHIP_ECO_SPEF,6_5_eco) \
-  $(CHIP_FLOW)/eco4.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_5_eco) CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_6_5_eco_fast.txt \
-	  $(CHIP_STAGE) $(CHIP_FLOW)/eco4.tcl > $(CHIP_DIR)/logs/6_6_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_6_eco.log; exit 1; }
-
-$(CHIP_DIR)/6_7_1_eco.odb: $(CHIP_DIR)/6_6_eco.odb $(call CHIP_ECO_SPEF,6_6_eco) $(CHIP_FLOW)/eco5.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_6_eco) $(CHIP_STAGE) $(CHIP_FLOW)/eco5.tcl > $(CHIP_DIR)/logs/6_7_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_7_eco.log; exit 1; }
-
-$(CHIP_DIR)/6_8_1_eco.odb: $(CHIP_DIR)/6_7_eco.odb $(call CHIP_ECO_SPEF,6_7_eco) $(CHIP_FLOW)/eco6.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,6_7_eco) $(CHIP_STAGE) $(CHIP_FLOW)/eco6.tcl > $(CHIP_DIR)/logs/6_8_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_8_eco.log; exit 1; }
-
-# The last rounds' antennas, each in a session of its own, with a diode beside each gate that breaks the rule
+# Each round's antennas, in a session of its own, with a diode beside each gate that breaks the rule
 $(CHIP_DIR)/6_%_eco.odb: $(CHIP_DIR)/6_%_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
 	CHIP_ANTENNA_IN=6_$*_1_eco CHIP_ANTENNA_OUT=6_$*_eco CHIP_ANTENNA_GUIDES=6_$*_1_eco \
 	  $(CHIP_STAGE) $(CHIP_FLOW)/antenna_diodes.tcl > $(CHIP_DIR)/logs/6_$*_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$*_antenna.log; exit 1; }
 
 # Final views, then the GDS with the partition's, the seal ring and fill
-$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_8_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
-	$(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
+$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_4_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+	CHIP_FINAL_FROM=6_4_eco $(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
 
 $(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py scripts/fill_metal.py scripts/density_windows.py $(wildcard build/dei_edi/6_final.gds)
 	scripts/chip_gds.sh $(CHIP_DIR) > $(CHIP_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_gds.log; exit 1; }

@@ -36,18 +36,18 @@ $(ECO_DIR)/6_0_frozen.odb: $(CHIP_DIR)/6_final.odb
 	cp $< $@
 
 # The new logic placed, repaired and routed, timed on the frozen chip's extraction
-$(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/6_0_frozen.odb $(ECO_DIR)/eco_patch.json $(ECO_FLOW)/eco.tcl $(CHIP_TIMED) $(CHIP_DIR)/6_final.spef
-	CHIP_SPEF_SLOW=$(CHIP_DIR)/6_final.spef CHIP_SPEF_FAST=$(CHIP_DIR)/6_final.spef \
+$(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/6_0_frozen.odb $(ECO_DIR)/eco_patch.json $(ECO_FLOW)/eco.tcl $(CHIP_TIMED) $(CHIP_DIR)/6_final_slow.spef
+	CHIP_SPEF_SLOW=$(CHIP_DIR)/6_final_slow.spef CHIP_SPEF_FAST=$(CHIP_DIR)/6_final_fast.spef \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl > $(ECO_DIR)/logs/6_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_1_eco.log; exit 1; }
 
 # The new nets' wires are timed only once they are routed, so a second round repairs the new logic on
 # the first round's own extraction
-$(ECO_DIR)/6_1_eco.spef: $(ECO_DIR)/6_1_eco.odb $(CHIP_FLOW)/extract.tcl
+$(ECO_DIR)/6_1_eco_slow.spef: $(ECO_DIR)/6_1_eco.odb $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/spef_corners.tcl
 	CHIP_STAGE=6_1_eco $(ECO_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(ECO_DIR)/logs/extract_6_1_eco.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/logs/extract_6_1_eco.log; exit 1; }
 
-$(ECO_DIR)/6_2_1_eco.odb: $(ECO_DIR)/6_1_eco.spef $(ECO_FLOW)/eco_timing.tcl $(CHIP_TIMED)
-	CHIP_SPEF_SLOW=$< CHIP_SPEF_FAST=$< ECO_TIMING_IN=6_1_eco ECO_TIMING_OUT=6_2_1_eco \
+$(ECO_DIR)/6_2_1_eco.odb: $(ECO_DIR)/6_1_eco_slow.spef $(ECO_FLOW)/eco_timing.tcl $(CHIP_TIMED)
+	CHIP_SPEF_SLOW=$< CHIP_SPEF_FAST=$(ECO_DIR)/6_1_eco_fast.spef ECO_TIMING_IN=6_1_eco ECO_TIMING_OUT=6_2_1_eco \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/eco_timing.tcl > $(ECO_DIR)/logs/6_2_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_1_eco.log; exit 1; }
 
 $(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_2_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)

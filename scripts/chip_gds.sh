@@ -16,9 +16,11 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2
     $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef build/dei_edi/dei_edi.lef \
   --reference-dir "$chip_dir" --map-files $platform/sg13g2.map
 
-# seal ring over the whole die
+# seal ring over the whole die, whose size the DEF gives
+read die_width die_height < <(awk '/^DIEAREA/ {dbu = 1000; printf "%.3f %.3f\n", ($7 - $3) / dbu, ($8 - $4) / dbu; exit}' "$chip_dir/6_final.def")
+test -n "$die_height" || { echo "no DIEAREA in $chip_dir/6_final.def"; exit 1; }
 export PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
-klayout -n sg13g2 -zz -r $scripts/sealring.py -rd width=3400.0 -rd height=3400.0 -rd output="$work/sealring.gds"
+klayout -n sg13g2 -zz -r $scripts/sealring.py -rd width=$die_width -rd height=$die_height -rd output="$work/sealring.gds"
 
 # The SRAMs' bit-cell kit holds cells with no layout of their own. Until the partition's routed GDS
 # exists its cell stays empty too, which the merge would otherwise report as an error.

@@ -59,6 +59,11 @@ role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # output pads' outside pins: the board's 8 pF and 10 pF lie above the pad's Liberty limit and inside its tables
+# registers clocked apart for pin timing
+[[timing.offset]]
+name = ["u_spi/shift_out*"]
+reason = "MISO's shift register launches on SCLK's falling edge (SPI mode 0) through the inverted branch of the SCLK tree, so its clock arrives apart from the rising-edge port registers by design: in scan shift, 1.506 ns after their mean at the slow corner on the 3,490 um layout (1.455 ns on the 3,400 um one)"
+
 [[timing.macro_pin]]
 name = ["u_pad_vout_clk/u_cell/pad", "u_pad_vout_p0_*/u_cell/pad", "u_pad_vout_p1_*/u_cell/pad", "u_pad_spi_miso/u_cell/pad"]
 reason = "sg13g2_IOPadOut16mA drives the board's load; its delay tables reach 15 pF against a 2.1 pF Liberty limit"

@@ -6,6 +6,11 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+# The trunks' points are in the plan's um for its 2,700 um core, scaled with the core as the macros are
+set core_scale [expr {[ord::dbu_to_microns [[$block getCoreArea] dx]] / 2700.0}]
+proc sc {args} {
+  return [lmap value $args {expr {$value * $::core_scale}}]
+}
 set reports $chip_dir/reports
 file mkdir $reports
 
@@ -187,22 +192,22 @@ foreach iterm $core_macros {
   }
 }
 
-set core_root [clock_buffer clk_core_root sg13g2_buf_16 $core_pad 22 5]
-set edi_net [clock_buffer clk_core_edi sg13g2_buf_16 $core_root 380 490]
+set core_root [clock_buffer clk_core_root sg13g2_buf_16 $core_pad {*}[sc 22 5]]
+set edi_net [clock_buffer clk_core_edi sg13g2_buf_16 $core_root {*}[sc 380 490]]
 move_pins [list $edi_pin] $edi_net
-set core_south [trunk clk_core_south $core_root {700 210}]
-set core_east [trunk clk_core_east $core_south {1405 480}]
+set core_south [trunk clk_core_south $core_root [sc 700 210]]
+set core_east [trunk clk_core_east $core_south [sc 1405 480]]
 move_pins $test_mux_pins $core_south
 
-set core_taps {clk_core_sw {550 420} clk_core_hist {1480 867} clk_core_centre {1480 1740}}
+set core_taps [dict create clk_core_sw [sc 550 420] clk_core_hist [sc 1480 867] clk_core_centre [sc 1480 1740]]
 set core_groups [nearest_tap $core_sinks $core_taps]
-make_tap clk_core_sw $core_south 550 420 [dict get $core_groups clk_core_sw]
-set hist_root [make_tap clk_core_hist $core_east 1480 867 [dict get $core_groups clk_core_hist]]
-set core_north [trunk clk_core_north $core_east {1480 980}]
-make_tap clk_core_centre $core_north 1480 1740 [dict get $core_groups clk_core_centre]
+make_tap clk_core_sw $core_south {*}[sc 550 420] [dict get $core_groups clk_core_sw]
+set hist_root [make_tap clk_core_hist $core_east {*}[sc 1480 867] [dict get $core_groups clk_core_hist]]
+set core_north [trunk clk_core_north $core_east [sc 1480 980]]
+make_tap clk_core_centre $core_north {*}[sc 1480 1740] [dict get $core_groups clk_core_centre]
 foreach iterm $hist_pins {
   lassign [center_um $iterm] x y
-  set y [expr {$y < 867 ? $y + 35 : $y - 35}]
+  set y [expr {$y < 867 * $core_scale ? $y + 35 : $y - 35}]
   sram_clock clk_[string map {/ _} [[$iterm getInst] getName]] $hist_root [list $iterm] $x $y
 }
 
@@ -220,7 +225,7 @@ foreach iterm $vin_macros {
   }
 }
 
-set vout_net [trunk clk_vout $vin_root {45 55 700 20 1450 20 2200 20 2680 300 2680 1050 2680 1800 2680 2450}]
+set vout_net [trunk clk_vout $vin_root [sc 45 55 700 20 1450 20 2200 20 2680 300 2680 1050 2680 1800 2680 2450]]
 move_pins [list $vout_pad_pin] $vout_net
 
 # Output port registers stand beside the east and north pads and are held in place
@@ -229,7 +234,7 @@ set vin_sinks {}
 foreach iterm $vin_cells {
   set inst [$iterm getInst]
   lassign [center_um $iterm] x y
-  if {[$inst getPlacementStatus] eq "FIRM" && ($x > 2500 || $y > 2500)} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ($x > 2500 * $core_scale || $y > 2500 * $core_scale)} {
     lappend port_registers $iterm
   } else {
     lappend vin_sinks $iterm
@@ -249,27 +254,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-set vin_tree [clock_buffer clk_vin_root sg13g2_buf_16 $vin_root 40 70]
+set vin_tree [clock_buffer clk_vin_root sg13g2_buf_16 $vin_root {*}[sc 40 70]]
 # The input group is port A and B's capture and the FIFO's write side, west of the history SRAMs and
 # below the partition's top.
 set vin_input {}
 set vin_output {}
 foreach iterm $vin_sinks {
   lassign [sink_um $iterm] x y
-  if {$x < 1300 && $y < 2050} {
+  if {$x < 1300 * $core_scale && $y < 2050 * $core_scale} {
     lappend vin_input $iterm
   } else {
     lappend vin_output $iterm
   }
 }
-make_tap clk_vin_input $vin_tree 300 300 $vin_input
-set vin_west [trunk clk_vin_west $vin_tree {15 850 15 1650 350 2170}]
-set output_root [make_tap clk_vin_output $vin_west 1150 2170 $vin_output]
-set vin_east [trunk clk_vin_east $vin_west {1950 2170}]
-make_tap clk_vin_ports $vin_east 2350 2500 $port_registers
+make_tap clk_vin_input $vin_tree {*}[sc 300 300] $vin_input
+set vin_west [trunk clk_vin_west $vin_tree [sc 15 850 15 1650 350 2170]]
+set output_root [make_tap clk_vin_output $vin_west {*}[sc 1150 2170] $vin_output]
+set vin_east [trunk clk_vin_east $vin_west [sc 1950 2170]]
+make_tap clk_vin_ports $vin_east {*}[sc 2350 2500] $port_registers
 dict for {sram iterms} $ob_pins {
   lassign [center_um [lindex $iterms 0]] x y
-  if {$x > 2600} {
+  if {$x > 2600 * $core_scale} {
     set x [expr {$x + 35}]
   } else {
     set y [expr {$y - 35}]
@@ -280,15 +285,28 @@ dict for {sram iterms} $ob_pins {
 # spi_sclk: a tree of its own from the mux, with its falling-edge branch behind the inverter
 set sclk_mux [[[$block findInst u_sclk_mux/u_cell] findITerm X] getNet]
 set sclk_loads [lindex [clock_loads $sclk_mux] 1]
-set sclk_root [clock_buffer clk_sclk_root sg13g2_buf_8 $sclk_mux 1383 10]
+set sclk_root [clock_buffer clk_sclk_root sg13g2_buf_8 $sclk_mux {*}[sc 1383 10]]
 move_pins $sclk_loads $sclk_root
 lappend listed_nets $sclk_root
 dict set tap_roots clk_sclk_root [[$block findInst clk_sclk_root] findITerm A]
+# The inverter that starts the falling-edge branch stands beside the root buffer, as a strong cell: placed
+# where its old loads were, it drove its tree's root through 0.44 pF of wire, which put the falling-edge
+# registers 1.9 ns after the mean in shift mode.
+set sclk_root_xy [[$block findInst clk_sclk_root] getLocation]
 foreach iterm $sclk_loads {
-  if {[string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
-    lappend listed_nets [[[$iterm getInst] findITerm Y] getNet]
+  set inst [$iterm getInst]
+  if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+    lappend listed_nets [[$inst findITerm Y] getNet]
+    $inst swapMaster [$db findMaster sg13g2_inv_8]
+    $inst setLocation [expr {[lindex $sclk_root_xy 0] + round(8 * $dbu)}] [lindex $sclk_root_xy 1]
+    $inst setPlacementStatus PLACED
+    puts "SCLK falling-edge inverter [$inst getName] beside the root"
   }
 }
+
+# The trunks keep the default width. With double width and spacing (create_ndr, assign_ndr) on their 17
+# nets they routed clean, but the ECO stage's incremental detailed routing then broke seven of them
+# (DRT-0206, pins not visited), also with every cell on them held (runs/19).
 
 # every gated net below a listed one gets its own tree
 foreach inst [$block getInsts] {
@@ -343,6 +361,74 @@ for {set pass 0} {$pass < 12} {incr pass} {
     if {[llength $xs]} {
       $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     }
+  }
+}
+# Dummy loads
+# The tree builder's dummy loads were legalised up to 1 mm from the buffers they load, and their wires
+# slowed the edges at the registers beside them. Each goes next to its driver.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set target [iterm_xy $driver]
+  if {[distance [iterm_xy [$inst findITerm A]] $target] > round(50 * $dbu)} {
+    move_to $inst $target
+    incr moved
+  }
+}
+puts "dummy loads moved beside their drivers: $moved"
+
+# Far registers
+# A register more than 450 um from its clock driver has a slow edge (over 150 ps at typical). Such
+# registers get a buffer of their own, one for each group within 200 um, ahead of the latency balance.
+estimate_parasitics -placement
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [sta::sta_to_db_pin $pin] $pin
+}
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set source [iterm_xy [$net getFirstOutput]]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_clocks $iterm] && [distance [iterm_xy $iterm] $source] > round(450 * $dbu)} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far] > 0} {
+    set seed [iterm_xy [lindex $far 0]]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance [iterm_xy $iterm] $seed] <= round(200 * $dbu)} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $group {
+      lassign [iterm_xy $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $group]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $group]}]
+      lappend pins [dict get $register_clocks $iterm]
+    }
+    incr far_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+    [[lindex $group 0] getNet] setSigType CLOCK
+    puts "far-register buffer clkbuf_far_$far_buffers on [$net getName]: [llength $pins] registers"
   }
 }
 detailed_placement

@@ -1,38 +1,75 @@
-# Chip ECO on the routed database: hold, slew and capacitance against extracted parasitics
+# Chip ECO stage on the routed database, one round a session: it finds its work in its own timing,
+# slew and capacitance reports, timed on the flow's extraction of its input (CHIP_SPEF_SLOW and
+# CHIP_SPEF_FAST), and names no synthesized cell. CHIP_ECO_IN and CHIP_ECO_OUT name the stages,
+# CHIP_VOUT_SLACK the video outputs' early slack at the fast corner alone (vout_window.tcl).
 source [file dirname [info script]]/load.tcl
-chip_load 6_route constraints/almere_dei_func_scan.sdc
+set stage_in $::env(CHIP_ECO_IN)
+set stage_out $::env(CHIP_ECO_OUT)
+eco_session $stage_in
+set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $chip_dir/reports
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage_out}_electrical_before.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {fanout capacitance slew} -digits 3 \
+  > $reports/${stage_out}_setup_before.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -digits 3 > $reports/${stage_out}_hold_before.rpt
 
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(CHIP_SPEF_SLOW)
-read_spef -corner fast $::env(CHIP_SPEF_FAST)
-report_checks -path_delay max -scenes slow -format slack_only
-report_checks -path_delay min -scenes slow -format slack_only
-report_checks -path_delay min -scenes fast -format slack_only
+eco_start
 
-set before [placement_snapshot]
+# Stale diodes
+# A diode of an earlier antenna repair whose net was routed again elsewhere can be left far from every
+# gate it served, and loads the net for nothing (on one rebuild the scan enable's pad net kept 127 of
+# them, up to 2 mm from its loads). A diode more than 30 um from every gate of its net goes, and its net
+# is routed again. The diodes at the partition's inputs stand just outside its 30 um halo (grt.tcl), so
+# a partition pin counts as a gate within 60 um. Antennas are then mended in a session of their own (antenna_diodes.tcl), since the
+# resizer's repair_antennas crashed on diodes destroyed in its session.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  set diode [$inst findITerm A]
+  set net [$diode getNet]
+  set nearest {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getName] ne "sg13g2_antennanp"} {
+        set gap [distance [iterm_xy $iterm] [iterm_xy $diode]]
+        if {[$master isBlock]} {
+          set gap [expr {$gap - 30000}]
+        }
+        if {$nearest eq {} || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+    }
+  }
+  if {$nearest eq {} || $nearest > 30000} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "stale antenna diodes taken out: $removed"
 
-remove_fillers
-global_route -start_incremental
-set tree_cells [hold_tree_cells]
+# Slew and capacitance on the extracted wires, with margin for the new routes of changed nets
+repair_design -slew_margin 10 -cap_margin 20
 
-# The inverter that starts SCLK's falling-edge tree drove 0.44 pF through a long wire. The larger cell
-# must be free to move, or it stays off the rows' sites.
-set sclk_inverter [$block findInst u_spi/_164_]
-$sclk_inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
-$sclk_inverter setPlacementStatus PLACED
+# Macro outputs over their capacitance limit
+buffer_macro_outputs ${stage_out}_macro_out
 
-# Ports A and B were held late at the slow corner: the first hold repair counted on estimated wires.
-repair_design
+# Setup, then hold, in both modes at both corners. Flat timing reads a few paths at the partition's
+# edge some picoseconds worse than the chip alone, so setup keeps 0.1 ns and hold 0.05 ns in hand.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+hold_delay_cells ${stage_out}_hold
+
+# The video outputs' early end at the fast corner
+vout_delay_cells $::env(CHIP_VOUT_SLACK) 0.08 0.06 ${stage_out}_vout_delay
+
 detailed_placement
-release_tree_cells $tree_cells
-
-route_changed $before $fill_cells $reports/6_eco_drc.rpt
-check_antennas -report_file $reports/6_eco_antennas.rpt
-
-write_db $chip_dir/6_3_eco.odb
+eco_finish ${stage_out} 0
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage_out}_electrical.rpt

@@ -1,6 +1,6 @@
 # Chip final views: database, DEF and netlist, then parasitics and timing at both corners
 source [file dirname [info script]]/load.tcl
-chip_load [expr {[info exists ::env(CHIP_FINAL_FROM)] ? $::env(CHIP_FINAL_FROM) : "6_8_eco"}] \
+chip_load [expr {[info exists ::env(CHIP_FINAL_FROM)] ? $::env(CHIP_FINAL_FROM) : "6_4_eco"}] \
   constraints/almere_dei_func_scan.sdc
 set block [ord::get_db_block]
 set reports $chip_dir/reports
@@ -36,6 +36,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $chip_dir/6_final.spef
+source [file dirname [info script]]/spef_corners.tcl
+write_corner_spefs $chip_dir/6_final.spef
+read_spef -corner slow $chip_dir/6_final_slow.spef
+read_spef -corner fast $chip_dir/6_final_fast.spef
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} -digits 3 \
   > $reports/6_final_setup.rpt

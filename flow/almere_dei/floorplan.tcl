@@ -4,7 +4,15 @@ chip_load 1_synth
 set block [ord::get_db_block]
 
 # Die and core
-initialize_floorplan -die_area {0 0 3400 3400} -core_area {350 350 3050 3050} -site CoreSite
+# The outline goal allows a square die of 3,490 um: 48% of its 2,790 um core holds the routed standard cells
+# of both levels and the nine SRAMs. The plan's coordinates below were drawn for a 2,700 um core (die
+# 3,400 um); macros, keep-outs and pads keep their places relative to the core and to the pad edge.
+set die_size 3490.0
+set core_inset 350.0
+set plan_core 2700.0
+set core_scale [expr {($die_size - 2 * $core_inset) / $plan_core}]
+initialize_floorplan -die_area [list 0 0 $die_size $die_size] \
+  -core_area [list $core_inset $core_inset [expr {$die_size - $core_inset}] [expr {$die_size - $core_inset}]] -site CoreSite
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
@@ -35,11 +43,14 @@ proc pad_cell {name} {
   return [lindex $found 0]
 }
 
-# Pads in order along a row, starting at a position and spaced by a pitch
+# Pads in order along a row, starting at a position and spaced by a pitch, both in the plan's terms for
+# its 3,400 um die, whose usable edge runs from 320 to 3,080 um; each is stretched to this die's edge.
+set edge_scale [expr {($die_size - 640.0) / (3400.0 - 640.0)}]
 proc place_edge {row start pitch names} {
+  global edge_scale
   set position $start
   foreach name $names {
-    place_pad -row $row -location $position [pad_cell $name]
+    place_pad -row $row -location [expr {320.0 + ($position - 320.0) * $edge_scale}] [pad_cell $name]
     set position [expr {$position + $pitch}]
   }
   return $position
@@ -53,7 +64,7 @@ proc bus {name first last} {
   return $bits
 }
 
-# The usable edge runs from 320 to 3080 um. Port A packs from the south end of the
+# Port A packs from the south end of the
 # west edge with 10 um between pads; the supplies spread over what is left.
 set west_signals [concat vin_clk [bus pa_d 0 19]]
 set next [place_edge IO_WEST 330 90 $west_signals]
@@ -96,10 +107,17 @@ foreach inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 $pad_cells -offset {5.0 -70.0}
 remove_io_rows
 
-# Macros, in um from the core's south-west corner. Every SRAM's pins lie on its
+# Macros, in um from the core's south-west corner: the plan's places scaled with the core (sc), except
+# that the north row keeps the plan's 40 um between its SRAMs, since wider gaps leave slivers of rows
+# between the halos that the grid can't reach. Every SRAM's pins lie on its
 # south edge before turning: MX faces them north, R90 faces them west.
+proc sc {value} {
+  return [expr {$value * $::core_scale}]
+}
 proc place_at {pattern master x y orient} {
   global core_x core_y
+  set x [expr {round($x / 0.48) * 0.48}]
+  set y [expr {round($y / 0.42) * 0.42}]
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
@@ -121,20 +139,20 @@ proc place_at {pattern master x y orient} {
 }
 
 # Partition west of the history channel; the live line enters at its south-west corner
-place_at u_edi dei_edi 60 540 R0
+place_at u_edi dei_edi [sc 60] [sc 540] R0
 
 # History SRAMs face the channel between them
-place_at *hist0* RM_IHPSG13_1P_2048x64_c2_bm_bist 1460 60 MX
-place_at *hist1* RM_IHPSG13_1P_2048x64_c2_bm_bist 1460 1047 R0
+place_at *hist0* RM_IHPSG13_1P_2048x64_c2_bm_bist [sc 1460] [sc 60] MX
+place_at *hist1* RM_IHPSG13_1P_2048x64_c2_bm_bist [sc 1460] [sc 1047] R0
 
 # Output buffer: a north row facing the band above the partition, and OB3 turned on the east
-place_at *ob0* RM_IHPSG13_2P_1024x32_c2_bm_bist 60 2254 R0
-place_at *ob1* RM_IHPSG13_2P_1024x32_c2_bm_bist 785.5 2254 R0
-place_at *ob2* RM_IHPSG13_2P_1024x32_c2_bm_bist 1511 2254 R0
-place_at *ob3* RM_IHPSG13_2P_1024x32_c2_bm_bist 2254 1714 R90
+place_at *ob0* RM_IHPSG13_2P_1024x32_c2_bm_bist [sc 60] [sc 2254] R0
+place_at *ob1* RM_IHPSG13_2P_1024x32_c2_bm_bist [expr {[sc 60] + 725.5}] [sc 2254] R0
+place_at *ob2* RM_IHPSG13_2P_1024x32_c2_bm_bist [expr {[sc 60] + 1451}] [sc 2254] R0
+place_at *ob3* RM_IHPSG13_2P_1024x32_c2_bm_bist [sc 2254] [sc 1714] R90
 
-# Halos: no rows and a hard placement blockage 30 um round every macro, so the 58 um gap
-# between OB2 and OB3 holds no cells and the wires through it are buffered on either side.
+# Halos: no rows and a hard placement blockage 30 um round every macro. The gap between OB2 and OB3
+# (131 um on this core, 58 um in the plan) keeps rows in its middle for the buffers of the wires through it.
 # The global placer ignores cut rows, hence the blockages.
 set halo 30
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -236,8 +254,8 @@ foreach pad $pad_cells {
 puts "port registers held beside their pads: $held"
 
 # Held at low density for the late change at the east end of the history channel
-set eco_x [expr {$core_x + 2045}]
-set eco_y [expr {$core_y + 767}]
+set eco_x [expr {$core_x + 2045 * $core_scale}]
+set eco_y [expr {$core_y + 767 * $core_scale}]
 create_blockage -region [list $eco_x $eco_y [expr {$eco_x + 200}] [expr {$eco_y + 200}]] -max_density 30
 
 # ABC's buffers go; placement repairs the nets that need them. One tie cell for each load.

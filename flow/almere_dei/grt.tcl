@@ -75,11 +75,14 @@ report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {fan
 # that only the nets of moved cells are routed again.
 # Two rounds, since legal placement and the new routes of moved cells cost the first round's setup gain
 # on the long nets between the history channel and the centre.
+# The margins leave room for the detailed router's wires, which came out longer than the guides: on
+# extracted wires some nets were over their limits that passed here without them.
 set tree_cells [hold_tree_cells]
-repair_design
+repair_design -slew_margin 10 -cap_margin 20
 for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
+  buffer_macro_outputs grt_macro_out_$round
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_after_repair.rpt

@@ -278,3 +278,35 @@ proc route_changed {before fill_cells drc_report {antennas 1}} {
     mend_antennas $fill_cells $drc_report
   }
 }
+
+# Macro outputs
+# The resizer leaves an SRAM's data outputs over the macro's 64 fF limit (71 fF on one database, 90 fF
+# at placement), since it can't resize the driver. Each macro output over its capacitance limit gets a
+# buffer beside its pin.
+proc buffer_macro_outputs {prefix} {
+  set report [file join $::chip_dir reports ${prefix}_capacitance.rpt]
+  file mkdir [file dirname $report]
+  report_check_types -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set added 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    incr added
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${prefix}_$added
+  }
+  puts "macro output buffers: $added"
+}

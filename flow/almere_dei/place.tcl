@@ -29,6 +29,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+buffer_macro_outputs macro_out
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 detailed_placement
@@ -38,6 +39,7 @@ check_placement -verbose
 # Setup at the slow corner before the clock tree, with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+buffer_macro_outputs macro_out_setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,6 +7,7 @@ set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master [$db findMaster sg13g2_tiehi]
 set select_master [$db findMaster sg13g2_and2_1]
 set output_master [$db findMaster sg13g2_a21o_1]
+set scan_in_select_master [$db findMaster sg13g2_mux2_2]
 
 proc pad_net {name pin} {
   return [[[ord::get_db_block] findInst u_pad_$name/u_cell] findITerm $pin]
@@ -284,7 +285,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
     if {$inst eq "edi"} {
-      reconnect $scan_in $net
+      # The RTL gives the partition's scan input port A's pad. A multiplexer on scan_en passes the chain
+      # in shift and the pad otherwise, as the RTL does; its select joins the scan enable's tree, which
+      # placement's repair buffers.
+      set mux [odb::dbInst_create $block $scan_in_select_master u_scan_in_select_$chain]
+      place_at_xy $mux [pin_xy $scan_in]
+      set select_net [odb::dbNet_create $block scan_in_select_$chain]
+      [$mux findITerm A0] connect [$pad_in getNet]
+      [$mux findITerm A1] connect $net
+      [$mux findITerm S] connect $scan_enable
+      [$mux findITerm X] connect $select_net
+      reconnect $scan_in $select_net
       set net [$scan_out getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_edi_out_$chain"]
