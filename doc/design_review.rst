@@ -288,9 +288,12 @@ the test or assertion was kept.
    * - S5
      - core_clk insertion is 3.021 ns (3.049 ns before flat timing read the platform's cell views), over the 3.0 ns at which the plan moves the floorplan.
      - medium
-     - Not done yet: a trunk on upper metal from the southwest pad.
-     - ``make clock-insertion``
-     - open
+     - The tree stage now places the far registers' buffers, the dummy loads and the SCLK inverter
+       before the latency balance, which counts them; the trunk's points scale with the core. Double
+       width and spacing on the trunk was tried and left out (the ECO stage's router broke seven
+       trunk nets). Insertion 2.882 ns, skew 0.416 ns on the rebuilt chip.
+     - ``make clock-insertion`` (run record "The chip rebuilt on the 48% outline")
+     - pass
    * - S6
      - The partition's abstract and the output pads carry no antenna values, so nets across the
        partition's edge and into pads are not checked by ``check_antennas`` or sign-off.

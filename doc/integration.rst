@@ -2,15 +2,16 @@
 Almere-DEI integration notes
 =============================
 
-Almere-DEI is a 3,400 x 3,400 um die in IHP SG13G2 that turns 1080i60 into 1080p60. The video source
+Almere-DEI is a 3,490 x 3,490 um die in IHP SG13G2 that turns 1080i60 into 1080p60. The video source
 drives port A (the live field, BT.1120 4:2:2), port B (the previous field's luma) and ``vin_clk``, and
 the chip sends the progressive picture two pixels a clock on ``vout_p0`` and ``vout_p1`` with the
 forwarded ``vout_clk``. A host sets it up over SPI. These notes are for the board and chip teams that
 take the chip over. The pins and their places are listed in the pinout document, and every behaviour
 seen at the pins and registers is specified in the interface document, which these notes do not repeat.
 
-The design is not signed off. The views handed over are those of the frozen chip, and the open items
-that stand against it are listed at the end.
+The chip and its late change are signed off on the 3,490 um layout (below), and the partition at commit
+dbb5404. A clean rebuild of both levels from an empty build folder has not been run with the present
+flow, and release 1.0 has not been made; the open items are listed at the end.
 
 
 Supplies
@@ -33,8 +34,8 @@ Every supply pad must be bonded. The two core supply pairs on the south edge fac
 history SRAMs, and the IO pairs sit among the switching outputs on the east and north edges and by MISO
 on the south edge.
 
-The two levels' sign-off runs give 38.5 mW for the chip without the partition (16.7 mW of it in the pads
-and 14.4 mW in the SRAMs) and 13.7 mW for the partition, on the testbench workload's activity, so about
+The two levels' sign-off runs give 38.2 mW for the chip without the partition and
+13.7 mW for the partition, on the testbench workload's activity, so about
 52 mW in all. The chip's run counts the partition as a block without power data, so the two figures add.
 
 
@@ -158,7 +159,7 @@ board's loads of 8 pF on the video outputs and ``vout_clk`` and 10 pF on MISO. I
    * - ``vout_p0``, ``vout_p1``
      - rising ``vout_clk``
      - output changes 1.0 to 6.5 ns after the edge
-     - 3.08 to 5.16 ns (slow), 1.12 to 2.28 ns (fast)
+     - 3.00 to 5.82 ns (slow), 1.15 to 2.51 ns (fast)
    * - ``spi_cs_n``, ``spi_mosi``
      - falling ``spi_sclk``
      - input settles within 35 ns
@@ -168,7 +169,7 @@ board's loads of 8 pF on the video outputs and ``vout_clk`` and 10 pF on MISO. I
      - output settles within 35 ns
      - met
 
-Note that the fast corner leaves only 0.12 ns of the output window's lower margin, so a board that adds
+Note that the fast corner leaves only 0.15 ns of the output window's lower margin, so a board that adds
 skew between ``vout_clk`` and the data lines eats into it directly. The output window figures come from
 the chip flow's output window check on sign-off's parasitics.
 
@@ -190,14 +191,13 @@ No test patterns are generated for the chip. The chains have been checked by the
 simulation on the routed netlists of both levels, in which every bit shifts through every chain.
 
 
-Results of the frozen chip
-==========================
+Results of the chip
+===================
 
-The chip's figures come from its passing sign-off on the GDS with both levels' metal fill, at commit
-0d74b22, after six ECO rounds on its routed database (run records "Chip ECO rounds and sign-off" and
-"Metal fill of the partition"), and the partition's from its passing sign-off on its filled GDS at commit
-dbb5404. Both modes were
-timed at every corner with extracted parasitics and 5% on-chip variation.
+The chip's figures come from its sign-off on the GDS with both levels' metal fill, on the 3,490 um layout
+of commit 3951945 (run record "The chip rebuilt on the 48% outline"), and the partition's from its passing
+sign-off on its filled GDS at commit dbb5404. Both modes were timed at every corner with extracted
+parasitics (max RC at the slow corner, min RC at the fast one) and 5% on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -209,19 +209,13 @@ timed at every corner with extracted parasitics and 5% on-chip variation.
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 28 checks
    * - setup slack, func, slow
-     - +0.081 ns
+     - +0.276 ns (``vout_p0[7]``, the output window's late end); +0.600 ns between registers
      - +0.701 ns
    * - hold slack, func, slow / fast
-     - +0.045 / +0.069 ns
-     - +0.184 / +0.065 ns
-   * - setup slack, shift, slow
-     - +0.713 ns
-     - +17.6 ns
-   * - hold slack, shift, slow / fast
-     - +0.142 / +0.096 ns
+     - +0.175 / +0.064 ns
      - +0.184 / +0.065 ns
    * - static IR drop
-     - 0.21% on VDD, 0.17% on VSS (budget 2%)
+     - 0.20% on VDD, 0.18% on VSS (budget 2%)
      - 0.037% (budget 1%)
    * - scan chains
      - 8 chains of 956 to 967 flops (1.1% apart), shift simulation passes
@@ -230,9 +224,10 @@ timed at every corner with extracted parasitics and 5% on-chip variation.
      - 26 of 26 items
      - clean
 
-Flat timing over both routed levels, with the partition's netlist in place of its timing model, passes
-in both modes at both corners: +0.081 ns of setup and +0.045 ns of hold at the slow corner, as in the
-chip's own sign-off, and +0.065 ns of hold at the fast corner inside the partition.
+Flat timing over both routed levels, with the partition's netlist in place of its timing model and each
+level's sign-off parasitics, passes in both modes at both corners: +0.276 ns of setup and +0.175 ns of
+hold at func slow, +0.064 ns of hold at func fast, +0.054 ns at shift fast. core_clk insertion is 2.882 ns
+and skew 0.416 ns over 6,751 flops.
 
 
 Hand-off views
@@ -285,21 +280,14 @@ Known limits and unchecked items
    * - item
      - figure
      - reason
-   * - ``core_clk`` insertion
-     - 3.021 ns, skew 0.472 ns
-     - within the 3.5 ns limit but over the 3.0 ns at which the plan moves the floorplan, which was not
-       moved
    * - standard-cell Liberty revision
-     - -0.050 ns setup and -0.001 ns hold at func slow on the kit's revision 0.1.4
-     - both levels are built and signed off on the flow platform's revision 0.1.3, whose single pin
-       capacitances read +0.081 and +0.045 ns on the same paths
-   * - utilisation
-     - 51.2% flat (target 48%)
-     - the core was kept at its size at RTL freeze
+     - not run on the 3,490 um layout
+     - both levels are built and signed off on the flow platform's revision 0.1.3; on the first layout
+       the kit's revision 0.1.4 read -0.050 ns setup there, where 0.1.3 read +0.081 ns
    * - antenna rule at the partition's inputs and the output pads
      - 30 gates at ratios of 200 to 219 (limit 200), none over 220
      - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's
-       deck made stricter, run for 189 minutes on the frozen chip's GDS
+       deck made stricter, run for 189 minutes on the first layout's GDS; not run on the 3,490 um one
    * - the kit's extra DRC rules
      - not run
      - they take over an hour on this die and are left out of sign-off at this size
@@ -310,9 +298,9 @@ Known limits and unchecked items
      - not checked
      - the kit's SRAMs are black boxes to DRC and LVS
    * - rebuild
-     - not repeated
-     - the chip's ECO rounds two to six were written for this database, so a rebuild from the sources
-       gives other cell names and needs new rounds
+     - not run from an empty build folder
+     - the chip's stages were run one at a time for this layout, and its placement came from the
+       placement stage before its macro-output step read its report from a file
    * - test patterns
      - none
      - the chains are checked by shift simulation only
@@ -327,10 +315,10 @@ set, so the chip behaves as the frozen one until the host writes a lower value. 
 mean motion exceeds 8 at 1080i, write 32,400 (the specification, Late change, gives the law and the
 outcomes where the compare meets a reset or a register write).
 
-It went into the frozen chip's routed database as an ECO (run record "Late change as an ECO on the
-frozen chip"). Die, pads, macros, the partition and every frozen standard cell are where they were
-(0 of 15,346 moved, resized or removed). The added cells are 413 of new logic, 97 taps that buffer the
-new loads on frozen nets, five clock buffers and four antenna diodes.
+It went into the routed database of the 3,490 um chip as an ECO (run record "The late change on the
+rebuilt chip"). Die, pads, macros, the partition and every frozen standard cell are where they were
+(0 of 14,794 moved, resized or removed). 530 cells were added: the new logic, 97 taps that buffer the new
+loads on frozen nets, five clock buffers, repair and hold buffers and five antenna diodes.
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +327,23 @@ new loads on frozen nets, five clock buffers and four antenna diodes.
      - frozen chip
      - late change
    * - verdict
-     - SIGNOFF PASS, 30 checks (0d74b22)
-     - SIGNOFF PASS, 31 checks (56ccfbb)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
    * - setup slack, func, slow
-     - +0.081 ns
-     - +0.066 ns (``cfg_lines[3]`` to ``v_q``, a frozen path with one more load)
+     - +0.276 ns
+     - +0.276 ns
    * - hold slack, func, slow / fast
-     - +0.045 / +0.069 ns
-     - +0.045 / +0.097 ns
+     - +0.175 / +0.064 ns
+     - +0.175 / +0.064 ns
    * - core_clk insertion and skew, flat
-     - 3.021 / 0.472 ns
-     - 3.310 / 0.718 ns, over the 0.6 ns target at the 40 new registers
+     - 2.882 / 0.416 ns
+     - 2.921 / 0.441 ns
    * - static IR drop
-     - 0.21% on VDD, 0.17% on VSS
-     - 0.21% on VDD, 0.17% on VSS
+     - 0.20% on VDD, 0.18% on VSS
+     - 0.20% on VDD, 0.18% on VSS
    * - power, typical, workload
-     - 38.5 mW
-     - 38.5 mW
+     - 38.2 mW
+     - 38.3 mW
    * - scan chains
      - 8 chains of 956 to 967 flops
      - the same chains; the 40 new registers are on no chain
@@ -367,8 +355,5 @@ The 40 new registers (``motion_total``, ``cfg_cut_threshold``) are plain flops o
 since the chains are part of the frozen layout. Test patterns for the chip therefore do not reach the
 new logic, and a tester sees it only through the register at 0x08 and the history clear flag in STATUS.
 
-The new registers' clock comes from two new clock gates on a leaf of the history registers' tree, each
-followed by a buffer, so they are clocked up to 0.5 ns after the frozen flops. Sign-off times every path
-with that skew and passes, but the chip-wide skew of 0.718 ns misses the 0.6 ns target. The ECO script
-now hangs the gates two levels higher, which gave 0.509 ns on the flow's own extraction, but that
-database has not been through its GDS and full sign-off yet.
+Their two clock gates hang on a branch of the history registers' tree whose arrival lies about 0.3 ns
+before the leaves', so the new registers are clocked with the frozen flops (flat skew 0.441 ns).

@@ -824,7 +824,8 @@ The chip is now laid out on that die: 3,490 x 3,490 um, with the core from (350.
 (3,139.7, 3,137.4), 7,770,544 um2. The plan's macro places, drawn for the 2,700 um core, are scaled with
 the core, except that the north row of output buffer SRAMs keeps 40 um between its macros, and the pads
 keep their order with their places stretched along the longer edges. The partition is unchanged.
-The places are listed under Macros.
+The places are listed under Macros. Flat utilisation on the routed levels is 47.8% (run record "The chip
+rebuilt on the 48% outline").
 
 Pad ring
 --------
@@ -996,9 +997,15 @@ In scan shift, ``core_clk`` reaches every domain through the test muxes, and its
 north-east is about 5.6 mm from the pad. Insertion and skew are therefore measured over the functional
 ``core_clk`` sinks in ``func`` only, and every chain crossing between trees has a lockup latch.
 
-No clock tree has been built yet at either level, and the placement results use ideal clocks. Hold is
-repaired at the clock tree stage. Before the tree the partition's worst hold is -0.36 ns, at the
-line-store SRAM data inputs, where the macro asks for 0.86 ns of hold at the slow corner.
+As built (``flow/almere_dei/cts.tcl``), each trunk is a chain of placed ``buf_16`` cells at the plan's
+points, scaled with the core, routed on Metal4 and Metal5 at the default width: double width and spacing
+routed clean but broke the ECO stage's incremental routing. Below each tap the tree builder makes local
+trees of at most eight sinks, and a latency balance at the slow corner puts delay cells ahead of each
+group's root until the group meets its tree's target (core_clk with SCLK, and the two ``vin_clk``
+groups). On the 3,490 um layout, flat over both levels, core_clk insertion is 2.882 ns and skew
+0.416 ns over 6,751 flops at the slow corner (``make clock-insertion``). Hold is repaired after the tree
+in both modes; before the tree the partition's worst hold was -0.36 ns, at the line-store SRAM data
+inputs, where the macro asks for 0.86 ns of hold at the slow corner.
 
 
 Power plan

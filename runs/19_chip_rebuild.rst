@@ -144,3 +144,37 @@ the core groups for the partition and the video input groups for the output grou
 Flat utilisation on the routed levels (``scripts/utilisation.tcl`` on both final databases): 885,913 um2
 of cells (partition 590,480, chip 295,433) and 2,831,775 um2 of SRAMs over 7,770,544 um2, **47.8%**
 (target 48%).
+
+Sign-off
+--------
+
+``signoff run signoff/almere_dei.toml -j 6 --record`` on the GDS with both levels' fill (commit 78073f7,
+flow of 3951945); its DRC took 98 minutes::
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  drc          3 of 3 items passed, 5867 s
+    PASS  goals        2 of 2 items passed
+    figures: ... die_area_um2=1.218e+07 core_area_um2=7.7705e+06 cell_area_um2=2.9543e+05 power_mw=38.211 setup_slack_ns=0.27607 hold_slack_ns=0.053546 ...
+    SIGNOFF PASS almere_dei: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.276 ns at the video output window's late end (``vout_p0[7]``) and +0.600 ns between
+registers (``OB3 B_DOUT[0]`` to ``vout_p1[0]``), against +0.081 ns on the first layout. Hold is +0.175 ns
+(func slow), +0.064 ns (func fast) and +0.054 ns (shift fast). IR drop 0.20% (VDD) and 0.18% (VSS).
+The lowest 800 um window of metal and fill is 33.0% (Metal3, over the partition).
+
+A partial run before the GDS (``--only`` without the decks) had failed one item::
+
+    fail port_skew/shift/slow_1p08V_125C/core_clk: 1.5062 ns (at most 1.5), u_spi/shift_out[15]$_DFF_NN0_/CLK at 4.844, mean 3.338; 1 of 78 port registers over
+
+That register is MISO's, launched on SCLK's falling edge through the inverted branch of the SCLK tree,
+so it is clocked apart from the rising-edge port registers by design; on the first layout it read
+1.455 ns. It is now listed under ``[[timing.offset]]`` with that reason, and ``clocks`` passes.
+
+The project's checks on this layout, each level on its sign-off parasitics: flat timing passes in both
+modes at both corners (func slow setup +0.276 ns, hold +0.175 ns; func fast hold +0.064 ns; shift fast
+hold +0.054 ns); ``make clock-insertion`` reads 2.882 ns of insertion at ``u_blender/out_last`` and
+0.416 ns of skew over 6,751 flops; the scan shift passes on all eight chains (956 to 967 flops);
+utilisation 47.8%. The video output window is 3.00 to 5.82 ns at slow and 1.15 to 2.51 ns at fast.

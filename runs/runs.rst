@@ -307,3 +307,36 @@ hold after an ECO is sign-off's on its extraction.
      - 30 gates at antenna ratios 200 to 219 (limit 200)
      - not run
      - not run
+   * - :doc:`18_extraction_correlation`
+     - almere_dei
+     - 3951945 (database of 0d74b22)
+     - the same final database timed on the flow's extraction and on sign-off's
+     - +0.671 unscaled, +0.081 scaled and sign-off
+     - 0
+     - +0.045 (slow)
+     - not run
+     - not run
+     - 152 endpoints compared
+     - 51.2% flat
+   * - :doc:`19_chip_rebuild`
+     - almere_dei
+     - 3951945
+     - 3,490 um die, routed through two ECO rounds, GDS with both levels' fill, SIGNOFF PASS, 30 checks
+     - +0.276 (output), +0.600 (registers)
+     - 0
+     - +0.175 (slow), +0.064 (fast), +0.054 (shift fast)
+     - 0
+     - 0 (Pad.fR noted)
+     - 8,677 (synthesis)
+     - 47.8% flat
+   * - :doc:`20_late_change_rebuilt_chip`
+     - almere_dei_eco
+     - 3951945
+     - the late change on the 3,490 um chip, GDS, SIGNOFF PASS, 31 checks
+     - +0.276 (output), +0.600 (registers)
+     - 0
+     - +0.175 (slow), +0.064 (fast), +0.059 (shift fast)
+     - 0
+     - 0 (Pad.fR noted)
+     - 0 of 14,794 frozen cells moved, 530 added
+     - 47.9% flat

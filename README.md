@@ -9,73 +9,81 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed frozen chip after its last ECO round, commit 96a4f30 (`make picture`, signal wiring
-shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in the east
-channel, the output buffer SRAMs along the north edge.
+The picture is the routed chip on its 3,490 um die, from the database of commit 3951945 (`make picture`,
+signal wiring shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in
+the east channel, the output buffer SRAMs along the north edge.
 
 ![routed partition](doc/layout_edi.png) ![late change](doc/layout_eco.png)
 
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
 database that signed off at dbb5404). On the right, the late change's area beside the history controller
-(`make picture-eco`, from the database that signed off at 56ccfbb), with the new cells, their taps on
-frozen nets and clock buffers in green among the frozen cells.
+(`make picture-eco`, on the 3,490 um chip), with the new cells, their taps on frozen nets and clock
+buffers in green among the frozen cells.
 
 ## Status
 
-The frozen design is **signed off**. The partition `dei_edi`, with its own metal fill, gives SIGNOFF PASS
-(`signoff run signoff/dei_edi.toml --record`, commit dbb5404, `runs/14_metal_fill.rst`), and so does the
-chip `almere_dei` on its GDS with both levels' fill (`signoff run signoff/almere_dei.toml --record`,
-commit 0d74b22): 30 checks passed, DRC with density among them. Flat timing over both routed levels
-passes in both modes at both corners and equals the chip's sign-off on its worst paths, since it now
-reads the same standard-cell views (`runs/16_flat_timing_views.rst`).
+The chip was laid out again on the outline goal's 3,490 um die, with the hand ECO rounds of the first
+layout folded into the stages where their causes lie and one scripted ECO stage that finds its work in
+its own reports (`runs/19_chip_rebuild.rst`). That stage reads the flow's extraction with sign-off's
+corner scaling, which the old rounds lacked: unscaled, it read up to 0.67 ns more setup slack than
+sign-off on the same database (`runs/18_extraction_correlation.rst`).
 
-The late change (scene-cut clear of the motion history, CUT_THRESHOLD at 0x08) went into the frozen
-chip's routed database as an ECO and is **signed off** as well: `signoff run
-signoff/almere_dei_eco.toml --record` gave SIGNOFF PASS with 31 checks at commit 56ccfbb, with no frozen
-standard cell moved, resized or removed (`runs/15_late_change_eco.rst`). Of the project's own checks on
-it, the flat clock check fails: the 40 new registers are clocked up to 0.5 ns after the frozen flops,
-which takes core_clk skew to 0.718 ns against 0.6 ns. `flow/almere_dei_eco/eco.tcl` now hangs the new
-clock gates higher in the tree; its database passes sign-off's logic, layout and timing groups with
-0.509 ns of skew (estimate, on the flow's extraction), but its GDS and full sign-off have not been run,
-so the signed-off late change is the one built at 56ccfbb.
+The chip `almere_dei` on that layout is **signed off**: `signoff run signoff/almere_dei.toml --record`
+on its GDS with both levels' metal fill gave SIGNOFF PASS with 30 checks (commit 78073f7, flow of
+3951945). Its die is 3,490 um square (the outline goal's limit), flat utilisation on the routed levels is
+47.8% against 48%, and flat core_clk insertion is 2.882 ns with 0.416 ns of skew, within the plan's
+3.0 ns. Flat timing over both levels passes in both modes at both corners on each level's sign-off
+parasitics. MISO's falling-edge shift register is listed as clocked apart for pin timing
+(`[[timing.offset]]`): in scan shift its clock arrives 1.506 ns after the mean of the port registers,
+against 1.5 ns.
 
-Still open, each with its figure in `signoff/pending`:
+The late change (scene-cut clear of the motion history, CUT_THRESHOLD at 0x08) went into this chip's
+routed database as an ECO, with no frozen standard cell moved, resized or removed (`make eco-moved`: 530
+cells added to 14,794). `signoff run signoff/almere_dei_eco.toml --record`
+gave SIGNOFF PASS with 31 checks (commit 78073f7, `runs/20_late_change_rebuilt_chip.rst`), its `[frozen]`
+check among them. Its new clock gates hang on the tree branch whose arrival suits them, so the project's
+flat clock check passes as well: insertion 2.921 ns and skew 0.441 ns. Flat timing, the scan shift (the
+same eight chains) and utilisation (47.9%) pass on it too.
 
-- the ECO's clock skew above;
-- the outline, at 51.2% flat utilisation against 48%, and core clock insertion at 3.021 ns, over the
-  plan's 3.0 ns;
-- a clean `make signoff`, since the chip's closure still rests on the hand ECO rounds two to six, which
-  name cells of one database, and with it release 1.0, which was not made.
+The partition `dei_edi`, with its own metal fill, signed off at commit dbb5404 and is unchanged
+(`runs/14_metal_fill.rst`). The first layout on the 3,400 um die signed off at 0d74b22 (chip) and
+56ccfbb (late change); the figures below are the new layout's.
+
+Still open, each in `signoff/pending`: a clean `make signoff` from an empty `build/`, which has not been
+run with the new chip flow (its stages were run one at a time for this layout, and its placement came
+from `place.tcl` before the macro-output step read its report from a file), and with it release 1.0.
 
 The RTL was frozen at commit 37f693e. The figures below come from the runs named in `runs/` and were
-brought up to date at the commit that adds this text.
+brought up to date at the commit that adds this text; the layout comes from the flow of commit 3951945.
 
-| target | specification | frozen chip | late change (ECO) | where |
+| target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.081 ns; flat +0.081 ns | chip +0.066 ns; flat +0.066 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.045 ns (slow) and +0.069 ns (fast), shift +0.096 ns; flat +0.045 ns (slow) and +0.065 ns (fast, inside the partition) | chip +0.045 ns (slow) and +0.097 ns (fast), shift +0.096 ns; flat as frozen | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.276 ns (output window's late end), +0.600 ns between registers; flat +0.276 ns | chip +0.276 ns (output), +0.600 ns between registers; flat +0.276 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.175 ns (slow) and +0.064 ns (fast), shift +0.054 ns; flat +0.175 / +0.064 ns, shift +0.054 ns | chip +0.175 ns (slow) and +0.064 ns (fast), shift +0.059 ns; flat +0.175 / +0.064 ns, shift +0.059 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 515 logic cells and 4 antenna diodes added in layout | synthesis, `make eco-moved` |
-| moved cells (late change) | at most 3% | | 0 of 15,346 | `make eco-moved` |
-| utilisation | 48% | 51.2% flat on the routed levels (49.4% at placement): missed, core kept at freeze | 51.3% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns | 3.021 ns / 0.472 ns over 6,751 flops of both levels, slow corner; over the plan's 3.0 ns, at which the floorplan was to move | 3.310 ns / 0.718 ns: skew missed, at the new registers | `make clock-insertion`, flat |
-| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | 0 opens, shorts, rule violations and antenna nets | sign-off `routing`, `antenna` |
-| output window | 1.0 to 6.5 ns after vout_clk | 3.08 to 5.16 ns at slow, 1.12 to 2.28 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off; the window was not measured again | `vout_window.tcl`, sign-off |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.21% (VDD) and 0.17% (VSS) from the supply pads | 0.21% and 0.17% | sign-off `ir` |
-| power, typical, workload | | 38.5 mW | 38.5 mW | sign-off `power` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 530 cells added in layout | synthesis, `make eco-moved` |
+| moved cells (late change) | at most 3% | | 0 of 14,794 | `make eco-moved` |
+| outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
+| utilisation | 48% | 47.8% flat on the routed levels | 47.9% | `make utilisation` |
+| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.882 ns / 0.416 ns over 6,751 flops of both levels, slow corner | 2.921 ns / 0.441 ns | `make clock-insertion`, flat |
+| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
+| output window | 1.0 to 6.5 ns after vout_clk | 3.00 to 5.82 ns at slow, 1.15 to 2.51 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
+| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.20% (VDD) and 0.18% (VSS) from the supply pads | 0.20% and 0.18% | sign-off `ir` |
+| power, typical, workload | | 38.2 mW (chip level; the partition adds 13.7 mW) | 38.3 mW | sign-off `power` |
 | scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | the same chains pass; the 40 new registers are on no chain | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 34.6% (Metal3) | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
 Also open: a line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an
 assertion of the frozen history controller ("history word done while the sequence is busy"), though four
 fields matched the model with assertions off (`runs/13_mutants.rst`). Sign-off does not check antennas
 on nets across the partition's edge or into the output pads. The kit's antenna deck made stricter, run on
-the frozen chip's GDS, finds 30 gates at ratios from 200 to 219 against the limit of 200, none with a
-diode (`runs/17_strict_antenna.rst`). The chip's setup margin on `OB0 A_ADDR[5]` rests on the flow
-platform's standard-cell Liberty (revision 0.1.3); on the kit's revision 0.1.4 that path misses by 50 ps.
+the first layout's GDS, found 30 gates at ratios from 200 to 219 against the limit of 200, none with a
+diode (`runs/17_strict_antenna.rst`); it was not run on the 3,490 um layout. Both levels are built and
+signed off on the flow platform's standard-cell Liberty (revision 0.1.3); on the first layout the kit's
+revision 0.1.4 read 50 ps short on `OB0 A_ADDR[5]`, and it was not read on the new one.
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
 30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14). On the
@@ -102,14 +110,14 @@ clock-insertion`), the shift simulation through the eight chains (`make scan-shi
 reset check (`make reset-x`) and flat utilisation (`make utilisation`). It then builds the late change
 on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
 runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`).
-It takes a few hours and fails if any step fails. The chip's ECO rounds two to six were written for the database of this run and used the
-parasitics of sign-off runs on it (`CHIP_ECO_SPEF_SLOW`, `CHIP_ECO_SPEF_FAST`); on a rebuild they take
-the flow's own extraction, and the cells they name may differ or be missing, so a rebuild is not expected
-to repeat the figures above without new rounds.
+It takes a few hours and fails if any step fails. The chip's flow no longer names cells of one database:
+its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
+extraction, scaled to sign-off's corners. `make signoff` has not yet been run from an empty `build/` with
+this flow.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
-`chip-route`, `chip-final`, `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
+`chip-route`, `chip-final` (through the two ECO rounds `6_3_eco` and `6_4_eco`), `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
 their routed databases, into `build/handoff/`), `handoff-eco` (the same for the late change's database),
 `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
