@@ -66,7 +66,7 @@ utilisation: $(UTIL_EDI_ODB) $(UTIL_CHIP_ODB)
 # both levels from the sources to GDS, sign-off at each, and the project's own checks
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) EDI_THREADS=$(EDI_THREADS) scripts/signoff_all.sh
 
 # four-state reset check in Icarus: no output unknown after rst_n
 .PHONY: reset-x

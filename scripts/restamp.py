@@ -31,5 +31,8 @@ for name in files:
         record[name] = [digest, os.stat(name).st_mtime]
 
 os.makedirs(os.path.dirname(record_path) or ".", exist_ok=True)
-with open(record_path, "w") as handle:
+# written whole and then renamed, since make runs side by side in scripts/signoff_all.sh read it too
+partial = "%s.%d" % (record_path, os.getpid())
+with open(partial, "w") as handle:
     json.dump(record, handle)
+os.replace(partial, record_path)

@@ -110,7 +110,10 @@ clock-insertion`), the shift simulation through the eight chains (`make scan-shi
 reset check (`make reset-x`) and flat utilisation (`make utilisation`). It then builds the late change
 on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
 runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`).
-It takes a few hours and fails if any step fails. The chip's flow no longer names cells of one database:
+Branches that share no file run side by side (the partition's sign-off beside the chip's stages; the
+chip's GDS and sign-off beside the late change), each logged under `build/signoff_all/`. Pin the thread
+count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
+takes a few hours and fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
 extraction, scaled to sign-off's corners. `make signoff` has not yet been run from an empty `build/` with
 this flow.
