@@ -110,20 +110,22 @@ $(CHIP_DIR)/reports/vout_slack_%_fast.txt: $(CHIP_DIR)/%.odb $(call CHIP_ECO_SPE
 	CHIP_SPEF=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$*_fast.spef) CHIP_STAGE=$* CHIP_CORNER=fast CHIP_WINDOW_NO_STOP=1 \
 	  $(CHIP_STAGE) $(CHIP_FLOW)/vout_window.tcl > $(CHIP_DIR)/logs/vout_slack_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/vout_slack_$*.log; exit 1; }
 
-# round 1 from the routed stage, round 2 from round 1
-CHIP_ECO_FROM_6_3 = 6_route
-CHIP_ECO_FROM_6_4 = 6_3_eco
-.SECONDEXPANSION:
-$(CHIP_DIR)/6_%_1_eco.odb: $(CHIP_DIR)/$$(CHIP_ECO_FROM_6_$$*).odb $(CHIP_DIR)/reports/vout_slack_$$(CHIP_ECO_FROM_6_$$*)_fast.txt \
-  $$(call CHIP_ECO_SPEF,$$(CHIP_ECO_FROM_6_$$*)) $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
-	$(call CHIP_ECO_ENV,$(CHIP_ECO_FROM_6_$*)) CHIP_ECO_IN=$(CHIP_ECO_FROM_6_$*) CHIP_ECO_OUT=6_$*_1_eco \
-	  CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_$(CHIP_ECO_FROM_6_$*)_fast.txt \
-	  $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_$*_1_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$*_1_eco.log; exit 1; }
+# Round 1 from the routed stage, round 2 from round 1. The rules are written out for each round, because
+# make uses a pattern rule only once in a chain of intermediate files and would find no rule for round 2.
+define CHIP_ECO_ROUND
+$(CHIP_DIR)/6_$(1)_1_eco.odb: $(CHIP_DIR)/$(2).odb $(CHIP_DIR)/reports/vout_slack_$(2)_fast.txt \
+  $(call CHIP_ECO_SPEF,$(2)) $(CHIP_FLOW)/eco.tcl $(CHIP_TIMED)
+	$(call CHIP_ECO_ENV,$(2)) CHIP_ECO_IN=$(2) CHIP_ECO_OUT=6_$(1)_1_eco \
+	  CHIP_VOUT_SLACK=$(CHIP_DIR)/reports/vout_slack_$(2)_fast.txt \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_$(1)_1_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$(1)_1_eco.log; exit 1; }
 
-# Each round's antennas, in a session of its own, with a diode beside each gate that breaks the rule
-$(CHIP_DIR)/6_%_eco.odb: $(CHIP_DIR)/6_%_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
-	CHIP_ANTENNA_IN=6_$*_1_eco CHIP_ANTENNA_OUT=6_$*_eco CHIP_ANTENNA_GUIDES=6_$*_1_eco \
-	  $(CHIP_STAGE) $(CHIP_FLOW)/antenna_diodes.tcl > $(CHIP_DIR)/logs/6_$*_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$*_antenna.log; exit 1; }
+# its antennas, in a session of its own, with a diode beside each gate that breaks the rule
+$(CHIP_DIR)/6_$(1)_eco.odb: $(CHIP_DIR)/6_$(1)_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
+	CHIP_ANTENNA_IN=6_$(1)_1_eco CHIP_ANTENNA_OUT=6_$(1)_eco CHIP_ANTENNA_GUIDES=6_$(1)_1_eco \
+	  $(CHIP_STAGE) $(CHIP_FLOW)/antenna_diodes.tcl > $(CHIP_DIR)/logs/6_$(1)_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$(1)_antenna.log; exit 1; }
+endef
+$(eval $(call CHIP_ECO_ROUND,3,6_route))
+$(eval $(call CHIP_ECO_ROUND,4,6_3_eco))
 
 # Final views, then the GDS with the partition's, the seal ring and fill
 $(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_4_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
