@@ -45,7 +45,15 @@ foreach netlist $netlists {
 # ones less, which cost 0.13 ns of setup slack on one chip path against the chip's sign-off.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set libraries [list $platform/sg13g2_stdcell_$cell_view.lib $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib]
+# FLAT_CELLS=kit reads the kit's revision instead, to see what the margins rest on.
+set cells $platform
+if {[info exists ::env(FLAT_CELLS)] && $::env(FLAT_CELLS) ne "platform"} {
+  if {$::env(FLAT_CELLS) ne "kit"} {
+    fail "FLAT_CELLS is platform or kit, not $::env(FLAT_CELLS)"
+  }
+  set cells $kit/sg13g2_stdcell/lib
+}
+set libraries [list $cells/sg13g2_stdcell_$cell_view.lib $kit/sg13g2_io/lib/sg13g2_io_$pad_view.lib]
 foreach memory [lsort -unique $memories] {
   lappend libraries $kit/sg13g2_sram/lib/${memory}_$memory_view.lib
 }
