@@ -16,6 +16,11 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2
     $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef build/dei_edi/dei_edi.lef \
   --reference-dir "$chip_dir" --map-files $platform/sg13g2.map
 
+# Only the listed LEFs are read. The DEF's folder holds the flow's copy of the partition's abstract, which
+# KLayout would read a second time by default and then stop on a duplicate macro.
+sed -i 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' "$work/klayout.lyt"
+grep -q '<read-lef-with-def>false</read-lef-with-def>' "$work/klayout.lyt" || { echo "klayout.lyt still reads the LEFs beside the DEF"; exit 1; }
+
 # seal ring over the whole die, whose size the DEF gives
 read die_width die_height < <(awk '/^DIEAREA/ {dbu = 1000; printf "%.3f %.3f\n", ($7 - $3) / dbu, ($8 - $4) / dbu; exit}' "$chip_dir/6_final.def")
 test -n "$die_height" || { echo "no DIEAREA in $chip_dir/6_final.def"; exit 1; }
