@@ -55,3 +55,9 @@ reason = "the chains are stitched after global placement; the RTL declares the s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has one clock and no reset bypass, so test mode changes nothing inside it; the port keeps the boundary the same as the chip's other test-mode units"
+
+# the partition alone at its ports, for what the chip's pins hide (out_tail reads only as == 2 there)
+[[extra_bench]]
+top = "dei_edi_tb"
+files = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v", "tests/dei_edi_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +consist=5", "+seed=3 +consist=1"]
