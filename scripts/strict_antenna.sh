@@ -9,6 +9,9 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "STRICT_ANTENNA ERROR no GDS: $gds"; exit 1; }
 [ -f "$deck_dir/antenna.drc" ] || { echo "STRICT_ANTENNA ERROR no kit deck: $deck_dir/antenna.drc"; exit 1; }
 mkdir -p "$out"
+# The deck writes its report relative to the GDS's folder, so both paths go in whole.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/summary.txt"
 # The run-time copy of the deck lies in the build folder, outside the repository.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
