@@ -257,9 +257,11 @@ the test or assertion was kept.
        registers in the clock tree stage), and ``eco.tcl`` is one scripted round, run twice, that finds
        its work in its own reports. It reads the flow's extraction with sign-off's corner scaling, which
        the rounds had lacked: the unscaled extraction read up to 0.67 ns more setup slack than sign-off.
-     - run records "The flow's extraction against sign-off's" and "The chip rebuilt on the 48% outline";
-       a clean ``make signoff`` has not been run
-     - partly open (clean run)
+     - run records "The flow's extraction against sign-off's", "The chip rebuilt on the 48% outline" and
+       "Sign-off from a clean checkout": the clean ``make signoff`` rebuilt both levels with no stage
+       run by hand, and sign-off passed every check but the chip's record of its figures (9,864 excepted
+       endpoints against 9,868)
+     - partly open (record)
    * - S2
      - Eighteen 800 um windows held under 25% of metal and fill, the worst over the partition (Metal2
        12.9%), since the partition's GDS had no fill and the kit's grid of squares missed its gaps.
@@ -310,10 +312,12 @@ the test or assertion was kept.
    * - S8
      - Mutants survived at both levels.
      - medium
-     - Two partition survivors now have tests (held output pair, a wider line); seven change nothing
-       at the ports under the specification's clocks and resets.
-     - run record "Mutant survivors after the ECO rounds"
-     - pass (28 of 30 at the partition), seven listed
+     - Two partition survivors now have tests (held output pair, a wider line), and a bench of the
+       partition at its own ports catches a third (``out_tail[0]``, which the chip reads only as
+       ``== 2``). Six change nothing at the ports under the specification's clocks and resets.
+     - run records "Mutant survivors after the ECO rounds" and "Partition bench, the kit's cell views
+       and the stricter antenna deck on the 3,490 um layout"
+     - pass (29 of 30 at the partition), six listed
    * - S9
      - This table and the run list still read "planned" for runs that had been made.
      - low

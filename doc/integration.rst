@@ -10,8 +10,9 @@ take the chip over. The pins and their places are listed in the pinout document,
 seen at the pins and registers is specified in the interface document, which these notes do not repeat.
 
 The chip and its late change are signed off on the 3,490 um layout (below), and the partition at commit
-dbb5404. A clean rebuild of both levels from an empty build folder has not been run with the present
-flow, and release 1.0 has not been made; the open items are listed at the end.
+dbb5404. A clean rebuild of both levels from an empty build folder (run record "Sign-off from a clean
+checkout", commit 661c942) rebuilt the partition exactly and passed every check at the chip except
+sign-off's record of its figures, and release 1.0 has not been made; the open items are listed at the end.
 
 
 Supplies
@@ -281,13 +282,15 @@ Known limits and unchecked items
      - figure
      - reason
    * - standard-cell Liberty revision
-     - not run on the 3,490 um layout
-     - both levels are built and signed off on the flow platform's revision 0.1.3; on the first layout
-       the kit's revision 0.1.4 read -0.050 ns setup there, where 0.1.3 read +0.081 ns
+     - -0.019 ns hold in scan shift at the fast corner (two ``u_vout_format`` registers)
+     - both levels are built and signed off on the flow platform's revision 0.1.3; flat timing on the
+       kit's revision 0.1.4 misses there on the 3,490 um layout and keeps +0.210 ns setup and +0.040 ns
+       hold in functional mode
    * - antenna rule at the partition's inputs and the output pads
      - 30 gates at ratios of 200 to 219 (limit 200), none over 220
      - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's
-       deck made stricter, run for 189 minutes on the first layout's GDS; not run on the 3,490 um one
+       deck made stricter, run for 189 minutes on the first layout's GDS; its run on the 3,490 um one
+       could not save its report, so that layout is unchecked by it
    * - the kit's extra DRC rules
      - not run
      - they take over an hour on this die and are left out of sign-off at this size

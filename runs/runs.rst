@@ -340,3 +340,27 @@ hold after an ECO is sign-off's on its extraction.
      - 0 (Pad.fR noted)
      - 0 of 14,794 frozen cells moved, 530 added
      - 47.9% flat
+   * - :doc:`21_clean_make_signoff`
+     - dei_edi, almere_dei, almere_dei_eco
+     - 661c942
+     - clean ``make signoff`` to GDS at both levels and the late change; partition SIGNOFF PASS, chip
+       SIGNOFF FAIL on ``record`` only (30 checks passed), ECO SIGNOFF FAIL on ``record`` only (31 checks passed)
+     - +0.701 (partition), +0.265 (chip output), +0.529 (chip registers)
+     - 0
+     - +0.065 (partition), +0.168 (slow), +0.064 (fast), +0.050 (shift fast)
+     - 0
+     - 0 (Pad.fR noted)
+     - 0 of 14,770 frozen cells moved, 530 added
+     - 47.8% flat
+   * - :doc:`22_partition_bench_kit_views`
+     - dei_edi, almere_dei
+     - b7b3da0
+     - partition bench (mutants 29 of 30); flat timing on the kit's Liberty 0.1.4; stricter antenna deck
+       did not save its report
+     - +0.210 (flat, kit cells)
+     - 0
+     - -0.019 (shift fast, kit cells)
+     - not run
+     - not run
+     - as 19
+     - as 19

@@ -1,34 +1,34 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,295433
+almere_dei,cell_area_um2,295109
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9868
+almere_dei,excepted_endpoints,9864
 almere_dei,exceptions,35
-almere_dei,hold_slack_ns,0.053546
+almere_dei,hold_slack_ns,0.05043
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,38.2111
-almere_dei,setup_slack_ns,0.276065
+almere_dei,power_mw,38.1626
+almere_dei,setup_slack_ns,0.265292
 almere_dei,synth_cells,8677
-almere_dei,timed_endpoints,14635
-almere_dei,wire_length_um,1.36174e+06
+almere_dei,timed_endpoints,14633
+almere_dei,wire_length_um,1.36316e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,301960
+almere_dei_eco,cell_area_um2,301635
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
-almere_dei_eco,excepted_endpoints,9982
+almere_dei_eco,excepted_endpoints,9978
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.059464
+almere_dei_eco,hold_slack_ns,0.062
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,38.2698
-almere_dei_eco,setup_slack_ns,0.276039
+almere_dei_eco,power_mw,38.2169
+almere_dei_eco,setup_slack_ns,0.265265
 almere_dei_eco,synth_cells,8892
-almere_dei_eco,timed_endpoints,14799
-almere_dei_eco,wire_length_um,1.41226e+06
+almere_dei_eco,timed_endpoints,14797
+almere_dei_eco,wire_length_um,1.41367e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,590480
 dei_edi,core_area_um2,2.06708e+06

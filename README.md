@@ -9,7 +9,8 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip on its 3,490 um die, from the database of commit 3951945 (`make picture`,
+The picture is the routed chip on its 3,490 um die, from the database that the clean `make signoff` of
+commit 661c942 built (`make picture`,
 signal wiring shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in
 the east channel, the output buffer SRAMs along the north edge.
 
@@ -17,63 +18,63 @@ the east channel, the output buffer SRAMs along the north edge.
 
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
 database that signed off at dbb5404). On the right, the late change's area beside the history controller
-(`make picture-eco`, on the 3,490 um chip), with the new cells, their taps on frozen nets and clock
+(`make picture-eco`, from the same run), with the new cells, their taps on frozen nets and clock
 buffers in green among the frozen cells.
 
 ## Status
 
-The chip was laid out again on the outline goal's 3,490 um die, with the hand ECO rounds of the first
-layout folded into the stages where their causes lie and one scripted ECO stage that finds its work in
-its own reports (`runs/19_chip_rebuild.rst`). That stage reads the flow's extraction with sign-off's
-corner scaling, which the old rounds lacked: unscaled, it read up to 0.67 ns more setup slack than
-sign-off on the same database (`runs/18_extraction_correlation.rst`).
+`make signoff` was run from a clean checkout with an empty `build/` (`runs/21_clean_make_signoff.rst`).
+It stopped twice on faults of the make rules, which were fixed (a pattern rule that make would not use
+twice in one chain, and a LEF that KLayout read twice in the chip GDS). It was then started again in the
+same build folder and finished every step without a stage run by hand, with the chip's ECO rounds taken
+from the stage's own reports.
 
-The chip `almere_dei` on that layout is **signed off**: `signoff run signoff/almere_dei.toml --record`
-on its GDS with both levels' metal fill gave SIGNOFF PASS with 30 checks (commit 78073f7, flow of
-3951945). Its die is 3,490 um square (the outline goal's limit), flat utilisation on the routed levels is
-47.8% against 48%, and flat core_clk insertion is 2.882 ns with 0.416 ns of skew, within the plan's
-3.0 ns. Flat timing over both levels passes in both modes at both corners on each level's sign-off
-parasitics. MISO's falling-edge shift register is listed as clocked apart for pin timing
-(`[[timing.offset]]`): in scan shift its clock arrives 1.506 ns after the mean of the port registers,
-against 1.5 ns.
+The partition `dei_edi` gave SIGNOFF PASS with 28 checks and came out exactly as the layout that signed
+off at dbb5404. The chip `almere_dei` passed 30 of sign-off's 31 checks and failed `record`: the count of
+endpoints under exceptions read 9,864 against the 9,868 recorded from the earlier layout, whose stages
+were run one at a time, and that count is held exactly. Every other figure lay within its band. The
+chip's figures were recorded again from this build, but no full sign-off run has yet compared against
+them, so the chip is **not signed off** by this run; the layout of 78073f7, whose stages were run by
+hand, gave SIGNOFF PASS. The project's checks all pass on the new build: flat timing in both modes at
+both corners, core_clk insertion 2.945 ns with 0.478 ns of skew (within the plan's 3.0 ns), the scan
+shift on all eight chains, the four-state reset check and flat utilisation of 47.8% against 48%, on a
+3,490 um die (the outline goal's limit).
 
-The late change (scene-cut clear of the motion history, CUT_THRESHOLD at 0x08) went into this chip's
-routed database as an ECO, with no frozen standard cell moved, resized or removed (`make eco-moved`: 530
-cells added to 14,794). `signoff run signoff/almere_dei_eco.toml --record`
-gave SIGNOFF PASS with 31 checks (commit 78073f7, `runs/20_late_change_rebuilt_chip.rst`), its `[frozen]`
-check among them. Its new clock gates hang on the tree branch whose arrival suits them, so the project's
-flat clock check passes as well: insertion 2.921 ns and skew 0.441 ns. Flat timing, the scan shift (the
-same eight chains) and utilisation (47.9%) pass on it too.
+The late change was built again on that chip's routed database by the same run, with no frozen
+standard cell moved, resized or removed (`make eco-moved`: 530 cells added to 14,770). Its sign-off passed
+31 checks, `frozen` among them, and failed `record` in the same way (9,978 endpoints under exceptions
+against 9,982). `make eco-checks` passed: flat timing, core_clk insertion 2.958 ns with 0.470 ns of skew,
+the scan shift, the reset check on the patched RTL and utilisation of 47.9%. The late change of 78073f7
+gave SIGNOFF PASS.
 
-The partition `dei_edi`, with its own metal fill, signed off at commit dbb5404 and is unchanged
-(`runs/14_metal_fill.rst`). The first layout on the 3,400 um die signed off at 0d74b22 (chip) and
-56ccfbb (late change); the figures below are the new layout's.
+MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
+scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
+layout of 78073f7.
 
-Still open, each in `signoff/pending`: a clean `make signoff` from an empty `build/`, which has not been
-run with the new chip flow (its stages were run one at a time for this layout, and its placement came
-from `place.tcl` before the macro-output step read its report from a file), and with it release 1.0.
+Still open, each in `signoff/pending`: a `make signoff` with SIGNOFF PASS at every level, and with it
+release 1.0.
 
-The RTL was frozen at commit 37f693e. The figures below come from the runs named in `runs/` and were
-brought up to date at the commit that adds this text; the layout comes from the flow of commit 3951945.
+The RTL was frozen at commit 37f693e. The chip's and the late change's figures below come from the clean
+`make signoff` of commit 661c942, the partition's from its own sign-off in that run.
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.276 ns (output window's late end), +0.600 ns between registers; flat +0.276 ns | chip +0.276 ns (output), +0.600 ns between registers; flat +0.276 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.175 ns (slow) and +0.064 ns (fast), shift +0.054 ns; flat +0.175 / +0.064 ns, shift +0.054 ns | chip +0.175 ns (slow) and +0.064 ns (fast), shift +0.059 ns; flat +0.175 / +0.064 ns, shift +0.059 ns | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.265 ns (output window's late end), +0.529 ns between registers; flat +0.265 ns | chip +0.265 ns (output); flat +0.265 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.168 ns (slow) and +0.064 ns (fast), shift +0.050 ns; flat +0.168 / +0.064 ns, shift +0.050 ns | chip +0.168 ns (slow) and +0.076 ns (fast), shift +0.062 ns; flat +0.168 / +0.065 ns, shift +0.062 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
 | cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 530 cells added in layout | synthesis, `make eco-moved` |
-| moved cells (late change) | at most 3% | | 0 of 14,794 | `make eco-moved` |
+| moved cells (late change) | at most 3% | | 0 of 14,770 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
 | utilisation | 48% | 47.8% flat on the routed levels | 47.9% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.882 ns / 0.416 ns over 6,751 flops of both levels, slow corner | 2.921 ns / 0.441 ns | `make clock-insertion`, flat |
+| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.945 ns / 0.478 ns over 6,751 flops of both levels, slow corner | 2.958 ns / 0.470 ns | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
-| output window | 1.0 to 6.5 ns after vout_clk | 3.00 to 5.82 ns at slow, 1.15 to 2.51 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.20% (VDD) and 0.18% (VSS) from the supply pads | 0.20% and 0.18% | sign-off `ir` |
-| power, typical, workload | | 38.2 mW (chip level; the partition adds 13.7 mW) | 38.3 mW | sign-off `power` |
+| output window | 1.0 to 6.5 ns after vout_clk | 3.00 to 5.84 ns at slow, 1.15 to 2.52 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
+| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.20% from the supply pads | 0.20% | sign-off `ir` |
+| power, typical, workload | | 38.2 mW (chip level; the partition adds 13.7 mW) | 38.2 mW | sign-off `power` |
 | scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | the same chains pass; the 40 new registers are on no chain | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) on the layout of 78073f7 | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
 Also open: a line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an
@@ -81,13 +82,17 @@ assertion of the frozen history controller ("history word done while the sequenc
 fields matched the model with assertions off (`runs/13_mutants.rst`). Sign-off does not check antennas
 on nets across the partition's edge or into the output pads. The kit's antenna deck made stricter, run on
 the first layout's GDS, found 30 gates at ratios from 200 to 219 against the limit of 200, none with a
-diode (`runs/17_strict_antenna.rst`); it was not run on the 3,490 um layout. Both levels are built and
-signed off on the flow platform's standard-cell Liberty (revision 0.1.3); on the first layout the kit's
-revision 0.1.4 read 50 ps short on `OB0 A_ADDR[5]`, and it was not read on the new one.
+diode (`runs/17_strict_antenna.rst`). Its run on the 3,490 um layout could not save its report after 197
+minutes, so that layout is unchecked by it (`runs/22_partition_bench_kit_views.rst`). Both levels are
+built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3). Timed flat on the
+kit's revision 0.1.4, the 3,490 um layout of 78073f7 misses hold by 19 ps at two `u_vout_format` registers in scan
+shift at the fast corner, and keeps its margins in functional mode (+0.210 ns setup, +0.040 ns hold).
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
-30 at the chip and 28 of 30 at the partition (bar 26), 20 and 18 of 20 in control logic (bar 14). On the
-patched RTL it catches 27 of 30 and 19 of 20.
+30 at the chip (bar 26) and 20 of 20 in control logic (bar 14). At the partition, a bench of `dei_edi` at
+its own ports (`tests/dei_edi_tb.sv`, an extra bench of its configuration) brings the catch to 29 of 30,
+with 18 of 20 in control logic; sign-off's netlist simulation does not run that extra bench. On the
+patched RTL the chip's bench catches 27 of 30 and 19 of 20.
 
 ## Using it
 
@@ -115,8 +120,8 @@ chip's GDS and sign-off beside the late change), each logged under `build/signof
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
 takes a few hours and fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
-extraction, scaled to sign-off's corners. `make signoff` has not yet been run from an empty `build/` with
-this flow.
+extraction, scaled to sign-off's corners. Its last run from an empty `build/` is recorded in
+`runs/21_clean_make_signoff.rst`.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
