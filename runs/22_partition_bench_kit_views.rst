@@ -24,7 +24,8 @@ On a copy of ``rtl/edi`` with ``out_tail`` written as ``{centre_tail[1], 1'b0}``
 
    BENCH FAIL field 0 line 4 (tail 1, F 0, W 48) x 0: out_tail 0, expected 1
 
-``signoff run signoff/dei_edi.toml --only lock,design,bench,coverage,mutants -j 4`` (commit b7b3da0):
+``signoff run signoff/dei_edi.toml --only lock,design,bench,coverage,mutants -j 4``, on the bench and
+configuration that commit b7b3da0 holds:
 
 .. list-table::
    :header-rows: 1
