@@ -107,7 +107,9 @@ The record check holds counts of exceptions and of the endpoints that they cover
 ``runs/signoff.csv`` held the figures of the layout whose stages were run one at a time (runs of
 78073f7). This build is not the same layout: placement now adds two SRAM output buffers
 (:doc:`19_chip_rebuild`), and the chip ends with 24 fewer standard cells, two fewer timed endpoints and
-four fewer excepted ones. Which four endpoints left the exceptions was not traced. Every other figure
+four fewer excepted ones. Sign-off's exception audit places the four in scan shift: the ``set_max_delay`` and ``set_false_path
+-hold`` on ``rst_n`` (``constraints/almere_dei_shift.sdc``) cover 2,325 endpoints each where they
+covered 2,327. Which two endpoints rst_n no longer reaches was not traced. Every other figure
 lies within its band. The chip's figures were then written from this build with ``signoff run
 signoff/almere_dei.toml --only bench,size,placement,routing,power,slack,exceptions,constrained,sdc
 --record`` (SIGNOFF PARTIAL, 9 checks passed). A full sign-off run against them has not been made.
