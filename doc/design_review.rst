@@ -257,11 +257,12 @@ the test or assertion was kept.
        registers in the clock tree stage), and ``eco.tcl`` is one scripted round, run twice, that finds
        its work in its own reports. It reads the flow's extraction with sign-off's corner scaling, which
        the rounds had lacked: the unscaled extraction read up to 0.67 ns more setup slack than sign-off.
-     - run records "The flow's extraction against sign-off's", "The chip rebuilt on the 48% outline" and
-       "Sign-off from a clean checkout": the clean ``make signoff`` rebuilt both levels with no stage
-       run by hand, and sign-off passed every check but the chip's record of its figures (9,864 excepted
-       endpoints against 9,868)
-     - partly open (record)
+     - run records "The flow's extraction against sign-off's", "The chip rebuilt on the 48% outline",
+       "Sign-off from a clean checkout" and "Second clean make signoff, and release 1.0": one clean
+       ``make signoff`` of e6b38a6 rebuilt both levels and the late change with no stage run by hand,
+       and gave SIGNOFF PASS at all three, with the project's checks passing; its layouts equal the first
+       clean run's, and ``signoff run --release`` passed at each level
+     - pass
    * - S2
      - Eighteen 800 um windows held under 25% of metal and fill, the worst over the partition (Metal2
        12.9%), since the partition's GDS had no fill and the kit's grid of squares missed its gaps.
@@ -293,16 +294,21 @@ the test or assertion was kept.
      - The tree stage now places the far registers' buffers, the dummy loads and the SCLK inverter
        before the latency balance, which counts them; the trunk's points scale with the core. Double
        width and spacing on the trunk was tried and left out (the ECO stage's router broke seven
-       trunk nets). Insertion 2.882 ns, skew 0.416 ns on the rebuilt chip.
+       trunk nets). Insertion 2.882 ns, skew 0.416 ns on the rebuilt chip, and 2.945 ns, 0.478 ns on
+       the layout that the clean ``make signoff`` builds and that was released.
      - ``make clock-insertion`` (run record "The chip rebuilt on the 48% outline")
      - pass
    * - S6
      - The partition's abstract and the output pads carry no antenna values, so nets across the
        partition's edge and into pads are not checked by ``check_antennas`` or sign-off.
      - medium
-     - The kit's antenna deck in its stricter form on the chip's GDS.
-     - the stricter deck (runs/17): 30 gates between 200 and 219, none over 220, none with a diode
-     - open (30 gates over 200)
+     - A diode beside each partition input and each gate that a partition output drives, placed by
+       query before global routing; the kit's antenna deck in its stricter form on the chip's GDS
+       (``make strict-antenna``).
+     - the stricter deck on the first layout (runs/17): 30 gates between 200 and 219; on the released
+       layout (run record "Second clean make signoff, and release 1.0"): 18 gates, all in the
+       partition's cell, up to 218.7, none over 220, none with a diode
+     - pass at the 220 that sign-off's notes for the kit allow; 18 gates over 200 listed
    * - S7
      - The open items listed a miss (locked cell counts) that is a ceiling at twice the estimates.
      - low

@@ -9,10 +9,10 @@ forwarded ``vout_clk``. A host sets it up over SPI. These notes are for the boar
 take the chip over. The pins and their places are listed in the pinout document, and every behaviour
 seen at the pins and registers is specified in the interface document, which these notes do not repeat.
 
-The chip and its late change are signed off on the 3,490 um layout (below), and the partition at commit
-dbb5404. A clean rebuild of both levels from an empty build folder (run record "Sign-off from a clean
-checkout", commit 661c942) rebuilt the partition exactly and passed every check at the chip except
-sign-off's record of its figures, and release 1.0 has not been made; the open items are listed at the end.
+The partition, the chip and its late change are signed off and released (release 1.0) on the 3,490 um
+layout below: one clean ``make signoff`` of commit e6b38a6 from an empty build folder gave SIGNOFF PASS
+at every level, and ``signoff run --release`` passed at each (run record "Second clean make signoff, and
+release 1.0"). The weaknesses that remain are listed at the end.
 
 
 Supplies
@@ -287,10 +287,10 @@ Known limits and unchecked items
        kit's revision 0.1.4 misses there on the 3,490 um layout and keeps +0.210 ns setup and +0.040 ns
        hold in functional mode
    * - antenna rule at the partition's inputs and the output pads
-     - 30 gates at ratios of 200 to 219 (limit 200), none over 220
+     - 18 gates at ratios of 200 to 218.7 (limit 200), all in the partition's cell, none over 220
      - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's
-       deck made stricter, run for 189 minutes on the first layout's GDS; its run on the 3,490 um one
-       could not save its report, so that layout is unchecked by it
+       deck made stricter, run for 177 minutes on the released chip GDS; whether the gates' nets cross
+       the partition's edge was not traced
    * - the kit's extra DRC rules
      - not run
      - they take over an hour on this die and are left out of sign-off at this size
@@ -300,10 +300,6 @@ Known limits and unchecked items
    * - SRAM contents
      - not checked
      - the kit's SRAMs are black boxes to DRC and LVS
-   * - rebuild
-     - not run from an empty build folder
-     - the chip's stages were run one at a time for this layout, and its placement came from the
-       placement stage before its macro-output step read its report from a file
    * - test patterns
      - none
      - the chains are checked by shift simulation only
@@ -319,9 +315,11 @@ mean motion exceeds 8 at 1080i, write 32,400 (the specification, Late change, gi
 outcomes where the compare meets a reset or a register write).
 
 It went into the routed database of the 3,490 um chip as an ECO (run record "The late change on the
-rebuilt chip"). Die, pads, macros, the partition and every frozen standard cell are where they were
-(0 of 14,794 moved, resized or removed). 530 cells were added: the new logic, 97 taps that buffer the new
-loads on frozen nets, five clock buffers, repair and hold buffers and five antenna diodes.
+rebuilt chip", and again by the clean ``make signoff`` of the released layout). Die, pads, macros, the
+partition and every frozen standard cell are where they were (0 of 14,770 moved, resized or removed on
+the released layout). 530 cells were added: the new logic, taps that buffer the new loads on frozen
+nets, clock buffers, repair and hold buffers and antenna diodes. The table gives the released layout's
+figures (run record "Second clean make signoff, and release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -330,23 +328,23 @@ loads on frozen nets, five clock buffers, repair and hold buffers and five anten
      - frozen chip
      - late change
    * - verdict
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks, and at its release
+     - SIGNOFF PASS, 32 checks, and at its release
    * - setup slack, func, slow
-     - +0.276 ns
-     - +0.276 ns
-   * - hold slack, func, slow / fast
-     - +0.175 / +0.064 ns
-     - +0.175 / +0.064 ns
+     - +0.265 ns
+     - +0.265 ns
+   * - hold slack, func, slow / fast; shift, fast
+     - +0.168 / +0.064 ns; +0.050 ns
+     - +0.168 / +0.076 ns; +0.062 ns
    * - core_clk insertion and skew, flat
-     - 2.882 / 0.416 ns
-     - 2.921 / 0.441 ns
+     - 2.945 / 0.478 ns
+     - 2.958 / 0.470 ns
    * - static IR drop
-     - 0.20% on VDD, 0.18% on VSS
-     - 0.20% on VDD, 0.18% on VSS
+     - 0.20%
+     - 0.20%
    * - power, typical, workload
      - 38.2 mW
-     - 38.3 mW
+     - 38.2 mW
    * - scan chains
      - 8 chains of 956 to 967 flops
      - the same chains; the 40 new registers are on no chain
@@ -359,4 +357,5 @@ since the chains are part of the frozen layout. Test patterns for the chip there
 new logic, and a tester sees it only through the register at 0x08 and the history clear flag in STATUS.
 
 Their two clock gates hang on a branch of the history registers' tree whose arrival lies about 0.3 ns
-before the leaves', so the new registers are clocked with the frozen flops (flat skew 0.441 ns).
+before the leaves', so the new registers are clocked with the frozen flops (flat skew 0.470 ns on the
+released layout).

@@ -1128,8 +1128,12 @@ workload's line time is given under Throughput. At that commit the mutant check 
 and 28 of 30 and 18 of 20 at the partition, where the held output pair and a wider line were added to
 the bench for two survivors. A twelfth run, clock_stop, was added later.
 
-Since then both levels have been routed to GDS. The partition passes its own sign-off in both modes at
-every corner, now with its own metal fill. The chip, after six ECO rounds on its routed database, passed
-every check of its sign-off but DRC density, which the partition's fill addresses. The README and the
-list of open items give the current figures. The run records in ``runs/`` hold the figures of each stage, and the
+Since then both levels have been routed to GDS. One clean ``make signoff`` of commit e6b38a6, from an
+empty build folder, gave SIGNOFF PASS at the partition, the chip and the late change, and
+``signoff run --release`` passed at each level (release 1.0, run record "Second clean make signoff, and
+release 1.0"). The released chip is 3,490 um square with 47.8% flat utilisation, meets 87.5 MHz with
++0.265 ns of setup slack and +0.050 ns of hold slack at the worst corner and mode, and uses 38.2 mW at
+the chip level and 13.7 mW in the partition on the bench's workload (typical corner). Its mutant checks
+catch 27 of 30 at the chip and 28 of 30 at the partition as a release counts them. The README gives the
+current figures. The run records in ``runs/`` hold the figures of each stage, and the
 four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.

@@ -7,6 +7,10 @@ is the worse of the slow and fast corners. Utilisation is the level's own (cells
 Overflow is the global router's total. DRC counts are sign-off's, on each level's GDS with its fill, and
 hold after an ECO is sign-off's on its extraction.
 
+The released layout (release 1.0) is the one that a clean ``make signoff`` builds: runs 21 and 23 built it
+twice from an empty build folder, with the same result, and run 23 signed it off and released it at every
+level.
+
 .. list-table::
    :header-rows: 1
 
@@ -364,3 +368,16 @@ hold after an ECO is sign-off's on its extraction.
      - not run
      - as 19
      - as 19
+   * - :doc:`23_release`
+     - dei_edi, almere_dei, almere_dei_eco
+     - e6b38a6
+     - one clean ``make signoff`` from an empty ``build/``: SIGNOFF PASS at all three levels, the same
+       layouts as 21; ``signoff run --release`` SIGNOFF PASS at each level; stricter antenna deck 18 gates
+       up to 218.7
+     - +0.701 (partition), +0.265 (chip output)
+     - 0
+     - +0.065 (partition), +0.168 (slow), +0.064 (fast), +0.050 (shift fast)
+     - 0
+     - 0 (Pad.fR noted)
+     - 0 of 14,770 frozen cells moved, 530 added
+     - 47.8% flat

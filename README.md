@@ -9,53 +9,52 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip on its 3,490 um die, from the database that the clean `make signoff` of
-commit 661c942 built (`make picture`,
+The picture is the routed chip on its 3,490 um die, the released layout, from the database that the
+clean `make signoff` of commit 661c942 built and that of e6b38a6 built again byte for byte (`make picture`,
 signal wiring shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in
 the east channel, the output buffer SRAMs along the north edge.
 
 ![routed partition](doc/layout_edi.png) ![late change](doc/layout_eco.png)
 
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
-database that signed off at dbb5404). On the right, the late change's area beside the history controller
+database that signed off at dbb5404; both clean runs built a partition with the same figures, the second
+byte for byte the same as the first). On the right, the late change's area beside the history controller
 (`make picture-eco`, from the same run), with the new cells, their taps on frozen nets and clock
 buffers in green among the frozen cells.
 
 ## Status
 
-`make signoff` was run from a clean checkout with an empty `build/` (`runs/21_clean_make_signoff.rst`).
-It stopped twice on faults of the make rules, which were fixed (a pattern rule that make would not use
-twice in one chain, and a LEF that KLayout read twice in the chip GDS). It was then started again in the
-same build folder and finished every step without a stage run by hand, with the chip's ECO rounds taken
-from the stage's own reports.
+**Both levels and the late change are signed off and released (release 1.0, tag `v1.0`).**
+`make signoff THREADS=8 EDI_THREADS=8` was run from a clean checkout of commit e6b38a6 with an empty
+`build/`, in one invocation with no stage run by hand (`runs/23_release.rst`). It gave SIGNOFF PASS at
+the partition `dei_edi` (29 checks), the chip `almere_dei` (31 checks) and the late change
+`almere_dei_eco` (32 checks, `frozen` among them), and every project check passed. Its layouts are the
+same, object for object, as those of the first clean run (`runs/21_clean_make_signoff.rst`, commit
+661c942): the routed databases are byte-identical, and KLayout's `strmcmp` finds no difference in the
+GDS files. `signoff run --release` gave SIGNOFF PASS at all three levels on that layout, run in the
+first clean run's build folder while the second rebuilt it.
 
-The partition `dei_edi` gave SIGNOFF PASS with 28 checks and came out exactly as the layout that signed
-off at dbb5404. The chip `almere_dei` passed 30 of sign-off's 31 checks and failed `record`: the count of
-endpoints under exceptions read 9,864 against the 9,868 recorded from the earlier layout, whose stages
-were run one at a time, and that count is held exactly. Every other figure lay within its band. The
-chip's figures were recorded again from this build, but no full sign-off run has yet compared against
-them, so the chip is **not signed off** by this run; the layout of 78073f7, whose stages were run by
-hand, gave SIGNOFF PASS. The project's checks all pass on the new build: flat timing in both modes at
-both corners, core_clk insertion 2.945 ns with 0.478 ns of skew (within the plan's 3.0 ns), the scan
-shift on all eight chains, the four-state reset check and flat utilisation of 47.8% against 48%, on a
-3,490 um die (the outline goal's limit).
+The first clean run had failed only sign-off's `record` check, by four endpoints under exceptions. By
+sign-off's audit of the exceptions, they are two antenna diode pins on nets in `rst_n`'s fan-out, each under both of `rst_n`'s scan-shift
+exceptions: the layout whose stages were run one at a time had four such diodes from the ECO stage's
+antenna repair, the rebuilt one has two. The figures were recorded again from the rebuilt layout, and
+both later runs matched them.
 
-The late change was built again on that chip's routed database by the same run, with no frozen
-standard cell moved, resized or removed (`make eco-moved`: 530 cells added to 14,770). Its sign-off passed
-31 checks, `frozen` among them, and failed `record` in the same way (9,978 endpoints under exceptions
-against 9,982). `make eco-checks` passed: flat timing, core_clk insertion 2.958 ns with 0.470 ns of skew,
-the scan shift, the reset check on the patched RTL and utilisation of 47.9%. The late change of 78073f7
-gave SIGNOFF PASS.
+The project's checks pass on that build: flat timing in both modes at both corners, core_clk insertion
+2.945 ns with 0.478 ns of skew (within the plan's 3.0 ns), the scan shift on all eight chains, the
+four-state reset check and flat utilisation of 47.8% against 48%, on a 3,490 um die (the outline goal's
+limit). The late change moved, resized or removed none of the 14,770 frozen standard cells and added
+530 (`make eco-moved`), and `make eco-checks` passed: core_clk insertion 2.958 ns with 0.470 ns of skew,
+utilisation 47.9%.
 
 MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
 scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
 layout of 78073f7.
 
-Still open, each in `signoff/pending`: a `make signoff` with SIGNOFF PASS at every level, and with it
-release 1.0.
+Nothing stands in `signoff/pending`. The weaknesses that remain are listed below the table.
 
-The RTL was frozen at commit 37f693e. The chip's and the late change's figures below come from the clean
-`make signoff` of commit 661c942, the partition's from its own sign-off in that run.
+The RTL was frozen at commit 37f693e. The figures below come from the clean `make signoff` of commit
+e6b38a6 and its release runs (`runs/23_release.rst`); they equal those of 661c942's layout.
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
@@ -77,22 +76,35 @@ The RTL was frozen at commit 37f693e. The chip's and the late change's figures b
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) on the layout of 78073f7 | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
-Also open: a line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an
-assertion of the frozen history controller ("history word done while the sequence is busy"), though four
-fields matched the model with assertions off (`runs/13_mutants.rst`). Sign-off does not check antennas
-on nets across the partition's edge or into the output pads. The kit's antenna deck made stricter, run on
-the first layout's GDS, found 30 gates at ratios from 200 to 219 against the limit of 200, none with a
-diode (`runs/17_strict_antenna.rst`). Its run on the 3,490 um layout could not save its report after 197
-minutes, so that layout is unchecked by it (`runs/22_partition_bench_kit_views.rst`). Both levels are
-built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3). Timed flat on the
-kit's revision 0.1.4, the 3,490 um layout of 78073f7 misses hold by 19 ps at two `u_vout_format` registers in scan
-shift at the fast corner, and keeps its margins in functional mode (+0.210 ns setup, +0.040 ns hold).
+Weaknesses, which no check of the specification fails and which stay listed:
+
+- A line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an assertion
+  of the frozen history controller ("history word done while the sequence is busy"), though four fields
+  matched the model with assertions off (`runs/13_mutants.rst`). No bench run has such a width.
+- Sign-off does not check antennas on nets across the partition's edge or into the output pads. The
+  kit's antenna deck made stricter (`make strict-antenna`), run on the released chip GDS for 177
+  minutes, found 18 gates, all in the partition's cell, at ratios up to 218.7 against the limit of 200,
+  none with a diode and none over the 220 that sign-off's notes for the kit allow
+  (`runs/23_release.rst`). Whether their nets cross the partition's edge was not traced.
+- Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
+  Timed flat on the kit's revision 0.1.4, the 3,490 um layout of 78073f7 misses hold by 19 ps at two
+  `u_vout_format` registers in scan shift at the fast corner, and keeps its margins in functional mode
+  (+0.210 ns setup, +0.040 ns hold). The released layout was not timed on 0.1.4.
+- Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
+  ports for inputs that the interface allows, with the reasons in `runs/13_mutants.rst`; partition
+  survivor 12 is caught by the partition's own bench, which a release does not count. The late change's
+  control survivor 95 (`u_vout_format.start_q` stuck at 1 where `pend_fld` is loaded) has had no run of
+  its own: read from the code, `pend_fld` then follows the field bit on every cycle, which differs only
+  if that bit changes between a line start and its pair's start (`runs/23_release.rst`).
+- The handoff views (`make handoff`, `make handoff-eco`) were written from the first clean build; the
+  chip's slow and fast SPEF there are one copy of the flow's extraction.
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
 30 at the chip (bar 26) and 20 of 20 in control logic (bar 14). At the partition, a bench of `dei_edi` at
 its own ports (`tests/dei_edi_tb.sv`, an extra bench of its configuration) brings the catch to 29 of 30,
-with 18 of 20 in control logic; sign-off's netlist simulation does not run that extra bench. On the
-patched RTL the chip's bench catches 27 of 30 and 19 of 20.
+with 18 of 20 in control logic; sign-off's netlist simulation does not run that extra bench, and a
+release does not count it (28 of 30 there). On the patched RTL the chip's bench catches 27 of 30 and 19
+of 20.
 
 ## Using it
 
@@ -118,10 +130,12 @@ runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the E
 Branches that share no file run side by side (the partition's sign-off beside the chip's stages; the
 chip's GDS and sign-off beside the late change), each logged under `build/signoff_all/`. Pin the thread
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
-takes a few hours and fails if any step fails. The chip's flow no longer names cells of one database:
+fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
-extraction, scaled to sign-off's corners. Its last run from an empty `build/` is recorded in
-`runs/21_clean_make_signoff.rst`.
+extraction, scaled to sign-off's corners. Its last run from an empty `build/` took 4 hours 9 minutes on
+this 15-core machine and is recorded in `runs/23_release.rst`. A release then runs `signoff run
+signoff/NAME.toml --release --out build/release/NAME` at each level, the partition first, since the
+chip's release reads the partition's report there.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
