@@ -282,10 +282,10 @@ Known limits and unchecked items
      - figure
      - reason
    * - standard-cell Liberty revision
-     - -0.019 ns hold in scan shift at the fast corner (two ``u_vout_format`` registers)
+     - +0.014 ns hold in scan shift at the fast corner
      - both levels are built and signed off on the flow platform's revision 0.1.3; flat timing on the
-       kit's revision 0.1.4 misses there on the 3,490 um layout and keeps +0.210 ns setup and +0.040 ns
-       hold in functional mode
+       kit's revision 0.1.4 passes on the released layout with +0.199 ns setup and +0.033 ns hold in
+       functional mode and +0.014 ns hold in scan shift, less margin than on the platform's views
    * - antenna rule at the partition's inputs and the output pads
      - 18 gates at ratios of 200 to 218.7 (limit 200), all in the partition's cell, none over 220
      - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's

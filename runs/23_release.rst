@@ -251,3 +251,20 @@ notes for the kit allow to stand. No rule other than Ant.b has a marker, and no 
 own cells or the pads. Whether the nine nets cross the partition's edge was not traced. The first layout
 had 30 such gates at ratios from 200 to 219 (:doc:`17_strict_antenna`). The deck's report is in the build
 folder and was not committed.
+
+The kit's cell Liberty on the released layout
+---------------------------------------------
+
+Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3). Flat
+timing was run once more on the released layout with the kit's revision 0.1.4 (``make flat-timing
+FLAT_CELLS=kit FLAT_DIR=build/flat_timing_kit``, in the second clean run's build folder, on sign-off's
+parasitics). Every mode and corner passed; the platform's views give the figures on the right::
+
+    FLAT func slow setup: WNS 0.199 ns, TNS 0.000 ns, 0 endpoints violated      (platform: 0.265)
+    FLAT func slow hold: WNS 0.113 ns, TNS 0.000 ns, 0 endpoints violated       (platform: 0.168)
+    FLAT func fast hold: WNS 0.033 ns, TNS 0.000 ns, 0 endpoints violated       (platform: 0.064)
+    FLAT shift slow setup: WNS 1.880 ns, TNS 0.000 ns, 0 endpoints violated     (platform: 1.954)
+    FLAT shift fast hold: WNS 0.014 ns, TNS 0.000 ns, 0 endpoints violated      (platform: 0.050)
+
+The layout of 78073f7 had missed hold by 19 ps in scan shift at the fast corner on the kit's revision
+(:doc:`22_partition_bench_kit_views`); the released layout keeps 14 ps there.

@@ -87,9 +87,9 @@ Weaknesses, which no check of the specification fails and which stay listed:
   none with a diode and none over the 220 that sign-off's notes for the kit allow
   (`runs/23_release.rst`). Whether their nets cross the partition's edge was not traced.
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
-  Timed flat on the kit's revision 0.1.4, the 3,490 um layout of 78073f7 misses hold by 19 ps at two
-  `u_vout_format` registers in scan shift at the fast corner, and keeps its margins in functional mode
-  (+0.210 ns setup, +0.040 ns hold). The released layout was not timed on 0.1.4.
+  Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
+  +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
+  (`runs/23_release.rst`); the layout of 78073f7 had missed that hold by 19 ps.
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
   ports for inputs that the interface allows, with the reasons in `runs/13_mutants.rst`; partition
   survivor 12 is caught by the partition's own bench, which a release does not count. The late change's
