@@ -29,7 +29,7 @@ index b2f62f6..2a3d6a5 100644
  
  endmodule
 diff --git a/rtl/motion_history.sv b/rtl/motion_history.sv
-index 965fb81..bf93523 100644
+index 965fb81..5659749 100644
 --- a/rtl/motion_history.sv
 +++ b/rtl/motion_history.sv
 @@ -3,11 +3,13 @@
@@ -91,6 +91,20 @@ index 965fb81..bf93523 100644
          end
        end
      end
+@@ -338,7 +361,12 @@ module motion_history (
+ 
+   always_ff @(posedge clk) begin
+     if (rst_n) begin
+-      assert (!(word_done && seq_busy)) else $error("history word done while the sequence is busy");
++      // A word may close once the sequence has made its last access. The last word of a line of 8 modulo
++      // 128 pixels closes at step 7 of the word before's sequence, whose steps 5 to 8 are empty.
++      assert (!(word_done && seq_busy && (p_rd_two || seq_step < 4'd5)))
++        else $error("history word done before the sequence's last access");
++      assert (!(seq_busy && !p_rd_two && seq_step >= 4'd5 && (op_read || op_write)))
++        else $error("history access in the steps that a word may cut");
+       assert (!(|(sram_en & read_d1))) else $error("history SRAM accessed in the cycle after a read");
+       assert (cap2_valid == |read_d2) else $error("history read data not taken two cycles after the read");
+       if (cap2_valid) begin
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
 index bc81dc5..9a84229 100644
 --- a/rtl/reg_file.sv
@@ -130,7 +144,7 @@ index bc81dc5..9a84229 100644
      endcase
    end
 diff --git a/tb/almere_dei_tb.sv b/tb/almere_dei_tb.sv
-index e0986d7..1a2290f 100644
+index 2dd93b4..cc45523 100644
 --- a/tb/almere_dei_tb.sv
 +++ b/tb/almere_dei_tb.sv
 @@ -1,4 +1,4 @@
@@ -139,7 +153,7 @@ index e0986d7..1a2290f 100644
  `timescale 1ns / 1ps
  
  module almere_dei_tb;
-@@ -30,7 +30,9 @@ module almere_dei_tb;
+@@ -31,7 +31,9 @@ module almere_dei_tb;
    localparam logic [6:0] RegStatus = 7'h05;
    localparam logic [6:0] RegLineCycles = 7'h06;
    localparam logic [6:0] RegFieldCount = 7'h07;
@@ -149,7 +163,7 @@ index e0986d7..1a2290f 100644
  
    // input line kinds
    localparam int KindBlank = 0;
-@@ -146,6 +148,7 @@ module almere_dei_tb;
+@@ -147,6 +149,7 @@ module almere_dei_tb;
    // register shadow
    logic [15:0] shadow_consist;
    logic [15:0] shadow_motion;
@@ -157,7 +171,7 @@ index e0986d7..1a2290f 100644
  
    // check accounting
    int pixel_checks;
-@@ -286,6 +289,7 @@ module almere_dei_tb;
+@@ -293,6 +296,7 @@ module almere_dei_tb;
      line_length = word(3);
      shadow_consist = 16'(word(4));
      shadow_motion = 16'(word(5));
@@ -165,7 +179,7 @@ index e0986d7..1a2290f 100644
      field_count = word(6);
      event_count = word(7);
      lead_lines = word(8);
-@@ -772,6 +776,12 @@ module almere_dei_tb;
+@@ -798,6 +802,12 @@ module almere_dei_tb;
      check_read(RegConsist, shadow_consist, 16'h000F, label);
      check_read(RegMotion, shadow_motion, 16'h0007, label);
      check_read(RegControl, 16'h0000, 16'h0003, label);
@@ -178,7 +192,7 @@ index e0986d7..1a2290f 100644
    endtask
  
    // events
-@@ -875,6 +885,7 @@ module almere_dei_tb;
+@@ -920,6 +930,7 @@ module almere_dei_tb;
          spi_write(7'(a), 16'(b));
          if (7'(a) == RegConsist) shadow_consist = 16'(b);
          if (7'(a) == RegMotion) shadow_motion = 16'(b);
@@ -186,7 +200,7 @@ index e0986d7..1a2290f 100644
          check_read(7'(a), 16'(b), register_mask(7'(a)), label);
        end
  
-@@ -925,7 +936,7 @@ module almere_dei_tb;
+@@ -970,7 +981,7 @@ module almere_dei_tb;
    task automatic spi_suite(input string label);
      logic [63:0] in_bits;
      logic [15:0] data;
@@ -195,7 +209,7 @@ index e0986d7..1a2290f 100644
      resets_applied++;
      fork
        spi_write(RegControl, 16'h0003);
-@@ -939,6 +950,7 @@ module almere_dei_tb;
+@@ -984,6 +995,7 @@ module almere_dei_tb;
      check_read(RegId, IdValue, 16'hFFFF, "ID");
      spi_write(RegId, 16'h1234);
      check_read(RegId, IdValue, 16'hFFFF, "ID after a write");
@@ -203,7 +217,7 @@ index e0986d7..1a2290f 100644
  
      // read-write registers
      for (int i = 0; i < 2; i++) begin
-@@ -950,6 +962,8 @@ module almere_dei_tb;
+@@ -995,6 +1007,8 @@ module almere_dei_tb;
        check_read(RegConsist, ~pattern, 16'h000F, "CONSIST pattern");
        spi_write(RegMotion, pattern ^ 16'h0001);
        check_read(RegMotion, pattern ^ 16'h0001, 16'h0007, "MOTION pattern");
@@ -212,7 +226,7 @@ index e0986d7..1a2290f 100644
      end
      spi_write(RegFieldLines, 16'hFFFF);
      check_read(RegFieldLines, 16'h03FE, 16'h03FF, "FIELD_LINES all ones");
-@@ -990,6 +1004,7 @@ module almere_dei_tb;
+@@ -1035,6 +1049,7 @@ module almere_dei_tb;
      spi_write(RegFieldLines, 16'(field_lines));
      spi_write(RegConsist, shadow_consist);
      spi_write(RegMotion, shadow_motion);
@@ -220,7 +234,7 @@ index e0986d7..1a2290f 100644
      check_read(RegFieldLines, 16'(field_lines), 16'h03FF, "FIELD_LINES restored");
      spi_write(RegControl, 16'h0000);
      reset_end(1'b1, 1'b1, write_land_edge);
-@@ -1017,6 +1032,7 @@ module almere_dei_tb;
+@@ -1062,6 +1077,7 @@ module almere_dei_tb;
      check_read(RegMotion, 16'd2, 16'hFFFF, "MOTION after rst_n inside a frame");
      check_read(RegConsist, 16'd2, 16'hFFFF, "CONSIST after rst_n inside a frame");
      check_read(RegControl, 16'd0, 16'hFFFF, "CONTROL after rst_n inside a frame");

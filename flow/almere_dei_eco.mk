@@ -72,4 +72,5 @@ eco-checks:
 	  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	BUILD=build/scan_shift_eco $(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_DIR)/6_final.v
 	BUILD=build/reset_x_eco RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" scripts/reset_x_check.sh
+	scripts/history_runs.sh $(ECO_SRC)
 	$(MAKE) --no-print-directory utilisation UTIL_EDI_ODB=$(EDI_BUILD)/6_final.odb UTIL_CHIP_ODB=$(ECO_DIR)/6_final.odb

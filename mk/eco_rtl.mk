@@ -14,3 +14,8 @@ $(ECO_RTL_DIR)/design.json: $(ECO_PATCHES) scripts/design_json.py $(wildcard rtl
 	cp -r rtl tb $(ECO_SRC)/
 	for file in $(ECO_PATCHES); do patch -p1 --batch --forward -d $(ECO_SRC) < $$file || exit 1; done
 	python3 scripts/design_json.py --source $(ECO_SRC) --out $@
+
+# The width runs with the history controller's access trace, on the patched sources
+.PHONY: history-runs
+history-runs: $(ECO_RTL_DIR)/design.json
+	scripts/history_runs.sh $(ECO_SRC)

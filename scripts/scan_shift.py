@@ -454,6 +454,13 @@ def trace(chip_path, edi_path, target):
             print(f"scan_shift: FAIL, {error}")
         chains.append(chain)
 
+    # no register outside scan
+    for level, label in ((tracer.chip, "chip"), (tracer.edi, "partition")):
+        plain = sorted(name for master, name, pins in level.module.instances if master.startswith("sg13g2_df"))
+        if plain:
+            errors.append(f"{label}: {len(plain)} registers without scan, {plain[0]} the first")
+            print(f"scan_shift: FAIL, {errors[-1]}")
+
     # every scan flop of both netlists on a chain
     if not any("error" in chain for chain in chains):
         for level, key, label in ((tracer.chip, "chip_flops", "chip"), (tracer.edi, "edi_flops", "partition")):

@@ -67,16 +67,27 @@ proc patch_net {ref} {
 }
 
 # New cells
-# Registers keep the names of the patched netlist, so that equivalence pairs them. Gates get new names.
+# Registers keep the names of the patched netlist, so that equivalence pairs them, and become scan flops
+# like every frozen one. Gates get new names.
+set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set new_insts {}
+set scan_registers {}
 set clock_pins {}
 set created 0
 dict for {name cell} [dict get $patch new_cells] {
-  set master [$db findMaster [dict get $cell master]]
-  if {$master eq "NULL"} {
-    error "no master [dict get $cell master]"
+  set master_name [dict get $cell master]
+  set register [expr {[lsearch -exact [dict get $patch new_registers] $name] >= 0}]
+  if {$register && [string match sg13g2_df* $master_name]} {
+    if {![dict exists $scan_twin $master_name]} {
+      error "new register $name is a $master_name, which has no scan twin here"
+    }
+    set master_name [dict get $scan_twin $master_name]
   }
-  if {[lsearch -exact [dict get $patch new_registers] $name] >= 0} {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  if {$register} {
     set inst_name $name
   } else {
     set inst_name [file dirname $name]/eco_[file tail $name]
@@ -85,6 +96,9 @@ dict for {name cell} [dict get $patch new_cells] {
   set inst [odb::dbInst_create $block $master [db_name $inst_name]]
   incr created
   lappend new_insts $inst
+  if {[string match sg13g2_sdf* $master_name]} {
+    lappend scan_registers $inst
+  }
   dict for {pin ref} [dict get $cell pins] {
     if {[dict exists $ref clock]} {
       lappend clock_pins [$inst findITerm $pin] [dict get $ref clock]
@@ -279,6 +293,93 @@ foreach inst $new_insts {
   }
   move_to $inst $xy
 }
+
+# Scan
+# The new registers form one segment of the chain that passes nearest them. It goes in after the frozen
+# flop nearest their centre whose chain successor follows it directly, with both on core_clk's rising
+# edge like the new registers, so that no lockup latch is needed. A synchroniser's first stage keeps its
+# second stage as its only load. The segment's first scan input and the scan enables join their frozen
+# nets through the taps below.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set edge rise
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set source [$driver getInst]
+    switch -glob -- [[$source getMaster] getName] {
+      sg13g2_buf_* - sg13g2_dlygate* { set net [[$source findITerm A] getNet] }
+      sg13g2_slgcp_* { set net [[$source findITerm CLK] getNet] }
+      sg13g2_inv_* {
+        set net [[$source findITerm A] getNet]
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      }
+      default { return [list [$source getName] $edge] }
+    }
+  }
+  return {}
+}
+set core_clock [list u_pad_core_clk/u_cell rise]
+set sum_x 0
+set sum_y 0
+foreach inst $scan_registers {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set scan_centre [list [expr {$sum_x / [llength $scan_registers]}] [expr {$sum_y / [llength $scan_registers]}]]
+set candidates {}
+foreach inst $frozen_insts {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match */meta* [$inst getName]]} {
+    lappend candidates [list [distance [$inst getLocation] $scan_centre] [$inst getName] $inst]
+  }
+}
+set insert_after {}
+foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+  set flop [lindex $candidate 2]
+  set chain_net [[$flop findITerm Q] getNet]
+  set successors {}
+  foreach load [$chain_net getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      lappend successors $load
+    }
+  }
+  if {[llength $successors] != 1 || [clock_source $flop] ne $core_clock
+      || [clock_source [[lindex $successors 0] getInst]] ne $core_clock} {
+    continue
+  }
+  set insert_after [list $flop $chain_net [lindex $successors 0]]
+  break
+}
+if {$insert_after eq {}} {
+  error "no frozen core_clk flop near the new registers takes a segment"
+}
+lassign $insert_after flop chain_net successor
+set order {}
+set rest $scan_registers
+set xy [$flop getLocation]
+while {[llength $rest]} {
+  set nearest [lindex [lsort -integer -index 0 [lmap inst $rest {list [distance [$inst getLocation] $xy] $inst}]] 0 1]
+  lappend order $nearest
+  set rest [lsearch -all -inline -not -exact $rest $nearest]
+  set xy [$nearest getLocation]
+}
+set scan_enable_root [[[$block findInst u_pad_scan_en/u_cell] findITerm p2c] getNet]
+set net $chain_net
+foreach inst $order {
+  [$inst findITerm SCD] connect $net
+  [$inst findITerm SCE] connect $scan_enable_root
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco_scan_[llength $order]_[lsearch -exact $order $inst]]
+    [$inst findITerm Q] connect $net
+  }
+}
+$successor disconnect
+$successor connect $net
+puts "scan: [llength $order] new flops after [$flop getName] (net [$chain_net getName]), ahead of [[$successor getInst] getName], from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 
 # Clock pins
 # A new cell's clock pin joins a net of its clock's tree with room under the fanout limit of 8.
