@@ -381,3 +381,15 @@ level.
      - 0 (Pad.fR noted)
      - 0 of 14,770 frozen cells moved, 530 added
      - 47.8% flat
+   * - :doc:`25_survivor_invariants`
+     - almere_dei_eco
+     - fe49a1a
+     - RTL (bench, coverage, mutants 27 of 30 and 20 of 20, 95 proved equivalent), gatesim on the release
+       netlists
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
