@@ -1,4 +1,4 @@
-# Partition timing model of one corner, from its routed database and extraction
+# Partition timing model of one corner, from its routed database and that corner's extraction
 # Each corner has a session of its own: with several corners loaded, write_timing_model gives the fast
 # view the slow corner's delays.
 set corner $::env(HANDOFF_CORNER)
@@ -11,7 +11,7 @@ set dei_edi_views 1
 set ::clock_tree_built 1
 read_sdc constraints/dei_edi.sdc
 source $kit_dir/setRC.tcl
-read_spef $edi_dir/6_final.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # The chip's clock latency reaches the partition pin, so the model carries none of its own source latency.
 set_clock_latency -source 0 [all_clocks]
