@@ -258,18 +258,42 @@ routed database into ``build/handoff/almere_dei_eco``.
      - Verilog without fill cells
      - Verilog with its fill cells
    * - SPEF
-     - the final extraction, under the slow and fast names
-     - the final extraction
+     - one extraction at each of the slow and fast corners
+     - one extraction at each of the slow, typical and fast corners
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The kit's extraction rules hold a single process corner, so the slow and fast SPEF of the chip are the
-same extraction. When that SPEF is read back, two nets of a cloned clock gate in the output format
+Each corner's SPEF is extracted in a session of its own, in the same way as sign-off extracts it. The
+kit's extraction rules hold a single process corner, so the capacitance unit of that extraction is scaled
+to 1.12 pF at the slow corner (max RC) and 0.88 pF at the fast corner (min RC). Every corner's timing
+model is written from its own SPEF. On the release 1.0 build, every hand-off SPEF equals sign-off's
+parasitics of its level and corner line for line, once the escaped slashes in net names are read as
+plain ones. Before, the slow and fast SPEF were one unscaled extraction. The models' arcs then moved by
+up to 0.20 ns at the chip (clock to ``vout_p0[7]``, slow) and 0.18 ns at the partition (``rst_n`` setup,
+slow). ``make handoff-compare`` compares the SPEF with sign-off's and prints the chip models' slack at the
+ports against sign-off's flat timing.
+
+When a chip SPEF is read back, two nets of a cloned clock gate in the output format
 (``clone_1_u_vout_format/_1252_`` and ``clonenet_1_u_vout_format/_0622_``) are not found, because their
 names hold a slash that is no hierarchy, and the timer estimates them. Sign-off extracts its own
 parasitics and is not affected. The timing models carry the functional mode only, and the scan paths
 are timed from the SDC of the shift mode with the netlist and SPEF.
+
+The chip models must be read with these limits in mind:
+
+* Setup and hold arcs at the inputs carry no on-chip variation. Against sign-off they read up to
+  0.47 ns more setup slack and 0.40 ns more hold slack at the slow corner, and 0.21 and 0.17 ns at
+  the fast corner. Without derates the flat chip gives the models' figures to 1 ps.
+* Clock-to-output arcs take the board's 5% derates. With them, ``spi_miso`` reads sign-off's setup
+  slack to 1 ps at both corners.
+* The video outputs cannot be timed against ``vout_clk`` from the model, because the model has no arc
+  from ``vin_clk`` to the forwarded clock. Their slack reads 6.3 ns short of sign-off's at the slow
+  corner.
+* Exceptions on inner pins (the ``spi_cs_n`` multicycle path, the bound on ``rst_n``) are not held in
+  the model.
+
+The figures are from the run record *Hand-off parasitics at each corner*.
 
 
 Known limits and unchecked items
@@ -303,6 +327,11 @@ Known limits and unchecked items
    * - test patterns
      - none
      - the chains are checked by shift simulation only
+   * - partition timing views read by the chip's sign-off
+     - arcs up to 0.18 ns (slow) and 0.08 ns (fast) from those of the corner's RC
+     - the partition flow writes them on its unscaled extraction at every corner; timed flat with the
+       hand-off's corner views instead, no path group's worst slack moved by 10 ps, and the worst hold
+       through the partition at fast fell from +0.24 to +0.20 ns
 
 
 Late change

@@ -381,3 +381,15 @@ level.
      - 0 (Pad.fR noted)
      - 0 of 14,770 frozen cells moved, 530 added
      - 47.8% flat
+   * - :doc:`24_handoff_corners`
+     - dei_edi, almere_dei, almere_dei_eco
+     - 4d8b262
+     - hand-off views on the release 1.0 build of f7c3c0b: one extraction a corner, each SPEF equal to
+       sign-off's; chip models' port slack against sign-off's
+     - as 23
+     - as 23
+     - as 23
+     - not run
+     - not run
+     - as 23
+     - as 23
