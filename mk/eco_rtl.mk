@@ -2,7 +2,7 @@
 
 ECO_RTL_DIR ?= build/eco
 ECO_SRC ?= $(ECO_RTL_DIR)/src
-ECO_PATCHES = $(wildcard eco/late_change.patch eco/bench_invariants.patch)
+ECO_PATCHES = eco/late_change.patch eco/bench_invariants.patch
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL_DIR)/design.json
