@@ -1,16 +1,25 @@
 --- a/rtl/almere_dei.sv
 +++ b/rtl/almere_dei.sv
-@@ -259,6 +259,16 @@
+@@ -259,6 +259,25 @@
      .rst_sync_n (rst_dp_n)
    );
  
 +  // The hold follows vout_wr_stop but for the first cycle of CORE_RESET, and for a cycle or two when the
-+  // two flush acknowledgements arrive apart after vin_clk stopped inside the handshake.
++  // two flush acknowledgements arrive apart after vin_clk stopped inside the handshake. The two cycles
++  // before are kept in flops of their own, since the reset check's simulator has no $past.
++  logic [1:0] hold_apart;
++
++  always_ff @(posedge clk_core or negedge rst_core_n) begin
++    if (!rst_core_n) begin
++      hold_apart <= '0;
++    end else begin
++      hold_apart <= {hold_apart[0], (core_reset || vin_rd_stop) && !vout_wr_stop};
++    end
++  end
++
 +  always_ff @(posedge clk_core) begin
 +    if (rst_core_n && (core_reset || vin_rd_stop) && !vout_wr_stop) begin
-+      assert (!($past((core_reset || vin_rd_stop) && !vout_wr_stop)
-+                && $past((core_reset || vin_rd_stop) && !vout_wr_stop, 2)))
-+        else $error("core datapath held apart from vout_wr_stop for three cycles");
++      assert (hold_apart != 2'b11) else $error("core datapath held apart from vout_wr_stop for three cycles");
 +    end
 +  end
 +
@@ -83,7 +92,7 @@
 +  // which is checked against the write pointer itself rather than its synchronised copy.
 +  always_ff @(posedge rd_clk) begin
 +    if (rd_en) begin
-+      assert (5'(wr_ptr - rd_ptr) inside {[5'd1:5'd16]}) else $error("vin_fifo entry read before its write");
++      assert (5'(wr_ptr - rd_ptr) != 5'd0 && 5'(wr_ptr - rd_ptr) <= 5'd16) else $error("vin_fifo entry read before its write");
 +    end
 +  end
 +
