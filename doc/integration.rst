@@ -191,6 +191,45 @@ functional operation both pins must be tied low on the board.
 No test patterns are generated for the chip. The chains have been checked by the project's shift
 simulation on the routed netlists of both levels, in which every bit shifts through every chain.
 
+With the late change (release 1.1), its 40 new registers are scan flops too, behind clock gates whose
+test input takes ``scan_en`` like the frozen ones. They form one segment of chain 1, between
+``u_reg_file/line_cycles[4]`` and ``line_cycles[5]`` at (1,925, 1,179) um, the frozen flop nearest them
+whose chain successor shares its clock edge, so no lockup latch is added. The new flops lie beside the
+history controller, within x = 1,832 to 1,973 um and y = 1,126 to 1,251 um. The chains then hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - flops, frozen chip
+     - 966
+     - 964
+     - 956
+     - 960
+     - 956
+     - 956
+     - 966
+     - 967
+   * - flops, late change
+     - 966
+     - 1,004
+     - 956
+     - 960
+     - 956
+     - 956
+     - 966
+     - 967
+
+The longest chain is 4.8% longer than the shortest, and the scan inputs and outputs are unchanged.
+
 
 Results of the chip
 ===================
@@ -344,47 +383,68 @@ mean motion exceeds 8 at 1080i, write 32,400 (the specification, Late change, gi
 outcomes where the compare meets a reset or a register write).
 
 It went into the routed database of the 3,490 um chip as an ECO (run record "The late change on the
-rebuilt chip", and again by the clean ``make signoff`` of the released layout). Die, pads, macros, the
-partition and every frozen standard cell are where they were (0 of 14,770 moved, resized or removed on
-the released layout). 530 cells were added: the new logic, taps that buffer the new loads on frozen
-nets, clock buffers, repair and hold buffers and antenna diodes. The table gives the released layout's
-figures (run record "Second clean make signoff, and release 1.0").
+rebuilt chip", and again by the clean ``make signoff`` of release 1.0). Die, pads, macros, the partition
+and every frozen standard cell are where they were. Release 1.1 changes only the late change: its new
+registers are scan flops (see Scan), and the history controller's assertion is corrected (see below).
+Its build on release 1.0's routed chip added 519 cells and moved, resized or removed none of the 14,770
+frozen ones (run record "Late change with scan, on the released chip"). The added cells are the new
+logic, taps that buffer the new loads on frozen nets, clock buffers, repair buffers and antenna diodes.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - frozen chip
-     - late change
+     - frozen chip (release 1.0)
+     - late change, release 1.0
+     - late change, release 1.1 build
    * - verdict
      - SIGNOFF PASS, 31 checks, and at its release
      - SIGNOFF PASS, 32 checks, and at its release
+     - SIGNOFF PASS, 31 checks; clean run and release open
    * - setup slack, func, slow
+     - +0.265 ns
      - +0.265 ns
      - +0.265 ns
    * - hold slack, func, slow / fast; shift, fast
      - +0.168 / +0.064 ns; +0.050 ns
      - +0.168 / +0.076 ns; +0.062 ns
+     - +0.168 / +0.076 ns; +0.063 ns
    * - core_clk insertion and skew, flat
      - 2.945 / 0.478 ns
      - 2.958 / 0.470 ns
+     - 2.960 / 0.473 ns
    * - static IR drop
+     - 0.20%
      - 0.20%
      - 0.20%
    * - power, typical, workload
      - 38.2 mW
      - 38.2 mW
+     - 38.2 mW
    * - scan chains
-     - 8 chains of 956 to 967 flops
+     - 956 to 967 flops
      - the same chains; the 40 new registers are on no chain
+     - 956 to 1,004 flops, the 40 new registers in chain 1
    * - LVS
      - 26 of 26 items
      - 26 of 26 items
+     - 26 of 26 items
 
-The 40 new registers (``motion_total``, ``cfg_cut_threshold``) are plain flops outside the scan chains,
-since the chains are part of the frozen layout. Test patterns for the chip therefore do not reach the
-new logic, and a tester sees it only through the register at 0x08 and the history clear flag in STATUS.
+In release 1.0 the 40 new registers (``motion_total``, ``cfg_cut_threshold``) were plain flops outside the
+scan chains, so test patterns could not reach the new logic. In release 1.1 they shift with the rest of
+chain 1.
 
 Their two clock gates hang on a branch of the history registers' tree whose arrival lies about 0.3 ns
-before the leaves', so the new registers are clocked with the frozen flops (flat skew 0.470 ns on the
-released layout).
+before the leaves', so the new registers are clocked with the frozen flops (flat skew 0.473 ns on release
+1.1's build).
+
+Line widths of 8 modulo 128
+---------------------------
+
+At W = 264, 648, 1,032, 1,416 and 1,800, the last history word of a line holds one block and closes at
+step 7 of the word before's access sequence. Release 1.0's RTL asserted that the whole sequence had ended
+by then, so its simulation stopped in the first history line at those widths. The sequence makes no
+access after step 4, so no history read or write is lost, late or misdirected, and the chip works at
+every allowed width. Release 1.1's late change asserts the sequence's last access instead, and bench runs
+at the five widths match the model on every pixel (run record "History controller at line widths of 8
+modulo 128"). The correction changes no logic.

@@ -508,9 +508,21 @@ into their bank, the other bank is written back and then loaded with the word af
 that completes starts one access sequence, with an operation every second cycle: the write of the
 finished word, then the reads of the word after next (its history word, and its spare word in an odd
 line). At a line end the sequence instead reads the next line's first two words, which is at most five
-operations in 9 cycles. A word covers 128 pixels, so the sequence is always done before the next word
-completes. Within one line the read of a word therefore precedes its write, and the partial word
-written in the first line is read back in the second.
+operations in 9 cycles. A word covers 128 pixels, so the sequence is done before the next word
+completes, except at a line's last word. That word holds W modulo 128 pixels, as few as 8 at W = 264,
+648, 1,032, 1,416 and 1,800, and it then completes at step 7 of the word before's sequence. Steps 5 to 8
+of a sequence inside a line make no access, so the write and both reads of that sequence have been made
+and their data taken, and the new sequence keeps the SRAMs' idle cycle after a read. Within one line the
+read of a word therefore precedes its write, and the partial word written in the first line is read back
+in the second.
+
+Release 1.0's controller asserted that the whole nine-cycle sequence had ended before the next word
+completed, so its RTL simulation stopped at those five widths with "history word done while the sequence
+is busy" in the first history line. The hardware loses, delays or misdirects no access there, and the
+netlist is unchanged. Release 1.1 corrects the assertion in the late change's patch: a word may complete
+only after the sequence's last access, and steps 5 to 8 of a sequence inside a line make no access. Bench
+runs at all five widths check every pixel against the model (run record "History controller at line
+widths of 8 modulo 128").
 
 Because the first two words of a line are read at the end of the line before, the controller predicts
 the next line's number there. A line takes part in the history only if it is that line, so a line that
@@ -1137,3 +1149,9 @@ the chip level and 13.7 mW in the partition on the bench's workload (typical cor
 catch 27 of 30 at the chip and 28 of 30 at the partition as a release counts them. The README gives the
 current figures. The run records in ``runs/`` hold the figures of each stage, and the
 four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.
+
+Release 1.1 changes only the late change. Its 40 new registers are scan flops in chain 1, the history
+controller's assertion allows a line's last word to close once the access sequence has made its last
+access (see Motion history memory), and bench runs cover every width of 8 modulo 128. Built on release 1.0's
+routed chip, it gives SIGNOFF PASS with 0 of 14,770 frozen cells moved and 519 added (run record "Late
+change with scan, on the released chip"). Its clean ``make signoff`` and release runs are still open.

@@ -9,7 +9,8 @@ hold after an ECO is sign-off's on its extraction.
 
 The released layout (release 1.0) is the one that a clean ``make signoff`` builds: runs 21 and 23 built it
 twice from an empty build folder, with the same result, and run 23 signed it off and released it at every
-level.
+level. Release 1.1 changes only the late change (runs 24 to 27); its late change was built and signed off
+on release 1.0's routed chip (run 27), and its clean ``make signoff`` is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +406,27 @@ level.
      - not run
      - not run
      - not run
+   * - :doc:`26_history_width`
+     - almere_dei_eco
+     - 1245248
+     - RTL: width runs at W = 264, 648, 1,032, 1,416 and 1,800 fail on release 1.0's RTL (assertion) and
+       pass on the corrected one, every pixel matching the model
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`27_eco_scan`
+     - almere_dei_eco
+     - 042ddae
+     - release 1.1's late change on release 1.0's routed chip, GDS, SIGNOFF PASS (31 checks, recorded); 40
+       new scan flops in chain 1, 0 of 14,770 frozen cells moved
+     - +0.265
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 519 added
+     - 47.9% flat

@@ -19,92 +19,117 @@ the east channel, the output buffer SRAMs along the north edge.
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
 database that signed off at dbb5404; both clean runs built a partition with the same figures, the second
 byte for byte the same as the first). On the right, the late change's area beside the history controller
-(`make picture-eco`, from the same run), with the new cells, their taps on frozen nets and clock
-buffers in green among the frozen cells.
+(`make picture-eco`, from release 1.1's build in `runs/27_eco_scan.rst`), with the new cells, the new
+scan flops among them, their taps on frozen nets and clock buffers in green among the frozen cells.
 
 ## Status
 
-**Both levels and the late change are signed off and released (release 1.0, tag `v1.0`).**
-`make signoff THREADS=8 EDI_THREADS=8` was run from a clean checkout of commit e6b38a6 with an empty
-`build/`, in one invocation with no stage run by hand (`runs/23_release.rst`). It gave SIGNOFF PASS at
-the partition `dei_edi` (29 checks), the chip `almere_dei` (31 checks) and the late change
-`almere_dei_eco` (32 checks, `frozen` among them), and every project check passed. Its layouts are the
-same, object for object, as those of the first clean run (`runs/21_clean_make_signoff.rst`, commit
-661c942): the routed databases are byte-identical, and KLayout's `strmcmp` finds no difference in the
-GDS files. `signoff run --release` gave SIGNOFF PASS at all three levels on that layout, run in the
-first clean run's build folder while the second rebuilt it.
+**Release 1.0 (commit f7c3c0b) is signed off and released** at the partition `dei_edi`, the chip
+`almere_dei` and the late change `almere_dei_eco`. One `make signoff THREADS=8 EDI_THREADS=8` from a clean
+checkout of commit e6b38a6 with an empty `build/` gave SIGNOFF PASS at all three levels (29, 31 and 32
+checks) with every project check passing, on layouts byte-identical to those of the first clean run
+(661c942), and `signoff run --release` passed at each level (`runs/23_release.rst`).
 
-The first clean run had failed only sign-off's `record` check, by four endpoints under exceptions. By
-sign-off's audit of the exceptions, they are two antenna diode pins on nets in `rst_n`'s fan-out, each under both of `rst_n`'s scan-shift
-exceptions: the layout whose stages were run one at a time had four such diodes from the ECO stage's
-antenna repair, the rebuilt one has two. The figures were recorded again from the rebuilt layout, and
-both later runs matched them.
+**Release 1.1 is built and its late change signed off, but it is not released.** It changes only the late
+change and the hand-off. The partition and the frozen chip keep their sources, layouts and figures. What
+changed from 1.0:
 
-The project's checks pass on that build: flat timing in both modes at both corners, core_clk insertion
-2.945 ns with 0.478 ns of skew (within the plan's 3.0 ns), the scan shift on all eight chains, the
-four-state reset check and flat utilisation of 47.8% against 48%, on a 3,490 um die (the outline goal's
-limit). The late change moved, resized or removed none of the 14,770 frozen standard cells and added
-530 (`make eco-moved`), and `make eco-checks` passed: core_clk insertion 2.958 ns with 0.470 ns of skew,
-utilisation 47.9%.
+1. The history controller's fault at line widths of 8 modulo 128. At W = 264, 648, 1,032, 1,416 and
+   1,800, release 1.0's RTL simulation stopped on the assertion "history word done while the sequence is
+   busy" in the first history line. The line's last word then closes at step 7 of the word before's
+   access sequence, whose steps 5 to 8 make no access, so no history read or write is lost, late or
+   misdirected and the hardware is right. The assertion was wrong. The late change's patch now asserts
+   that a word closes only after the sequence's last access, and five bench runs, one at each such width,
+   match the model on every pixel with a history that is not all zero. They fail on release 1.0's RTL
+   (`runs/26_history_width.rst`).
+2. Full scan for the late change. Its 40 new registers are scan flops behind test-enabled clock gates, in
+   one segment of chain 1 inserted by location after `u_reg_file/line_cycles[4]`. The chains hold 956 to
+   1,004 flops (4.8% apart), every bit shifts through every chain on the ECO's routed netlist, and the
+   shift simulation now fails any register without scan (`runs/27_eco_scan.rst`).
+3. The invariants behind the mutant survivors are asserted in the late change's RTL copies. They hold on
+   every run and catch none of the survivors, as their arguments say (`runs/25_survivor_invariants.rst`).
+4. The hand-off extracts each level at each corner in a run of its own, scaled as sign-off scales it, and
+   builds each corner's Liberty from that corner's SPEF. Every hand-off SPEF equals sign-off's
+   (`runs/24_handoff_corners.rst`).
+
+Release 1.1's late change, built by its make targets on release 1.0's routed chip and signed off with
+`signoff run signoff/almere_dei_eco.toml --record`, gives SIGNOFF PASS (31 checks, `frozen` among them,
+`record` not applicable while recording). It moved, resized or removed none of the 14,770 frozen
+standard cells and added 519. Its project checks pass: flat timing in both modes at both corners,
+core_clk insertion 2.960 ns with 0.473 ns of skew, the scan shift, the reset check, the width runs and
+47.9% utilisation. Two items of release 1.1 are open and stand in `signoff/pending`: the clean
+`make signoff` of release 1.1 and its `signoff run --release` at each level. A release run of this
+late change was started on the same build and is recorded in `runs/27_eco_scan.rst`.
 
 MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
 scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
 layout of 78073f7.
 
-Nothing stands in `signoff/pending`. The weaknesses that remain are listed below the table.
-
-The RTL was frozen at commit 37f693e. The figures below come from the clean `make signoff` of commit
-e6b38a6 and its release runs (`runs/23_release.rst`); they equal those of 661c942's layout.
+The RTL was frozen at commit 37f693e. In the table, the chip's figures come from the clean `make
+signoff` of commit e6b38a6 (`runs/23_release.rst`), and the late change's from release 1.1's build of
+commit 042ddae (`runs/27_eco_scan.rst`).
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.265 ns (output window's late end), +0.529 ns between registers; flat +0.265 ns | chip +0.265 ns (output); flat +0.265 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.168 ns (slow) and +0.064 ns (fast), shift +0.050 ns; flat +0.168 / +0.064 ns, shift +0.050 ns | chip +0.168 ns (slow) and +0.076 ns (fast), shift +0.062 ns; flat +0.168 / +0.065 ns, shift +0.062 ns | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.265 ns (output window's late end), +0.529 ns between registers; flat +0.265 ns | chip +0.265 ns (output), +0.527 ns between registers; flat +0.265 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.065 ns; chip +0.168 ns (slow) and +0.064 ns (fast), shift +0.050 ns; flat +0.168 / +0.064 ns, shift +0.050 ns | chip +0.168 ns (slow) and +0.076 ns (fast), shift +0.063 ns; flat +0.168 / +0.065 ns, shift +0.063 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 530 cells added in layout | synthesis, `make eco-moved` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 519 cells added in layout | synthesis, `make eco-moved` |
 | moved cells (late change) | at most 3% | | 0 of 14,770 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
 | utilisation | 48% | 47.8% flat on the routed levels | 47.9% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.945 ns / 0.478 ns over 6,751 flops of both levels, slow corner | 2.958 ns / 0.470 ns | `make clock-insertion`, flat |
+| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.945 ns / 0.478 ns over 6,751 flops of both levels, slow corner | 2.960 ns / 0.473 ns | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
 | output window | 1.0 to 6.5 ns after vout_clk | 3.00 to 5.84 ns at slow, 1.15 to 2.52 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
 | static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.20% from the supply pads | 0.20% | sign-off `ir` |
 | power, typical, workload | | 38.2 mW (chip level; the partition adds 13.7 mW) | 38.2 mW | sign-off `power` |
-| scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | the same chains pass; the 40 new registers are on no chain | `make scan-shift` |
-| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL | RTL |
+| scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | 956 to 1,004 flops (4.8%), the 40 new scan flops in chain 1; every bit shifts through | `make scan-shift` |
+| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) on the layout of 78073f7 | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
 Weaknesses, which no check of the specification fails and which stay listed:
 
-- A line width of 8 modulo 128 pixels (264, 648, 1,032), which the interface allows, trips an assertion
-  of the frozen history controller ("history word done while the sequence is busy"), though four fields
-  matched the model with assertions off (`runs/13_mutants.rst`). No bench run has such a width.
 - Sign-off does not check antennas on nets across the partition's edge or into the output pads. The
   kit's antenna deck made stricter (`make strict-antenna`), run on the released chip GDS for 177
   minutes, found 18 gates, all in the partition's cell, at ratios up to 218.7 against the limit of 200,
   none with a diode and none over the 220 that sign-off's notes for the kit allow
-  (`runs/23_release.rst`). Whether their nets cross the partition's edge was not traced.
+  (`runs/23_release.rst`). Whether their nets cross the partition's edge was not traced. The deck was not
+  run on release 1.1's late change.
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
   Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
   +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
   (`runs/23_release.rst`); the layout of 78073f7 had missed that hold by 19 ps.
+- The partition's timing views, which the chip's sign-off reads, are written from the flow's unscaled
+  extraction at every corner (`flow/dei_edi/abstract.tcl`), where sign-off scales it per corner. Timed
+  flat with views from the scaled extractions, the worst slack of each path group stayed within 10 ps, and
+  the worst hold through the partition at the fast corner fell from +0.24 to +0.20 ns
+  (`runs/24_handoff_corners.rst`). The partition is frozen, so its views were not rebuilt; flat timing,
+  which reads sign-off's parasitics of both levels, passes.
+- The chip's hand-off models leave out the 5% derates on input checks and carry no arc to the forwarded
+  `vout_clk`, so they read up to 0.47 ns more slack at the inputs than sign-off and cannot time the video
+  outputs (`runs/24_handoff_corners.rst`).
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
-  ports for inputs that the interface allows, with the reasons in `runs/13_mutants.rst`; partition
-  survivor 12 is caught by the partition's own bench, which a release does not count. The late change's
-  control survivor 95 (`u_vout_format.start_q` stuck at 1 where `pend_fld` is loaded) has had no run of
-  its own: read from the code, `pend_fld` then follows the field bit on every cycle, which differs only
-  if that bit changes between a line start and its pair's start (`runs/23_release.rst`).
-- The handoff views (`make handoff`, `make handoff-eco`) were written from the first clean build; the
-  chip's slow and fast SPEF there are one copy of the flow's extraction.
+  ports for inputs that the interface allows (`runs/13_mutants.rst`). Their invariants are asserted in
+  the late change's RTL and hold on every run, but the mutant check simulates the RTL without assertions,
+  so they catch none of them. Partition survivor 12 is caught by the partition's own bench, which a
+  release does not count. The late change's survivor 95 needs a field bit that changes while a line pair
+  waits, which the interface rules out; its invariant is asserted, and sign-off now proves it equivalent,
+  an outcome that may change with unrelated edits (`runs/25_survivor_invariants.rst`).
+- The width runs of release 1.1 form a second bench of the late change, since sign-off allows twelve runs
+  a bench and the late change has twelve. Sign-off runs them in its coverage and mutant checks, not on the
+  netlists, and a release does not count them; `make eco-checks` runs them too.
+- The scan segment's rewired frozen net (`u_reg_file/line_cycles[4]`) is named in `[frozen]`'s reason,
+  not under `except`: `[frozen]` keeps no netlist, and sign-off fails an `except` name that matches no
+  change.
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
 30 at the chip (bar 26) and 20 of 20 in control logic (bar 14). At the partition, a bench of `dei_edi` at
 its own ports (`tests/dei_edi_tb.sv`, an extra bench of its configuration) brings the catch to 29 of 30,
 with 18 of 20 in control logic; sign-off's netlist simulation does not run that extra bench, and a
-release does not count it (28 of 30 there). On the patched RTL the chip's bench catches 27 of 30 and 19
-of 20.
+release does not count it (28 of 30 there). On release 1.1's patched RTL the chip's bench catches 27 of 30
+and 20 of 20.
 
 ## Using it
 
@@ -126,7 +151,8 @@ timing over both levels (`make flat-timing`), core_clk insertion and skew from i
 clock-insertion`), the shift simulation through the eight chains (`make scan-shift`), the four-state
 reset check (`make reset-x`) and flat utilisation (`make utilisation`). It then builds the late change
 on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
-runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`).
+runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`,
+which adds the width runs of `scripts/history_runs.sh` to the chip's checks).
 Branches that share no file run side by side (the partition's sign-off beside the chip's stages; the
 chip's GDS and sign-off beside the late change), each logged under `build/signoff_all/`. Pin the thread
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
@@ -140,11 +166,14 @@ chip's release reads the partition's report there.
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
 `chip-route`, `chip-final` (through the two ECO rounds `6_3_eco` and `6_4_eco`), `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
-their routed databases, into `build/handoff/`), `handoff-eco` (the same for the late change's database),
+their routed databases, into `build/handoff/`, with one extraction a corner), `handoff-eco` (the same for
+the late change's database), `handoff-compare` (each hand-off SPEF against sign-off's, and the chip
+models' port slack beside sign-off's),
 `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
-its GDS), `eco-moved` (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the
-project's scripts on the ECO), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
+its GDS; the late change is `eco/late_change.patch` and then `eco/bench_invariants.patch`), `eco-moved`
+(frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the project's scripts on the
+ECO), `history-runs` (the width runs with the history controller's access trace), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
 and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
