@@ -135,6 +135,12 @@ The project's checks, with ``make eco-checks``'s arguments::
    history_runs: PASS
    UTILISATION cells 892507 um2 (partition 590480, chip 302027), SRAMs 2831775 um2, core 7770544 um2: 47.9% (target 48.0%)
 
+``make handoff-eco`` then wrote the late change's hand-off views with one extraction a corner
+(:doc:`24_handoff_corners`), and ``make handoff-compare`` found each SPEF equal to sign-off's::
+
+   SPEF almere_dei_eco slow: 789238 lines, 0 differ from sign-off's slow_1p08V_125C.spef
+   SPEF almere_dei_eco fast: 789238 lines, 0 differ from sign-off's fast_1p32V_m40C.spef
+
 The first try of the reset check failed to compile: Icarus reads neither ``inside`` nor ``$past``, which two
 of the invariants' assertions used. Both were rewritten (042ddae), and the check passed.
 
