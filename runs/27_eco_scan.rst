@@ -135,6 +135,14 @@ The project's checks, with ``make eco-checks``'s arguments::
    history_runs: PASS
    UTILISATION cells 892507 um2 (partition 590480, chip 302027), SRAMs 2831775 um2, core 7770544 um2: 47.9% (target 48.0%)
 
+Timed flat once more on the kit's standard-cell Liberty (revision 0.1.4, ``FLAT_CELLS=kit``, on sign-off's
+parasitics), the late change passes in both modes at both corners with less margin, as the frozen chip
+did::
+
+   FLAT func slow setup: WNS 0.199 ns, TNS 0.000 ns, 0 endpoints violated
+   FLAT func fast hold: WNS 0.045 ns, TNS 0.000 ns, 0 endpoints violated
+   FLAT shift fast hold: WNS 0.030 ns, TNS 0.000 ns, 0 endpoints violated
+
 ``make handoff-eco`` then wrote the late change's hand-off views with one extraction a corner
 (:doc:`24_handoff_corners`), and ``make handoff-compare`` found each SPEF equal to sign-off's::
 

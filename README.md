@@ -100,7 +100,9 @@ Weaknesses, which no check of the specification fails and which stay listed:
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
   Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
   +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
-  (`runs/23_release.rst`); the layout of 78073f7 had missed that hold by 19 ps.
+  (`runs/23_release.rst`); the layout of 78073f7 had missed that hold by 19 ps. Release 1.1's late change
+  passes there too, with +0.199 ns setup, +0.045 ns hold and +0.030 ns hold in scan shift
+  (`runs/27_eco_scan.rst`).
 - The partition's timing views, which the chip's sign-off reads, are written from the flow's unscaled
   extraction at every corner (`flow/dei_edi/abstract.tcl`), where sign-off scales it per corner. Timed
   flat with views from the scaled extractions, the worst slack of each path group stayed within 10 ps, and
