@@ -158,7 +158,8 @@ Not run
 This is not the clean ``make signoff`` of release 1.1. The ECO stages ran by make targets in a folder that
 held copies of release 1.0's partition and chip, and the late change's synthesis in it predates the
 invariants patch; its netlist differs in structure from the patched one (equal in function, and with
-the same cones), so the recorded ``synth_cells`` of 8,892 may move by a few cells in the clean run. The
+the same cones). Sign-off's ``size`` check counts 8,944 cells in the patched synthesis against the
+8,892 recorded, 0.6% apart, within the 2% that ``record`` allows. The
 clean run and the releases of all three levels are open (``signoff/pending``). ``make eco-checks`` itself
 was not called, because its utilisation step would have remade the synthesis in this folder. No test
 patterns were generated for the new flops.
