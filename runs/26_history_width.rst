@@ -164,4 +164,4 @@ On the patched RTL of this change, every run passes and matches the model on eve
      - FAIL (assertion)
      - PASS, 0 mismatches
 
-The five runs add about 8 seconds to the bench.
+The five runs take about 8 seconds of simulation together.
