@@ -400,7 +400,7 @@ logic, taps that buffer the new loads on frozen nets, clock buffers, repair buff
    * - verdict
      - SIGNOFF PASS, 31 checks, and at its release
      - SIGNOFF PASS, 32 checks, and at its release
-     - SIGNOFF PASS, 31 checks; clean run and release open
+     - SIGNOFF PASS, 31 checks, and 32 at a release run on the same build; clean run open
    * - setup slack, func, slow
      - +0.265 ns
      - +0.265 ns

@@ -152,6 +152,20 @@ did::
 The first try of the reset check failed to compile: Icarus reads neither ``inside`` nor ``$past``, which two
 of the invariants' assertions used. Both were rewritten (042ddae), and the check passed.
 
+Release run
+-----------
+
+``signoff run signoff/almere_dei_eco.toml --release --out build/release/almere_dei_eco -j 8`` ran next on
+the same build and sources (commit 042ddae's patches), with release 1.0's partition release report beside
+it, in 91 minutes. It compared the figures just recorded, and the extra bench did not count::
+
+   PASS  mutants      2 of 2 items passed, 2411 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS almere_dei_eco: 32 passed; not applicable: rebuilt, faults
+
+``report.json`` gives ``release: true``, mutants 27 of 30 and 20 of 20, and coverage 100% of 1,023 lines
+from the bench alone.
+
 Not run
 -------
 
@@ -160,6 +174,7 @@ held copies of release 1.0's partition and chip, and the late change's synthesis
 invariants patch; its netlist differs in structure from the patched one (equal in function, and with
 the same cones). Sign-off's ``size`` check counts 8,944 cells in the patched synthesis against the
 8,892 recorded, 0.6% apart, within the 2% that ``record`` allows. The
-clean run and the releases of all three levels are open (``signoff/pending``). ``make eco-checks`` itself
+clean run and its releases at all three levels are open (``signoff/pending``); the release run above
+judged this build, not that of a clean run. ``make eco-checks`` itself
 was not called, because its utilisation step would have remade the synthesis in this folder. No test
 patterns were generated for the new flops.

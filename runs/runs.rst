@@ -421,8 +421,8 @@ on release 1.0's routed chip (run 27), and its clean ``make signoff`` is still t
    * - :doc:`27_eco_scan`
      - almere_dei_eco
      - 042ddae
-     - release 1.1's late change on release 1.0's routed chip, GDS, SIGNOFF PASS (31 checks, recorded); 40
-       new scan flops in chain 1, 0 of 14,770 frozen cells moved
+     - release 1.1's late change on release 1.0's routed chip, GDS, SIGNOFF PASS (31 checks, recorded) and
+       at a release run (32 checks); 40 new scan flops in chain 1, 0 of 14,770 frozen cells moved
      - +0.265
      - 0
      - +0.063

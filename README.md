@@ -58,8 +58,10 @@ Release 1.1's late change, built by its make targets on release 1.0's routed chi
 standard cells and added 519. Its project checks pass: flat timing in both modes at both corners,
 core_clk insertion 2.960 ns with 0.473 ns of skew, the scan shift, the reset check, the width runs and
 47.9% utilisation. Two items of release 1.1 are open and stand in `signoff/pending`: the clean
-`make signoff` of release 1.1 and its `signoff run --release` at each level. A release run of this
-late change was started on the same build and is recorded in `runs/27_eco_scan.rst`.
+`make signoff` of release 1.1 and its `signoff run --release` at each level. On the same build,
+`signoff run --release` of the late change gave SIGNOFF PASS (32 checks, `record` 17 of 17 against the
+figures just recorded, release true), which judges that build and not a clean one
+(`runs/27_eco_scan.rst`).
 
 MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
 scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
