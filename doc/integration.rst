@@ -12,7 +12,12 @@ seen at the pins and registers is specified in the interface document, which the
 The partition, the chip and its late change are signed off and released (release 1.0) on the 3,490 um
 layout below: one clean ``make signoff`` of commit e6b38a6 from an empty build folder gave SIGNOFF PASS
 at every level, and ``signoff run --release`` passed at each (run record "Second clean make signoff, and
-release 1.0"). The weaknesses that remain are listed at the end.
+release 1.0"). Release 1.1 changes only the late change (see Late change). One clean ``make signoff``
+of commit 5cd4e68 rebuilt the partition and the chip byte for byte as release 1.0's, built the late
+change, and gave SIGNOFF PASS at every level; the partition's and the chip's release runs passed, and the
+late change's release run passed on a build with the same layout, while its run on the clean build's own
+files is still open (run record "Clean make signoff, and release 1.1"). The weaknesses that remain are
+listed at the end.
 
 
 Supplies
@@ -387,7 +392,8 @@ rebuilt chip", and again by the clean ``make signoff`` of release 1.0). Die, pad
 and every frozen standard cell are where they were. Release 1.1 changes only the late change: its new
 registers are scan flops (see Scan), and the history controller's assertion is corrected (see below).
 Its build on release 1.0's routed chip added 519 cells and moved, resized or removed none of the 14,770
-frozen ones (run record "Late change with scan, on the released chip"). The added cells are the new
+frozen ones (run record "Late change with scan, on the released chip"), and the clean ``make signoff``
+of release 1.1 built the same layout byte for byte (run record "Clean make signoff, and release 1.1"). The added cells are the new
 logic, taps that buffer the new loads on frozen nets, clock buffers, repair buffers and antenna diodes.
 
 .. list-table::
@@ -396,11 +402,11 @@ logic, taps that buffer the new loads on frozen nets, clock buffers, repair buff
    * - figure
      - frozen chip (release 1.0)
      - late change, release 1.0
-     - late change, release 1.1 build
+     - late change, release 1.1
    * - verdict
      - SIGNOFF PASS, 31 checks, and at its release
      - SIGNOFF PASS, 32 checks, and at its release
-     - SIGNOFF PASS, 31 checks, and 32 at a release run on the same build; clean run open
+     - SIGNOFF PASS in the clean run; release run passed on a build of the same layout, open on the clean build's files
    * - setup slack, func, slow
      - +0.265 ns
      - +0.265 ns

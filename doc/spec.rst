@@ -1154,4 +1154,7 @@ Release 1.1 changes only the late change. Its 40 new registers are scan flops in
 controller's assertion allows a line's last word to close once the access sequence has made its last
 access (see Motion history memory), and bench runs cover every width of 8 modulo 128. Built on release 1.0's
 routed chip, it gives SIGNOFF PASS with 0 of 14,770 frozen cells moved and 519 added (run record "Late
-change with scan, on the released chip"). Its clean ``make signoff`` and release runs are still open.
+change with scan, on the released chip"). One clean ``make signoff`` of commit 5cd4e68 built the same
+layout and gave SIGNOFF PASS at every level, and the release runs passed at the partition and the chip;
+the late change's release run on that clean build's own files is still open (run record "Clean make
+signoff, and release 1.1").

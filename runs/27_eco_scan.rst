@@ -115,7 +115,7 @@ applicable since the run recorded its figures: the scan flops add 82 excepted en
      - 38.22 mW
      - 38.21 mW
    * - mutants, all / control
-     - 27 of 30 / 20 of 20
+     - 27 of 30 / 19 of 20
      - 27 of 30 / 20 of 20 (95 now proved equivalent)
    * - coverage, lines / branches
      - 100% / 99.8%

@@ -9,8 +9,9 @@ hold after an ECO is sign-off's on its extraction.
 
 The released layout (release 1.0) is the one that a clean ``make signoff`` builds: runs 21 and 23 built it
 twice from an empty build folder, with the same result, and run 23 signed it off and released it at every
-level. Release 1.1 changes only the late change (runs 24 to 27); its late change was built and signed off
-on release 1.0's routed chip (run 27), and its clean ``make signoff`` is still to come.
+level. Release 1.1 changes only the late change (runs 24 to 27); its clean ``make signoff`` (run 28)
+rebuilt the partition and the chip byte for byte and the late change as run 27 built it, and signed each
+off.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +424,20 @@ on release 1.0's routed chip (run 27), and its clean ``make signoff`` is still t
      - 042ddae
      - release 1.1's late change on release 1.0's routed chip, GDS, SIGNOFF PASS (31 checks, recorded) and
        at a release run (32 checks); 40 new scan flops in chain 1, 0 of 14,770 frozen cells moved
+     - +0.265
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 519 added
+     - 47.9% flat
+   * - :doc:`28_release_1v1`
+     - all three
+     - 5cd4e68
+     - clean ``make signoff`` of release 1.1 from an empty build folder: SIGNOFF PASS at the partition, the
+       chip and the late change (28, 30, 31 checks), every project check passing; partition and chip
+       byte-identical to release 1.0's; releases pass at the partition and the chip, the late change's
+       release on this build ended by the out-of-memory killer
      - +0.265
      - 0
      - +0.063

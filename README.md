@@ -30,9 +30,11 @@ checkout of commit e6b38a6 with an empty `build/` gave SIGNOFF PASS at all three
 checks) with every project check passing, on layouts byte-identical to those of the first clean run
 (661c942), and `signoff run --release` passed at each level (`runs/23_release.rst`).
 
-**Release 1.1 is built and its late change signed off, but it is not released.** It changes only the late
-change and the hand-off. The partition and the frozen chip keep their sources, layouts and figures. What
-changed from 1.0:
+**Release 1.1 (the commit that adds `runs/28_release_1v1.rst`; its figures come from the clean run of
+commit 5cd4e68) is signed off at all three levels, and released at the partition and the chip; the late
+change's release run on the clean build's own files is open.** It changes only the late change and the
+hand-off. The partition and the frozen chip keep their sources, layouts and figures. What changed from
+1.0:
 
 1. The history controller's fault at line widths of 8 modulo 128. At W = 264, 648, 1,032, 1,416 and
    1,800, release 1.0's RTL simulation stopped on the assertion "history word done while the sequence is
@@ -52,24 +54,29 @@ changed from 1.0:
    builds each corner's Liberty from that corner's SPEF. Every hand-off SPEF equals sign-off's
    (`runs/24_handoff_corners.rst`).
 
-Release 1.1's late change, built by its make targets on release 1.0's routed chip and signed off with
-`signoff run signoff/almere_dei_eco.toml --record`, gives SIGNOFF PASS (31 checks, `frozen` among them,
-`record` not applicable while recording). It moved, resized or removed none of the 14,770 frozen
+One `make signoff THREADS=8 EDI_THREADS=8` from a fresh clone of commit 5cd4e68 with an empty `build/`
+rebuilt the partition, the frozen chip and the late change and gave SIGNOFF PASS at each level (28, 30
+and 31 checks; `lock` is not applicable in a clone without the locked limits, and passes in the working
+checkout), with every project check passing (`runs/28_release_1v1.rst`). The partition and the chip came
+out byte-identical to release 1.0's (`md5sum` of the databases, `strmcmp` of the GDS), and the late change
+identical to the build of `runs/27_eco_scan.rst`. It moved, resized or removed none of the 14,770 frozen
 standard cells and added 519. Its project checks pass: flat timing in both modes at both corners,
 core_clk insertion 2.960 ns with 0.473 ns of skew, the scan shift, the reset check, the width runs and
-47.9% utilisation. Two items of release 1.1 are open and stand in `signoff/pending`: the clean
-`make signoff` of release 1.1 and its `signoff run --release` at each level. On the same build,
-`signoff run --release` of the late change gave SIGNOFF PASS (32 checks, `record` 17 of 17 against the
-figures just recorded, release true), which judges that build and not a clean one
-(`runs/27_eco_scan.rst`).
+47.9% utilisation. `signoff run --release` gave SIGNOFF PASS, release true, at the partition and the chip
+on layouts byte-identical to this run's. The late change's release run on a copy of this run's files
+was ended by the system's out-of-memory killer after 41 minutes, with three chip-level sign-off runs
+side by side, and it was not run again within the session. On the build of `runs/27_eco_scan.rst`, whose
+routed database, netlist and GDS are identical to this run's and whose synthesis netlist predates the
+invariants patch (8,892 cells against 8,944), the late change's release run gave SIGNOFF PASS (32
+checks, release true). The late change's release on the clean build stands open in `signoff/pending`.
 
 MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
 scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
 layout of 78073f7.
 
 The RTL was frozen at commit 37f693e. In the table, the chip's figures come from the clean `make
-signoff` of commit e6b38a6 (`runs/23_release.rst`), and the late change's from release 1.1's build of
-commit 042ddae (`runs/27_eco_scan.rst`).
+signoff` of commit e6b38a6 (`runs/23_release.rst`), which that of 5cd4e68 repeated byte for byte, and
+the late change's from the clean `make signoff` of commit 5cd4e68 (`runs/28_release_1v1.rst`).
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
@@ -94,11 +101,13 @@ commit 042ddae (`runs/27_eco_scan.rst`).
 Weaknesses, which no check of the specification fails and which stay listed:
 
 - Sign-off does not check antennas on nets across the partition's edge or into the output pads. The
-  kit's antenna deck made stricter (`make strict-antenna`), run on the released chip GDS for 177
-  minutes, found 18 gates, all in the partition's cell, at ratios up to 218.7 against the limit of 200,
-  none with a diode and none over the 220 that sign-off's notes for the kit allow
-  (`runs/23_release.rst`). Whether their nets cross the partition's edge was not traced. The deck was not
-  run on release 1.1's late change.
+  kit's antenna deck made stricter (`make strict-antenna`) found the same 18 gates on the released chip
+  GDS (177 minutes, `runs/23_release.rst`) and on release 1.1's late-change GDS (206 minutes,
+  `runs/28_release_1v1.rst`), at ratios up to 218.7 against the limit of 200, none with a diode and
+  none over the 220 that sign-off's notes for the kit allow. `make strict-antenna-trace` places all 18
+  inside the partition: 12 within the outlines of its three line-store SRAMs, 6 in three standard
+  cells, and no input net of those instances reaches the partition's edge. Which SRAM net holds each of
+  the 12 was not traced.
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
   Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
   +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
@@ -177,7 +186,7 @@ models' port slack beside sign-off's),
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
 its GDS; the late change is `eco/late_change.patch` and then `eco/bench_invariants.patch`), `eco-moved`
 (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the project's scripts on the
-ECO), `history-runs` (the width runs with the history controller's access trace), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
+ECO), `history-runs` (the width runs with the history controller's access trace), `strict-antenna` (the kit's antenna deck made stricter, on the chip GDS; about three hours) and `strict-antenna-trace` (the instance and input nets of each gate it marks), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
 and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
