@@ -30,8 +30,8 @@ checkout of commit e6b38a6 with an empty `build/` gave SIGNOFF PASS at all three
 checks) with every project check passing, on layouts byte-identical to those of the first clean run
 (661c942), and `signoff run --release` passed at each level (`runs/23_release.rst`).
 
-**Release 1.1 (the commit that adds `runs/28_release_1v1.rst`; its figures come from the clean run of
-commit 5cd4e68) is signed off at all three levels, and released at the partition and the chip; the late
+**Release 1.1 (commit 8a88e3b, whose figures come from the clean `make signoff` of commit
+5cd4e68) is signed off at all three levels, and released at the partition and the chip; the late
 change's release run on the clean build's own files is open.** It changes only the late change and the
 hand-off. The partition and the frozen chip keep their sources, layouts and figures. What changed from
 1.0:
@@ -84,7 +84,7 @@ the late change's from the clean `make signoff` of commit 5cd4e68 (`runs/28_rele
 | hold | met | partition +0.065 ns; chip +0.168 ns (slow) and +0.064 ns (fast), shift +0.050 ns; flat +0.168 / +0.064 ns, shift +0.050 ns | chip +0.168 ns (slow) and +0.076 ns (fast), shift +0.063 ns; flat +0.168 / +0.065 ns, shift +0.063 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,892 at synthesis (8,677 frozen); 519 cells added in layout | synthesis, `make eco-moved` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,944 at synthesis (8,677 frozen); 519 cells added in layout | synthesis, `make eco-moved` |
 | moved cells (late change) | at most 3% | | 0 of 14,770 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
 | utilisation | 48% | 47.8% flat on the routed levels | 47.9% | `make utilisation` |
