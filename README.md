@@ -171,10 +171,11 @@ chip's GDS and sign-off beside the late change), each logged under `build/signof
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
 fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
-extraction, scaled to sign-off's corners. Its last run from an empty `build/` took 4 hours 9 minutes on
-this 15-core machine and is recorded in `runs/23_release.rst`. A release then runs `signoff run
+extraction, scaled to sign-off's corners. Its last run from an empty `build/` took 4 hours 40 minutes on
+this 15-core machine, beside other runs, and is recorded in `runs/28_release_1v1.rst`. A release then runs `signoff run
 signoff/NAME.toml --release --out build/release/NAME` at each level, the partition first, since the
-chip's release reads the partition's report there.
+chip's release reads the partition's report there. A chip-level sign-off run takes 12 to 13 GB: three side by side, with the antenna deck,
+ran this 48 GB machine out of memory.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
