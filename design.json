@@ -18,6 +18,7 @@
     "rtl/pad_supply.sv",
     "rtl/reg_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_tie.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_2048x64.sv",
     "rtl/sram_2p_1024x32.sv",

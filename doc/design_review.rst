@@ -7,7 +7,8 @@ concrete cases through it. Each row below gives a failing case that was shown, i
 now in the specification as built, and the testbench run or flow step that covers it. Rows O1 to B5
 are the findings of the design review. Rows R1 to R4 are further cases found by reading the plan
 against the requirements while writing the specification. Rows S1 to S9 are findings of a review of
-the routed levels' results. No requirement was eased.
+the routed levels' results, and rows V1 to V5 of a review of the plan for revision B. No requirement
+was eased.
 
 Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``, ``spi``,
 ``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
@@ -330,3 +331,70 @@ the test or assertion was kept.
      - Brought to the current runs.
      - this table
      - pass
+
+
+Review of revision B
+====================
+
+The plan for revision B (spare cells, the REVISION register, antenna diodes at the line-store inputs and
+the corrected timing views) was reviewed against the requirements and sign-off's checks in the same way.
+Revision B has not been built yet, so no covering run has been made and every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - Spare flops with their clock pins tied low are unclocked registers. The partition's 32 and the
+       chip's 20 would fail sign-off's ``constrained`` check, and a later metal fix would have to hang
+       one more sink on a balanced clock leaf that is already at its fanout limit.
+     - high
+     - The clock pins of the spare flops and clock gates, and the latches' GATE_N, join the core clock
+       before the tree is built, so the tree balances them. The flops sit on the nearest chain with D
+       tied low.
+     - sign-off's ``constrained`` and ``electrical`` checks at both levels, and the scan shift through
+       every chain
+     - open
+   * - V2
+     - A revision bit could not be changed in metal alone. The tie of the other value had no net, so
+       placement could put it anywhere and the router chose its own Metal2 path, and the late change's
+       reroute of changed nets would have changed the value by rerouting.
+     - medium
+     - Each bit's tie-high and tie-low cells are abutted and fixed under a fixed Metal2 strap, and one
+       Via1 selects the value. The late change sets bit 0 by moving that via, in a step of its own
+       after the reroute.
+     - the script that checks the via edit (only Via1, Metal1 and Metal2 changed in bit 0's area), and
+       the bench's read of 0x09 on the late change's netlist
+     - open
+   * - V3
+     - The line-store SRAM's LEF gives its inputs no gate area, so the router and sign-off's antenna
+       check compute no ratio there, and a rebuilt partition would bring back the 12 gates that the
+       stricter antenna deck marked inside the line stores.
+     - medium
+     - An antenna diode beside every line-store input that a signal drives, and the six standard-cell
+       gates marked on revision A fixed at their traced cause.
+     - the stricter antenna deck on revision B's chip and late-change GDS at release, with no gate above
+       200
+     - open
+   * - V4
+     - The ``revision_tie`` wrappers drive constants by design, so their toggle coverage would be 0%
+       and fail CI as soon as revision B lands.
+     - medium
+     - The wrapper is excluded from coverage with that reason, and the bench checks the value at 0x09.
+     - the coverage check in CI
+     - open
+   * - V5
+     - A cluster could not build a register as the design builds them. An SPI-written control bit is a
+       register behind a clock gate, a bit that joins a chain next to another clock tree needs a lockup
+       latch, and the first cluster held neither.
+     - medium
+     - One clock gate and one lockup latch in each cluster, which now holds 21 cells.
+     - the list of spares that the flow writes from each level's routed database, compared with the
+       cluster contents
+     - open

@@ -17,7 +17,9 @@ and the first synthesis kept 15 as the value that brings the design nearest 30,0
 Sizes below are written in D where the RTL derives them from N_DIR.
 
 This document is the plan, with its floorplan and clocking. What is seen at the ports and registers is
-specified in the interface document.
+specified in the interface document. It describes revision B (release 2.0), which rebuilds both levels
+with spare cells, a REVISION register set in the layout and antenna diodes at the line-store inputs, so
+that later fixes can be made in metal alone. Release 1.1 is revision A (see Implementation status).
 
 
 Data flow
@@ -115,6 +117,18 @@ pair.
      - chip
      - core
      - registers, soft resets, SPI write and read handshakes
+
+Registers
+---------
+
+The register map is given in the interface document. Revision B adds one register, REVISION, at SPI
+address 0x09. It is read-only and returns eight bits in its low byte, and its upper byte reads 0.
+Revision B's frozen chip reads 0x20 and the late change 0x21. ID at 0x00 keeps 0xDE15.
+
+Each REVISION bit comes from its own ``revision_tie`` wrapper (``u_reg_file/u_revision_0`` to
+``u_revision_7``), whose value is set by a via in the layout (see Revision ties). The wrappers are kept
+as hierarchy boundaries through synthesis, so that no constant is folded into the read multiplexer and
+every bit reaches it on a wire of its own.
 
 
 Pixel function
@@ -310,6 +324,11 @@ The new flops are ``motion_total[23:0]`` in ``motion_history`` (reset with the c
 (Yosys, generic cell mapping, hierarchical) gives 40 more flops and about 260 more cells, 174 in the
 history controller and 83 in the register file. Before scan and clock gating, that is about 3% of the
 chip level's 8,162 logic cells and 0.8% of both levels.
+
+On revision B the late change is applied in the same way, by the same kind of ECO script on revision
+B's routed chip. It may move at most 3% of revision B's standard-cell instances, the spare clusters and
+revision ties counted, and the die, the pads and the macros stay where they are. It also changes
+REVISION's bit 0 in the layout (see Revision ties).
 
 Verification of the late change
 -------------------------------
@@ -739,6 +758,10 @@ The exceptions are few, and each has its reason beside it in the SDC:
 ``FIELD_LINES``, CONSIST and MOTION are static settings that the host writes only while both domains
 are held in reset. Only ``FIELD_LINES`` crosses a clock boundary, and it is bounded like the crossings.
 
+The chip's hand-off models of revision B carry the 5% derates on their input checks and time the video
+outputs against ``vout_clk``, as sign-off does. Their use is described in the Almere-DEI integration
+notes.
+
 
 Resets
 ======
@@ -797,6 +820,44 @@ register wherever the next one hangs on another clock tree or takes the falling 
 latches in all. The RTL forces ``vout_p0[7:0]`` low while ``test_mode`` and ``scan_en``
 are high, and the stitching script adds the scan output select ahead of those eight pads (one AND of
 ``test_mode`` and ``scan_en``, and an AND-OR gate a pad).
+
+Spare cells and revision bits
+-----------------------------
+
+The spare flops of revision B (see Spare cells) are scan flops like every other. They are fixed before
+the chains are stitched, and the stitching takes them by location with every other flop, so each one
+lands on the nearest chain. The partition's 32 and the chip's 20 add about seven flops to each chain,
+and the chains must still be balanced within 10%. The spare flops' RESET_B is tied high, so ``rst_n``
+does not reach them. The spare clock gates' test enables join ``scan_en``, and the spare lockup latches
+are not on a chain.
+
+The ``revision_tie`` wrappers drive constants by design, so they are excluded from toggle coverage with
+that reason, and the bench reads REVISION at 0x09 instead, on the RTL and on the routed netlists.
+
+Revision B is covered by these checks, beside those of revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - covers
+   * - sign-off ``constrained`` and ``electrical`` at both levels
+     - spare flops, clock gates and latches as clock sinks, and the clock leaves that they join
+   * - scan shift through every chain on the routed netlists (``make scan-shift``)
+     - the spare flops in the chains
+   * - the bench's read of 0x09 on the RTL and the routed netlists
+     - REVISION's value on the frozen chip and with the late change (see Registers)
+   * - sign-off ``coverage`` in CI
+     - toggle coverage with the ``revision_tie`` wrappers excluded
+   * - the list of spares from each level's routed database
+     - cluster contents, places and tied pins (see Spare cells)
+   * - the script that checks the late change's via edit
+     - the layers changed in bit 0's area (see Revision ties)
+   * - the late change's moved cells (``make eco-moved``)
+     - the bound under Scene cuts and the late change
+   * - the stricter antenna deck on revision B's chip and late-change GDS, at release
+     - line-store inputs and every other gate (see Line-store antenna diodes)
 
 
 Floorplan
@@ -983,6 +1044,148 @@ The south pins sit below the square's south-west corner, where the live line com
 region. The east pins face the west mouth of the history channel, and the scan inputs face port A's
 pads.
 
+In revision B the partition's timing views are written from sign-off's scaled extraction at each corner
+(slow at 1.12 times the typical capacitance, fast at 0.88), one corner a session. The chip is placed,
+clocked, routed and signed off against those views.
+
+Spare cells
+-----------
+
+Revision B puts spare cells in clusters at both levels, so that a fix can later be made in metal alone.
+Every cluster holds the same 21 cells, which is enough for up to two gated registers and a dozen gates,
+and neighbouring clusters can be combined for a larger fix. Each instance is named
+``spare<NN>_<role>``, where NN is the cluster's two-digit number at its level (``spare03_mux1`` is the
+second MUX2 of cluster 3).
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - roles
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``flop0``, ``flop1``
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - ``clock_gate``
+   * - ``sg13g2_dllrq_1``
+     - 1
+     - ``latch``
+   * - ``sg13g2_nand2_1``
+     - 4
+     - ``nand0`` to ``nand3``
+   * - ``sg13g2_nor2_1``
+     - 4
+     - ``nor0`` to ``nor3``
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv0``, ``inv1``
+   * - ``sg13g2_mux2_1``
+     - 2
+     - ``mux0``, ``mux1``
+   * - ``sg13g2_xor2_1``
+     - 2
+     - ``xor0``, ``xor1``
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - ``aoi0``, ``aoi1``
+   * - ``sg13g2_buf_1``
+     - 1
+     - ``buf0``
+   * - ``sg13g2_tielo``
+     - 5
+     - ``tie_low0`` to ``tie_low4`` (ties, not counted in the 21)
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``tie_high0`` (tie, not counted in the 21)
+
+Logic inputs are tied low, and every output but the flops' Q is left open. The plan (section Revision B)
+draws one tie cell a cluster, but the kit's Liberty limits a driver to a fanout of 8, so a cluster's low
+inputs take five ``sg13g2_tielo`` cells of at most eight inputs each, and the RESET_B pins of the two
+flops and the latch take one ``sg13g2_tiehi``.
+
+The spares are real clock sinks. The clock pins of the two flops and the clock gate, and the latch's
+GATE_N, join the core clock (``core_clk`` at the chip, ``clk`` in the partition) before the clock tree
+is built, so the tree balances them with every other sink. The flops' D is tied low, and they sit on the
+nearest scan chain (see Test), so a metal fix that uses one rewires only its D and Q and leaves the
+chain intact.
+
+.. list-table:: Cluster places
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - level
+     - clusters
+     - region
+   * - ``dei_edi``
+     - 4
+     - correlator square
+   * -
+     - 4
+     - selector and interpolator strip
+   * -
+     - 6
+     - two beside each of the three line-store controllers
+   * -
+     - 2
+     - live-line entry
+   * - ``almere_dei``
+     - 2
+     - history channel, beside the history controller
+   * -
+     - 1
+     - motion detector and blender
+   * -
+     - 2
+     - north-east interior
+   * -
+     - 1
+     - SPI slave and register file
+   * -
+     - 1
+     - input FIFO
+   * -
+     - 3
+     - east and north output channels
+
+That gives 16 clusters (336 cells) in the partition and 10 (210 cells) at the chip. The clusters are
+placed by ``flow/common/spares.tcl``, which each level's floorplan script calls. It finds every region
+from the floorplan's macros and pins, and the clusters are fixed before global placement. Their
+combinational cells are marked ``dont_touch``, so no repair or ECO step changes them. The flops, the
+clock gate and the latch are left free of ``dont_touch`` so that the clock tree builder can join them.
+Spares count toward the utilisation, whose target stays 48%.
+
+A spare is brought into use by a metal-only change on the routed database, in the same way as the late
+change's ECO script connects its new cells. The spare's inputs are moved from the tie net to the signals
+it needs, and its output is joined to the load. A spare flop keeps its scan connection. The flow writes
+a list of the spares from each level's routed database (instance, cell, place and tied pins), and a run
+record compares it with the cluster contents above.
+
+Revision ties
+-------------
+
+Each REVISION bit (see Registers) has a tie-high and a tie-low cell, abutted and fixed beside a buffer.
+A fixed Metal2 strap runs over both tie outputs and the buffer's input, and one Via1 joins the strap to
+the output of the tie that sets the bit. A bit is changed by moving that one Via1, which is an edit of
+Via1 and Metal1 or Metal2 alone. The late change moves bit 0's Via1 in a step of its own, after the
+reroute of the changed nets, and a script then shows that nothing but Via1, Metal1 and Metal2 changed
+in that bit's area.
+
+Line-store antenna diodes
+-------------------------
+
+The line-store SRAM's LEF gives its inputs no gate area, so the router and sign-off's ``antenna`` check
+compute no antenna ratio there. In revision B an antenna diode (``sg13g2_antennanp``) is placed beside
+every line-store SRAM input pin that a signal drives.
+
+On revision A the stricter antenna deck (the kit's rule with a diode counted only on the layers where it
+is already joined) marked 18 gates in the partition: 12 inside the line-store SRAMs and six in standard
+cells (two ``nand2`` cells of the line store and one ``a22oi`` of the interpolator). Revision B fixes
+those six at the cause that the trace in the run record names. The stricter deck is run on revision B's
+chip and late-change GDS at release, and it must mark no gate above a ratio of 200.
+
 
 Clock plan
 ==========
@@ -1158,3 +1361,17 @@ change with scan, on the released chip"). One clean ``make signoff`` of commit 5
 layout and gave SIGNOFF PASS at every level, and the release runs passed at the partition and the chip;
 the late change's release run on that clean build's own files is still open (run record "Clean make
 signoff, and release 1.1").
+
+Revision B
+----------
+
+Release 1.1 is revision A and stays buildable from its commit 8a88e3b. Revision B (release 2.0) changes
+the base for the first time since the RTL freeze. It adds the REVISION register (see Registers), the
+spare clusters, revision ties and line-store antenna diodes (see Floorplan), and it builds the chip
+against partition views from sign-off's scaled extraction (see Partition) and hands off chip models that
+time the video outputs (see Constraints). The late change is then applied to revision B as it was to
+revision A. Revision B is signed off at the same limits as revision A.
+
+Nothing of revision B has been measured yet. Every figure in this document is revision A's or was
+measured before it, and none of the checks listed under Spare cells and revision bits has run on
+revision B.

@@ -106,10 +106,10 @@ index 965fb81..5659749 100644
        assert (cap2_valid == |read_d2) else $error("history read data not taken two cycles after the read");
        if (cap2_valid) begin
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
-index bc81dc5..9a84229 100644
+index 972a76f..f03db3f 100644
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -22,7 +22,8 @@ module reg_file (
+@@ -22,11 +22,12 @@ module reg_file (
    output logic        video_reset,
    output logic [9:0]  cfg_lines,
    output logic [3:0]  cfg_consist,
@@ -119,7 +119,12 @@ index bc81dc5..9a84229 100644
  );
  
    localparam logic [15:0] CHIP_ID = 16'hde15;
-@@ -58,6 +59,7 @@ module reg_file (
+-  localparam logic [7:0]  REVISION = 8'h20;
++  localparam logic [7:0]  REVISION = 8'h21;
+ 
+   logic [1:0]  toggle_s;
+   logic        wr_toggle_q;
+@@ -71,6 +72,7 @@ module reg_file (
        cfg_lines   <= 10'd540;
        cfg_consist <= 4'd2;
        cfg_mshift  <= 3'd2;
@@ -127,7 +132,7 @@ index bc81dc5..9a84229 100644
        spi_rdata   <= '0;
      end else begin
        wr_toggle_q <= toggle_s[1];
-@@ -72,6 +74,7 @@ module reg_file (
+@@ -85,6 +87,7 @@ module reg_file (
            7'h02: cfg_lines   <= {spi_wdata[9:1], 1'b0};
            7'h03: cfg_consist <= spi_wdata[3:0];
            7'h04: cfg_mshift  <= spi_wdata[2:0];
@@ -135,16 +140,16 @@ index bc81dc5..9a84229 100644
            default: ;
          endcase
        end
-@@ -91,6 +94,7 @@ module reg_file (
+@@ -104,6 +107,7 @@ module reg_file (
        7'h05:   read_value = {13'd0, hist_clear, video_in_reset_s, !dp_rst_n};
        7'h06:   read_value = {4'd0, line_cycles};
        7'h07:   read_value = field_count;
 +      7'h08:   read_value = cfg_cut_threshold;
+       7'h09:   read_value = {8'd0, revision};
        default: read_value = '0;
      endcase
-   end
 diff --git a/tb/almere_dei_tb.sv b/tb/almere_dei_tb.sv
-index 2dd93b4..cc45523 100644
+index 23971b4..8aa333e 100644
 --- a/tb/almere_dei_tb.sv
 +++ b/tb/almere_dei_tb.sv
 @@ -1,4 +1,4 @@
@@ -153,17 +158,20 @@ index 2dd93b4..cc45523 100644
  `timescale 1ns / 1ps
  
  module almere_dei_tb;
-@@ -31,7 +31,9 @@ module almere_dei_tb;
+@@ -31,9 +31,11 @@ module almere_dei_tb;
    localparam logic [6:0] RegStatus = 7'h05;
    localparam logic [6:0] RegLineCycles = 7'h06;
    localparam logic [6:0] RegFieldCount = 7'h07;
 +  localparam logic [6:0] RegCutThreshold = 7'h08;
+   localparam logic [6:0] RegRevision = 7'h09;
    localparam logic [15:0] IdValue = 16'hDE15;
+-  localparam logic [15:0] RevisionValue = 16'h0020;
++  localparam logic [15:0] RevisionValue = 16'h0021;
 +  localparam logic [15:0] CutThresholdReset = 16'hFFFF;
  
    // input line kinds
    localparam int KindBlank = 0;
-@@ -147,6 +149,7 @@ module almere_dei_tb;
+@@ -149,6 +151,7 @@ module almere_dei_tb;
    // register shadow
    logic [15:0] shadow_consist;
    logic [15:0] shadow_motion;
@@ -171,7 +179,7 @@ index 2dd93b4..cc45523 100644
  
    // check accounting
    int pixel_checks;
-@@ -293,6 +296,7 @@ module almere_dei_tb;
+@@ -295,6 +298,7 @@ module almere_dei_tb;
      line_length = word(3);
      shadow_consist = 16'(word(4));
      shadow_motion = 16'(word(5));
@@ -179,7 +187,7 @@ index 2dd93b4..cc45523 100644
      field_count = word(6);
      event_count = word(7);
      lead_lines = word(8);
-@@ -798,6 +802,12 @@ module almere_dei_tb;
+@@ -800,6 +804,12 @@ module almere_dei_tb;
      check_read(RegConsist, shadow_consist, 16'h000F, label);
      check_read(RegMotion, shadow_motion, 16'h0007, label);
      check_read(RegControl, 16'h0000, 16'h0003, label);
@@ -192,7 +200,7 @@ index 2dd93b4..cc45523 100644
    endtask
  
    // events
-@@ -920,6 +930,7 @@ module almere_dei_tb;
+@@ -922,6 +932,7 @@ module almere_dei_tb;
          spi_write(7'(a), 16'(b));
          if (7'(a) == RegConsist) shadow_consist = 16'(b);
          if (7'(a) == RegMotion) shadow_motion = 16'(b);
@@ -200,24 +208,24 @@ index 2dd93b4..cc45523 100644
          check_read(7'(a), 16'(b), register_mask(7'(a)), label);
        end
  
-@@ -970,7 +981,7 @@ module almere_dei_tb;
+@@ -972,7 +983,7 @@ module almere_dei_tb;
    task automatic spi_suite(input string label);
      logic [63:0] in_bits;
      logic [15:0] data;
 -    logic [6:0] unused[4] = '{7'h08, 7'h0F, 7'h2A, 7'h7F};
-+    logic [6:0] unused[4] = '{7'h09, 7'h0F, 7'h2A, 7'h7F};
++    logic [6:0] unused[4] = '{7'h0A, 7'h0F, 7'h2A, 7'h7F};
      resets_applied++;
      fork
        spi_write(RegControl, 16'h0003);
-@@ -984,6 +995,7 @@ module almere_dei_tb;
-     check_read(RegId, IdValue, 16'hFFFF, "ID");
-     spi_write(RegId, 16'h1234);
-     check_read(RegId, IdValue, 16'hFFFF, "ID after a write");
+@@ -989,6 +1000,7 @@ module almere_dei_tb;
+     check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION");
+     spi_write(RegRevision, ~RevisionValue);
+     check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION after a write");
 +    check_read(RegCutThreshold, CutThresholdReset, 16'hFFFF, "CUT_THRESHOLD");
  
      // read-write registers
      for (int i = 0; i < 2; i++) begin
-@@ -995,6 +1007,8 @@ module almere_dei_tb;
+@@ -1000,6 +1012,8 @@ module almere_dei_tb;
        check_read(RegConsist, ~pattern, 16'h000F, "CONSIST pattern");
        spi_write(RegMotion, pattern ^ 16'h0001);
        check_read(RegMotion, pattern ^ 16'h0001, 16'h0007, "MOTION pattern");
@@ -226,7 +234,7 @@ index 2dd93b4..cc45523 100644
      end
      spi_write(RegFieldLines, 16'hFFFF);
      check_read(RegFieldLines, 16'h03FE, 16'h03FF, "FIELD_LINES all ones");
-@@ -1035,6 +1049,7 @@ module almere_dei_tb;
+@@ -1040,6 +1054,7 @@ module almere_dei_tb;
      spi_write(RegFieldLines, 16'(field_lines));
      spi_write(RegConsist, shadow_consist);
      spi_write(RegMotion, shadow_motion);
@@ -234,7 +242,7 @@ index 2dd93b4..cc45523 100644
      check_read(RegFieldLines, 16'(field_lines), 16'h03FF, "FIELD_LINES restored");
      spi_write(RegControl, 16'h0000);
      reset_end(1'b1, 1'b1, write_land_edge);
-@@ -1062,6 +1077,7 @@ module almere_dei_tb;
+@@ -1067,6 +1082,7 @@ module almere_dei_tb;
      check_read(RegMotion, 16'd2, 16'hFFFF, "MOTION after rst_n inside a frame");
      check_read(RegConsist, 16'd2, 16'hFFFF, "CONSIST after rst_n inside a frame");
      check_read(RegControl, 16'd0, 16'hFFFF, "CONTROL after rst_n inside a frame");

@@ -28,7 +28,8 @@ $(ECO_DIR)/1_synth.v: build/eco/design.json $(CHIP_FLOW)/config.mk $(CHIP_SDC) $
 # The changed cones, against the frozen synthesis and the routed netlist
 $(ECO_DIR)/eco_patch.json: $(ECO_DIR)/1_synth.v $(CHIP_DIR)/1_synth.v $(CHIP_DIR)/6_final.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py $(CHIP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(CHIP_DIR)/6_final.v $(ECO_LEFS) \
-	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib -o $@ > $(ECO_DIR)/logs/eco_cones.log
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --via-edit 'u_reg_file/revision\[\d\]' \
+	  -o $@ > $(ECO_DIR)/logs/eco_cones.log
 	head -2 $(ECO_DIR)/logs/eco_cones.log
 
 $(ECO_DIR)/6_0_frozen.odb: $(CHIP_DIR)/6_final.odb
@@ -54,8 +55,15 @@ $(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_2_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl
 	CHIP_ANTENNA_IN=6_2_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_2_1_eco CHIP_ANTENNA_HOLD=1 \
 	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_antenna.log; exit 1; }
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_2_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
-	CHIP_FINAL_FROM=6_2_eco $(ECO_OPENROAD) $(CHIP_FLOW)/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_final.log; exit 1; }
+# The REVISION bits of the patched netlist, set by moving Via1 alone, in a stage of its own after the reroute
+$(ECO_DIR)/6_3_revision.odb: $(ECO_DIR)/6_2_eco.odb $(ECO_DIR)/1_synth.v $(ECO_FLOW)/revision_via.tcl $(CHIP_FLOW)/revision.tcl
+	CHIP_DIR=$(ECO_DIR) REVISION_IN=6_2_eco REVISION_OUT=6_3_revision REVISION_NETLIST=$(ECO_DIR)/1_synth.v \
+	  openroad -exit -no_init $(ECO_FLOW)/revision_via.tcl > $(ECO_DIR)/logs/6_3_revision.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/6_3_revision.log; exit 1; }
+	grep "^REVISION" $(ECO_DIR)/logs/6_3_revision.log
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_3_revision.odb $(CHIP_FLOW)/final.tcl $(CHIP_FLOW)/revision.tcl $(CHIP_TIMED)
+	CHIP_FINAL_FROM=6_3_revision $(ECO_OPENROAD) $(CHIP_FLOW)/final.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_final.log; exit 1; }
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py scripts/fill_metal.py \
   scripts/density_windows.py $(wildcard build/dei_edi/6_final.gds)
@@ -64,6 +72,15 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_
 # Frozen standard cells that the ECO moved, resized or removed, against the late change's 3%
 eco-moved: $(ECO_DIR)/6_final.odb
 	FROZEN_ODB=$(CHIP_DIR)/6_final.odb ECO_ODB=$(ECO_DIR)/6_final.odb openroad -python -exit scripts/eco_moved.py
+
+# The via edit against the stage before it: only Via1 cuts differ around the REVISION bits, and only in
+# the bits that the late change sets (0x20 to 0x21)
+ECO_REVISION_BITS ?= 0
+.PHONY: revision-via
+revision-via: $(ECO_DIR)/6_3_revision.odb
+	BEFORE_ODB=$(ECO_DIR)/6_2_eco.odb AFTER_ODB=$(ECO_DIR)/6_3_revision.odb CHANGED_BITS="$(ECO_REVISION_BITS)" \
+	  openroad -python -exit scripts/revision_via_check.py > $(ECO_DIR)/logs/revision_via.log 2>&1; \
+	  status=$$?; grep REVISION_VIA $(ECO_DIR)/logs/revision_via.log; exit $$status
 
 # The project's own checks on the ECO's netlist and its sign-off parasitics
 ECO_SIGNOFF = build/signoff/almere_dei_eco
@@ -74,3 +91,4 @@ eco-checks:
 	BUILD=build/reset_x_eco RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" scripts/reset_x_check.sh
 	scripts/history_runs.sh $(ECO_SRC)
 	$(MAKE) --no-print-directory utilisation UTIL_EDI_ODB=$(EDI_BUILD)/6_final.odb UTIL_CHIP_ODB=$(ECO_DIR)/6_final.odb
+	$(MAKE) --no-print-directory revision-via spare-list-eco

@@ -34,10 +34,10 @@ $(EDI_BUILD)/1_synth.odb: $(EDI_VERILOG) constraints/dei_edi.sdc flow/dei_edi/co
 	cp $(EDI_BUILD)/1_2_yosys.v $(EDI_BUILD)/1_synth.v
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/1_3_cell_count.log flow/dei_edi/synth_report.tcl
 
-$(EDI_BUILD)/2_floorplan.odb: $(EDI_BUILD)/1_synth.odb flow/dei_edi/floorplan.tcl $(EDI_COMMON)
+$(EDI_BUILD)/2_floorplan.odb: $(EDI_BUILD)/1_synth.odb flow/dei_edi/floorplan.tcl flow/common/spares.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/2_floorplan.log flow/dei_edi/floorplan.tcl
 
-$(EDI_BUILD)/3_pdn.odb: $(EDI_BUILD)/2_floorplan.odb flow/dei_edi/pdn.tcl $(EDI_COMMON)
+$(EDI_BUILD)/3_pdn.odb: $(EDI_BUILD)/2_floorplan.odb flow/dei_edi/pdn.tcl flow/common/spares.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/3_pdn.log flow/dei_edi/pdn.tcl
 
 $(EDI_BUILD)/4_1_global.odb: $(EDI_BUILD)/3_pdn.odb flow/dei_edi/global_place.tcl $(EDI_COMMON)
@@ -46,12 +46,19 @@ $(EDI_BUILD)/4_1_global.odb: $(EDI_BUILD)/3_pdn.odb flow/dei_edi/global_place.tc
 $(EDI_BUILD)/4_2_scan.odb: $(EDI_BUILD)/4_1_global.odb flow/dei_edi/scan.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_2_scan.log flow/dei_edi/scan.tcl
 
-$(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl $(EDI_COMMON)
+$(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl flow/dei_edi/sram_pins.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_3_place.log flow/dei_edi/place.tcl
 	QT_QPA_PLATFORM=offscreen $(EDI_OPENROAD) -gui -log $(EDI_LOGS)/4_4_image.log flow/dei_edi/image.tcl
 
-$(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/$(EDI_ABSTRACT_SOURCE).odb flow/dei_edi/abstract.tcl $(EDI_COMMON)
+# From the routed partition, each corner's view is timed on sign-off's extraction for that corner, scaled as
+# sign-off scales it and extracted in a session of its own.
+$(EDI_BUILD)/dei_edi.lef: $(EDI_BUILD)/$(EDI_ABSTRACT_SOURCE).odb flow/dei_edi/abstract.tcl \
+  flow/handoff/extract.tcl flow/handoff/parasitics.tcl $(EDI_COMMON)
 	for corner in slow typ fast; do \
+	  if [ $(EDI_ABSTRACT_SOURCE) = 6_final ]; then \
+	    HANDOFF_CORNER=$$corner HANDOFF_ODB=$(EDI_BUILD)/6_final.odb HANDOFF_SPEF=$(EDI_BUILD)/6_final_$$corner.spef \
+	      $(EDI_OPENROAD) -log $(EDI_LOGS)/5_extract_$$corner.log flow/handoff/extract.tcl || exit 1; \
+	  fi; \
 	  EDI_CORNER=$$corner EDI_ABSTRACT_SOURCE=$(EDI_ABSTRACT_SOURCE) $(EDI_OPENROAD) -log $(EDI_LOGS)/5_abstract_$$corner.log flow/dei_edi/abstract.tcl || exit 1; \
 	done
 
@@ -64,7 +71,7 @@ edi-grt: $(EDI_BUILD)/6_grt.odb
 $(EDI_BUILD)/5_cts.odb: $(EDI_BUILD)/4_place.odb flow/dei_edi/cts.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/5_cts.log flow/dei_edi/cts.tcl
 
-$(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
+$(EDI_BUILD)/6_grt.odb: $(EDI_BUILD)/5_cts.odb flow/dei_edi/global_route.tcl flow/dei_edi/clock_report.tcl flow/dei_edi/sram_pins.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_grt.log flow/dei_edi/global_route.tcl
 
 edi-route: $(EDI_BUILD)/6_route.odb
@@ -74,7 +81,7 @@ edi-gds: $(EDI_BUILD)/6_final.gds
 $(EDI_BUILD)/6_1_droute.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_1_route.log flow/dei_edi/route.tcl
 
-$(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl $(EDI_COMMON)
+$(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl scripts/antenna_margin.py $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_2_antenna.log flow/dei_edi/antenna.tcl
 
 $(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/eco.tcl flow/dei_edi/extract.tcl $(EDI_COMMON)

@@ -26,6 +26,7 @@ module reg_file (
 );
 
   localparam logic [15:0] CHIP_ID = 16'hde15;
+  localparam logic [7:0]  REVISION = 8'h20;
 
   logic [1:0]  toggle_s;
   logic        wr_toggle_q;
@@ -37,6 +38,7 @@ module reg_file (
   logic [11:0] line_cycles;
   logic [15:0] field_count;
   logic [15:0] read_value;
+  logic [7:0]  revision;
 
   synchronizer #(.WIDTH(3)) u_sync (
     .clk   (clk),
@@ -44,6 +46,17 @@ module reg_file (
     .d     ({spi_wr_toggle, spi_rd_toggle, video_in_reset}),
     .q     ({toggle_s, video_in_reset_s})
   );
+
+  // Each REVISION bit is a tie cell in its own kept wrapper, so that synthesis folds no constant into the
+  // read multiplexer and a metal revision can change any bit by moving one via.
+  revision_tie #(.VALUE(REVISION[0])) u_revision_0 (.value(revision[0]));
+  revision_tie #(.VALUE(REVISION[1])) u_revision_1 (.value(revision[1]));
+  revision_tie #(.VALUE(REVISION[2])) u_revision_2 (.value(revision[2]));
+  revision_tie #(.VALUE(REVISION[3])) u_revision_3 (.value(revision[3]));
+  revision_tie #(.VALUE(REVISION[4])) u_revision_4 (.value(revision[4]));
+  revision_tie #(.VALUE(REVISION[5])) u_revision_5 (.value(revision[5]));
+  revision_tie #(.VALUE(REVISION[6])) u_revision_6 (.value(revision[6]));
+  revision_tie #(.VALUE(REVISION[7])) u_revision_7 (.value(revision[7]));
 
   assign wr_strobe = toggle_s[1] != wr_toggle_q;
   assign rd_strobe = toggle_s[0] != rd_toggle_q;
@@ -91,6 +104,7 @@ module reg_file (
       7'h05:   read_value = {13'd0, hist_clear, video_in_reset_s, !dp_rst_n};
       7'h06:   read_value = {4'd0, line_cycles};
       7'h07:   read_value = field_count;
+      7'h09:   read_value = {8'd0, revision};
       default: read_value = '0;
     endcase
   end

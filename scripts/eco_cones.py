@@ -521,7 +521,10 @@ def main():
     parser.add_argument("lef", nargs="+")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--liberty", required=True, help="the standard cells' Liberty, for their functions")
+    parser.add_argument("--via-edit", action="append", default=[], metavar="REGEX",
+                        help="module port nets whose change a via edit makes, left out of the patch")
     args = parser.parse_args()
+    via_edit = [re.compile(pattern) for pattern in args.via_edit]
 
     directions = read_lef_pins(args.lef)
     frozen = Netlist(args.frozen, directions)
@@ -533,7 +536,15 @@ def main():
     frozen_endpoints = {(cell, pin): net for cell, pin, net in frozen.endpoints()}
     changed = []
     candidates = []
+    via_nets = []
     for cell, pin, net in patched.endpoints():
+        if cell == "#net" and any(pattern.fullmatch(net) for pattern in via_edit):
+            if (cell, pin) not in frozen_endpoints:
+                sys.exit("error: via-edit net %s is not in the frozen netlist" % net)
+            if frozen.signature(frozen_endpoints[(cell, pin)], frozen_memo, False) != \
+                    patched.signature(net, patched_memo, False):
+                via_nets.append(net)
+            continue
         if (cell, pin) not in frozen_endpoints:
             changed.append((cell, pin, net))
         elif frozen.signature(frozen_endpoints[(cell, pin)], frozen_memo, False) != \
@@ -662,6 +673,7 @@ def main():
         print("  changed endpoint %s%s%s" % (cell, "/" if cell else "", pin))
     for cell in sorted(new_boundary):
         print("  new %s %s" % (patched.cells[cell][0], cell))
+    print("eco cones: %d nets left to the via edit: %s" % (len(via_nets), " ".join(sorted(via_nets))))
 
 
 if __name__ == "__main__":

@@ -59,6 +59,7 @@ step make flat-timing
 step make clock-insertion
 step make scan-shift
 step make utilisation UTIL_EDI_ODB=build/dei_edi/6_final.odb UTIL_CHIP_ODB=build/almere_dei/6_final.odb
+step make spare-list
 wait $eco_branch
 
 cat $out/steps.log

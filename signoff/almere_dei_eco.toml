@@ -87,6 +87,11 @@ what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "lockup latches between clock trees in the scan chains, open while the launching clock is low"
 
+[[allow]]
+what = "latch"
+names = ["spare*_latch"]
+reason = "each spare cluster holds one lockup latch for a metal fix that joins a register to a chain across clock trees; it waits with D tied low, reset tied inactive and its gate on core_clk"
+
 # clock-domain crossings, as the interface document describes them
 [[crossing]]
 scheme = "synchroniser"
@@ -132,3 +137,7 @@ scheme = "other"
 from = ["pa_d"]
 to = ["u_edi.scan_in"]
 reason = "port A's low byte reaches the partition's scan inputs in functional mode, as in the RTL; scan_en is low there, so the partition captures none of it"
+
+# The REVISION wrappers (revision_tie) hold one constant assignment each, and their bits are set in the
+# layout by a via. Coverage here counts lines and branches, of which they have none, so they need no
+# exclusion (an exclusion that matches no point fails). The bench reads the register at 0x09.

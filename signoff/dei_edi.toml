@@ -52,6 +52,11 @@ stage = "layout"
 reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
 
 [[allow]]
+what = "latch"
+names = ["spare*_latch"]
+reason = "each spare cluster holds one lockup latch for a metal fix that joins a register to a chain across clock trees; it waits with D tied low, reset tied inactive and its gate on clk"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has one clock and no reset bypass, so test mode changes nothing inside it; the port keeps the boundary the same as the chip's other test-mode units"

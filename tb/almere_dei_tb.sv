@@ -31,7 +31,9 @@ module almere_dei_tb;
   localparam logic [6:0] RegStatus = 7'h05;
   localparam logic [6:0] RegLineCycles = 7'h06;
   localparam logic [6:0] RegFieldCount = 7'h07;
+  localparam logic [6:0] RegRevision = 7'h09;
   localparam logic [15:0] IdValue = 16'hDE15;
+  localparam logic [15:0] RevisionValue = 16'h0020;
 
   // input line kinds
   localparam int KindBlank = 0;
@@ -984,6 +986,9 @@ module almere_dei_tb;
     check_read(RegId, IdValue, 16'hFFFF, "ID");
     spi_write(RegId, 16'h1234);
     check_read(RegId, IdValue, 16'hFFFF, "ID after a write");
+    check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION");
+    spi_write(RegRevision, ~RevisionValue);
+    check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION after a write");
 
     // read-write registers
     for (int i = 0; i < 2; i++) begin

@@ -87,10 +87,23 @@ proc clock_loads {net} {
   return [list $macros $cells]
 }
 
+# A spare clock gate drives nothing, so it is a sink like a plain register.
+proc gate_with_sinks {inst} {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Where a sink's registers are: a clock gate counts at the middle of its own registers
 proc sink_um {iterm} {
   set inst [$iterm getInst]
-  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+  if {![gate_with_sinks $inst]} {
     return [center_um $iterm]
   }
   set xs {}
@@ -136,7 +149,7 @@ proc make_tap {name from x y iterms} {
   set gates {}
   set squares {}
   foreach iterm $iterms {
-    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    if {[gate_with_sinks [$iterm getInst]]} {
       lappend gates $iterm
     } else {
       lassign [center_um $iterm] px py
@@ -310,7 +323,7 @@ foreach iterm $sclk_loads {
 
 # every gated net below a listed one gets its own tree
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+  if {[gate_with_sinks $inst]} {
     lappend listed_nets [[$inst findITerm GCLK] getNet]
     dict set tap_roots [$inst getName] [$inst findITerm CLK]
   }
@@ -341,8 +354,7 @@ foreach inst [$block getInsts] {
 set tree_movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf_* $name] || [string match *_regs_* $name] ||
-      [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+  if {[string match clkbuf_* $name] || [string match *_regs_* $name] || [gate_with_sinks $inst]} {
     lappend tree_movable $inst
   }
 }

@@ -27,6 +27,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "signal ports on Metal5: $moved_ports"
 
+# REVISION select nets join their pins as each bit's Via1 sets them
+source [file dirname [info script]]/revision.tcl
+revision_join
+
 # The router's patches live in the database and the DEF only, so both are written first.
 write_db $chip_dir/6_final.odb
 write_def $chip_dir/6_final.def

@@ -258,8 +258,52 @@ set eco_x [expr {$core_x + 2045 * $core_scale}]
 set eco_y [expr {$core_y + 767 * $core_scale}]
 create_blockage -region [list $eco_x $eco_y [expr {$eco_x + 200}] [expr {$eco_y + 200}]] -max_density 30
 
-# ABC's buffers go; placement repairs the nets that need them. One tie cell for each load.
+# ABC's buffers go; placement repairs the nets that need them.
 remove_buffers
+
+# REVISION bits, beside the register file at the west end of the history channel, between two of the
+# grid's straps (17 um from the core's edge and every 30 um), whose via stacks reach Metal1
+source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/revision.tcl
+proc macro_um {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  error "no macro $pattern"
+}
+lassign [macro_um *hist0*] hist_x0 hist0_y0 hist_x1 hist0_y1
+lassign [macro_um *hist1*] - hist1_y0 - hist1_y1
+lassign [macro_um u_edi] edi_x0 edi_y0 edi_x1 edi_y1
+lassign [macro_um *ob0*] ob_x0 ob_y0 - -
+lassign [macro_um *ob2*] - - ob_x1 -
+lassign [macro_um *ob3*] ob3_x0 ob3_y0 ob3_x1 ob3_y1
+set channel_y0 [expr {$hist0_y1 + $halo}]
+set channel_y1 [expr {$hist1_y0 - $halo}]
+set strap_gap_x [expr {$core_x + 17.0 + 30.0 * floor(($hist_x0 + 60.0 - $core_x - 17.0) / 30.0) + 12.0}]
+place_revision_bits $strap_gap_x [expr {$channel_y0 + 30.0}]
+
+# spare clusters
+# Ten clusters of 21 cells, placed from the macros' outlines. They go in after the buffer removal above,
+# which would take their buffers, and their ties are kept from the tie repair below.
+set anchors {}
+lappend anchors [list history_1 [expr {$hist_x0 + ($hist_x1 - $hist_x0) / 3.0}] [expr {($channel_y0 + $channel_y1) / 2}]]
+lappend anchors [list history_2 [expr {$hist_x0 + 2 * ($hist_x1 - $hist_x0) / 3.0}] [expr {($channel_y0 + $channel_y1) / 2}]]
+lappend anchors [list motion_blend [expr {$hist_x0 + 10.0}] [expr {$channel_y1 - 30.0}]]
+lappend anchors [list spi_registers [expr {$hist_x0 + 10.0}] [expr {$channel_y0 + 5.0}]]
+set interior_x [expr {($hist_x1 + $halo + $core_x + $core_scale * $plan_core) / 2 - 18.0}]
+lappend anchors [list north_east_1 $interior_x [expr {$hist0_y1 + ($ob3_y0 - $halo - $hist0_y1) / 3.0}]]
+lappend anchors [list north_east_2 $interior_x [expr {$hist0_y1 + 2 * ($ob3_y0 - $halo - $hist0_y1) / 3.0}]]
+lappend anchors [list input_fifo [expr {$edi_x0 + ($edi_x1 - $edi_x0) / 4.0}] [expr {($core_y + $edi_y0 - $halo) / 2}]]
+set band_y [expr {($edi_y1 + $halo + $ob_y0 - $halo) / 2 - 8.0}]
+lappend anchors [list output_north_1 [expr {$ob_x0 + ($ob_x1 - $ob_x0) / 3.0}] $band_y]
+lappend anchors [list output_north_2 [expr {$ob_x0 + 2 * ($ob_x1 - $ob_x0) / 3.0}] $band_y]
+lappend anchors [list output_east [expr {($ob_x1 + $ob3_x0) / 2 - 18.0}] [expr {($ob3_y0 + $ob3_y1) / 2}]]
+place_spare_clusters [[[$block findInst u_pad_core_clk/u_cell] findITerm p2c] getNet] $anchors
+
+# One tie cell for each load
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 

@@ -106,7 +106,8 @@ proc hold_tree_cells {} {
         set in_tree 1
       }
     }
-    if {$in_tree || [string match clkdelay_* [$inst getName]]} {
+    # spare cells are fixed from the floorplan on
+    if {($in_tree || [string match clkdelay_* [$inst getName]]) && ![string match spare* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }

@@ -13,7 +13,8 @@ add_global_connection -net VDD -pin_pattern {^vdd$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
+source [file dirname [info script]]/../common/spares.tcl
+global_connect_all
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -51,6 +52,9 @@ define_pdn_grid -macro -name partition_grid -voltage_domains CORE -cells dei_edi
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+source [file dirname [info script]]/revision.tcl
+revision_check_grid
 
 write_db $chip_dir/2_floorplan.odb
 save_image -resolution 2 $chip_dir/2_floorplan.png

@@ -303,7 +303,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     } else {
       reconnect [$inst findITerm SCD] $net
+      # a spare flop's output is open until the chain takes it
       set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_stitch_[$inst getName]"]
+        [$inst findITerm Q] connect $net
+      }
       incr length
     }
     set previous $step

@@ -4,6 +4,8 @@
 source flow/almere_dei/load.tcl
 package require json
 eco_session 6_0_frozen
+source flow/almere_dei/revision.tcl
+revision_release
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $chip_dir/reports

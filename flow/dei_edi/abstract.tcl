@@ -14,7 +14,7 @@ if {$source eq "6_final"} {
 read_sdc constraints/dei_edi.sdc
 source $kit_dir/setRC.tcl
 if {$source eq "6_final"} {
-  read_spef $::env(EDI_BUILD)/6_final.spef
+  read_spef $::env(EDI_BUILD)/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

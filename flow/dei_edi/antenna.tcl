@@ -17,6 +17,54 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   global_connect
   detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5
 }
+
+# antenna margin
+# The check leaves out a cell's own input metal and the metal inside an SRAM, which put six gates and
+# six SRAM inputs of revision A between 200.3 and 218.7 on the kit's deck where they read under 200 here.
+# Every gate within 5% of its cumulative limit gets a diode beside it, and the router mends its net and
+# those of any cell that the legaliser moved.
+set block [ord::get_db_block]
+set db [ord::get_db]
+check_antennas -verbose -report_file $reports/6_route_antennas_verbose.rpt
+set near [exec python3 scripts/antenna_margin.py $reports/6_route_antennas_verbose.rpt 0.95]
+puts "gates within 5% of the antenna limit: [expr {[llength $near] / 2}]"
+if {[llength $near] > 0} {
+  read_guides $::env(EDI_BUILD)/6_grt.guide
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set index 0
+  foreach {inst_name pin_name} $near {
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] antenna_margin_[incr index]]
+    [$diode findITerm A] connect [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+  }
+  detailed_placement
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "nets routed again: $rerouted"
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5
+}
 check_antennas -report_file $reports/6_route_antennas.rpt
 
 write_db $::env(EDI_BUILD)/6_route.odb

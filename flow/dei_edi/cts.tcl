@@ -197,8 +197,18 @@ foreach sram $srams {
 set clock_net [[$block findBTerm clk] getNet]
 set leaves {}
 set ungated {}
+# A spare clock gate drives nothing, so its clock pin is a sink like an ungated flop's.
+proc gate_has_sinks {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach iterm [$clock_net getITerms] {
-  if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [gate_has_sinks $inst]} {
     lappend leaves $iterm
   } elseif {[$iterm isInputSignal]} {
     lappend ungated $iterm
@@ -433,7 +443,7 @@ foreach inst [$block getInsts] {
       set in_tree 1
     }
   }
-  if {$in_tree || [string match clkdelay_* [$inst getName]]} {
+  if {($in_tree || [string match clkdelay_* [$inst getName]]) && ![string match spare* [$inst getName]]} {
     $inst setPlacementStatus FIRM
     lappend tree_cells $inst
   }
@@ -441,9 +451,12 @@ foreach inst [$block getInsts] {
 puts "clock tree cells held in place: [llength $tree_cells]"
 
 # timing repair
-# The hold margin covers the move from estimated to routed parasitics. The SRAMs need 0.86 ns of hold at
-# their data inputs at the slow corner, which repair treats like any other check.
-repair_timing -setup -repair_tns 100
+# The setup margin covers global routing, whose wires put the SRAM enables 0.45 ns later than placement's
+# estimate. With none, revision B's first run reached global routing at -0.25 ns, with 0.5 ns at +0.27 ns
+# and with 1.0 ns at +0.88 ns, against +1.23 ns on revision A. The hold margin covers the move from estimated to routed
+# parasitics. The SRAMs need 0.86 ns of hold at their data inputs at the slow corner, which repair treats
+# like any other check.
+repair_timing -setup -repair_tns 100 -setup_margin 1.0
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 optimize_mirroring

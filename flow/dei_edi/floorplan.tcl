@@ -105,4 +105,60 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 # The chains are stitched after global placement.
 scan_replace
 
+# spare clusters
+# Sixteen clusters of 21 cells, placed from the SRAMs' outlines and the live-line pins: four in the correlator
+# square, four in the selector and interpolator strip, two along each line store's pin edge and two at the
+# live-line entry. They go in after the buffer removal and tie repair above, which would take them apart.
+source flow/common/spares.tcl
+proc outline_um {inst} {
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+lassign [outline_um $ls_west] west_x0 west_y0 west_x1 west_y1
+lassign [outline_um $ls_south] south_x0 south_y0 south_x1 south_y1
+lassign [outline_um $ls_north] north_x0 north_y0 north_x1 north_y1
+set cluster_height 15.0
+set anchors {}
+
+# correlator square, at its quarter points
+set square_x0 [expr {$west_x1 + $halo}]
+set square_y0 [expr {$south_y1 + $halo}]
+set square_x1 $south_x1
+set square_y1 [expr {$north_y0 - $halo}]
+foreach {name fx fy} {square_sw 0.25 0.25 square_se 0.75 0.25 square_nw 0.25 0.75 square_ne 0.75 0.75} {
+  lappend anchors [list $name [expr {$square_x0 + $fx * ($square_x1 - $square_x0)}] \
+    [expr {$square_y0 + $fy * ($square_y1 - $square_y0)}]]
+}
+
+# selector and interpolator strip, east of the line stores
+set strip_x [expr {($south_x1 + $halo + $core_right) / 2 - 18.0}]
+foreach index {1 2 3 4} {
+  lappend anchors [list strip_$index $strip_x [expr {$core_bottom + $index * ($core_top - $core_bottom) / 5.0}]]
+}
+
+# line-store controllers, along each SRAM's pin edge
+foreach index {1 2} {
+  set fraction [expr {$index / 3.0}]
+  lappend anchors [list ls_west_$index [expr {$west_x1 + $halo}] [expr {$west_y0 + $fraction * ($west_y1 - $west_y0)}]]
+  lappend anchors [list ls_south_$index [expr {$south_x0 + $fraction * ($south_x1 - $south_x0)}] [expr {$south_y1 + $halo}]]
+  lappend anchors [list ls_north_$index [expr {$north_x0 + $fraction * ($north_x1 - $north_x0)}] \
+    [expr {$north_y0 - $halo - $cluster_height}]]
+}
+
+# live-line entry, above the live-line pins
+set pin_x 0.0
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match in_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    incr pin_count
+  }
+}
+set pin_x [expr {$pin_x / $pin_count}]
+lappend anchors [list entry_1 [expr {$pin_x - 60.0}] [expr {$core_bottom + 20.0}]]
+lappend anchors [list entry_2 [expr {$pin_x + 20.0}] [expr {$core_bottom + 20.0}]]
+
+place_spare_clusters [[$block findBTerm clk] getNet] $anchors
+
 write_db $::env(EDI_BUILD)/2_floorplan.odb

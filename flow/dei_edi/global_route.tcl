@@ -30,6 +30,38 @@ foreach bterm [$block getBTerms] {
   $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $diode setPlacementStatus PLACED
 }
+
+# line-store input diodes
+# The antenna check takes the SRAM inputs' gate area from the LEF but not the metal inside the SRAM
+# (ANTENNAMAXAREACAR), so it read the marked line-store inputs of revision A 10 to 62 below the kit's deck.
+# Every input that a signal drives gets a diode just outside the halo, across from its pin. Tied inputs keep
+# their tie there (place.tcl), and the clock's buffer stands across from its pin.
+source flow/dei_edi/sram_pins.tcl
+set halo 20.0
+set sram_diodes 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set diode [odb::dbInst_create $block $diode_master \
+      diode_[string map {/ _ [ _ ] {}} [$sram getName]]_[string map {[ _ ] {}} $pin]]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[beside_sram_pin $iterm $halo]
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "line-store input diodes: $sram_diodes"
 detailed_placement
 global_connect
 

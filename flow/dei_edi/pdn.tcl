@@ -13,7 +13,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source flow/common/spares.tcl
+global_connect_all
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SRAMs by orientation

@@ -17,6 +17,30 @@ estimate_parasitics -placement
 
 buffer_ports
 repair_design
+
+# SRAM ties
+# Global placement took the west SRAM's tie cells some 450 um from their pins (revision A), and their long
+# nets broke the kit's antenna rule at the SRAM's gates. Each tie goes back across from its pin, just outside
+# the halo.
+source flow/dei_edi/sram_pins.tcl
+set sram_ties 0
+foreach sram [[ord::get_db_block] getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      $driver setLocation {*}[beside_sram_pin $iterm 20.0]
+      incr sram_ties
+    }
+  }
+}
+puts "SRAM tie cells beside their pins: $sram_ties"
 detailed_placement
 estimate_parasitics -placement
 
