@@ -281,7 +281,8 @@ Hand-off views
 ``make handoff`` writes the views of the frozen chip into ``build/handoff/almere_dei`` and the
 partition's into ``build/handoff/dei_edi``, from the routed databases. They are build products and are
 not kept in the repository. ``make handoff-eco`` writes the same chip views from the late change's
-routed database into ``build/handoff/almere_dei_eco``.
+routed database into ``build/handoff/almere_dei_eco``. ``HANDOFF_OUT`` names another output folder, and
+``CHIP_DIR``, ``ECO_DIR`` and ``EDI_BUILD`` another build to read.
 
 .. list-table::
    :header-rows: 1
@@ -324,20 +325,99 @@ names hold a slash that is no hierarchy, and the timer estimates them. Sign-off 
 parasitics and is not affected. The timing models carry the functional mode only, and the scan paths
 are timed from the SDC of the shift mode with the netlist and SPEF.
 
-The chip models must be read with these limits in mind:
+Chip timing models
+------------------
 
-* Setup and hold arcs at the inputs carry no on-chip variation. Against sign-off they read up to
-  0.47 ns more setup slack and 0.40 ns more hold slack at the slow corner, and 0.21 and 0.17 ns at
-  the fast corner. Without derates the flat chip gives the models' figures to 1 ps.
-* Clock-to-output arcs take the board's 5% derates. With them, ``spi_miso`` reads sign-off's setup
-  slack to 1 ps at both corners.
-* The video outputs cannot be timed against ``vout_clk`` from the model, because the model has no arc
-  from ``vin_clk`` to the forwarded clock. Their slack reads 6.3 ns short of sign-off's at the slow
-  corner.
-* Exceptions on inner pins (the ``spi_cs_n`` multicycle path, the bound on ``rst_n``) are not held in
-  the model.
+Each corner's chip model is written by ``write_timing_model`` from the routed chip with its functional
+constraints and that corner's SPEF. The command leaves every derate out, so we write two models in the
+same session and take arcs from each. The first holds the clock-to-output arcs and the clock latency
+without derates, and a board applies its own 5% to them as to any macro. For the second, every cell and
+wire delay is annotated from the session's own SDF, the min analysis' delays times 0.95 and the max
+analysis' times 1.05, and the derates are set to 1. The setup, hold, recovery and removal arcs come from
+this one, so the input checks carry sign-off's on-chip variation. The session stops unless every port
+path has the same slack on the annotated delays as with the derates, to 1 ps.
 
-The figures are from the run record *Hand-off parasitics at each corner*.
+The forwarded clock appears in the model as an arc from ``vin_clk`` to the ``vout_clk`` pin, which gives
+its latency for the pin's load (6.59 ns at the slow corner with 8 pF). ``write_timing_model`` cannot
+write output arcs against a clock generated on an output pin, so the board defines ``vout_clk`` on the
+model's pin as the chip's constraints define it on the port. The video outputs are then timed against
+the next rising edge of ``vout_clk``, as at sign-off. Paths to the scan data pins are left out of the model, because
+none of them captures in functional mode. The multicycle path from ``spi_cs_n`` to the MISO shift
+register names inner pins. Those registers are the only ones that capture ``spi_cs_n`` on the falling
+SCLK edge, so the board applies it at the model's pin:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+   set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+
+``make handoff-correlation`` times each model on a board netlist whose ports are the model's pins, with
+the chip's functional constraints less their lines on inner pins and cells, and with the lines above. It
+compares each port's worst setup and hold slack with sign-off's flat timing of the same level and
+corner, leaving out sign-off's paths to inner pins that an exception names. It fails when a group has no
+port with both figures or when a port differs by more than the group's tolerance. On release 1.1's
+build (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - setup, model / sign-off
+     - hold, model / sign-off
+     - largest difference
+     - tolerance
+   * - slow
+     - ``pa_d``, ``pb_d``
+     - +4.203 / +4.203
+     - +0.201 / +0.201
+     - 0.000
+     - 0.01
+   * - slow
+     - ``vout_p0``, ``vout_p1``
+     - +0.233 / +0.265
+     - +1.911 / +1.945
+     - +0.129 (``vout_p0[7]``, hold)
+     - 0.15
+   * - slow
+     - ``spi_*``
+     - +2.384 / +2.384
+     - +37.945 / +37.945
+     - +0.029 (``spi_miso``, hold)
+     - 0.05
+   * - fast
+     - ``pa_d``, ``pb_d``
+     - +5.029 / +5.029
+     - +0.863 / +0.863
+     - 0.000
+     - 0.01
+   * - fast
+     - ``vout_p0``, ``vout_p1``
+     - +3.568 / +3.580
+     - +0.091 / +0.104
+     - +0.043 (``vout_p0[7]``, hold)
+     - 0.15
+   * - fast
+     - ``spi_*``
+     - +3.404 / +3.404
+     - +39.105 / +39.105
+     - +0.016 (``spi_miso``, hold)
+     - 0.05
+
+The late change's models give the same differences to 1 ps. Two gaps remain at the outputs:
+
+* Inside the chip, the launch of each video output and ``vout_clk`` share the ``vin_clk`` pad and clock
+  mux. Sign-off gives back the difference of their late and early delays (36 ps at the slow corner), and
+  a board cannot, because the model's paths part at its ``vin_clk`` pin. The video outputs therefore
+  read up to 32 ps (slow) and 12 ps (fast) less slack than at sign-off.
+* A clock-to-output arc holds a single delay, that of the max analysis, and the board's early derate
+  scales it for hold. Sign-off takes the min analysis' delays instead, which are shorter where a cell's
+  output slew differs between the two analyses. At ``vout_p0[7]`` the scan-out select ``u_scan_out_7``
+  takes 0.259 ns in the min analysis and 0.417 ns in the max one (slow), so the model reads 0.129 ns
+  more hold slack there than sign-off. Note that no group's worst hold slack is above sign-off's.
+
+The bound on ``rst_n``, a maximum delay that ignores clock latency, cannot be held in the model, and
+the ``rst_n`` arcs were not compared.
 
 
 Known limits and unchecked items

@@ -831,8 +831,9 @@ and the chains must still be balanced within 10%. The spare flops' RESET_B is ti
 does not reach them. The spare clock gates' test enables join ``scan_en``, and the spare lockup latches
 are not on a chain.
 
-The ``revision_tie`` wrappers drive constants by design, so they are excluded from toggle coverage with
-that reason, and the bench reads REVISION at 0x09 instead, on the RTL and on the routed netlists.
+The ``revision_tie`` wrappers drive constants by design. Sign-off's coverage counts lines and branches,
+and the wrappers have neither, so they need no exclusion (an exclusion that matches no point fails the
+check). The bench reads REVISION at 0x09, on the RTL and on the routed netlists.
 
 Revision B is covered by these checks, beside those of revision A:
 
@@ -849,7 +850,7 @@ Revision B is covered by these checks, beside those of revision A:
    * - the bench's read of 0x09 on the RTL and the routed netlists
      - REVISION's value on the frozen chip and with the late change (see Registers)
    * - sign-off ``coverage`` in CI
-     - toggle coverage with the ``revision_tie`` wrappers excluded
+     - line and branch coverage, which the ``revision_tie`` wrappers pass with no point of their own
    * - the list of spares from each level's routed database
      - cluster contents, places and tied pins (see Spare cells)
    * - the script that checks the late change's via edit
@@ -1173,18 +1174,33 @@ Via1 and Metal1 or Metal2 alone. The late change moves bit 0's Via1 in a step of
 reroute of the changed nets, and a script then shows that nothing but Via1, Metal1 and Metal2 changed
 in that bit's area.
 
+The strap is special wiring, which the routers leave alone. Placed over the buffer, whose output is
+routed, it fails OpenROAD's placement check, so from the floorplan to the final stage each bit is held by
+routing obstructions in the strap's place (Metal2 for the comb, Via1 for the two cuts) and its pins stay
+open. The final stage draws the strap and its cuts where the obstructions stood and joins the pins as
+the cuts say. The late change's ECO turns the straps back into obstructions first, and its via edit
+moves the Via1 obstruction.
+
 Line-store antenna diodes
 -------------------------
 
-The line-store SRAM's LEF gives its inputs no gate area, so the router and sign-off's ``antenna`` check
-compute no antenna ratio there. In revision B an antenna diode (``sg13g2_antennanp``) is placed beside
-every line-store SRAM input pin that a signal drives.
+The line-store SRAM's LEF gives its inputs their gate area but not the metal inside the SRAM
+(``ANTENNAMAXAREACAR``), which OpenROAD's antenna check and repair leave out, so they read the inputs
+below the kit's deck. In revision B an antenna diode (``sg13g2_antennanp``) is placed beside every
+line-store SRAM input pin that a signal drives, and each tied input's tie cell stands beside its pin.
 
 On revision A the stricter antenna deck (the kit's rule with a diode counted only on the layers where it
 is already joined) marked 18 gates in the partition: 12 inside the line-store SRAMs and six in standard
-cells (two ``nand2`` cells of the line store and one ``a22oi`` of the interpolator). Revision B fixes
-those six at the cause that the trace in the run record names. The stricter deck is run on revision B's
-chip and late-change GDS at release, and it must mark no gate above a ratio of 200.
+cells (two ``nand2`` cells of the line store and one ``a22oi`` of the interpolator). The 18 gates lie
+on eight nets. Four are tied inputs of the west SRAM, whose tie cells global placement had taken about
+450 um from their pins; two are SRAM address inputs with some 150 um of Metal4 before the net reaches
+its driver through Metal5; and the two standard-cell nets carry about 500 um of Metal4 that joins the
+driver only through a short Metal5 hop. OpenROAD read those two at 199.3 and 199.7, because its check
+leaves out the cell's own input metal. Revision B therefore puts each SRAM tie beside its pin after
+global placement, a diode beside every signal-driven SRAM input, and, after routing, a diode beside
+every gate within 5% of its cumulative limit as OpenROAD reads it, after which the router mends those
+nets. The stricter deck is run on revision B's chip and late-change GDS at release, and it must mark no
+gate above a ratio of 200.
 
 
 Clock plan

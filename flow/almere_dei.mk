@@ -33,7 +33,7 @@ $(CHIP_DIR)/1_synth.odb: $(wildcard rtl/*.sv) $(CHIP_SDC) $(CHIP_FLOW)/config.mk
 
 # Floorplan: die, pad ring, macros and partition; scan flops; power grid
 $(CHIP_DIR)/2_1_floorplan.odb: $(CHIP_DIR)/1_synth.odb $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/load.tcl $(CHIP_SDC) \
-  $(CHIP_FLOW)/revision.tcl flow/common/spares.tcl
+  $(CHIP_FLOW)/revision.tcl flow/common/spares.tcl flow/common/ties.tcl
 	$(CHIP_OPENROAD) $(CHIP_FLOW)/floorplan.tcl > $(CHIP_DIR)/logs/2_1_floorplan.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/2_1_floorplan.log; exit 1; }
 
 $(CHIP_DIR)/2_2_scan.odb: $(CHIP_DIR)/2_1_floorplan.odb $(CHIP_FLOW)/scan.tcl

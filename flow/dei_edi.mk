@@ -34,7 +34,7 @@ $(EDI_BUILD)/1_synth.odb: $(EDI_VERILOG) constraints/dei_edi.sdc flow/dei_edi/co
 	cp $(EDI_BUILD)/1_2_yosys.v $(EDI_BUILD)/1_synth.v
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/1_3_cell_count.log flow/dei_edi/synth_report.tcl
 
-$(EDI_BUILD)/2_floorplan.odb: $(EDI_BUILD)/1_synth.odb flow/dei_edi/floorplan.tcl flow/common/spares.tcl $(EDI_COMMON)
+$(EDI_BUILD)/2_floorplan.odb: $(EDI_BUILD)/1_synth.odb flow/dei_edi/floorplan.tcl flow/common/spares.tcl flow/common/ties.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/2_floorplan.log flow/dei_edi/floorplan.tcl
 
 $(EDI_BUILD)/3_pdn.odb: $(EDI_BUILD)/2_floorplan.odb flow/dei_edi/pdn.tcl flow/common/spares.tcl $(EDI_COMMON)

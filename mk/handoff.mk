@@ -1,11 +1,12 @@
 # Hand-off views of the routed chip and its partition, and the chip's pinout
 
-HANDOFF_CHIP_DIR ?= build/almere_dei
-HANDOFF_ECO_DIR ?= build/almere_dei_eco
-HANDOFF_EDI_DIR ?= build/dei_edi
-HANDOFF_DIR ?= build/handoff/$(notdir $(HANDOFF_CHIP_DIR))
-HANDOFF_EDI_OUT = build/handoff/dei_edi
-HANDOFF_LOGS = build/handoff/logs
+HANDOFF_CHIP_DIR ?= $(CHIP_DIR)
+HANDOFF_ECO_DIR ?= $(ECO_DIR)
+HANDOFF_EDI_DIR ?= $(EDI_BUILD)
+HANDOFF_OUT ?= build/handoff
+HANDOFF_DIR ?= $(HANDOFF_OUT)/$(notdir $(HANDOFF_CHIP_DIR))
+HANDOFF_EDI_OUT = $(HANDOFF_OUT)/dei_edi
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(HANDOFF_THREADS)
 
@@ -20,7 +21,7 @@ handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -30 $(HANDOFF_LOGS)
 handoff_extract = $(call handoff_run,$(1)_spef_$$corner,HANDOFF_CORNER=$$corner HANDOFF_ODB=$(2) \
   HANDOFF_SPEF=$(3) $(HANDOFF_OPENROAD) flow/handoff/extract.tcl)
 
-.PHONY: handoff handoff-edi handoff-chip handoff-eco handoff-compare pinout
+.PHONY: handoff handoff-edi handoff-chip handoff-eco handoff-compare handoff-correlation pinout
 
 handoff: handoff-chip
 
@@ -81,7 +82,13 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_COMPARE_LEVELS ?= dei_edi almere_dei almere_dei_eco
 
 handoff-compare:
-	python3 scripts/handoff_compare.py --handoff build/handoff --signoff $(HANDOFF_SIGNOFF) $(HANDOFF_COMPARE_LEVELS)
+	python3 scripts/handoff_compare.py --handoff $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF) $(HANDOFF_COMPARE_LEVELS)
+
+# Each chip model's worst slack on the inputs, the video outputs and SPI against sign-off's, within each
+# group's tolerance
+handoff-correlation:
+	python3 scripts/model_correlation.py --handoff $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF) \
+	  $(filter-out dei_edi,$(HANDOFF_COMPARE_LEVELS))
 
 # Pinout table of the routed chip, committed with this rule and its script as the generator
 PINOUT_ODB ?= $(HANDOFF_CHIP_DIR)/6_final.odb

@@ -303,8 +303,10 @@ lappend anchors [list output_north_2 [expr {$ob_x0 + 2 * ($ob_x1 - $ob_x0) / 3.0
 lappend anchors [list output_east [expr {($ob_x1 + $ob3_x0) / 2 - 18.0}] [expr {($ob3_y0 + $ob3_y1) / 2}]]
 place_spare_clusters [[[$block findInst u_pad_core_clk/u_cell] findITerm p2c] getNet] $anchors
 
-# One tie cell for each load
+# One tie cell for each load, then shared along the macros' pin edges
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+source [file dirname [info script]]/../common/ties.tcl
+share_macro_ties
 
 write_db $chip_dir/2_1_floorplan.odb

@@ -96,9 +96,11 @@ place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
 # ABC's buffers are dropped; placement repairs the nets that need them.
 remove_buffers
 
-# tie cells: one for each load
+# tie cells: one for each load, then shared along the SRAMs' pin edges
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+source flow/common/ties.tcl
+share_macro_ties
 
 # scan flops
 # They go in ahead of the power grid, because scan_replace fails on this kit once the grid exists.

@@ -20,24 +20,27 @@ repair_design
 
 # SRAM ties
 # Global placement took the west SRAM's tie cells some 450 um from their pins (revision A), and their long
-# nets broke the kit's antenna rule at the SRAM's gates. Each tie goes back across from its pin, just outside
-# the halo.
+# nets broke the kit's antenna rule at the SRAM's gates. Each tie goes back across from the middle one of
+# the pins that it holds, just outside the halo.
 source flow/dei_edi/sram_pins.tcl
 set sram_ties 0
-foreach sram [[ord::get_db_block] getInsts] {
-  if {![[$sram getMaster] isBlock]} {
+foreach tie [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
     continue
   }
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
-      continue
+  set pins {}
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          lappend pins $load
+        }
+      }
     }
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-      $driver setLocation {*}[beside_sram_pin $iterm 20.0]
-      incr sram_ties
-    }
+  }
+  if {[llength $pins] > 0} {
+    $tie setLocation {*}[beside_sram_pin [lindex $pins [expr {[llength $pins] / 2}]] 20.0]
+    incr sram_ties
   }
 }
 puts "SRAM tie cells beside their pins: $sram_ties"

@@ -1,5 +1,5 @@
 # Slack at the ports of the chip's timing model, one corner, on the board side of the chip's functional
-# constraints. Prints one line a path: SLACK port max|min launch_clock capture_clock slack.
+# constraints. Prints one line a path: SLACK port max|min launch_clock capture_clock slack check capture_edge.
 read_liberty $::env(HANDOFF_LIB)
 read_verilog $::env(HANDOFF_BOARD_V)
 link_design board
@@ -19,8 +19,11 @@ foreach port [get_ports *] {
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach delay {max min} {
     foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
-      puts [format "SLACK %s %s %s %s %.4f" $name $delay [clock_name [get_property $path startpoint_clock]] \
-        [clock_name [get_property $path endpoint_clock]] [get_property $path slack]]
+      set edge [$path target_clk_edge]
+      set edge [expr {$edge eq "NULL" ? "-" : [dict get {^ rise v fall} [$edge transition]]}]
+      puts [format "SLACK %s %s %s %s %.4f %s %s" $name $delay [clock_name [get_property $path startpoint_clock]] \
+        [clock_name [get_property $path endpoint_clock]] [get_property $path slack] \
+        [string map {" " _} [$path check_role]] $edge]
     }
   }
 }
