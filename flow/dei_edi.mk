@@ -84,9 +84,10 @@ $(EDI_BUILD)/6_1_droute.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI
 $(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl scripts/antenna_margin.py $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_2_antenna.log flow/dei_edi/antenna.tcl
 
-$(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/eco.tcl flow/dei_edi/extract.tcl $(EDI_COMMON)
-	EDI_EXTRACT_ODB=$(EDI_BUILD)/6_route.odb EDI_EXTRACT_SPEF=$(EDI_BUILD)/6_route.spef \
-	  $(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_extract.log flow/dei_edi/extract.tcl
+# The ECO reads sign-off's extraction at the slow corner, where the capacitance limits bind.
+$(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/eco.tcl flow/handoff/extract.tcl flow/handoff/parasitics.tcl $(EDI_COMMON)
+	HANDOFF_CORNER=slow HANDOFF_ODB=$(EDI_BUILD)/6_route.odb HANDOFF_SPEF=$(EDI_BUILD)/6_route.spef \
+	  $(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_extract.log flow/handoff/extract.tcl
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_eco.log flow/dei_edi/eco.tcl
 
 $(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_eco.odb flow/dei_edi/final.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)

@@ -72,9 +72,6 @@ def shapes(block, area):
         wire = net.getWire()
         if wire is None:
             continue
-        bbox = wire.getBBox()
-        if bbox is None or not overlaps(area, bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()):
-            continue
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()

@@ -49,14 +49,19 @@ foreach inst [$block getInsts] {
 
 # the REVISION straps' vias, one line a cut
 foreach net [$block getNets] {
-  if {![string match u_reg_file/u_revision_*/select [$net getName]]} {
+  if {![string match u_reg_file/u_revision_*/select [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia]} {
-        puts $out [format "VIA %s %s %.3f %.3f" [$net getName] [[$box getTechVia] getName] \
-          [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia] && [$shape getTechVia] ne "NULL"} {
+        puts $out [format "VIA %s %s %.3f %.3f" [$net getName] [[$shape getTechVia] getName] \
+          [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] [ord::dbu_to_microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
       }
     }
   }

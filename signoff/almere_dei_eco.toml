@@ -12,8 +12,8 @@ gds = "build/almere_dei_eco/6_final.gds"
 [frozen]
 start = "build/almere_dei/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "u_history/_3755_", "u_reg_file/_552_", "eco_clkbuf_*"]
-reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3755_, _552_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell. The new registers are scan flops in chain 1, between u_reg_file/line_cycles[4] and line_cycles[5]: that flop's output net u_reg_file/line_cycles[4] now feeds the segment's first scan input through a tap, and line_cycles[5]'s scan input takes the segment's last output. The rewired net is not listed under except, since [frozen] keeps no netlist and would fail a name that matches no change"
+except = ["u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "u_history/_3755_", "u_reg_file/_560_", "eco_clkbuf_*"]
+reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3755_, _560_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell. The new registers are scan flops in one segment, after u_core_dp_rst_sync/rst_q and ahead of u_motion_detect/out_pb[4]: that flop's output net u_core_dp_rst_sync/rst_q now also feeds the segment's first scan input through a tap, and out_pb[4]'s scan input takes the segment's last output. The rewired net is not listed under except, since [frozen] keeps no netlist and would fail a name that matches no change. The REVISION bit 0 changes by its Via1 alone, which moves no cell"
 
 # Line widths of 8 modulo 128 pixels, where the last history word closes while the word before's access
 # sequence runs; the bench's twelve runs are taken, so they run as a second bench of the same top

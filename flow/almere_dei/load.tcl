@@ -116,9 +116,16 @@ proc hold_tree_cells {} {
   return $held
 }
 
+# The repairs between the hold and the release may resize a spare flop, which leaves it placed but no longer
+# fixed (spare09_flop1 in revision B's first build, at global routing), so every spare is fixed again here.
 proc release_tree_cells {held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare[0-9]+_} [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+    }
   }
 }
 

@@ -194,28 +194,26 @@ proc revision_check_grid {} {
   puts "revision straps clear of the grid: $::revision_bits"
 }
 
-# The tie under each strap's Via1 in the final database, or an error unless there is exactly one
+# The tie that the select net joins in the final database, or an error unless there is exactly one
 proc revision_selected {bit} {
   set block [ord::get_db_block]
   set prefix ${::revision_wrapper}${bit}
   set found {}
-  foreach part {tie_low tie_high buffer} {
-    set inst [$block findInst $prefix/$part]
-    lassign [revision_via_point $inst] x y
-    foreach box [[lindex [[$block findNet $prefix/select] getSWires] 0] getWires] {
-      if {[$box isVia] && ([$box xMin] + [$box xMax]) / 2 == $x && ([$box yMin] + [$box yMax]) / 2 == $y} {
-        lappend found $part
-      }
+  foreach iterm [[$block findNet $prefix/select] getITerms] {
+    if {[string match $prefix/tie_* [[$iterm getInst] getName]]} {
+      lappend found [$iterm getInst]
     }
   }
-  if {[llength $found] != 2 || [lindex $found end] ne "buffer"} {
-    error "revision bit $bit: Via1 over [join $found {, }], expected one tie and the buffer"
+  if {[llength $found] != 1} {
+    error "revision bit $bit: the select net joins [llength $found] ties, expected one"
   }
-  return [$block findInst $prefix/[lindex $found 0]]
+  return [lindex $found 0]
 }
 
-# The final database: each bit's obstructions become its strap, as special wiring that the routers never
-# saw, and the select net joins the tie under the Via1 and the buffer.
+# The final database: each bit's obstructions become its strap, drawn as the select net's own routing (a
+# Metal2 comb from the buffer's Via1 over both tie outputs), and the net joins the tie under the Via1 and
+# the buffer. As special wiring the strap failed sign-off's placement check, as above, and sign-off's
+# extraction, which reads no special wiring of a signal net.
 proc revision_join {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -227,24 +225,44 @@ proc revision_join {} {
     foreach obstruction [revision_reserved $bit] {
       odb::dbObstruction_destroy $obstruction
     }
-    lassign [revision_shapes $bit $value] metal2 vias
-    set select [$block findNet $prefix/select]
-    $select setDoNotTouch 0
-    $select setSpecial
-    set wire [odb::dbSWire_create $select ROUTED]
-    foreach box $metal2 {
-      odb::dbSBox_create $wire [$tech findLayer Metal2] {*}$box STRIPE
-    }
-    foreach point $vias {
-      odb::dbSBox_create $wire $via {*}$point STRIPE
-    }
-    set tie [$block findInst $prefix/[expr {$value ? "tie_high" : "tie_low"}]]
+    set low [$block findInst $prefix/tie_low]
+    set high [$block findInst $prefix/tie_high]
     set buffer [$block findInst $prefix/buffer]
-    foreach inst [list $tie $buffer] {
-      $inst setDoNotTouch 0
+    set tie [expr {$value ? $high : $low}]
+    set select [$block findNet $prefix/select]
+    foreach object [list $select $tie $buffer] {
+      $object setDoNotTouch 0
     }
     [revision_output $tie] connect $select
     [$buffer findITerm A] connect $select
+
+    lassign [revision_via_point $low] low_x low_y
+    lassign [revision_via_point $high] high_x high_y
+    lassign [revision_via_point $buffer] buffer_x buffer_y
+    lassign [$low getLocation] cell_x cell_y
+    set bus_y [expr {$cell_y + [ord::microns_to_dbu [expr {[$low getOrient] eq "MX" ? 3.78 - $::revision_bus_y : $::revision_bus_y}]]}]
+    set wire [odb::dbWire_create $select]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer Metal1] ROUTED
+    $encoder addPoint $buffer_x $buffer_y
+    $encoder addITerm [$buffer findITerm A]
+    $encoder addTechVia $via
+    $encoder addPoint $buffer_x $bus_y
+    set junction [$encoder addPoint $high_x $bus_y]
+    $encoder addPoint $low_x $bus_y
+    $encoder addPoint $low_x $low_y
+    if {!$value} {
+      $encoder addTechVia $via
+      $encoder addITerm [revision_output $low]
+    }
+    $encoder newPath $junction
+    $encoder addPoint $high_x $high_y
+    if {$value} {
+      $encoder addTechVia $via
+      $encoder addITerm [revision_output $high]
+    }
+    $encoder end
     foreach object [list $select $tie $buffer] {
       $object setDoNotTouch 1
     }
@@ -266,8 +284,8 @@ proc revision_release {} {
       $iterm disconnect
       $inst setDoNotTouch 1
     }
-    foreach wire [$select getSWires] {
-      odb::dbSWire_destroy $wire
+    if {[$select getWire] ne "NULL"} {
+      odb::dbWire_destroy [$select getWire]
     }
     $select setDoNotTouch 1
     revision_reserve $bit $value

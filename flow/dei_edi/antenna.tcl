@@ -26,8 +26,14 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 check_antennas -verbose -report_file $reports/6_route_antennas_verbose.rpt
-set near [exec python3 scripts/antenna_margin.py $reports/6_route_antennas_verbose.rpt 0.95]
-puts "gates within 5% of the antenna limit: [expr {[llength $near] / 2}]"
+# The names keep the database's escaped brackets, so the lines are split by pattern, not as Tcl lists.
+set near {}
+foreach line [split [exec python3 scripts/antenna_margin.py $reports/6_route_antennas_verbose.rpt 0.95] "\n"] {
+  if {[regexp {^(\S+) (\S+)$} $line -> inst_name pin_name]} {
+    lappend near [list $inst_name $pin_name]
+  }
+}
+puts "gates within 5% of the antenna limit: [llength $near]"
 if {[llength $near] > 0} {
   read_guides $::env(EDI_BUILD)/6_grt.guide
   set before {}
@@ -37,8 +43,12 @@ if {[llength $near] > 0} {
   remove_fillers
   global_route -start_incremental
   set index 0
-  foreach {inst_name pin_name} $near {
-    set pin [[$block findInst $inst_name] findITerm $pin_name]
+  foreach gate $near {
+    set inst [$block findInst [lindex $gate 0]]
+    if {$inst eq "NULL"} {
+      error "antenna margin: no instance [lindex $gate 0]"
+    }
+    set pin [$inst findITerm [lindex $gate 1]]
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] antenna_margin_[incr index]]
     [$diode findITerm A] connect [$pin getNet]
     lassign [$pin getAvgXY] found x y

@@ -9,12 +9,13 @@ read_sdc constraints/dei_edi.sdc
 set reports $::env(EDI_BUILD)/reports
 set block [ord::get_db_block]
 
-# Sign-off scales the extracted capacitance by 1.12 at the slow corner, which took three register outputs
-# on the pb_line buses from just under 300 fF to up to 335 fF. Every driver within 15% of its limit is
-# listed. A scan flop among them gets the _2 size, whose output takes 600 fF, and a port buffer of size 1
-# the next size up (one input buffer measured 318 fF at sign-off).
+# Capacitance is read as sign-off reads it: its extraction rules, scaled by 1.12 at the slow corner. On the
+# flow's own extraction, revision B's first runs left a pb_line register output at 319.8 and 310.9 fF
+# after listing every driver within 15% and then 23% of its limit. Every driver within 5% of the 300 fF
+# limit is now listed. A scan flop among them gets the _2 size, whose output takes 600 fF, and a port
+# buffer of size 1 the next size up.
 read_spef $::env(EDI_BUILD)/6_route.spef
-set_max_capacitance 0.255 [current_design]
+set_max_capacitance 0.285 [current_design]
 with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
 puts $capacitance_report
 
@@ -40,7 +41,21 @@ foreach line [split $capacitance_report "\n"] {
     puts "ECO: $name resized from $size to [dict get $stronger $size]"
   }
 }
+
+# Only the resized cells may move. Legalising moved their neighbours too, whose rerouted nets then grew:
+# one pb_line output went from under 285 fF here to 310.9 fF at sign-off in revision B's first runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $places [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets whose pins were added, moved or resized lose their wires, so that the router lays them again.
 set touched {}
@@ -68,6 +83,15 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5
+
+# The rerouted nets can break the antenna rule again (two did in revision B's first run, at 242 and 264).
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5
+}
 check_antennas -report_file $reports/6_eco_antennas.rpt
 
 write_db $::env(EDI_BUILD)/6_eco.odb
