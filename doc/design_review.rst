@@ -360,7 +360,8 @@ Revision B has not been built yet, so no covering run has been made and every ro
        tied low.
      - sign-off's ``constrained`` and ``electrical`` checks at both levels, and the scan shift through
        every chain
-     - open
+     - open: ``constrained`` and ``electrical`` pass at the chip of revision B's first build, and the
+       scan shift passes through every chain; the partition's run is in its run record
    * - V2
      - A revision bit could not be changed in metal alone. The tie of the other value had no net, so
        placement could put it anywhere and the router chose its own Metal2 path, and the late change's
@@ -371,7 +372,8 @@ Revision B has not been built yet, so no covering run has been made and every ro
        after the reroute.
      - the script that checks the via edit (only Via1, Metal1 and Metal2 changed in bit 0's area), and
        the bench's read of 0x09 on the late change's netlist
-     - open
+     - open: the via-edit check passes on the late change's via stage and fails on a changed copy; the
+       late change's netlist simulation reads 0x21 in its sign-off run
    * - V3
      - The line-store SRAM's LEF gives its inputs no gate area, so the router and sign-off's antenna
        check compute no ratio there, and a rebuilt partition would bring back the 12 gates that the
@@ -381,7 +383,8 @@ Revision B has not been built yet, so no covering run has been made and every ro
        gates marked on revision A fixed at their traced cause.
      - the stricter antenna deck on revision B's chip and late-change GDS at release, with no gate above
        200
-     - open
+     - open: the stricter deck marks no gate on revision B's partition GDS; the chip's and the late
+       change's GDS were not run
    * - V4
      - The ``revision_tie`` wrappers drive constants by design, so their toggle coverage would be 0%
        and fail CI as soon as revision B lands.
@@ -399,4 +402,4 @@ Revision B has not been built yet, so no covering run has been made and every ro
      - One clock gate and one lockup latch in each cluster, which now holds 21 cells.
      - the list of spares that the flow writes from each level's routed database, compared with the
        cluster contents
-     - open
+     - open: the spare list passes at the partition and fails one spare flop's fixed status at the chip

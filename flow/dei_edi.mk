@@ -84,11 +84,19 @@ $(EDI_BUILD)/6_1_droute.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI
 $(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl scripts/antenna_margin.py $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_2_antenna.log flow/dei_edi/antenna.tcl
 
-# The ECO reads sign-off's extraction at the slow corner, where the capacitance limits bind.
-$(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_route.odb flow/dei_edi/eco.tcl flow/handoff/extract.tcl flow/handoff/parasitics.tcl $(EDI_COMMON)
-	HANDOFF_CORNER=slow HANDOFF_ODB=$(EDI_BUILD)/6_route.odb HANDOFF_SPEF=$(EDI_BUILD)/6_route.spef \
-	  $(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_extract.log flow/handoff/extract.tcl
-	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_eco.log flow/dei_edi/eco.tcl
+# The ECO reads sign-off's extraction at the slow corner, where the capacitance limits bind, in two
+# rounds, the second from the first one's database.
+EDI_ECO_EXTRACT = HANDOFF_CORNER=slow HANDOFF_ODB=$(EDI_BUILD)/$(1).odb HANDOFF_SPEF=$(EDI_BUILD)/$(1).spef \
+  $(EDI_OPENROAD) -log $(EDI_LOGS)/extract_$(1).log flow/handoff/extract.tcl
+EDI_ECO_DEPS = flow/dei_edi/eco.tcl flow/handoff/extract.tcl flow/handoff/parasitics.tcl $(EDI_COMMON)
+
+$(EDI_BUILD)/6_eco_1.odb: $(EDI_BUILD)/6_route.odb $(EDI_ECO_DEPS)
+	$(call EDI_ECO_EXTRACT,6_route)
+	EDI_ECO_IN=6_route EDI_ECO_OUT=6_eco_1 $(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_eco_1.log flow/dei_edi/eco.tcl
+
+$(EDI_BUILD)/6_eco.odb: $(EDI_BUILD)/6_eco_1.odb $(EDI_ECO_DEPS)
+	$(call EDI_ECO_EXTRACT,6_eco_1)
+	EDI_ECO_IN=6_eco_1 EDI_ECO_OUT=6_eco $(EDI_OPENROAD) -log $(EDI_LOGS)/6_3_eco_2.log flow/dei_edi/eco.tcl
 
 $(EDI_BUILD)/6_final.odb: $(EDI_BUILD)/6_eco.odb flow/dei_edi/final.tcl flow/dei_edi/clock_report.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_final.log flow/dei_edi/final.tcl

@@ -2,7 +2,10 @@
 
 source flow/common/kit.tcl
 read_kit_libraries {slow fast} {RM_IHPSG13_1P_1024x64_c2_bm_bist}
-read_db $::env(EDI_BUILD)/6_route.odb
+# Two rounds, each from the last one's database and its own extraction: EDI_ECO_IN and EDI_ECO_OUT
+set eco_in $::env(EDI_ECO_IN)
+set eco_out $::env(EDI_ECO_OUT)
+read_db $::env(EDI_BUILD)/$eco_in.odb
 source $kit_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/dei_edi.sdc
@@ -14,7 +17,7 @@ set block [ord::get_db_block]
 # after listing every driver within 15% and then 23% of its limit. Every driver within 5% of the 300 fF
 # limit is now listed. A scan flop among them gets the _2 size, whose output takes 600 fF, and a port
 # buffer of size 1 the next size up.
-read_spef $::env(EDI_BUILD)/6_route.spef
+read_spef $::env(EDI_BUILD)/$eco_in.spef
 set_max_capacitance 0.285 [current_design]
 with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
 puts $capacitance_report
@@ -42,8 +45,10 @@ foreach line [split $capacitance_report "\n"] {
   }
 }
 
-# Only the resized cells may move. Legalising moved their neighbours too, whose rerouted nets then grew:
-# one pb_line output went from under 285 fF here to 310.9 fF at sign-off in revision B's first runs.
+# Only the resized cells may move. Legalising moved their neighbours too, whose rerouted nets then grew.
+# Nets that a resized cell joins are routed again all the same, and one pb_line output went from under
+# 255 fF to 308.4 fF that way in revision B's first runs, so a second round reads the first one's
+# extraction.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
@@ -82,7 +87,7 @@ global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5
+detailed_route -or_seed 1 -verbose 1 -output_drc $reports/${eco_out}_drc.rpt -drc_report_iter_step 5
 
 # The rerouted nets can break the antenna rule again (two did in revision B's first run, at 242 and 264).
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -90,8 +95,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -or_seed 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5
+  detailed_route -or_seed 1 -verbose 1 -output_drc $reports/${eco_out}_drc.rpt -drc_report_iter_step 5
 }
-check_antennas -report_file $reports/6_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_out}_antennas.rpt
 
-write_db $::env(EDI_BUILD)/6_eco.odb
+write_db $::env(EDI_BUILD)/$eco_out.odb

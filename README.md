@@ -24,6 +24,17 @@ scan flops among them, their taps on frozen nets and clock buffers in green amon
 
 ## Status
 
+**Revision B, to be released as 2.0, is in progress on main and not signed off; release 1.1 (commit
+8a88e3b) is the current release, and the figures and table below are release 1.1's.** Revision B
+rebuilds the base with spare cells for metal-only fixes (16 clusters of 21 cells in the partition, 10 in
+the chip), a REVISION register at SPI address 0x09 whose bits are set by one Via1 each (0x20, and 0x21
+with the late change), antenna diodes at the line-store SRAM inputs with the SRAM ties beside their pins,
+the partition's timing views from sign-off's scaled extraction, and chip hand-off models that carry the
+5% input derates and time the video outputs against `vout_clk`. Its first build, stage by stage in one
+build folder, is recorded in `runs/29_revision_b.rst` (REVB_SUMMARY). What stands open is in
+`signoff/pending`. Release 1.1 is built from its commit: clone the repository, `git checkout 8a88e3b`,
+and run `make signoff THREADS=8 EDI_THREADS=8` with an empty `build/`.
+
 **Release 1.0 (commit f7c3c0b) is signed off and released** at the partition `dei_edi`, the chip
 `almere_dei` and the late change `almere_dei_eco`. One `make signoff THREADS=8 EDI_THREADS=8` from a clean
 checkout of commit e6b38a6 with an empty `build/` gave SIGNOFF PASS at all three levels (29, 31 and 32
@@ -98,7 +109,8 @@ the late change's from the clean `make signoff` of commit 5cd4e68 (`runs/28_rele
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) on the layout of 78073f7 | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
-Weaknesses, which no check of the specification fails and which stay listed:
+Weaknesses of release 1.1, which no check of the specification fails and which stay listed (revision B
+addresses the first, third and fourth on main, `runs/29_revision_b.rst`):
 
 - Sign-off does not check antennas on nets across the partition's edge or into the output pads. The
   kit's antenna deck made stricter (`make strict-antenna`) found the same 18 gates on the released chip
@@ -106,8 +118,10 @@ Weaknesses, which no check of the specification fails and which stay listed:
   `runs/28_release_1v1.rst`), at ratios up to 218.7 against the limit of 200, none with a diode and
   none over the 220 that sign-off's notes for the kit allow. `make strict-antenna-trace` places all 18
   inside the partition: 12 within the outlines of its three line-store SRAMs, 6 in three standard
-  cells, and no input net of those instances reaches the partition's edge. Which SRAM net holds each of
-  the 12 was not traced.
+  cells, and no input net of those instances reaches the partition's edge. The trace now names each
+  gate's pin, net and driver: four tied inputs of the west SRAM whose ties lay some 450 um away, two
+  SRAM address inputs and two standard-cell nets with long Metal4 runs. On revision B's partition GDS
+  the stricter deck marks no gate (`runs/29_revision_b.rst`).
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
   Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
   +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
@@ -120,9 +134,12 @@ Weaknesses, which no check of the specification fails and which stay listed:
   the worst hold through the partition at the fast corner fell from +0.24 to +0.20 ns
   (`runs/24_handoff_corners.rst`). The partition is frozen, so its views were not rebuilt; flat timing,
   which reads sign-off's parasitics of both levels, passes.
-- The chip's hand-off models leave out the 5% derates on input checks and carry no arc to the forwarded
-  `vout_clk`, so they read up to 0.47 ns more slack at the inputs than sign-off and cannot time the video
-  outputs (`runs/24_handoff_corners.rst`).
+- Release 1.1's chip hand-off models leave out the 5% derates on input checks and carry no arc to the
+  forwarded `vout_clk`, so they read up to 0.47 ns more slack at the inputs than sign-off and cannot time
+  the video outputs (`runs/24_handoff_corners.rst`). On main, the models carry both; on release 1.1's
+  build they match sign-off exactly at the inputs and within 0.129 ns at the video outputs' hold, where
+  one clock-to-output arc cannot hold both the early and the late delay (`make handoff-correlation`,
+  the integration notes).
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
   ports for inputs that the interface allows (`runs/13_mutants.rst`). Their invariants are asserted in
   the late change's RTL and hold on every run, but the mutant check simulates the RTL without assertions,
@@ -183,7 +200,10 @@ Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`,
 their routed databases, into `build/handoff/`, with one extraction a corner), `handoff-eco` (the same for
 the late change's database), `handoff-compare` (each hand-off SPEF against sign-off's, and the chip
 models' port slack beside sign-off's),
-`pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
+`handoff-correlation` (the chip models' port slack against sign-off's, by port group and corner),
+`spare-list` and `spare-list-eco` (the spare clusters and REVISION bits listed from each routed level and
+held to the specification), `revision-via` (the late change's via edit: only Via1 changes around the
+REVISION bits, and only in bit 0), `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
 its GDS; the late change is `eco/late_change.patch` and then `eco/bench_invariants.patch`), `eco-moved`
 (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the project's scripts on the
