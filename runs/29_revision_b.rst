@@ -1,11 +1,14 @@
 Revision B, first build
-======================
+=======================
 
 Revision B changes the base for the first time since the freeze: spare clusters at both levels, a
 REVISION register whose bits are set by one Via1 each, antenna protection at the line-store SRAMs, the
 partition's views from sign-off's scaled extraction, and chip hand-off models that time the video
-outputs. This record covers its first build, stage by stage in one build folder, on main at commits
-6c08113, 56bb309 and those that followed them in this record. It is not a clean ``make signoff``.
+outputs. This record covers its first build, stage by stage in one build folder. The chip and the late
+change ran the flow of commit 56bb309, and the partition's third build that of ebd4411. The commits
+between them (7525921, ebd4411) came from this build's findings: the partition's post-route ECO, the
+REVISION strap's final drawing, the spares' fixed status through the chip's repairs, and the checks. It
+is not a clean ``make signoff``.
 
 What the first runs found
 -------------------------
@@ -121,14 +124,15 @@ full build, and the late change once on that chip. Partition:
        ``mutants``
    * - third (P3), in a folder of its own
      - the ECO reads sign-off's extraction, lists drivers within 5% and moves only the resized cells
-     - PASS_P3
+     - PASS, 28 checks (``signoff run`` of a copy of ``signoff/dei_edi.toml`` whose three file paths
+       name the third build's folder, ``--record``): setup +1.194 ns, hold +0.068 ns, 14.06 mW
 
 The third build ran its post-route ECO in two rounds (now the flow's ``6_eco_1`` and ``6_eco``). Its
 first round, like the second build's, left ``pb_line[190]``'s output over the limit: that register was
 under 255 fF on sign-off's extraction of the routed database, but the nets of the registers that the
 round resized were routed again and its output reached 308.4 fF. The second round, on the first one's
 extraction, resized it too. The stricter antenna deck marks no gate on the third build's partition GDS
-(first round, 11 minutes)::
+(its first round, 11 minutes)::
 
     STRICT_ANTENNA gates 0 (none), highest ratio 0.0, 0 with a diode
     STRICT_ANTENNA PASS (Ant.b allowed up to 220, other rules none)
@@ -182,3 +186,329 @@ Project checks on this build:
    * - moved cells
      -
      - 0 of 13,831 frozen cells, 551 added (limit 3%)
+
+Sign-off of the chip (``signoff run signoff/almere_dei.toml --record``, about 104 minutes, DRC the
+longest check at 6,157 s)::
+
+    FAIL  placement    2 of 3 items passed
+            fail legal: check_placement: blocked layers (16): u_reg_file/u_revision_0/buffer, ...
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 9 of 13813 loaded nets have no or partial parasitics: u_reg_file/u_revision_7/select, ...
+    FAIL  levels       0 of 1 items passed
+            fail dei_edi: build/signoff/dei_edi/report.json says FAIL
+    PASS  drc, lvs (26 of 26), antenna, slack, electrical, equiv, gatesim, mutants, ir, power, ... (27 checks)
+    figures: synth_cells=8699 cell_area_um2=2.9269e+05 power_mw=39.589 setup_slack_ns=0.50302 hold_slack_ns=0.050252
+
+The straps were special wiring then. The flow now draws each strap in the final stage as its select
+net's own routing (``dbWireEncoder``: from the buffer's Via1 along the Metal2 comb to the selected tie's
+Via1). ``final.tcl`` run that way on a copy of the chip's last ECO round, and ``signoff run --only
+placement,parasitics`` of a copy of the configuration that names that database::
+
+    PASS  placement    3 of 3 items passed
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 1 of 13813 loaded nets have no or partial parasitics (unrouted or open?): net782
+
+``net782`` is one of the shared SRAM ties, on eight pins of OB1 (``A_BIST_DIN[11]``, ``B_BIST_DIN[11]``,
+``B_DIN[11]``, ...). Every pin is touched by the net's wires, but in sign-off's SPEF ``A_BIST_DIN[11]``
+joins only an internal node that joins nothing else: the router reached it by a short Metal2 jog between
+two pins 0.25 um apart, which the extraction's graph does not join. It stays open; a tie of its own for
+such neighbouring pins would avoid it. ``levels`` read the second build's partition report; the third
+build's passes, in its own folder.
+
+Worst slack of each sign-off check against release 1.1's chip (``scripts/slack_compare.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode
+     - corner
+     - release 1.1 (ns)
+     - revision B (ns)
+     - change (ns)
+     - revision B: worst path
+   * - hold
+     - func
+     - slow_1p08V_125C
+     - +0.168 (pass)
+     - +0.163 (pass)
+     - -0.005
+     - ``pb_d[3] to u_vin_capture/pb_q[3]$_DFF_PN0_/D``
+   * - output_hold
+     - func
+     - slow_1p08V_125C
+     - +1.944 (pass)
+     - +1.979 (pass)
+     - +0.035
+     - ``u_vout_format/vout_p0[19]$_DFF_PN0_/Q to vout_p0[19]``
+   * - output_setup
+     - func
+     - slow_1p08V_125C
+     - +0.265 (pass)
+     - +0.503 (pass)
+     - +0.238
+     - ``u_vout_format/vout_p1[9]$_DFF_PN0_/Q to vout_p1[9]``
+   * - pulse_width
+     - func
+     - slow_1p08V_125C
+     - +4.046 (pass)
+     - +4.041 (pass)
+     - -0.005
+     - ``u_blender/out_interp[6]$_DFFE_PN0P_/CLK``
+   * - recovery
+     - func
+     - slow_1p08V_125C
+     - +2.384 (pass)
+     - +3.582 (pass)
+     - +1.198
+     - ``spi_cs_n to u_spi/shift_in[3]$_DFF_PN0_/RESET_B``
+   * - removal
+     - func
+     - slow_1p08V_125C
+     - +1.472 (pass)
+     - +1.389 (pass)
+     - -0.083
+     - ``u_vin_rst_sync/rst_q$_DFF_PN0_/Q to u_vout_fifo/rd_stop$_DFF_PN1_/RESET_B``
+   * - setup
+     - func
+     - slow_1p08V_125C
+     - +0.529 (pass)
+     - +0.664 (pass)
+     - +0.135
+     - ``u_reg_file/cfg_lines[1]$_DFFE_PN0P_/Q to u_vout_format/v_q$_DFF_PN0_/D``
+   * - hold
+     - func
+     - typ_1p20V_25C
+     - +0.121 (pass)
+     - +0.120 (pass)
+     - -0.001
+     - ``u_vout_format/k0_q$_DFF_PN0_/Q to u_vout_format/pend_k0$_DFFE_PN0P_/D``
+   * - output_hold
+     - func
+     - typ_1p20V_25C
+     - +0.756 (pass)
+     - +0.782 (pass)
+     - +0.026
+     - ``u_vout_format/vout_p0[19]$_DFF_PN0_/Q to vout_p0[19]``
+   * - output_setup
+     - func
+     - typ_1p20V_25C
+     - +2.397 (pass)
+     - +2.525 (pass)
+     - +0.128
+     - ``u_vout_format/vout_p1[9]$_DFF_PN0_/Q to vout_p1[9]``
+   * - pulse_width
+     - func
+     - typ_1p20V_25C
+     - +4.367 (pass)
+     - +4.356 (pass)
+     - -0.011
+     - ``u_blender/out_interp[6]$_DFFE_PN0P_/CLK``
+   * - recovery
+     - func
+     - typ_1p20V_25C
+     - +2.997 (pass)
+     - +3.703 (pass)
+     - +0.706
+     - ``spi_cs_n to u_spi/shift_in[3]$_DFF_PN0_/RESET_B``
+   * - removal
+     - func
+     - typ_1p20V_25C
+     - +0.849 (pass)
+     - +0.791 (pass)
+     - -0.058
+     - ``u_vin_rst_sync/rst_q$_DFF_PN0_/Q to u_vout_fifo/rd_stop$_DFF_PN1_/RESET_B``
+   * - setup
+     - func
+     - typ_1p20V_25C
+     - +2.585 (pass)
+     - +2.604 (pass)
+     - +0.019
+     - ``pa_d[5] to u_vin_capture/_315_/SCD``
+   * - hold
+     - func
+     - fast_1p32V_m40C
+     - +0.064 (pass)
+     - +0.076 (pass)
+     - +0.012
+     - ``u_vin_capture/hold_pix[11]$_DFFE_PN0P_/Q to u_vin_fifo/mem[521]$_DFFE_PN0P_/D``
+   * - output_hold
+     - func
+     - fast_1p32V_m40C
+     - +0.104 (pass)
+     - +0.115 (pass)
+     - +0.011
+     - ``u_vout_format/vout_p1[1]$_DFF_PN0_/Q to vout_p1[1]``
+   * - output_setup
+     - func
+     - fast_1p32V_m40C
+     - +3.580 (pass)
+     - +3.632 (pass)
+     - +0.051
+     - ``u_vout_format/vout_p1[9]$_DFF_PN0_/Q to vout_p1[9]``
+   * - pulse_width
+     - func
+     - fast_1p32V_m40C
+     - +4.607 (pass)
+     - +4.597 (pass)
+     - -0.011
+     - ``u_blender/out_interp[6]$_DFFE_PN0P_/CLK``
+   * - recovery
+     - func
+     - fast_1p32V_m40C
+     - +3.404 (pass)
+     - +3.838 (pass)
+     - +0.434
+     - ``spi_cs_n to u_spi/shift_in[3]$_DFF_PN0_/RESET_B``
+   * - removal
+     - func
+     - fast_1p32V_m40C
+     - +0.498 (pass)
+     - +0.461 (pass)
+     - -0.037
+     - ``u_vin_rst_sync/rst_q$_DFF_PN0_/Q to u_vout_fifo/rd_stop$_DFF_PN1_/RESET_B``
+   * - setup
+     - func
+     - fast_1p32V_m40C
+     - +3.015 (pass)
+     - +3.027 (pass)
+     - +0.011
+     - ``pa_d[5] to u_vin_capture/_315_/SCD``
+   * - hold
+     - shift
+     - slow_1p08V_125C
+     - +0.168 (pass)
+     - +0.164 (pass)
+     - -0.004
+     - ``u_vout_format/k0_q$_DFF_PN0_/Q to u_vout_format/pend_k0$_DFFE_PN0P_/D``
+   * - output_hold
+     - shift
+     - slow_1p08V_125C
+     - +6.662 (pass)
+     - +6.691 (pass)
+     - +0.028
+     - ``core_clk to vout_clk``
+   * - output_setup
+     - shift
+     - slow_1p08V_125C
+     - +4.267 (pass)
+     - +3.795 (pass)
+     - -0.473
+     - ``u_spi/shift_out[15]$_DFF_NN0_/Q to spi_miso``
+   * - pulse_width
+     - shift
+     - slow_1p08V_125C
+     - +23.332 (pass)
+     - +23.304 (pass)
+     - -0.028
+     - ``u_vin_capture/act$_DFFE_PN0P_/CLK``
+   * - recovery
+     - shift
+     - slow_1p08V_125C
+     - +3.300 (pass)
+     - +2.615 (pass)
+     - -0.684
+     - ``rst_n to u_vin_capture/t_cnt[10]$_DFFE_PN0P_/RESET_B``
+   * - setup
+     - shift
+     - slow_1p08V_125C
+     - +2.146 (pass)
+     - +2.478 (pass)
+     - +0.332
+     - ``rst_n to u_vout_fifo/_2354_/GATE``
+   * - hold
+     - shift
+     - typ_1p20V_25C
+     - +0.121 (pass)
+     - +0.120 (pass)
+     - -0.001
+     - ``u_vout_format/k0_q$_DFF_PN0_/Q to u_vout_format/pend_k0$_DFFE_PN0P_/D``
+   * - output_hold
+     - shift
+     - typ_1p20V_25C
+     - +4.140 (pass)
+     - +4.158 (pass)
+     - +0.018
+     - ``core_clk to vout_clk``
+   * - output_setup
+     - shift
+     - typ_1p20V_25C
+     - +7.899 (pass)
+     - +7.601 (pass)
+     - -0.298
+     - ``u_spi/shift_out[15]$_DFF_NN0_/Q to spi_miso``
+   * - pulse_width
+     - shift
+     - typ_1p20V_25C
+     - +23.636 (pass)
+     - +23.616 (pass)
+     - -0.020
+     - ``u_vin_capture/act$_DFFE_PN0P_/CLK``
+   * - recovery
+     - shift
+     - typ_1p20V_25C
+     - +6.658 (pass)
+     - +6.016 (pass)
+     - -0.641
+     - ``rst_n to u_vin_capture/t_cnt[10]$_DFFE_PN0P_/RESET_B``
+   * - setup
+     - shift
+     - typ_1p20V_25C
+     - +6.003 (pass)
+     - +6.093 (pass)
+     - +0.090
+     - ``rst_n to u_vout_fifo/_2354_/GATE``
+   * - hold
+     - shift
+     - fast_1p32V_m40C
+     - +0.050 (pass)
+     - +0.050 (pass)
+     - -0.000
+     - ``u_vout_fifo/mem[535]$_DFFE_PN0P_/Q to u_vout_buffer/u_ob3/u_macro/A_DIN[2]``
+   * - output_hold
+     - shift
+     - fast_1p32V_m40C
+     - +2.882 (pass)
+     - +2.894 (pass)
+     - +0.012
+     - ``core_clk to vout_clk``
+   * - output_setup
+     - shift
+     - fast_1p32V_m40C
+     - +9.818 (pass)
+     - +9.609 (pass)
+     - -0.209
+     - ``u_spi/shift_out[15]$_DFF_NN0_/Q to spi_miso``
+   * - pulse_width
+     - shift
+     - fast_1p32V_m40C
+     - +23.893 (pass)
+     - +23.883 (pass)
+     - -0.010
+     - ``u_blender/out_interp[6]$_DFFE_PN0P_/CLK``
+   * - recovery
+     - shift
+     - fast_1p32V_m40C
+     - +8.449 (pass)
+     - +7.990 (pass)
+     - -0.459
+     - ``rst_n to u_vin_capture/t_cnt[10]$_DFFE_PN0P_/RESET_B``
+   * - setup
+     - shift
+     - fast_1p32V_m40C
+     - +7.928 (pass)
+     - +7.853 (pass)
+     - -0.075
+     - ``rst_n to u_vout_fifo/_2354_/GATE``
+
+Checks that lost more than 20 ps all pass with margin: removal in ``func`` (83, 58 and 37 ps, on
+``u_vin_rst_sync/rst_q`` to ``u_vout_fifo/rd_stop``), and in ``shift`` the MISO output (473, 298 and
+209 ps), recovery from ``rst_n`` (684, 641 and 459 ps), pulse width (28 ps) and setup at the fast corner
+(75 ps). The chip was placed and its trees built afresh with the spares, shared ties and REVISION cells,
+and these paths run through the reset and SPI trees, whose buffers came out elsewhere; they were not
+traced further.
+
+Not run in this session: a clean ``make signoff``, any release run, flat timing and clock insertion over
+both levels (they read sign-off's parasitics of both levels, and the chip's was from a partition other
+than the one that passed), the hand-off and its correlation on revision B, the stricter deck on the chip's
+and the late change's GDS, and the late change's utilisation and spare list.

@@ -445,3 +445,26 @@ off.
      - 0
      - 519 added
      - 47.9% flat
+   * - :doc:`29_revision_b`
+     - partition
+     - ebd4411
+     - revision B, third build: routed, two post-route ECO rounds, sign-off PASS (28 checks)
+     - +1.194
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 594,209 um2
+     - 47.9% flat
+   * - :doc:`29_revision_b`
+     - chip
+     - 56bb309
+     - revision B, first build: routed, sign-off FAIL on placement and parasitics (REVISION straps as
+       special wiring) and levels, DRC and LVS pass
+     - +0.503
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 292,692 um2
+     - 47.9% flat

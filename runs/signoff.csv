@@ -1,19 +1,19 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,295109
+almere_dei,cell_area_um2,292692
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9864
+almere_dei,excepted_endpoints,9852
 almere_dei,exceptions,35
-almere_dei,hold_slack_ns,0.05043
+almere_dei,hold_slack_ns,0.050252
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,38.1626
-almere_dei,setup_slack_ns,0.265292
-almere_dei,synth_cells,8677
-almere_dei,timed_endpoints,14633
-almere_dei,wire_length_um,1.36316e+06
+almere_dei,power_mw,39.5893
+almere_dei,setup_slack_ns,0.50302
+almere_dei,synth_cells,8699
+almere_dei,timed_endpoints,14647
+almere_dei,wire_length_um,1.35005e+06
 almere_dei_eco,bench_line_cycles,2258
 almere_dei_eco,cell_area_um2,302027
 almere_dei_eco,core_area_um2,7.77054e+06
@@ -30,15 +30,15 @@ almere_dei_eco,synth_cells,8892
 almere_dei_eco,timed_endpoints,14878
 almere_dei_eco,wire_length_um,1.42323e+06
 dei_edi,bench_line_cycles,2258
-dei_edi,cell_area_um2,590480
+dei_edi,cell_area_um2,594209
 dei_edi,core_area_um2,2.06708e+06
 dei_edi,die_area_um2,2.0944e+06
 dei_edi,excepted_endpoints,0
 dei_edi,exceptions,1
-dei_edi,hold_slack_ns,0.065215
+dei_edi,hold_slack_ns,0.067965
 dei_edi,period_ns,11.4286
-dei_edi,power_mw,13.7218
-dei_edi,setup_slack_ns,0.700963
+dei_edi,power_mw,14.0573
+dei_edi,setup_slack_ns,1.1937
 dei_edi,synth_cells,25433
-dei_edi,timed_endpoints,34946
-dei_edi,wire_length_um,1.93183e+06
+dei_edi,timed_endpoints,35012
+dei_edi,wire_length_um,1.84075e+06
