@@ -215,6 +215,13 @@ two pins 0.25 um apart, which the extraction's graph does not join. It stays ope
 such neighbouring pins would avoid it. ``levels`` read the second build's partition report; the third
 build's passes, in its own folder.
 
+The late change's sign-off (``signoff run signoff/almere_dei_eco.toml --record``) fails the same three
+checks for the same causes and passes the other 28, ``frozen`` (7 of 7) and the netlist simulation of the
+bench, which reads 0x21 at 0x09, among them::
+
+    figures: synth_cells=8964 cell_area_um2=3.0004e+05 power_mw=39.652 setup_slack_ns=0.50067 hold_slack_ns=0.0525
+    SIGNOFF FAIL almere_dei_eco (not signed off): 28 passed; failed: placement, parasitics, levels
+
 Worst slack of each sign-off check against release 1.1's chip (``scripts/slack_compare.py``):
 
 .. list-table::

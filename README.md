@@ -31,14 +31,15 @@ the chip), a REVISION register at SPI address 0x09 whose bits are set by one Via
 with the late change), antenna diodes at the line-store SRAM inputs with the SRAM ties beside their pins,
 the partition's timing views from sign-off's scaled extraction, and chip hand-off models that carry the
 5% input derates and time the video outputs against `vout_clk`. Its first build, stage by stage in one
-build folder, is recorded in `runs/29_revision_b.rst`. Its partition gives SIGNOFF PASS (28 checks,
+build folder from the flows of commits 56bb309 (chip and late change) and ebd4411 (partition), is
+recorded in `runs/29_revision_b.rst`. Its partition gives SIGNOFF PASS (28 checks,
 setup +1.194 ns, hold +0.068 ns), and the stricter antenna deck marks none of the partition's gates,
 where it marked 18 on release 1.1. The chip passes 27 checks, DRC and LVS among them (setup +0.503 ns,
 hold +0.050 ns, 47.9% utilisation with the spares), and fails placement and parasitics on the REVISION
 straps, which that build drew as special wiring, and `levels`, since it read an earlier partition's
 failing report. The flow now draws the straps as routing; a copy finalised that way passes placement and
 leaves one tie net with partial parasitics. The late change moves none of the 13,831 frozen cells, sets
-REVISION to 0x21 by one Via1 and fails the same two checks. What stands open is in `signoff/pending`. Release 1.1 is built from its commit: clone the repository, `git checkout 8a88e3b`,
+REVISION to 0x21 by one Via1, passes 28 checks and fails the same three. What stands open is in `signoff/pending`. Release 1.1 is built from its commit: clone the repository, `git checkout 8a88e3b`,
 and run `make signoff THREADS=8 EDI_THREADS=8` with an empty `build/`.
 
 **Release 1.0 (commit f7c3c0b) is signed off and released** at the partition `dei_edi`, the chip
