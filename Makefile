@@ -63,10 +63,12 @@ UTIL_CHIP_ODB ?= $(CHIP_DIR)/3_place.odb
 utilisation: $(UTIL_EDI_ODB) $(UTIL_CHIP_ODB)
 	CHIP_ODB=$(UTIL_CHIP_ODB) EDI_ODB=$(UTIL_EDI_ODB) openroad -exit -no_init scripts/utilisation.tcl
 
-# both levels from the sources to GDS, sign-off at each, and the project's own checks
+# both levels from the sources to GDS, sign-off at each, and the project's own checks;
+# RELEASE=1 makes each level's sign-off its release run
+RELEASE ?= 0
 .PHONY: signoff
 signoff:
-	THREADS=$(THREADS) EDI_THREADS=$(EDI_THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) EDI_THREADS=$(EDI_THREADS) RELEASE=$(RELEASE) scripts/signoff_all.sh
 
 # four-state reset check in Icarus: no output unknown after rst_n
 .PHONY: reset-x

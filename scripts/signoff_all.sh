@@ -4,9 +4,14 @@
 # once the chip's routed database is final, the chip's GDS and sign-off beside the late change. Every step
 # runs even after another has failed, and the exit status is 1 if any failed. Each branch's output goes to
 # build/signoff_all/BRANCH.log, and each step's start, end and status to build/signoff_all/steps.log.
+# With RELEASE=1 each level's sign-off is its release run (--release), on the same build.
 set -u
 threads=${THREADS:-4}
 edi_threads=${EDI_THREADS:-$threads}
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 out=build/signoff_all
 rm -rf $out
 mkdir -p $out
@@ -29,7 +34,7 @@ step make edi-abstract EDI_ABSTRACT_SOURCE=6_final EDI_THREADS=$edi_threads
 
 # the partition's sign-off and the RTL's four-state reset check, beside the chip's stages
 (
-  step signoff run signoff/dei_edi.toml
+  step signoff run signoff/dei_edi.toml "${release[@]}"
   step make reset-x
 ) > $out/edi.log 2>&1 &
 edi_branch=$!
@@ -40,14 +45,14 @@ step make build/almere_dei/6_final.odb EDI_ABSTRACT_SOURCE=6_final THREADS=$thre
 # (the late change's scan shift has a build folder of its own)
 (
   step make chip-final EDI_ABSTRACT_SOURCE=6_final THREADS=$threads
-  step signoff run signoff/almere_dei.toml
+  step signoff run signoff/almere_dei.toml "${release[@]}"
 ) > $out/chip.log 2>&1 &
 chip_branch=$!
 (
   step make eco-rtl
   step make eco-final THREADS=$threads
   step make eco-moved
-  step signoff run signoff/almere_dei_eco.toml
+  step signoff run signoff/almere_dei_eco.toml "${release[@]}"
   step make eco-checks
 ) > $out/eco.log 2>&1 &
 eco_branch=$!
