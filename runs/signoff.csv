@@ -35,10 +35,10 @@ dei_edi,core_area_um2,2.06708e+06
 dei_edi,die_area_um2,2.0944e+06
 dei_edi,excepted_endpoints,0
 dei_edi,exceptions,1
-dei_edi,hold_slack_ns,0.067965
+dei_edi,hold_slack_ns,0.046686
 dei_edi,period_ns,11.4286
 dei_edi,power_mw,14.0573
-dei_edi,setup_slack_ns,1.1937
+dei_edi,setup_slack_ns,1.83981
 dei_edi,synth_cells,25433
 dei_edi,timed_endpoints,35012
 dei_edi,wire_length_um,1.84075e+06
