@@ -1,19 +1,19 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,292692
+almere_dei,cell_area_um2,291618
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9852
+almere_dei,excepted_endpoints,9900
 almere_dei,exceptions,35
-almere_dei,hold_slack_ns,0.050252
+almere_dei,hold_slack_ns,0.057231
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,39.5893
-almere_dei,setup_slack_ns,0.50302
+almere_dei,power_mw,39.6007
+almere_dei,setup_slack_ns,0.349873
 almere_dei,synth_cells,8699
-almere_dei,timed_endpoints,14647
-almere_dei,wire_length_um,1.35005e+06
+almere_dei,timed_endpoints,14671
+almere_dei,wire_length_um,1.35844e+06
 almere_dei_eco,bench_line_cycles,2258
 almere_dei_eco,cell_area_um2,300036
 almere_dei_eco,core_area_um2,7.77054e+06
