@@ -15,20 +15,20 @@ almere_dei,synth_cells,8699
 almere_dei,timed_endpoints,14671
 almere_dei,wire_length_um,1.35844e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,300036
+almere_dei_eco,cell_area_um2,298721
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
-almere_dei_eco,excepted_endpoints,10050
+almere_dei_eco,excepted_endpoints,10096
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.0525
+almere_dei_eco,hold_slack_ns,0.071099
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,39.6524
-almere_dei_eco,setup_slack_ns,0.500668
+almere_dei_eco,power_mw,39.6634
+almere_dei_eco,setup_slack_ns,0.349829
 almere_dei_eco,synth_cells,8964
-almere_dei_eco,timed_endpoints,14893
-almere_dei_eco,wire_length_um,1.43325e+06
+almere_dei_eco,timed_endpoints,14916
+almere_dei_eco,wire_length_um,1.41986e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,594209
 dei_edi,core_area_um2,2.06708e+06
