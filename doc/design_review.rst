@@ -338,7 +338,7 @@ Review of revision B
 
 The plan for revision B (spare cells, the REVISION register, antenna diodes at the line-store inputs and
 the corrected timing views) was reviewed against the requirements and sign-off's checks in the same way.
-Revision B has not been built yet, so no covering run has been made and every row is open.
+The covering runs are revision B's clean run and release runs (``runs/30_release_2v0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,8 @@ Revision B has not been built yet, so no covering run has been made and every ro
        tied low.
      - sign-off's ``constrained`` and ``electrical`` checks at both levels, and the scan shift through
        every chain
-     - open: ``constrained`` and ``electrical`` pass at the chip of revision B's first build, and the
-       scan shift passes through every chain; the partition's run is in its run record
+     - closed: ``constrained`` and ``electrical`` pass in the release runs of both levels, and every bit
+       shifts through every chain (962 to 973 flops a chain, spare flops included)
    * - V2
      - A revision bit could not be changed in metal alone. The tie of the other value had no net, so
        placement could put it anywhere and the router chose its own Metal2 path, and the late change's
@@ -372,8 +372,9 @@ Revision B has not been built yet, so no covering run has been made and every ro
        after the reroute.
      - the script that checks the via edit (only Via1, Metal1 and Metal2 changed in bit 0's area), and
        the bench's read of 0x09 on the late change's netlist
-     - open: the via-edit check passes on the late change's via stage and fails on a changed copy; the
-       late change's netlist simulation reads 0x21 in its sign-off run
+     - closed: the via-edit check passes on the clean run's via stage (one Via1 moved, in bit 0) and
+       failed on a changed copy; the netlist simulations read 0x20 at the chip and 0x21 at the late
+       change in their release runs
    * - V3
      - The line-store SRAM's LEF gives its inputs no gate area, so the router and sign-off's antenna
        check compute no ratio there, and a rebuilt partition would bring back the 12 gates that the
@@ -383,8 +384,8 @@ Revision B has not been built yet, so no covering run has been made and every ro
        gates marked on revision A fixed at their traced cause.
      - the stricter antenna deck on revision B's chip and late-change GDS at release, with no gate above
        200
-     - open: the stricter deck marks no gate on revision B's partition GDS; the chip's and the late
-       change's GDS were not run
+     - open: the stricter deck marks no gate on release 2.0's partition GDS; on the chip's and the late
+       change's GDS it had not finished (``signoff/pending``)
    * - V4
      - The ``revision_tie`` wrappers drive constants by design, so their toggle coverage would be 0%
        and fail CI as soon as revision B lands.
@@ -402,4 +403,5 @@ Revision B has not been built yet, so no covering run has been made and every ro
      - One clock gate and one lockup latch in each cluster, which now holds 21 cells.
      - the list of spares that the flow writes from each level's routed database, compared with the
        cluster contents
-     - open: the spare list passes at the partition and fails one spare flop's fixed status at the chip
+     - closed: the spare list passes at the partition (16 clusters, 432 cells), the chip (10 clusters,
+       270 cells, REVISION 0x20) and the late change (REVISION 0x21)

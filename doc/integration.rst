@@ -355,8 +355,8 @@ SCLK edge, so the board applies it at the model's pin:
 the chip's functional constraints less their lines on inner pins and cells, and with the lines above. It
 compares each port's worst setup and hold slack with sign-off's flat timing of the same level and
 corner, leaving out sign-off's paths to inner pins that an exception names. It fails when a group has no
-port with both figures or when a port differs by more than the group's tolerance. On release 1.1's
-build (ns):
+port with both figures or when a port differs by more than the group's tolerance. On release 2.0's
+clean build (``runs/30_release_2v0.rst``; ns):
 
 .. list-table::
    :header-rows: 1
@@ -369,42 +369,43 @@ build (ns):
      - tolerance
    * - slow
      - ``pa_d``, ``pb_d``
-     - +4.203 / +4.203
-     - +0.201 / +0.201
+     - +4.492 / +4.492
+     - +0.125 / +0.125
      - 0.000
      - 0.01
    * - slow
      - ``vout_p0``, ``vout_p1``
-     - +0.233 / +0.265
-     - +1.911 / +1.945
-     - +0.129 (``vout_p0[7]``, hold)
+     - +0.318 / +0.350
+     - +2.119 / +2.152
+     - +0.126 (``vout_p0[7]``, hold)
      - 0.15
    * - slow
      - ``spi_*``
-     - +2.384 / +2.384
-     - +37.945 / +37.945
+     - +3.356 / +3.356
+     - +37.586 / +37.586
      - +0.029 (``spi_miso``, hold)
      - 0.05
    * - fast
      - ``pa_d``, ``pb_d``
-     - +5.029 / +5.029
-     - +0.863 / +0.863
+     - +5.054 / +5.055
+     - +0.818 / +0.818
      - 0.000
      - 0.01
    * - fast
      - ``vout_p0``, ``vout_p1``
-     - +3.568 / +3.580
-     - +0.091 / +0.104
+     - +3.535 / +3.547
+     - +0.178 / +0.191
      - +0.043 (``vout_p0[7]``, hold)
      - 0.15
    * - fast
      - ``spi_*``
-     - +3.404 / +3.404
-     - +39.105 / +39.105
-     - +0.016 (``spi_miso``, hold)
+     - +3.758 / +3.758
+     - +38.933 / +38.933
+     - +0.017 (``spi_miso``, hold)
      - 0.05
 
-The late change's models give the same differences to 1 ps. Two gaps remain at the outputs:
+On release 1.1's build the largest difference was +0.129 ns, at the same port.
+The late change's models give the same differences to 1 ps, at some ports of the same groups. Two gaps remain at the outputs:
 
 * Inside the chip, the launch of each video output and ``vout_clk`` share the ``vin_clk`` pad and clock
   mux. Sign-off gives back the difference of their late and early delays (36 ps at the slow corner), and
@@ -413,8 +414,8 @@ The late change's models give the same differences to 1 ps. Two gaps remain at t
 * A clock-to-output arc holds a single delay, that of the max analysis, and the board's early derate
   scales it for hold. Sign-off takes the min analysis' delays instead, which are shorter where a cell's
   output slew differs between the two analyses. At ``vout_p0[7]`` the scan-out select ``u_scan_out_7``
-  takes 0.259 ns in the min analysis and 0.417 ns in the max one (slow), so the model reads 0.129 ns
-  more hold slack there than sign-off. Note that no group's worst hold slack is above sign-off's.
+  took 0.259 ns in the min analysis and 0.417 ns in the max one (slow, release 1.1's build), so the model reads more hold slack
+  there than sign-off (0.129 ns on release 1.1's build, 0.126 ns on release 2.0's). Note that no group's worst hold slack is above sign-off's.
 
 The bound on ``rst_n``, a maximum delay that ignores clock latency, cannot be held in the model, and
 the ``rst_n`` arcs were not compared.

@@ -13,6 +13,10 @@ level. Release 1.1 changes only the late change (runs 24 to 27); its clean ``mak
 rebuilt the partition and the chip byte for byte and the late change as run 27 built it, and signed each
 off.
 
+Release 2.0 is revision B of the base (runs 29 and 30): spare clusters, the REVISION register, antenna
+protection at the line stores, partition views from sign-off's extraction and chip models that time the
+video outputs. Its clean ``make signoff RELEASE=1`` (run 30) built all three levels and released each.
+
 .. list-table::
    :header-rows: 1
 
@@ -467,4 +471,39 @@ off.
      - 0
      - 0
      - 292,692 um2
+     - 47.9% flat
+   * - :doc:`30_release_2v0`
+     - partition
+     - 44f1181
+     - revision B, clean ``make signoff RELEASE=1``: release FAIL on ``record`` alone (figures of the
+       first build), then, with this build's figures recorded, release SIGNOFF PASS (28 checks)
+     - +1.840
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 593,073 um2
+     - 47.8% flat
+   * - :doc:`30_release_2v0`
+     - chip
+     - 44f1181
+     - revision B, same clean run: release SIGNOFF PASS (30 checks), every project check passing
+     - +0.350
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 291,618 um2
+     - 47.8% flat
+   * - :doc:`30_release_2v0`
+     - late change
+     - 44f1181
+     - late change on revision B's clean chip: release SIGNOFF PASS (31 checks, ``frozen`` 7 of 7), 0 of
+       13,859 frozen cells changed, REVISION 0x21 by one Via1, every project check passing
+     - +0.350
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 538 added
      - 47.9% flat

@@ -9,164 +9,129 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip on its 3,490 um die, the released layout, from the database that the
-clean `make signoff` of commit 661c942 built and that of e6b38a6 built again byte for byte (`make picture`,
-signal wiring shown, supplies hidden): the partition on the west as its abstract, the history SRAMs in
-the east channel, the output buffer SRAMs along the north edge.
+The picture is the routed chip of release 2.0 on its 3,490 um die, from the database that the clean
+`make signoff RELEASE=1` of commit 44f1181 built (`make picture`, signal wiring shown, supplies hidden):
+the partition on the west as its abstract, the history SRAMs in the east channel, the output buffer
+SRAMs along the north edge.
 
 ![routed partition](doc/layout_edi.png) ![late change](doc/layout_eco.png)
 
-On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`, from the
-database that signed off at dbb5404; both clean runs built a partition with the same figures, the second
-byte for byte the same as the first). On the right, the late change's area beside the history controller
-(`make picture-eco`, from release 1.1's build in `runs/27_eco_scan.rst`), with the new cells, the new
-scan flops among them, their taps on frozen nets and clock buffers in green among the frozen cells.
+On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`), and on
+the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
+the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
+cells; both from the same clean run.
 
 ## Status
 
-**Revision B, to be released as 2.0, is in progress on main and not signed off; release 1.1 (commit
-8a88e3b) is the current release, and the figures and table below are release 1.1's.** Revision B
-rebuilds the base with spare cells for metal-only fixes (16 clusters of 21 cells in the partition, 10 in
-the chip), a REVISION register at SPI address 0x09 whose bits are set by one Via1 each (0x20, and 0x21
-with the late change), antenna diodes at the line-store SRAM inputs with the SRAM ties beside their pins,
-the partition's timing views from sign-off's scaled extraction, and chip hand-off models that carry the
-5% input derates and time the video outputs against `vout_clk`. Its first build, stage by stage in one
-build folder from the flows of commits 56bb309 (chip and late change) and ebd4411 (partition), is
-recorded in `runs/29_revision_b.rst`. Its partition gives SIGNOFF PASS (28 checks,
-setup +1.194 ns, hold +0.068 ns), and the stricter antenna deck marks none of the partition's gates,
-where it marked 18 on release 1.1. The chip passes 27 checks, DRC and LVS among them (setup +0.503 ns,
-hold +0.050 ns, 47.9% utilisation with the spares), and fails placement and parasitics on the REVISION
-straps, which that build drew as special wiring, and `levels`, since it read an earlier partition's
-failing report. The flow now draws the straps as routing; a copy finalised that way passes placement and
-leaves one tie net with partial parasitics. The late change moves none of the 13,831 frozen cells, sets
-REVISION to 0x21 by one Via1, passes 28 checks and fails the same three. What stands open is in `signoff/pending`. Release 1.1 is built from its commit: clone the repository, `git checkout 8a88e3b`,
-and run `make signoff THREADS=8 EDI_THREADS=8` with an empty `build/`.
+**Release 2.0 is signed off and released at the partition `dei_edi`, the chip `almere_dei` and the late
+change `almere_dei_eco`, from the sources and flows of commit 44f1181** (the commits after it change
+only the recorded figures, a configuration's reason text and the documents). Its figures come from one `make signoff THREADS=8
+EDI_THREADS=8 RELEASE=1` from a fresh clone of commit 44f1181 with an empty `build/`, whose sign-off step
+at each level is the release run (`signoff run --release`) on that build's own files, and from the
+figures recorded from that build (commits 9bad442, 30e06e8 and 6ecd73d; `runs/30_release_2v0.rst`).
+The partition's release inside that run failed on `record` alone, against the figures of revision B's
+first build (setup +1.840 ns against +1.194 ns recorded); once its figures were recorded, its release run
+on the same build gave SIGNOFF PASS. The chip's and the late change's release runs in the clean run gave
+SIGNOFF PASS (30 and 31 checks, release true; `lock` is not applicable in a clone without the
+locked limits, and `signoff run --only lock` passes at each level in the working checkout). Every project check passed. The stricter antenna deck marks no gate on the partition's GDS; its runs
+on the chip's and the late change's GDS (about three hours each) had not finished when this was
+written, and stand open in `signoff/pending`.
 
-**Release 1.0 (commit f7c3c0b) is signed off and released** at the partition `dei_edi`, the chip
-`almere_dei` and the late change `almere_dei_eco`. One `make signoff THREADS=8 EDI_THREADS=8` from a clean
-checkout of commit e6b38a6 with an empty `build/` gave SIGNOFF PASS at all three levels (29, 31 and 32
-checks) with every project check passing, on layouts byte-identical to those of the first clean run
-(661c942), and `signoff run --release` passed at each level (`runs/23_release.rst`).
+Release 2.0 is revision B of the base. What changed from release 1.1:
 
-**Release 1.1 (commit 8a88e3b, whose figures come from the clean `make signoff` of commit
-5cd4e68) is signed off at all three levels, and released at the partition and the chip; the late
-change's release run on the clean build's own files is open.** It changes only the late change and the
-hand-off. The partition and the frozen chip keep their sources, layouts and figures. What changed from
-1.0:
+1. Spare cells for metal-only fixes: 16 clusters of 21 cells in the partition and 10 in the chip (two
+   scan flops, a clock gate, a lockup latch, four NAND2, four NOR2, two inverters, two MUX2, two XOR2, two
+   AOI21, a buffer, and their ties), placed and fixed at the floorplan, the flops clocked by the tree and
+   stitched onto the chains (`flow/common/spares.tcl`; `make spare-list` lists them from each routed
+   database and holds them to the specification).
+2. A REVISION register at SPI address 0x09: 0x20, and 0x21 with the late change, whose bit 0 changes by
+   one Via1 in a stage of its own (`make revision-via`).
+3. Antenna protection at the line stores: SRAM ties beside their pins, a diode at every signal-driven
+   SRAM input, and diodes at gates within 5% of the limit. The stricter antenna deck marks no gate on the
+   partition's GDS, where it marked 18 on release 1.1.
+4. The partition's timing views are written from sign-off's scaled extraction, one session a corner, and
+   the chip is built and signed off against them.
+5. The chip's hand-off models carry sign-off's 5% input derates and time the video outputs against
+   `vout_clk`; `make handoff-correlation` holds them to sign-off by port group (largest difference
+   0.126 ns, at the video outputs' hold).
+6. The late change is applied on revision B's routed chip as before: 0 of 13,859 frozen standard cells
+   moved, resized or removed, 538 added.
 
-1. The history controller's fault at line widths of 8 modulo 128. At W = 264, 648, 1,032, 1,416 and
-   1,800, release 1.0's RTL simulation stopped on the assertion "history word done while the sequence is
-   busy" in the first history line. The line's last word then closes at step 7 of the word before's
-   access sequence, whose steps 5 to 8 make no access, so no history read or write is lost, late or
-   misdirected and the hardware is right. The assertion was wrong. The late change's patch now asserts
-   that a word closes only after the sequence's last access, and five bench runs, one at each such width,
-   match the model on every pixel with a history that is not all zero. They fail on release 1.0's RTL
-   (`runs/26_history_width.rst`).
-2. Full scan for the late change. Its 40 new registers are scan flops behind test-enabled clock gates, in
-   one segment of chain 1 inserted by location after `u_reg_file/line_cycles[4]`. The chains hold 956 to
-   1,004 flops (4.8% apart), every bit shifts through every chain on the ECO's routed netlist, and the
-   shift simulation now fails any register without scan (`runs/27_eco_scan.rst`).
-3. The invariants behind the mutant survivors are asserted in the late change's RTL copies. They hold on
-   every run and catch none of the survivors, as their arguments say (`runs/25_survivor_invariants.rst`).
-4. The hand-off extracts each level at each corner in a run of its own, scaled as sign-off scales it, and
-   builds each corner's Liberty from that corner's SPEF. Every hand-off SPEF equals sign-off's
-   (`runs/24_handoff_corners.rst`).
-
-One `make signoff THREADS=8 EDI_THREADS=8` from a fresh clone of commit 5cd4e68 with an empty `build/`
-rebuilt the partition, the frozen chip and the late change and gave SIGNOFF PASS at each level (28, 30
-and 31 checks; `lock` is not applicable in a clone without the locked limits, and passes in the working
-checkout), with every project check passing (`runs/28_release_1v1.rst`). The partition and the chip came
-out byte-identical to release 1.0's (`md5sum` of the databases, `strmcmp` of the GDS), and the late change
-identical to the build of `runs/27_eco_scan.rst`. It moved, resized or removed none of the 14,770 frozen
-standard cells and added 519. Its project checks pass: flat timing in both modes at both corners,
-core_clk insertion 2.960 ns with 0.473 ns of skew, the scan shift, the reset check, the width runs and
-47.9% utilisation. `signoff run --release` gave SIGNOFF PASS, release true, at the partition and the chip
-on layouts byte-identical to this run's. The late change's release run on a copy of this run's files
-was ended by the system's out-of-memory killer after 41 minutes, with three chip-level sign-off runs
-side by side, and it was not run again within the session. On the build of `runs/27_eco_scan.rst`, whose
-routed database, netlist and GDS are identical to this run's and whose synthesis netlist predates the
-invariants patch (8,892 cells against 8,944), the late change's release run gave SIGNOFF PASS (32
-checks, release true). The late change's release on the clean build stands open in `signoff/pending`.
-
-MISO's falling-edge shift register is listed as clocked apart for pin timing (`[[timing.offset]]`): in
-scan shift its clock arrived 1.506 ns after the mean of the port registers, against 1.5 ns, on the
-layout of 78073f7.
-
-The RTL was frozen at commit 37f693e. In the table, the chip's figures come from the clean `make
-signoff` of commit e6b38a6 (`runs/23_release.rst`), which that of 5cd4e68 repeated byte for byte, and
-the late change's from the clean `make signoff` of commit 5cd4e68 (`runs/28_release_1v1.rst`).
+The RTL of the base changed for revision B only by the REVISION register (`rtl/revision_tie.sv` and its
+read in the register file). In the table, every figure comes from the clean run of 44f1181
+(`runs/30_release_2v0.rst`); release 1.1's figures are in `runs/28_release_1v1.rst`.
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +0.70 ns; chip +0.265 ns (output window's late end), +0.529 ns between registers; flat +0.265 ns | chip +0.265 ns (output), +0.527 ns between registers; flat +0.265 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.065 ns; chip +0.168 ns (slow) and +0.064 ns (fast), shift +0.050 ns; flat +0.168 / +0.064 ns, shift +0.050 ns | chip +0.168 ns (slow) and +0.076 ns (fast), shift +0.063 ns; flat +0.168 / +0.065 ns, shift +0.063 ns | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.350 ns (output window's late end), +1.090 ns between registers; flat +0.350 ns | +0.350 ns (output), +0.915 ns between registers; flat +0.350 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.047 ns; chip +0.125 ns (slow) and +0.084 ns (fast), shift +0.057 ns; flat +0.125 / +0.047 ns, shift +0.047 ns (inside the partition) | +0.125 ns (slow) and +0.084 ns (fast), shift +0.071 ns; flat +0.125 / +0.047 ns, shift +0.047 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,059 logic cells at first synthesis (22,897 partition, 8,162 chip), N_DIR = 15; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,944 at synthesis (8,677 frozen); 519 cells added in layout | synthesis, `make eco-moved` |
-| moved cells (late change) | at most 3% | | 0 of 14,770 | `make eco-moved` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,205 placed at the chip and 29,858 in the partition, 702 spare cells among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 538 cells added in layout | synthesis, sign-off `placement`, `make eco-moved` |
+| moved cells (late change) | at most 3% | | 0 of 13,859 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
-| utilisation | 48% | 47.8% flat on the routed levels | 47.9% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.945 ns / 0.478 ns over 6,751 flops of both levels, slow corner | 2.960 ns / 0.473 ns | `make clock-insertion`, flat |
+| utilisation | 48% | 47.8% flat on the routed levels, spares included | 47.9% | `make utilisation` |
+| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 3.331 ns / 0.513 ns over 6,803 flops of both levels, slow corner | 3.351 ns / 0.475 ns | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
-| output window | 1.0 to 6.5 ns after vout_clk | 3.00 to 5.84 ns at slow, 1.15 to 2.52 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition within its 1%; chip 0.20% from the supply pads | 0.20% | sign-off `ir` |
-| power, typical, workload | | 38.2 mW (chip level; the partition adds 13.7 mW) | 38.2 mW | sign-off `power` |
-| scan | 8 chains, balanced within 10% | 956 to 967 flops a chain (1.1%), every bit shifts through on the routed netlists | 956 to 1,004 flops (4.8%), the 40 new scan flops in chain 1; every bit shifts through | `make scan-shift` |
+| output window | 1.0 to 6.5 ns after vout_clk | 3.20 to 5.75 ns at slow, 1.24 to 2.55 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
+| static IR drop | 3% per rail (1% partition, 2% chip) | partition 0.03%; chip 0.21% from the supply pads | 0.21% | sign-off `ir` |
+| power, typical, workload | | 39.6 mW (chip level; the partition adds 14.0 mW) | 39.7 mW | sign-off `power` |
+| scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, back-end, front-end, well and density rules clean (Pad.fR noted); lowest 800 um window of metal and fill 33.0% (Metal3) on the layout of 78073f7 | LVS 26 of 26, DRC clean with density (Pad.fR noted) | sign-off runs, `runs/14_metal_fill.rst` |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3 | sign-off runs |
+| antennas across the partition's edge | (sign-off does not check them) | partition GDS: no gate marked; chip GDS: not finished | not finished | `make strict-antenna` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
-Weaknesses of release 1.1, which no check of the specification fails and which stay listed (revision B
-addresses the first, third and fourth on main, `runs/29_revision_b.rst`):
+Weaknesses of release 2.0, which no check of the specification fails and which stay listed:
 
-- Sign-off does not check antennas on nets across the partition's edge or into the output pads. The
-  kit's antenna deck made stricter (`make strict-antenna`) found the same 18 gates on the released chip
-  GDS (177 minutes, `runs/23_release.rst`) and on release 1.1's late-change GDS (206 minutes,
-  `runs/28_release_1v1.rst`), at ratios up to 218.7 against the limit of 200, none with a diode and
-  none over the 220 that sign-off's notes for the kit allow. `make strict-antenna-trace` places all 18
-  inside the partition: 12 within the outlines of its three line-store SRAMs, 6 in three standard
-  cells, and no input net of those instances reaches the partition's edge. The trace now names each
-  gate's pin, net and driver: four tied inputs of the west SRAM whose ties lay some 450 um away, two
-  SRAM address inputs and two standard-cell nets with long Metal4 runs. On revision B's partition GDS
-  the stricter deck marks no gate (`runs/29_revision_b.rst`).
+- The core clock's insertion rose from 2.945 to 3.331 ns, over the plan's 3.0 ns and within the
+  specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
+  builder made three buffer stages deeper, and every other tap was delayed to match its latest group.
+  SCLK follows the same target. A spare flop's clock gate could be moved to a shallower leaf; it was not
+  tried (`runs/30_release_2v0.rst`).
+- The reset's fanout buffering is made of `buf_1` cells by the flow's repair: in scan shift, `rst_n`
+  reaches `u_vin_fifo`'s clock gate enable at 9.81 ns against its 11.4 ns `max_delay` (7.70 ns on release
+  1.1), with one `buf_1` driving 286 fF at 1.79 ns of slew.
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
-  Timed flat on the kit's revision 0.1.4, the released layout passes with less margin: +0.199 ns setup,
-  +0.033 ns hold in functional mode, and +0.014 ns hold in scan shift at the fast corner
-  (`runs/23_release.rst`); the layout of 78073f7 had missed that hold by 19 ps. Release 1.1's late change
-  passes there too, with +0.199 ns setup, +0.045 ns hold and +0.030 ns hold in scan shift
-  (`runs/27_eco_scan.rst`).
-- The partition's timing views, which the chip's sign-off reads, are written from the flow's unscaled
-  extraction at every corner (`flow/dei_edi/abstract.tcl`), where sign-off scales it per corner. Timed
-  flat with views from the scaled extractions, the worst slack of each path group stayed within 10 ps, and
-  the worst hold through the partition at the fast corner fell from +0.24 to +0.20 ns
-  (`runs/24_handoff_corners.rst`). The partition is frozen, so its views were not rebuilt; flat timing,
-  which reads sign-off's parasitics of both levels, passes.
-- Release 1.1's chip hand-off models leave out the 5% derates on input checks and carry no arc to the
-  forwarded `vout_clk`, so they read up to 0.47 ns more slack at the inputs than sign-off and cannot time
-  the video outputs (`runs/24_handoff_corners.rst`). On main, the models carry both; on release 1.1's
-  build they match sign-off exactly at the inputs and within 0.129 ns at the video outputs' hold, where
-  one clock-to-output arc cannot hold both the early and the late delay (`make handoff-correlation`,
-  the integration notes).
+  Timed flat on the kit's revision 0.1.4 (`make flat-timing FLAT_CELLS=kit`), release 2.0's chip passes
+  with less margin: +0.292 ns setup and +0.029 ns hold at the fast corner in functional mode, and
+  +0.010 ns hold in scan shift at the fast corner (`runs/30_release_2v0.rst`; release 1.0's layout had
+  +0.014 ns there).
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
   ports for inputs that the interface allows (`runs/13_mutants.rst`). Their invariants are asserted in
   the late change's RTL and hold on every run, but the mutant check simulates the RTL without assertions,
   so they catch none of them. Partition survivor 12 is caught by the partition's own bench, which a
   release does not count. The late change's survivor 95 needs a field bit that changes while a line pair
-  waits, which the interface rules out; its invariant is asserted, and sign-off now proves it equivalent,
-  an outcome that may change with unrelated edits (`runs/25_survivor_invariants.rst`).
-- The width runs of release 1.1 form a second bench of the late change, since sign-off allows twelve runs
-  a bench and the late change has twelve. Sign-off runs them in its coverage and mutant checks, not on the
-  netlists, and a release does not count them; `make eco-checks` runs them too.
-- The scan segment's rewired frozen net (`u_reg_file/line_cycles[4]`) is named in `[frozen]`'s reason,
-  not under `except`: `[frozen]` keeps no netlist, and sign-off fails an `except` name that matches no
-  change.
+  waits, which the interface rules out; its invariant is asserted (`runs/25_survivor_invariants.rst`).
+- The width runs form a second bench of the late change, since sign-off allows twelve runs a bench and
+  the late change has twelve. Sign-off runs them in its coverage and mutant checks, not on the netlists,
+  and a release does not count them; `make eco-checks` runs them too.
+- The late change's scan segment is inserted by location; the frozen net that it taps is named in
+  `[frozen]`'s reason and in the ECO stage's log, not under `except`, since `[frozen]` keeps no netlist and
+  sign-off fails an `except` name that matches no change.
+- The REVISION register has no toggle-coverage exclusion as the plan asks: sign-off's coverage counts
+  lines and branches, the wrapper has neither, and an exclusion that matches no point fails.
+- The spare clusters carry five tie-low cells and one tie-high each, where the plan has one tie, since
+  the kit's fanout limit of 8 binds them.
 
 The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
-30 at the chip (bar 26) and 20 of 20 in control logic (bar 14). At the partition, a bench of `dei_edi` at
-its own ports (`tests/dei_edi_tb.sv`, an extra bench of its configuration) brings the catch to 29 of 30,
-with 18 of 20 in control logic; sign-off's netlist simulation does not run that extra bench, and a
-release does not count it (28 of 30 there). On release 1.1's patched RTL the chip's bench catches 27 of 30
-and 20 of 20.
+30 at the chip (bar 26) and 20 of 20 in control logic (bar 14), and 28 of 30 at the partition in a release
+(18 of 20 in control logic). The partition's own bench (`tests/dei_edi_tb.sv`, an extra bench of its
+configuration) is not counted by a release and does not run in sign-off's netlist simulation.
+
+**Release 1.1 (commit 8a88e3b)** changed only the late change and the hand-off of release 1.0: the history
+controller's assertion at line widths of 8 modulo 128, full scan for the late change's 40 registers, the
+survivors' invariants, and one extraction a corner for the hand-off. One clean `make signoff` of 5cd4e68
+gave SIGNOFF PASS at all three levels; `signoff run --release` passed at the partition and the chip on
+byte-identical layouts, and the late change's release run on that clean build's own files was not made
+(ended by the out-of-memory killer with three chip-level runs side by side), so it stood on the identical
+build of `runs/27_eco_scan.rst` (`runs/28_release_1v1.rst`). Release 1.1 is built from its commit: clone
+the repository, `git checkout 8a88e3b`, and run `make signoff THREADS=8 EDI_THREADS=8` with an empty
+`build/`.
+
+**Release 1.0 (commit f7c3c0b)** signed off at all three levels from one clean `make signoff` of e6b38a6,
+on layouts byte-identical to those of the first clean run (661c942), with `signoff run --release` passing
+at each level (`runs/23_release.rst`). The RTL of the base was frozen at commit 37f693e.
 
 ## Using it
 
@@ -195,11 +160,13 @@ chip's GDS and sign-off beside the late change), each logged under `build/signof
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
 fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
-extraction, scaled to sign-off's corners. Its last run from an empty `build/` took 4 hours 40 minutes on
-this 15-core machine, beside other runs, and is recorded in `runs/28_release_1v1.rst`. A release then runs `signoff run
-signoff/NAME.toml --release --out build/release/NAME` at each level, the partition first, since the
-chip's release reads the partition's report there. A chip-level sign-off run takes 12 to 13 GB: three side by side, with the antenna deck,
-ran this 48 GB machine out of memory.
+extraction, scaled to sign-off's corners. `make signoff RELEASE=1` makes each level's sign-off step its
+release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 22 minutes on this 15-core machine, beside other runs, and is recorded in `runs/30_release_2v0.rst`.
+A release reads the recorded figures in `runs/signoff.csv`: after a change that moves them, renew them
+from the build with `signoff run signoff/NAME.toml --only CHECKS --record` (with `bench` among the checks
+whenever `power` is, since power takes its activity from the bench) and commit the file. A chip-level
+sign-off run takes 12 to 13 GB: three side by side, with the antenna deck, ran this 48 GB machine out of
+memory.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
