@@ -90,8 +90,8 @@ release run in the clean run failed on ``record`` alone::
             fail setup_slack_ns: 1.8398, recorded as 1.1937 (within 0.229)
     SIGNOFF FAIL dei_edi (not signed off): 27 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, goals, faults
 
-The first build's third partition build ran at four threads and this one at eight, so their placements
-differ from the floorplan's tie repair on (its log: 26,211 against 26,231 cells before repair), and the
+The first build's third partition build ran at four threads and this one at eight (the floorplan logs'
+thread lines), so the two layouts differ from the floorplan stage's first repair report on, and the
 partition came out with +1.840 ns of setup slack where that build had +1.194 ns. Each level's figures were
 then recorded from this run's own files, with ``signoff run signoff/NAME.toml --only CHECKS --record
 --out build/record_NAME`` in the clean clone, and committed:
@@ -112,7 +112,8 @@ same way before the late change's release started (51e9b83, text only).
 Partition
 ---------
 
-The release run again on the same build (``signoff run signoff/dei_edi.toml --release``, 17 minutes)::
+The release run again on the same build (``signoff run signoff/dei_edi.toml --release``, 17 minutes;
+the passing checks' lines folded into one list)::
 
     PASS  design, size, structure, crossings, equiv, placement, bench, grid, antenna, parasitics,
           electrical, corners, slack (42 of 42), macros, coverage, rtl, routing, exceptions, constrained,
@@ -129,13 +130,14 @@ on the partition's GDS (``scripts/strict_antenna.sh``, 11 minutes)::
     STRICT_ANTENNA PASS (Ant.b allowed up to 220, other rules none)
 
 Worst slack of the partition's checks against release 1.1's that lost more than 20 ps, and why
-(``scripts/slack_compare.py`` on the two sign-off reports; the paths read with sign-off's own timing
-scripts of each run, their constraints and parasitics):
+(``scripts/slack_compare.py`` on the two sign-off reports; each path reported in an OpenROAD session
+that loads what sign-off's timing step of that run loaded: its Liberty, database, parasitics and
+constraints, with clocks propagated):
 
 - ``removal`` from ``rst_n``: +1.592 to +0.689 ns at slow, +0.936 to +0.416 at typical, +0.552 to
   +0.265 at fast, both modes. The reset's fanout buffering was rebuilt on the new placement: on
   ``u_correlator/near_sum[82]`` the reset now arrives through a ``buf_1`` and a ``buf_8`` (0.68 ns)
-  where release 1.1 had six ``buf_1`` stages (3.25 ns). Recovery gained the same (+1.750 ns at slow).
+  where release 1.1 had six ``buf_1`` stages (3.25 ns). Recovery gained for the same reason (+1.750 ns at slow).
 - ``setup`` from the input ``cfg_consist[1]``: 0.100 ns less at typical (0.163 in shift at slow, 0.060
   at fast). Its input buffer is now a ``buf_1`` driving 236 fF (0.66 ns) where release 1.1 had a
   ``buf_2`` driving 195 fF (0.29 ns). The register-to-register setup rose from +0.701 to +1.840 ns.
@@ -144,7 +146,7 @@ Chip
 ----
 
 ``signoff run signoff/almere_dei.toml --release`` in the clean run (104 minutes; DRC the longest check at
-6,228 s, LVS 3,668 s)::
+6,228 s, LVS 3,668 s; the passing checks' lines folded into one list)::
 
     PASS  design, size, equiv, structure, crossings, placement (3 of 3), antenna, bench (17 of 17), grid,
           parasitics (3 of 3), electrical, slack (39 of 39), corners, coverage, clocks, constrained, sdc,
@@ -157,7 +159,7 @@ Chip
 0.21%, 14,205 placed cells (15,138 on release 1.1; among the changes 1,300 fewer SRAM ties and 270 spare cells), 291,618 um2 of
 cells, mutants 27 of 30 and 20 of 20 in control logic.
 
-The project's checks in the same run::
+The project's checks in the same run (flat timing's lines shortened and set two to a row)::
 
     FLAT func slow setup: WNS 0.350 ns   hold: WNS 0.125 ns        FLAT func fast hold: WNS 0.047 ns
     FLAT shift slow setup: WNS 1.253 ns  hold: WNS 0.183 ns        FLAT shift fast hold: WNS 0.047 ns
@@ -455,8 +457,8 @@ Every bit shifted through every chain (8,192 bits a chain, no mismatch).
      - -0.387
      - ``rst_n to u_vin_fifo/_2251_/GATE``
 
-Causes of the losses over 20 ps, read on the paths of each run (the clock tree step's log, and the
-paths reported by sign-off's timing scripts with clocks propagated):
+Causes of the losses over 20 ps, read on the paths of each run (the clock tree step's log, and paths
+reported as for the partition above):
 
 - The core clock's latency target rose from 2.691 to 3.131 ns. The tree step balances every tap to its
   latest register group, and that group is ``u_blender/_1288_`` under ``clk_core_centre`` in both
@@ -514,7 +516,7 @@ Late change
     eco moved: 13859 frozen standard cells, 0 moved, 0 resized, 0 removed, 538 added
     eco moved: 0.00 % of the frozen standard cells changed (limit 3.0 %)
 
-``signoff run signoff/almere_dei_eco.toml --release`` in the clean run (102 minutes; DRC 6,081 s)::
+``signoff run signoff/almere_dei_eco.toml --release`` in the clean run (102 minutes; DRC 6,081 s; the passing checks' lines folded into one list)::
 
     PASS  size, design, structure, equiv, crossings, placement, antenna, bench, parasitics, grid,
           electrical, slack, corners, constrained, clocks, sdc, frozen (7 of 7), exceptions, power,
@@ -525,7 +527,7 @@ Late change
 Setup +0.350 ns (the output window's late end; +0.915 ns between registers), hold +0.125 ns at slow,
 +0.084 ns at fast and +0.071 ns in shift at fast, 39.66 mW, IR drop 0.21%, 14,752 placed cells,
 mutants 27 of 30 and 20 of 20 in control logic, coverage 100% of lines and 99.8% of branches.
-``make eco-checks``::
+``make eco-checks`` (lines shortened, paired, folded or annotated)::
 
     FLAT func slow setup: WNS 0.350 ns   hold: WNS 0.125 ns        FLAT func fast hold: WNS 0.047 ns
     FLAT shift slow setup: WNS 1.231 ns  hold: WNS 0.183 ns        FLAT shift fast hold: WNS 0.047 ns
@@ -540,15 +542,15 @@ mutants 27 of 30 and 20 of 20 in control logic, coverage 100% of lines and 99.8%
     SPARES PASS build/almere_dei_eco/reports/spares.txt: 10 clusters, 270 cells, REVISION 0x21
 
 The 40 new scan flops are in chain 0 (1,012 flops; the others 962 to 973). ``make handoff-correlation``
-on the late change gives the chip's figures to the picosecond at every port group but SPI, where its
-setup is 3.358 ns at slow (``spi_cs_n``); every group is within its tolerance.
+on the late change gives the chip's model and sign-off figures at the inputs and video outputs, and at
+SPI within 5 ps of them (setup 3.358 ns at slow, on ``spi_cs_n``); every group is within its tolerance.
 
 The kit's cell Liberty
 ----------------------
 
 ``make flat-timing FLAT_CELLS=kit FLAT_DIR=build/flat_timing_kit`` on the clean chip, on sign-off's
 parasitics, with the kit's standard-cell Liberty (revision 0.1.4) where the flow and sign-off read the
-platform's (0.1.3)::
+platform's (0.1.3), selected lines::
 
     FLAT func slow setup: WNS 0.292 ns, TNS 0.000 ns, 0 endpoints violated
     FLAT func slow hold: WNS 0.086 ns, TNS 0.000 ns, 0 endpoints violated
