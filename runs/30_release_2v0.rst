@@ -483,6 +483,48 @@ reported as for the partition above):
 The partition's views came from sign-off's scaled extraction. Flat timing reads sign-off's parasitics of
 both levels and agrees with the chip's sign-off on every worst slack above (0.350, 0.125, 1.253 ns).
 
+The chip's paths through the partition, now timed against views from sign-off's scaled extraction, from
+the flat timing of each clean run (``make flat-timing``, worst slack in ns, release 1.1 / release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - into, setup
+     - into, hold
+     - out of, setup
+     - out of, hold
+   * - func
+     - slow
+     - +0.545 / +0.671
+     - +1.439 / +1.406
+     - +6.002 / +5.744
+     - +0.645 / +0.678
+   * - func
+     - fast
+     - +2.534 / +2.581
+     - +0.511 / +0.502
+     - +9.138 / +9.032
+     - +0.208 / +0.235
+   * - shift
+     - slow
+     - +1.954 / +3.717
+     - +1.439 / +1.406
+     - +44.574 / +44.316
+     - +0.645 / +0.678
+   * - shift
+     - fast
+     - +7.886 / +8.450
+     - +0.511 / +0.502
+     - +47.710 / +47.603
+     - +0.208 / +0.235
+
+The losses over 20 ps are the setup out of the partition (0.11 to 0.26 ns, to ``u_history/cur_part``,
+with 5.7 ns or more left) and the hold into it at slow (33 ps, 1.406 ns left); these paths were not
+traced further.
+
+
 Hand-off
 --------
 
