@@ -384,8 +384,10 @@ The covering runs are revision B's clean run and release runs (``runs/30_release
        gates marked on revision A fixed at their traced cause.
      - the stricter antenna deck on revision B's chip and late-change GDS at release, with no gate above
        200
-     - open: the stricter deck marks no gate on release 2.0's partition GDS; on the chip's and the late
-       change's GDS it had not finished (``signoff/pending``)
+     - open: the stricter deck marks no gate on release 2.0's partition GDS and none of the partition's
+       gates in the chip's GDS; it marks 4 gates on two nets of the chip's own level at 200.3 and 200.4
+       (an output-buffer SRAM address input and a hold buffer), since the chip's flow lacks the
+       partition's two rules; the same 4 on the late change's GDS (``signoff/pending``)
    * - V4
      - The ``revision_tie`` wrappers drive constants by design, so their toggle coverage would be 0%
        and fail CI as soon as revision B lands.

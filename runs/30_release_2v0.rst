@@ -644,7 +644,38 @@ Before and after
      - 47.8%; 47.9%
    * - stricter antenna deck, gates over 200 (partition GDS; chip GDS; late change GDS)
      - not run; 18; 18
-     - 0; not finished; not finished
+     - 0; 4 (on 2 nets, up to 200.4); the same 4
 
-The stricter antenna deck on the chip's and the late change's GDS (``scripts/strict_antenna.sh``, one
-thread, started at 10:07 and 10:31 UTC beside the run) had not finished when this record was written.
+Stricter antenna deck on the chip and the late change
+----------------------------------------------------
+
+``scripts/strict_antenna.sh`` on the clean run's chip GDS (one thread, 199 minutes beside the run), and
+``make strict-antenna-trace`` on its report::
+
+    STRICT_ANTENNA gates 4 (almere_dei 4), highest ratio 200.4, 0 with a diode
+    STRICT_ANTENNA PASS (Ant.b allowed up to 220, other rules none)
+    TRACE pin 727.015 2732.878 ratio 200.3: u_vout_buffer/u_ob0/u_macro/B_ADDR[8] 51.81 um from the gate (nearest pin B_ADDR[6], 51.76 um), net net2336, driver load_slew2337 (sg13g2_buf_4), diffusion joins at Metal3, wire (um) Metal1 0.0 Metal2 139.8 Metal3 116.2 Metal4 0.0 Metal5 0.0, openroad 127.2 at Metal2 of 200, 73.1 under the deck
+    TRACE pin 1831.885 2518.495 ratio 200.4: u_vout_buffer/hold4689/A 0.69 um from the gate, net obuf_data\[36\], driver u_vout_fifo/_1439_ (sg13g2_nand2_1), diffusion joins at Metal4, wire (um) Metal1 0.0 Metal2 16.0 Metal3 92.2 Metal4 41.6 Metal5 0.0, openroad 196.5 at Metal3 of 200, 3.9 under the deck
+    TRACE almere_dei: 4 gates on 2 nets, 0 gates without a net
+
+(the trace's two lines for the second gate of each net left out). The partition's gates are all below
+200 inside the chip's GDS too; the four marked gates are on two nets of the chip's own level, each
+0.2% to 0.4% over the ratio of 200 that the specification sets (Line-store antenna diodes), and within
+the 220 that sign-off's notes for the kit allow:
+
+- ``net2336`` to ``B_ADDR[8]`` of the output-buffer SRAM ``u_ob0``: two gates inside the macro, whose LEF
+  gives the router and sign-off no gate area to see (OpenROAD reads 127.2). The chip's flow has no diode
+  at its SRAM inputs; revision B put them only at the partition's line stores.
+- ``obuf_data[36]`` to the hold buffer ``u_vout_buffer/hold4689``: OpenROAD reads 196.5, within the 5%
+  margin at which the partition's flow adds a diode; the chip's flow repairs antennas only at the rule
+  (``repair_antennas -ratio_margin 20`` at global route and the ECO rounds' own repair).
+
+The fix is the partition's two rules in the chip's flow (a diode beside each signal-driven SRAM input,
+and diodes at gates within 5% of the limit), which needs the chip rebuilt and signed off again; it was
+not made in this session. The item stands open in ``signoff/pending``.
+
+On the late change's GDS (192 minutes) the deck marks the same four gates on the same two nets, at the
+same ratios (``make strict-antenna-trace`` with the late change's database)::
+
+    STRICT_ANTENNA gates 4 (almere_dei 4), highest ratio 200.4, 0 with a diode
+    TRACE almere_dei: 4 gates on 2 nets, 0 gates without a net

@@ -33,9 +33,10 @@ The partition's release inside that run failed on `record` alone, against the fi
 first build (setup +1.840 ns against +1.194 ns recorded); once its figures were recorded, its release run
 on the same build gave SIGNOFF PASS. The chip's and the late change's release runs in the clean run gave
 SIGNOFF PASS (30 and 31 checks, release true; `lock` is not applicable in a clone without the
-locked limits, and `signoff run --only lock` passes at each level in the working checkout). Every project check passed. The stricter antenna deck marks no gate on the partition's GDS; its runs
-on the chip's and the late change's GDS (about three hours each) had not finished when this was
-written, and stand open in `signoff/pending`.
+locked limits, and `signoff run --only lock` passes at each level in the working checkout). Every project check passed. **Open:** the stricter antenna deck marks no gate on the partition's GDS,
+but on the chip's GDS it marks 4 gates on two nets of the chip's own level at ratios of 200.3 and 200.4,
+over the specification's 200 (sign-off's notes for the kit allow 220), and the same 4 on the late change's GDS. The chip's flow
+lacks the partition's two antenna rules (`signoff/pending`, `runs/30_release_2v0.rst`).
 
 Release 2.0 is revision B of the base. What changed from release 1.1:
 
@@ -79,10 +80,17 @@ read in the register file). In the table, every figure comes from the clean run 
 | scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3 | sign-off runs |
-| antennas across the partition's edge | (sign-off does not check them) | partition GDS: no gate marked; chip GDS: not finished | not finished | `make strict-antenna` |
+| antennas across the partition's edge | (sign-off does not check them) | partition GDS: no gate marked; chip GDS: 4 gates on 2 nets at 200.3 and 200.4 over the 200 (open), none with a diode | the same 4 gates (open) | `make strict-antenna` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
 Weaknesses of release 2.0, which no check of the specification fails and which stay listed:
+
+- The chip's flow has neither of the partition's antenna rules (a diode beside each signal-driven SRAM
+  input, and diodes at gates within 5% of the limit). The stricter deck therefore marks two chip nets
+  just over 200: `net2336` to `B_ADDR[8]` of the output-buffer SRAM `u_ob0` (200.3, inside the macro,
+  where OpenROAD reads 127.2) and `obuf_data[36]` to a hold buffer (200.4, OpenROAD 196.5). Sign-off
+  does not check antennas across the macros' and partition's edges, and its antenna check passes. The
+  fix needs the chip rebuilt and signed off again; it is open in `signoff/pending`.
 
 - The core clock's insertion rose from 2.945 to 3.331 ns, over the plan's 3.0 ns and within the
   specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
