@@ -647,7 +647,7 @@ Before and after
      - 0; 4 (on 2 nets, up to 200.4); the same 4
 
 Stricter antenna deck on the chip and the late change
-----------------------------------------------------
+-----------------------------------------------------
 
 ``scripts/strict_antenna.sh`` on the clean run's chip GDS (one thread, 199 minutes beside the run), and
 ``make strict-antenna-trace`` on its report::
