@@ -81,7 +81,7 @@ $(CHIP_DIR)/4_cts.odb: $(CHIP_DIR)/4_2_repair.odb $(CHIP_FLOW)/vout_hold.tcl $(C
 	  grep "vout window" $(CHIP_DIR)/logs/4_4_vout_$$corner.log; \
 	done
 
-$(CHIP_DIR)/5_grt.odb: $(CHIP_DIR)/4_cts.odb $(CHIP_FLOW)/grt.tcl $(CHIP_TIMED)
+$(CHIP_DIR)/5_grt.odb: $(CHIP_DIR)/4_cts.odb $(CHIP_FLOW)/grt.tcl $(CHIP_FLOW)/sram_inputs.tcl flow/dei_edi/sram_pins.tcl $(CHIP_TIMED)
 	$(CHIP_STAGE) $(CHIP_FLOW)/grt.tcl > $(CHIP_DIR)/logs/5_grt.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/5_grt.log; exit 1; }
 
 $(CHIP_DIR)/6_1_route.odb: $(CHIP_DIR)/5_grt.odb $(CHIP_FLOW)/route.tcl $(CHIP_TIMED)
@@ -121,7 +121,8 @@ $(CHIP_DIR)/6_$(1)_1_eco.odb: $(CHIP_DIR)/$(2).odb $(CHIP_DIR)/reports/vout_slac
 	  $(CHIP_STAGE) $(CHIP_FLOW)/eco.tcl > $(CHIP_DIR)/logs/6_$(1)_1_eco.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$(1)_1_eco.log; exit 1; }
 
 # its antennas, in a session of its own, with a diode beside each gate that breaks the rule
-$(CHIP_DIR)/6_$(1)_eco.odb: $(CHIP_DIR)/6_$(1)_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
+$(CHIP_DIR)/6_$(1)_eco.odb: $(CHIP_DIR)/6_$(1)_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_FLOW)/sram_inputs.tcl flow/dei_edi/sram_pins.tcl \
+  scripts/antenna_margin.py $(CHIP_TIMED)
 	CHIP_ANTENNA_IN=6_$(1)_1_eco CHIP_ANTENNA_OUT=6_$(1)_eco CHIP_ANTENNA_GUIDES=6_$(1)_1_eco \
 	  $(CHIP_STAGE) $(CHIP_FLOW)/antenna_diodes.tcl > $(CHIP_DIR)/logs/6_$(1)_antenna.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_$(1)_antenna.log; exit 1; }
 endef

@@ -51,7 +51,8 @@ $(ECO_DIR)/6_2_1_eco.odb: $(ECO_DIR)/6_1_eco_slow.spef $(ECO_FLOW)/eco_timing.tc
 	CHIP_SPEF_SLOW=$< CHIP_SPEF_FAST=$(ECO_DIR)/6_1_eco_fast.spef ECO_TIMING_IN=6_1_eco ECO_TIMING_OUT=6_2_1_eco \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/eco_timing.tcl > $(ECO_DIR)/logs/6_2_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_1_eco.log; exit 1; }
 
-$(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_2_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_TIMED)
+$(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_2_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_FLOW)/sram_inputs.tcl flow/dei_edi/sram_pins.tcl \
+  scripts/antenna_margin.py $(CHIP_TIMED)
 	CHIP_ANTENNA_IN=6_2_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_2_1_eco CHIP_ANTENNA_HOLD=1 \
 	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_antenna.log; exit 1; }
 

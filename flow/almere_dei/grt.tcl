@@ -54,6 +54,23 @@ foreach iterm [$edi getITerms] {
   }
 }
 puts "partition antenna diodes: $diodes"
+
+# SRAM input antennas
+# The antenna check takes an SRAM input's gate area from the LEF but not the metal inside the SRAM, so
+# it read an output-buffer address input of release 2.0 at 127 where the kit's deck, in its stricter
+# form, read 200.3. As in the partition's line stores, every SRAM input that a signal drives gets a diode
+# just outside the halo (30 um, floorplan.tcl), across from its pin. Tied inputs keep their tie.
+source flow/almere_dei/sram_inputs.tcl
+set sram_diodes 0
+foreach iterm [sram_signal_inputs $block] {
+  set diode [odb::dbInst_create $block $diode_master \
+    sram_antenna_[string map {/ _ [ _ ] {}} [[$iterm getInst] getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]]
+  [$diode findITerm A] connect [$iterm getNet]
+  $diode setLocation {*}[beside_sram_pin $iterm 30.0]
+  $diode setPlacementStatus PLACED
+  incr sram_diodes
+}
+puts "SRAM input antenna diodes: $sram_diodes"
 global_connect
 set tree_cells [hold_tree_cells]
 detailed_placement
