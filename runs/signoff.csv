@@ -1,34 +1,34 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,291618
+almere_dei,cell_area_um2,293457
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9900
+almere_dei,excepted_endpoints,9916
 almere_dei,exceptions,35
-almere_dei,hold_slack_ns,0.057231
+almere_dei,hold_slack_ns,0.060184
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,39.6007
-almere_dei,setup_slack_ns,0.349873
+almere_dei,power_mw,39.6157
+almere_dei,setup_slack_ns,0.34723
 almere_dei,synth_cells,8699
-almere_dei,timed_endpoints,14671
-almere_dei,wire_length_um,1.35844e+06
+almere_dei,timed_endpoints,14679
+almere_dei,wire_length_um,1.35926e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,298721
+almere_dei_eco,cell_area_um2,300550
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
-almere_dei_eco,excepted_endpoints,10096
+almere_dei_eco,excepted_endpoints,10114
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.071099
+almere_dei_eco,hold_slack_ns,0.052932
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,39.6634
-almere_dei_eco,setup_slack_ns,0.349829
+almere_dei_eco,power_mw,39.6783
+almere_dei_eco,setup_slack_ns,0.24505
 almere_dei_eco,synth_cells,8964
-almere_dei_eco,timed_endpoints,14916
-almere_dei_eco,wire_length_um,1.41986e+06
+almere_dei_eco,timed_endpoints,14925
+almere_dei_eco,wire_length_um,1.42048e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,594209
 dei_edi,core_area_um2,2.06708e+06
