@@ -338,7 +338,9 @@ Review of revision B
 
 The plan for revision B (spare cells, the REVISION register, antenna diodes at the line-store inputs and
 the corrected timing views) was reviewed against the requirements and sign-off's checks in the same way.
-The covering runs are revision B's clean run and release runs (``runs/30_release_2v0.rst``).
+The covering runs are revision B's clean runs and release runs (``runs/30_release_2v0.rst`` for release
+2.0, ``runs/31_release_2v1.rst`` for release 2.1, which adds the partition's two antenna rules to the
+chip).
 
 .. list-table::
    :header-rows: 1
@@ -384,10 +386,10 @@ The covering runs are revision B's clean run and release runs (``runs/30_release
        gates marked on revision A fixed at their traced cause.
      - the stricter antenna deck on revision B's chip and late-change GDS at release, with no gate above
        200
-     - open: the stricter deck marks no gate on release 2.0's partition GDS and none of the partition's
-       gates in the chip's GDS; it marks 4 gates on two nets of the chip's own level at 200.3 and 200.4
-       (an output-buffer SRAM address input and a hold buffer), since the chip's flow lacks the
-       partition's two rules; the same 4 on the late change's GDS (``signoff/pending``)
+     - closed at the chip: on release 2.1 (``runs/31_release_2v1.rst``) the chip has the partition's two
+       rules too (a diode at each signal-driven SRAM input, and at each gate within 5% of its limit), and
+       the stricter deck marks no gate on its GDS, where release 2.0's had 4 at 200.3 and 200.4;
+       none on the late change's GDS either
    * - V4
      - The ``revision_tie`` wrappers drive constants by design, so their toggle coverage would be 0%
        and fail CI as soon as revision B lands.

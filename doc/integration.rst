@@ -356,7 +356,9 @@ the chip's functional constraints less their lines on inner pins and cells, and 
 compares each port's worst setup and hold slack with sign-off's flat timing of the same level and
 corner, leaving out sign-off's paths to inner pins that an exception names. It fails when a group has no
 port with both figures or when a port differs by more than the group's tolerance. On release 2.0's
-clean build (``runs/30_release_2v0.rst``; ns):
+clean build (``runs/30_release_2v0.rst``; ns). On release 2.1's clean build (``runs/31_release_2v1.rst``)
+every group is again within its tolerance, with a largest difference of +0.127 ns at the same port
+(``vout_p0[7]``, hold, slow corner), at the chip and at the late change:
 
 .. list-table::
    :header-rows: 1

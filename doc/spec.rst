@@ -1202,6 +1202,15 @@ every gate within 5% of its cumulative limit as OpenROAD reads it, after which t
 nets. The stricter deck is run on revision B's chip and late-change GDS at release, and it must mark no
 gate above a ratio of 200.
 
+The chip's own six SRAMs (two history SRAMs and four output-buffer SRAMs) have LEFs of the same kind.
+On release 2.0, whose chip flow had neither rule, the stricter deck marked 4 gates on two chip nets at
+200.3 and 200.4: the address input ``B_ADDR[8]`` of the output-buffer SRAM ``u_ob0``, which OpenROAD read
+at 127.2, and a hold buffer's input, which it read at 196.5. From release 2.1 the chip has both rules:
+before global route a diode beside every signal-driven input of its six SRAMs, just outside the 30 um
+halo across from the pin (332 diodes), and after each of the chip's ECO rounds, and the late change's, a
+diode beside every gate within 5% of its cumulative limit and beside every SRAM input whose net has no
+diode.
+
 
 Clock plan
 ==========

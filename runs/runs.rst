@@ -16,6 +16,9 @@ off.
 Release 2.0 is revision B of the base (runs 29 and 30): spare clusters, the REVISION register, antenna
 protection at the line stores, partition views from sign-off's extraction and chip models that time the
 video outputs. Its clean ``make signoff RELEASE=1`` (run 30) built all three levels and released each.
+Release 2.1 (run 31) gives the chip the partition's two antenna rules (a diode at every signal-driven
+SRAM input and at every gate within 5% of its limit); its clean ``make signoff RELEASE=1`` rebuilt the
+chip and the late change from global route on, with the partition byte for byte as in run 30.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +506,28 @@ video outputs. Its clean ``make signoff RELEASE=1`` (run 30) built all three lev
      - +0.350
      - 0
      - +0.071
+     - 0
+     - 0
+     - 538 added
+     - 47.9% flat
+   * - :doc:`31_release_2v1`
+     - chip
+     - 515e3cf
+     - the chip's antenna rules, clean ``make signoff RELEASE=1``: release SIGNOFF PASS (30 checks), every project check passing, the stricter deck marks no gate on its GDS; databases byte-identical to a first build of the same sources
+     - +0.347
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 293,457 um2
+     - 47.9% flat
+   * - :doc:`31_release_2v1`
+     - late change
+     - 515e3cf
+     - late change on release 2.1's chip: release SIGNOFF FAIL on ``electrical`` alone (slew 2.624 ns over 2.507 ns on one frozen net), ``frozen`` 7 of 7, 0 of 13,859 frozen cells changed, every project check passing
+     - +0.245
+     - 0
+     - +0.053
      - 0
      - 0
      - 538 added

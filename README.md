@@ -9,8 +9,9 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip of release 2.0 on its 3,490 um die, from the database that the clean
-`make signoff RELEASE=1` of commit 44f1181 built (`make picture`, signal wiring shown, supplies hidden):
+The picture is the routed chip of release 2.1 on its 3,490 um die, from the database that the clean
+`make signoff RELEASE=1` of commit 515e3cf built, drawn from the first build's byte-identical copy
+(`make picture`, signal wiring shown, supplies hidden):
 the partition on the west as its abstract, the history SRAMs in the east channel, the output buffer
 SRAMs along the north edge.
 
@@ -19,26 +20,39 @@ SRAMs along the north edge.
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`), and on
 the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
 the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
-cells; both from the same clean run.
+cells; the partition from release 2.0's clean run, whose partition release 2.1 keeps byte for byte, and
+the late change from release 2.1's.
 
 ## Status
 
-**Release 2.0 is signed off and released at the partition `dei_edi`, the chip `almere_dei` and the late
-change `almere_dei_eco`, from the sources and flows of commit 44f1181** (the commits after it change
-only the recorded figures, a configuration's reason text and the documents). Its figures come from one `make signoff THREADS=8
-EDI_THREADS=8 RELEASE=1` from a fresh clone of commit 44f1181 with an empty `build/`, whose sign-off step
-at each level is the release run (`signoff run --release`) on that build's own files, and from the
-figures recorded from that build (commits 9bad442, 30e06e8 and 6ecd73d; `runs/30_release_2v0.rst`).
-The partition's release inside that run failed on `record` alone, against the figures of revision B's
-first build (setup +1.840 ns against +1.194 ns recorded); once its figures were recorded, its release run
-on the same build gave SIGNOFF PASS. The chip's and the late change's release runs in the clean run gave
-SIGNOFF PASS (30 and 31 checks, release true; `lock` is not applicable in a clone without the
-locked limits, and `signoff run --only lock` passes at each level in the working checkout). Every project check passed. **Open:** the stricter antenna deck marks no gate on the partition's GDS,
-but on the chip's GDS it marks 4 gates on two nets of the chip's own level at ratios of 200.3 and 200.4,
-over the specification's 200 (sign-off's notes for the kit allow 220), and the same 4 on the late change's GDS. The chip's flow
-lacks the partition's two antenna rules (`signoff/pending`, `runs/30_release_2v0.rst`).
+**Release 2.1 is signed off and released at the partition `dei_edi` and the chip `almere_dei`, from
+the sources and flows of commit 515e3cf** (the commits after it change only the recorded figures, the
+open items and the documents). **The late change `almere_dei_eco` on release 2.1's chip is not
+released:** its release run fails on `electrical` alone, with a slew of 2.624 ns over the 2.507 ns limit
+on one frozen net (`signoff/pending`); release 2.0 (commit 44f1181) stays the last release of the late
+change. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone of
+515e3cf with an empty `build/`, whose sign-off step at each level is the release run (`signoff run
+--release`) on that build's own files, and from the figures recorded from a build of the same sources
+whose chip and late-change databases are byte-identical to the clean run's (commit 7d09e50;
+`runs/31_release_2v1.rst`). The partition's and the chip's release runs gave SIGNOFF PASS (28 and 30
+checks, release true; `lock` is not applicable in a clone without the locked limits), and every project
+check passed at the chip and at the late change. The stricter antenna deck marks no gate on release
+2.1's chip GDS (release 2.0: 4 gates at 200.3 and 200.4) nor on its late change's GDS, so no gate is
+above the specification's 200 (`make strict-antenna`, on the first build's GDS, which `strmcmp` finds
+equal to the clean run's).
 
-Release 2.0 is revision B of the base. What changed from release 1.1:
+Release 2.1 changes only the chip's flow from release 2.0 (below): the chip now has the partition's two
+antenna rules, a diode beside every signal-driven input of its six SRAMs before global route (332
+diodes), and, after each ECO round and the late change's, a diode beside every gate within 5% of its
+cumulative limit and beside every SRAM input whose net has none. On release 2.0 the stricter deck had
+marked 4 gates on two chip nets at 200.3 and 200.4, one inside an output-buffer SRAM; both nets now carry
+a diode. The RTL, the partition and the late change's patches are those of release 2.0, and the partition
+is byte for byte release 2.0's. The chip's and the late change's slack moved by up to 0.67 ns (the late
+change's setup between registers, +0.915 to +0.245 ns, on the same long frozen net whose slew the late
+change now breaks); every timing check passes, and the causes are in `runs/31_release_2v1.rst`.
+
+**Release 2.0 (commit 44f1181 for its sources and flows, record `runs/30_release_2v0.rst`)** is revision B
+of the base. What changed from release 1.1:
 
 1. Spare cells for metal-only fixes: 16 clusters of 21 cells in the partition and 10 in the chip (two
    scan flops, a clock gate, a lockup latch, four NAND2, four NOR2, two inverters, two MUX2, two XOR2, two
@@ -49,7 +63,8 @@ Release 2.0 is revision B of the base. What changed from release 1.1:
    one Via1 in a stage of its own (`make revision-via`).
 3. Antenna protection at the line stores: SRAM ties beside their pins, a diode at every signal-driven
    SRAM input, and diodes at gates within 5% of the limit. The stricter antenna deck marks no gate on the
-   partition's GDS, where it marked 18 on release 1.1.
+   partition's GDS, where it marked 18 on release 1.1; on release 2.0's chip GDS it still marked 4 gates
+   on two chip nets (200.3 and 200.4), which release 2.1 mends.
 4. The partition's timing views are written from sign-off's scaled extraction, one session a corner, and
    the chip is built and signed off against them.
 5. The chip's hand-off models carry sign-off's 5% input derates and time the video outputs against
@@ -59,52 +74,54 @@ Release 2.0 is revision B of the base. What changed from release 1.1:
    moved, resized or removed, 538 added.
 
 The RTL of the base changed for revision B only by the REVISION register (`rtl/revision_tie.sv` and its
-read in the register file). In the table, every figure comes from the clean run of 44f1181
-(`runs/30_release_2v0.rst`); release 1.1's figures are in `runs/28_release_1v1.rst`.
+read in the register file). In the table, every figure comes from release 2.1's clean run of 515e3cf
+(`runs/31_release_2v1.rst`); release 2.0's figures are in `runs/30_release_2v0.rst` and release 1.1's
+in `runs/28_release_1v1.rst`.
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.350 ns (output window's late end), +1.090 ns between registers; flat +0.350 ns | +0.350 ns (output), +0.915 ns between registers; flat +0.350 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.047 ns; chip +0.125 ns (slow) and +0.084 ns (fast), shift +0.057 ns; flat +0.125 / +0.047 ns, shift +0.047 ns (inside the partition) | +0.125 ns (slow) and +0.084 ns (fast), shift +0.071 ns; flat +0.125 / +0.047 ns, shift +0.047 ns | sign-off runs, flat |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.347 ns (output window's late end), +0.747 ns between registers; flat +0.347 ns | +0.245 ns between registers, +0.334 ns (output); flat +0.245 ns | sign-off runs, `make flat-timing` |
+| hold | met | partition +0.047 ns; chip +0.114 ns (slow) and +0.081 ns (fast), shift +0.060 ns; flat +0.114 / +0.047 ns, shift +0.047 ns (inside the partition) | +0.114 ns (slow) and +0.083 ns (fast), shift +0.053 ns; flat +0.114 / +0.047 ns, shift +0.047 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,205 placed at the chip and 29,858 in the partition, 702 spare cells among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 538 cells added in layout | synthesis, sign-off `placement`, `make eco-moved` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,549 placed at the chip and 29,858 in the partition, 702 spare cells and 332 SRAM-input diodes among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 538 cells added in layout | synthesis, sign-off `placement`, `make eco-moved` |
 | moved cells (late change) | at most 3% | | 0 of 13,859 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
-| utilisation | 48% | 47.8% flat on the routed levels, spares included | 47.9% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 3.331 ns / 0.513 ns over 6,803 flops of both levels, slow corner | 3.351 ns / 0.475 ns | `make clock-insertion`, flat |
+| utilisation | 48% | 47.9% (47.85%) flat on the routed levels, spares and diodes included | 47.9% | `make utilisation` |
+| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 3.332 ns / 0.485 ns over 6,803 flops of both levels, slow corner | 3.332 ns / 0.469 ns | `make clock-insertion`, flat |
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
 | output window | 1.0 to 6.5 ns after vout_clk | 3.20 to 5.75 ns at slow, 1.24 to 2.55 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
 | static IR drop | 3% per rail (1% partition, 2% chip) | partition 0.03%; chip 0.21% from the supply pads | 0.21% | sign-off `ir` |
 | power, typical, workload | | 39.6 mW (chip level; the partition adds 14.0 mW) | 39.7 mW | sign-off `power` |
 | scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3 | sign-off runs |
-| antennas across the partition's edge | (sign-off does not check them) | partition GDS: no gate marked; chip GDS: 4 gates on 2 nets at 200.3 and 200.4 over the 200 (open), none with a diode | the same 4 gates (open) | `make strict-antenna` |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3; `electrical` fails on one net's slew (2.624 ns over 2.507 ns; open) | sign-off runs |
+| antennas across the partition's edge | (sign-off does not check them) | partition GDS and chip GDS: no gate marked by the stricter deck (release 2.0's chip: 4 gates at 200.3 and 200.4) | no gate marked | `make strict-antenna` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
-Weaknesses of release 2.0, which no check of the specification fails and which stay listed:
+Weaknesses of release 2.1, which no check of the specification fails and which stay listed (besides
+the late change's open `electrical` row above):
 
-- The chip's flow has neither of the partition's antenna rules (a diode beside each signal-driven SRAM
-  input, and diodes at gates within 5% of the limit). The stricter deck therefore marks two chip nets
-  just over 200: `net2336` to `B_ADDR[8]` of the output-buffer SRAM `u_ob0` (200.3, inside the macro,
-  where OpenROAD reads 127.2) and `obuf_data[36]` to a hold buffer (200.4, OpenROAD 196.5). Sign-off
-  does not check antennas across the macros' and partition's edges, and its antenna check passes. The
-  fix needs the chip rebuilt and signed off again; it is open in `signoff/pending`.
-
-- The core clock's insertion rose from 2.945 to 3.331 ns, over the plan's 3.0 ns and within the
-  specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
+- The blender's `out_interp` flops stand about 900 um north of the blender's logic, beside the output
+  buffer, and a `nand2_1` drives each of those wires (238 fF on `out_interp[10]`'s net in the chip, 283 fF
+  after the late change's reroute, where its slew breaks the limit). The setup between registers is +0.747 ns at the chip and +0.245 ns in
+  the late change (+1.090 and +0.915 ns on release 2.0, whose repair had placed a long-wire buffer
+  differently); the output window, +0.347 ns, still bounds the chip's clock. Region constraints for the
+  blender's output flops or a larger driver were not tried (`runs/31_release_2v1.rst`).
+- The core clock's insertion rose from 2.945 ns (release 1.1) to 3.332 ns, over the plan's 3.0 ns and
+  within the specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
   builder made three buffer stages deeper, and every other tap was delayed to match its latest group.
   SCLK follows the same target. A spare flop's clock gate could be moved to a shallower leaf; it was not
   tried (`runs/30_release_2v0.rst`).
 - The reset's fanout buffering is made of `buf_1` cells by the flow's repair: in scan shift, `rst_n`
-  reaches `u_vin_fifo`'s clock gate enable at 9.81 ns against its 11.4 ns `max_delay` (7.70 ns on release
-  1.1), with one `buf_1` driving 286 fF at 1.79 ns of slew.
+  reaches `u_vin_fifo`'s clock gate enable at 9.81 ns against its 11.4 ns `max_delay` on release 2.0
+  (7.70 ns on release 1.1), with one `buf_1` driving 286 fF at 1.79 ns of slew (`runs/30_release_2v0.rst`);
+  on release 2.1 that check's slack is +1.252 ns against +1.254 ns.
 - Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
-  Timed flat on the kit's revision 0.1.4 (`make flat-timing FLAT_CELLS=kit`), release 2.0's chip passes
-  with less margin: +0.292 ns setup and +0.029 ns hold at the fast corner in functional mode, and
-  +0.010 ns hold in scan shift at the fast corner (`runs/30_release_2v0.rst`; release 1.0's layout had
-  +0.014 ns there).
+  Timed flat on the kit's revision 0.1.4 (`make flat-timing FLAT_CELLS=kit`), release 2.1's chip passes
+  with less margin: +0.289 ns setup and +0.029 ns hold at the fast corner in functional mode, and
+  +0.013 ns hold in scan shift at the fast corner (`runs/31_release_2v1.rst`; release 2.0's layout had
+  +0.010 ns there).
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
   ports for inputs that the interface allows (`runs/13_mutants.rst`). Their invariants are asserted in
   the late change's RTL and hold on every run, but the mutant check simulates the RTL without assertions,
@@ -169,7 +186,7 @@ count, since a run repeats exactly only at the same count: `make signoff THREADS
 fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
 extraction, scaled to sign-off's corners. `make signoff RELEASE=1` makes each level's sign-off step its
-release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 22 minutes on this 15-core machine, beside other runs, and is recorded in `runs/30_release_2v0.rst`.
+release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 45 minutes on this 15-core machine, beside other runs, and is recorded in `runs/31_release_2v1.rst`.
 A release reads the recorded figures in `runs/signoff.csv`: after a change that moves them, renew them
 from the build with `signoff run signoff/NAME.toml --only CHECKS --record` (with `bench` among the checks
 whenever `power` is, since power takes its activity from the bench) and commit the file. A chip-level
