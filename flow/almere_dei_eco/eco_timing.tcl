@@ -1,5 +1,6 @@
 # Late change, second round: the new logic repaired against the extraction of the routed first round
-# (CHIP_SPEF_SLOW and CHIP_SPEF_FAST), with every frozen cell and net held
+# (CHIP_SPEF_SLOW and CHIP_SPEF_FAST), with every frozen cell held, and every frozen net but those that the
+# first round's reroute left near their slew limit
 source flow/almere_dei/load.tcl
 package require json
 set stage_in $::env(ECO_TIMING_IN)
@@ -35,23 +36,85 @@ foreach inst $new_insts {
     }
   }
 }
+# Frozen nets over their slew limit on the first round's extraction. The first round's router reroutes frozen
+# nets beside the new cells, and on release 2.1's chip it took u_blender/_0000_, a nand2_1 over about 900 um,
+# from 2.20 ns to 2.62 ns against 2.51 ns at slow. These nets are left to repair_design, which buffers them
+# with a 10% margin. Their drivers stay held; their loads are released for repair_design alone, since the
+# resizer puts no buffer before a held pin, and each load's own nets stay held, so that it is not resized. The masters
+# of all frozen cells are compared after the repairs, and a change stops the stage.
+set slew_margin 0.10
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 200 -digits 3 -scenes {func_slow func_fast shift_slow shift_fast}
+set report [sta::redirect_string_end]
+set slew_pins 0
+set slew_nets [dict create]
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+    incr slew_pins
+    if {$slack >= 0} {
+      continue
+    }
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin_object]]]
+    if {$net ne "NULL" && ![dict exists $new_nets $net]} {
+      dict set slew_nets $net [expr {max($slew, [dict exists $slew_nets $net] ? [dict get $slew_nets $net] : 0)}]
+    }
+  }
+}
+if {$slew_pins == 0} {
+  error "no pin read from the max slew report:\n$report"
+}
+dict for {net slew} $slew_nets {
+  puts "frozen net over its slew limit, left to repair: [$net getName] ($slew ns at its worst pin)"
+}
+puts "frozen nets over their slew limit: [dict size $slew_nets] (of $slew_pins pins read)"
+
 set marks {}
 foreach inst $frozen_insts {
   lappend marks $inst [$inst isDoNotTouch]
   $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
-  if {![dict exists $new_nets $net] && [$net getSigType] ni {POWER GROUND}} {
+  if {![dict exists $new_nets $net] && ![dict exists $slew_nets $net] && [$net getSigType] ni {POWER GROUND}} {
     lappend marks $net [$net isDoNotTouch]
     $net setDoNotTouch 1
   }
 }
 
+dict for {net slew} $slew_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
+set masters [dict create]
+foreach inst $frozen_insts {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+
 # Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
 # 11), and the new logic has only the buffers that synthesis and the first round gave it.
-repair_design
+repair_design -slew_margin [expr {round(100 * $slew_margin)}]
+foreach inst $frozen_insts {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+
+set changed 0
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "frozen cell resized: [$inst getName] ($master to [[$inst getMaster] getName])"
+    incr changed
+  }
+}
+if {$changed} {
+  error "$changed frozen cells resized"
+}
 
 set status [dict create]
 foreach inst $frozen_insts {
