@@ -15,20 +15,20 @@ almere_dei,synth_cells,8699
 almere_dei,timed_endpoints,14679
 almere_dei,wire_length_um,1.35926e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,300550
+almere_dei_eco,cell_area_um2,300557
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
 almere_dei_eco,excepted_endpoints,10114
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.052932
+almere_dei_eco,hold_slack_ns,0.052936
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,39.6783
-almere_dei_eco,setup_slack_ns,0.24505
+almere_dei_eco,power_mw,39.6776
+almere_dei_eco,setup_slack_ns,0.333804
 almere_dei_eco,synth_cells,8964
 almere_dei_eco,timed_endpoints,14925
-almere_dei_eco,wire_length_um,1.42048e+06
+almere_dei_eco,wire_length_um,1.42051e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,594209
 dei_edi,core_area_um2,2.06708e+06
