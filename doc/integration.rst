@@ -16,8 +16,10 @@ release 1.0"). Release 1.1 changes only the late change (see Late change). One c
 of commit 5cd4e68 rebuilt the partition and the chip byte for byte as release 1.0's, built the late
 change, and gave SIGNOFF PASS at every level; the partition's and the chip's release runs passed, and the
 late change's release run passed on a build with the same layout, while its run on the clean build's own
-files is still open (run record "Clean make signoff, and release 1.1"). The weaknesses that remain are
-listed at the end.
+files is still open (run record "Clean make signoff, and release 1.1"). Releases 2.0 to 2.2 are revision
+B of the base; release 2.2 is signed off and released at all three levels (run record "Release 2.2: the
+late change's slew repair, clean make signoff and release runs"), and the README gives its figures. The
+weaknesses that remain are listed at the end.
 
 
 Supplies
@@ -358,7 +360,9 @@ corner, leaving out sign-off's paths to inner pins that an exception names. It f
 port with both figures or when a port differs by more than the group's tolerance. On release 2.0's
 clean build (``runs/30_release_2v0.rst``; ns). On release 2.1's clean build (``runs/31_release_2v1.rst``)
 every group is again within its tolerance, with a largest difference of +0.127 ns at the same port
-(``vout_p0[7]``, hold, slow corner), at the chip and at the late change:
+(``vout_p0[7]``, hold, slow corner), at the chip and at the late change. Release 2.2's chip is release
+2.1's; its late change's models, from a build whose database equals the clean run's, give the same
+largest difference (``runs/32_release_2v2.rst``). The table is release 2.1's:
 
 .. list-table::
    :header-rows: 1

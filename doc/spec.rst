@@ -330,6 +330,13 @@ B's routed chip. It may move at most 3% of revision B's standard-cell instances,
 revision ties counted, and the die, the pads and the macros stay where they are. It also changes
 REVISION's bit 0 in the layout (see Revision ties).
 
+The ECO holds every frozen cell where it is and as it is sized. Its router may still reroute a frozen
+net beside the new cells, which adds wire to it. The ECO's second round times the layout on the first
+round's extraction, and a frozen net that is then over its slew limit is buffered by the resizer with a
+10% margin; its driver and its loads keep their place and size. On release 2.1's chip this adds one
+buffer, on ``u_blender/_0000_`` (run record "Release 2.2: the late change's slew repair, clean make
+signoff and release runs").
+
 Verification of the late change
 -------------------------------
 
@@ -1397,6 +1404,6 @@ against partition views from sign-off's scaled extraction (see Partition) and ha
 time the video outputs (see Constraints). The late change is then applied to revision B as it was to
 revision A. Revision B is signed off at the same limits as revision A.
 
-Nothing of revision B has been measured yet. Every figure in this document is revision A's or was
-measured before it, and none of the checks listed under Spare cells and revision bits has run on
-revision B.
+Revision B is measured in the run records of releases 2.0 to 2.2 in ``runs/``, and the README gives its
+current figures. The figures in this document's sections are revision A's or were measured before it,
+unless a section names a revision B release.

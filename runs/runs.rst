@@ -18,7 +18,10 @@ protection at the line stores, partition views from sign-off's extraction and ch
 video outputs. Its clean ``make signoff RELEASE=1`` (run 30) built all three levels and released each.
 Release 2.1 (run 31) gives the chip the partition's two antenna rules (a diode at every signal-driven
 SRAM input and at every gate within 5% of its limit); its clean ``make signoff RELEASE=1`` rebuilt the
-chip and the late change from global route on, with the partition byte for byte as in run 30.
+chip and the late change from global route on, with the partition byte for byte as in run 30; its late
+change's release failed on one frozen net's slew. Release 2.2 (run 32) changes only the late change's
+second round, which buffers a frozen net that the late change's reroute takes over its slew limit; its
+clean ``make signoff RELEASE=1`` rebuilt the partition and the chip byte for byte as in run 31.
 
 .. list-table::
    :header-rows: 1
@@ -531,4 +534,15 @@ chip and the late change from global route on, with the partition byte for byte 
      - 0
      - 0
      - 538 added
+     - 47.9% flat
+   * - :doc:`32_release_2v2`
+     - late change
+     - ad46563
+     - the late change's slew repair, clean ``make signoff RELEASE=1``: release SIGNOFF PASS (31 checks; the step in ``make signoff`` stopped for a stale pending row, the release run by hand on the same build), ``frozen`` 7 of 7, 0 of 13,859 frozen cells changed, one buffer on a frozen net, every project check passing; databases byte-identical to a first build of the same sources; partition and chip release 2.1's byte for byte
+     - +0.334
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 539 added
      - 47.9% flat

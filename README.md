@@ -9,9 +9,9 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip of release 2.1 on its 3,490 um die, from the database that the clean
-`make signoff RELEASE=1` of commit 515e3cf built, drawn from the first build's byte-identical copy
-(`make picture`, signal wiring shown, supplies hidden):
+The picture is the routed chip of release 2.2 on its 3,490 um die, whose database is release 2.1's byte
+for byte, from the clean `make signoff RELEASE=1` of commit 515e3cf, drawn from the first build's
+byte-identical copy (`make picture`, signal wiring shown, supplies hidden):
 the partition on the west as its abstract, the history SRAMs in the east channel, the output buffer
 SRAMs along the north edge.
 
@@ -20,36 +20,46 @@ SRAMs along the north edge.
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`), and on
 the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
 the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
-cells; the partition from release 2.0's clean run, whose partition release 2.1 keeps byte for byte, and
-the late change from release 2.1's.
+cells; the partition from release 2.0's clean run, whose partition releases 2.1 and 2.2 keep byte for
+byte, and the late change from release 2.2's first build, whose database the clean run's equals.
 
 ## Status
 
-**Release 2.1 is signed off and released at the partition `dei_edi` and the chip `almere_dei`, from
-the sources and flows of commit 515e3cf** (the commits after it change only the recorded figures, the
-open items and the documents). **The late change `almere_dei_eco` on release 2.1's chip is not
-released:** its release run fails on `electrical` alone, with a slew of 2.624 ns over the 2.507 ns limit
-on one frozen net (`signoff/pending`); release 2.0 (commit 44f1181) stays the last release of the late
-change. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone of
-515e3cf with an empty `build/`, whose sign-off step at each level is the release run (`signoff run
---release`) on that build's own files, and from the figures recorded from a build of the same sources
-whose chip and late-change databases are byte-identical to the clean run's (commit 7d09e50;
-`runs/31_release_2v1.rst`). The partition's and the chip's release runs gave SIGNOFF PASS (28 and 30
-checks, release true; `lock` is not applicable in a clone without the locked limits), and every project
-check passed at the chip and at the late change. The stricter antenna deck marks no gate on release
-2.1's chip GDS (release 2.0: 4 gates at 200.3 and 200.4) nor on its late change's GDS, so no gate is
-above the specification's 200 (`make strict-antenna`, on the first build's GDS, which `strmcmp` finds
-equal to the clean run's).
+**Release 2.2 is signed off and released at all three levels, the partition `dei_edi`, the chip
+`almere_dei` and the late change `almere_dei_eco`, from the sources and flows of commit ad46563** (the
+commits after it change only the recorded figures, the open items and the documents). `signoff/pending`
+is empty. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone
+of ad46563 with an empty `build/`, whose sign-off step at each level is the release run (`signoff run
+--release`) on that build's own files (`runs/32_release_2v2.rst`). The clone was moved on to d1fecd8
+(recorded figures) and 4b0f2b8 (open items), which change only `runs/signoff.csv` and `signoff/pending`,
+files that no make rule reads. The partition's and the chip's release runs gave SIGNOFF PASS
+(28 and 30 checks, release true; `lock` is not applicable in a clone without the locked limits, and
+passes at all three levels in the working checkout). The late change's release step in that invocation was stopped, since it
+had started while the clone still held release 2.1's pending row for its `electrical` check, which
+sign-off fails once nothing fails under it; the late change's release run by hand on the same build's own
+files, after the move, gave SIGNOFF PASS (31 checks, release true). Every project check passed at the
+chip and at the late change. The stricter antenna deck marks no gate on the chip's GDS (release 2.1's, equal by `strmcmp`) nor on the late change's GDS, so no
+gate is above the specification's 200 (`make strict-antenna`; the late change's on the first build's GDS,
+which `strmcmp` finds equal to the clean run's).
 
-Release 2.1 changes only the chip's flow from release 2.0 (below): the chip now has the partition's two
-antenna rules, a diode beside every signal-driven input of its six SRAMs before global route (332
-diodes), and, after each ECO round and the late change's, a diode beside every gate within 5% of its
-cumulative limit and beside every SRAM input whose net has none. On release 2.0 the stricter deck had
-marked 4 gates on two chip nets at 200.3 and 200.4, one inside an output-buffer SRAM; both nets now carry
-a diode. The RTL, the partition and the late change's patches are those of release 2.0, and the partition
-is byte for byte release 2.0's. The chip's and the late change's slack moved by up to 0.67 ns (the late
-change's setup between registers, +0.915 to +0.245 ns, on the same long frozen net whose slew the late
-change now breaks); every timing check passes, and the causes are in `runs/31_release_2v1.rst`.
+Release 2.2 changes only the late change's flow from release 2.1, whose late change had failed its
+release on `electrical` alone: the frozen net `u_blender/_0000_`, a `nand2_1` driving about 900 um to
+`u_blender/out_interp[10]`, read 2.624 ns of slew against the 2.507 ns limit after the late change's
+router had rerouted it. The late change's second round now takes every frozen net over its slew limit on
+the first round's extraction and lets the resizer buffer it with a 10% margin, its driver and loads held
+in place and size (`flow/almere_dei_eco/eco_timing.tcl`). On this chip that adds one `buf_1` beside the
+driver: the flop's input now sees 1.03 ns, the late change's setup between registers rose from +0.245 to
++0.893 ns, and no other check's worst slack lost anything. The partition and the chip are release 2.1's,
+byte for byte.
+
+**Release 2.1 (commit 515e3cf, record `runs/31_release_2v1.rst`)** changed only the chip's flow from
+release 2.0: the chip got the partition's two antenna rules, a diode beside every signal-driven input of
+its six SRAMs before global route (332 diodes), and, after each ECO round and the late change's, a diode
+beside every gate within 5% of its cumulative limit and beside every SRAM input whose net has none. On
+release 2.0 the stricter deck had marked 4 gates on two chip nets at 200.3 and 200.4, one inside an
+output-buffer SRAM; both nets now carry a diode. It signed off and released the partition and the chip;
+its late change's release failed on `electrical` alone, as above, so release 2.0 (commit 44f1181) stayed
+the last release of the late change until 2.2.
 
 **Release 2.0 (commit 44f1181 for its sources and flows, record `runs/30_release_2v0.rst`)** is revision B
 of the base. What changed from release 1.1:
@@ -74,17 +84,18 @@ of the base. What changed from release 1.1:
    moved, resized or removed, 538 added.
 
 The RTL of the base changed for revision B only by the REVISION register (`rtl/revision_tie.sv` and its
-read in the register file). In the table, every figure comes from release 2.1's clean run of 515e3cf
-(`runs/31_release_2v1.rst`); release 2.0's figures are in `runs/30_release_2v0.rst` and release 1.1's
+read in the register file). In the table, every figure comes from release 2.2's clean run of ad46563
+(`runs/32_release_2v2.rst`), whose partition and chip are release 2.1's byte for byte; release 2.1's
+figures are in `runs/31_release_2v1.rst`, release 2.0's in `runs/30_release_2v0.rst` and release 1.1's
 in `runs/28_release_1v1.rst`.
 
 | target | specification | chip (3,490 um layout) | late change (ECO) | where |
 |---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.347 ns (output window's late end), +0.747 ns between registers; flat +0.347 ns | +0.245 ns between registers, +0.334 ns (output); flat +0.245 ns | sign-off runs, `make flat-timing` |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.347 ns (output window's late end), +0.747 ns between registers; flat +0.347 ns | +0.893 ns between registers, +0.334 ns (output); flat +0.334 ns | sign-off runs, `make flat-timing` |
 | hold | met | partition +0.047 ns; chip +0.114 ns (slow) and +0.081 ns (fast), shift +0.060 ns; flat +0.114 / +0.047 ns, shift +0.047 ns (inside the partition) | +0.114 ns (slow) and +0.083 ns (fast), shift +0.053 ns; flat +0.114 / +0.047 ns, shift +0.047 ns | sign-off runs, flat |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,549 placed at the chip and 29,858 in the partition, 702 spare cells and 332 SRAM-input diodes among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 538 cells added in layout | synthesis, sign-off `placement`, `make eco-moved` |
+| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,549 placed at the chip and 29,858 in the partition, 702 spare cells and 332 SRAM-input diodes among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 539 cells added in layout (one of them the slew repair's buffer) | synthesis, sign-off `placement`, `make eco-moved` |
 | moved cells (late change) | at most 3% | | 0 of 13,859 | `make eco-moved` |
 | outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
 | utilisation | 48% | 47.9% (47.85%) flat on the routed levels, spares and diodes included | 47.9% | `make utilisation` |
@@ -95,19 +106,22 @@ in `runs/28_release_1v1.rst`.
 | power, typical, workload | | 39.6 mW (chip level; the partition adds 14.0 mW) | 39.7 mW | sign-off `power` |
 | scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3; `electrical` fails on one net's slew (2.624 ns over 2.507 ns; open) | sign-off runs |
+| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3, `electrical` 19 of 19 | sign-off runs |
 | antennas across the partition's edge | (sign-off does not check them) | partition GDS and chip GDS: no gate marked by the stricter deck (release 2.0's chip: 4 gates at 200.3 and 200.4) | no gate marked | `make strict-antenna` |
 | coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
 
-Weaknesses of release 2.1, which no check of the specification fails and which stay listed (besides
-the late change's open `electrical` row above):
+Weaknesses of release 2.2, which no check of the specification fails and which stay listed:
 
 - The blender's `out_interp` flops stand about 900 um north of the blender's logic, beside the output
-  buffer, and a `nand2_1` drives each of those wires (238 fF on `out_interp[10]`'s net in the chip, 283 fF
-  after the late change's reroute, where its slew breaks the limit). The setup between registers is +0.747 ns at the chip and +0.245 ns in
-  the late change (+1.090 and +0.915 ns on release 2.0, whose repair had placed a long-wire buffer
-  differently); the output window, +0.347 ns, still bounds the chip's clock. Region constraints for the
-  blender's output flops or a larger driver were not tried (`runs/31_release_2v1.rst`).
+  buffer, and in the chip a `nand2_1` drives each of those wires: `out_interp[10]`'s net carries 238 fF
+  at 2.20 ns of slew, 88% of its 2.507 ns limit, and the setup between registers is +0.747 ns (+1.090 ns on
+  release 2.0, whose repair had placed a long-wire buffer differently); the output window, +0.347 ns,
+  still bounds the chip's clock. The late change buffers that net after its reroute (above), but the chip
+  was not rebuilt for it: region constraints for the blender's output flops or a repeater at the chip's
+  own repair were not tried (`runs/31_release_2v1.rst`, `runs/32_release_2v2.rst`).
+- The late change's slew repair buffers only frozen nets that are over their limit on the first round's
+  extraction. A frozen net that the later antenna round reroutes is not looked at again by the flow;
+  sign-off's `electrical` check reads it.
 - The core clock's insertion rose from 2.945 ns (release 1.1) to 3.332 ns, over the plan's 3.0 ns and
   within the specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
   builder made three buffer stages deeper, and every other tap was delayed to match its latest group.
@@ -186,7 +200,7 @@ count, since a run repeats exactly only at the same count: `make signoff THREADS
 fails if any step fails. The chip's flow no longer names cells of one database:
 its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
 extraction, scaled to sign-off's corners. `make signoff RELEASE=1` makes each level's sign-off step its
-release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 45 minutes on this 15-core machine, beside other runs, and is recorded in `runs/31_release_2v1.rst`.
+release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 15 minutes on this 15-core machine, beside other runs, and is recorded in `runs/32_release_2v2.rst`.
 A release reads the recorded figures in `runs/signoff.csv`: after a change that moves them, renew them
 from the build with `signoff run signoff/NAME.toml --only CHECKS --record` (with `bench` among the checks
 whenever `power` is, since power takes its activity from the bench) and commit the file. A chip-level
