@@ -7,8 +7,8 @@ concrete cases through it. Each row below gives a failing case that was shown, i
 now in the specification as built, and the testbench run or flow step that covers it. Rows O1 to B5
 are the findings of the design review. Rows R1 to R4 are further cases found by reading the plan
 against the requirements while writing the specification. Rows S1 to S9 are findings of a review of
-the routed levels' results, and rows V1 to V5 of a review of the plan for revision B. No requirement
-was eased.
+the routed levels' results, rows V1 to V5 of a review of the plan for revision B, and rows W1 to W5 of
+a review of the plan for revision C. No requirement was eased.
 
 Testbench runs are named by their ``+test`` plusarg: ``workload``, ``pictures``, ``spi``,
 ``reset_core``, ``reset_video``, ``reset_chip``, ``cut_field``, ``video_after_core``,
@@ -409,3 +409,83 @@ chip).
        cluster contents
      - closed: the spare list passes at the partition (16 clusters, 432 cells), the chip (10 clusters,
        270 cells, REVISION 0x20) and the late change (REVISION 0x21)
+
+
+Review of revision C
+====================
+
+The plan for revision C (grid electromigration, the core clock's insertion, the reset trees, long wires,
+hold margin on the kit's newer Liberty, and the area that they share) was reviewed in the same way. The
+covering runs are the first builds of revision C and release 2.2's databases, in
+``runs/33_em_revision_c.rst``. Revision C is not yet released, so every row is open until its clean run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 24 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - W1
+     - Four spare clusters (05, 07, 08 and 09) have no ``core_clk`` register group to join. They stand
+       among ``vin_clk`` registers, so joining "the group they stand among" either moves them to
+       ``vin_clk`` and deepens the output group, which sets the chip's binding output window, or leaves
+       them on a long ``core_clk`` branch that sets the latency target again.
+     - high
+     - Each cluster's clock is set by its region: those four join ``vin_clk`` leaves, with the output
+       group's latency held and the window checked again, and the others join ``core_clk``. Spares are
+       left out of every group's mean, so a spare leaf is padded to the target and never sets it, and
+       insertion is reported with and without them.
+     - ``make clock-insertion`` on the chip and the late change, sign-off's output checks
+     - open
+   * - W2
+     - The fixed die leaves about 4,500 um2 for every margin: 47.85% on the chip and 47.94% with the late
+       change against the 48.0% check leave 11,556 um2, or 4,456 um2 once the late change's 7,100 um2 is
+       reserved, against slew margin buffers, hold delay cells, reset trees and repeaters.
+     - high
+     - Each item's cost is measured at a trial build, area is recovered at its cause (the reset trees
+       replace the repair's buffer chains, and the far-gate copies remove latency padding), and the
+       margins give way in the order hold on 0.1.4, long wires, reset, with electromigration and
+       insertion never giving way.
+     - ``make utilisation`` on the chip and the late change
+     - open
+   * - W3
+     - The late change could spend every new margin. Its reroute raised one net's slew by 19% (2.20 to
+       2.62 ns), it added 15 to 20 ps of insertion on both earlier bases, it lowered shift hold at fast
+       from +0.060 to +0.053 ns, it was not timed on the kit's 0.1.4 Liberty after release 1.1, and its
+       slew repair took only nets over 100%, once, before its antenna round.
+     - high
+     - The late change repairs every net above 80% of a slew or capacitance limit (its own and the
+       frozen nets that it reroutes), with 0.08 ns of hold margin, in a timing round before its antenna
+       repair and in another after it. The pads' outside pins, whose 8 pF and 10 pF loads lie above any
+       80% rule by specification, are left out of the count.
+     - ``make eco-checks``: flat timing on both Liberty revisions, ``make net-shares-eco``
+     - open
+   * - W4
+     - Revision B's late-change patches cannot build on revision C. They rewrite REVISION from 0x20 to
+       0x21 in the register file and the bench, so on sources holding 0x30 those hunks are rejected and
+       ``make eco-rtl`` stops, and dropping them would leave the RTL reading 0x30 where the layout reads
+       0x31.
+     - medium
+     - Revision C's late change carries its own patches, equal to revision B's except the REVISION value
+       (0x30 to 0x31) and the spare and revision checks' expectations. Revision B's stay at its release
+       commit, and the run record shows the difference.
+     - ``make eco-rtl``, the bench's read of 0x09 on the late change's netlist, ``make revision-via``
+     - open: ``make eco-rtl``'s patches apply to revision C's sources
+   * - W5
+     - The electromigration check could not be seen to fail, and its cut limits were misread. About
+       45 mA on the grid against tens of mA per TopMetal1 strap means that a strap narrowed to minimum
+       width still passes, and a LEF cut layer's figure is per square micron of cut area, so 0.4 on Via1
+       is about 14 uA a cut, not 0.4 mA, while the per-via figures come from the process specification at
+       105 C.
+     - medium
+     - Limits cited from the process specification with their temperature basis and the derating to
+       125 C, compared layer by layer with the LEF's, and each difference written down (see
+       Electromigration in the specification). The failing case is the same database with each layer's
+       limit set below its measured worst share. Each layer's worst share is in the README's table.
+     - ``make em`` and ``make eco-em`` on release 2.2, and the failing run
+     - closed on release 2.2: worst 28.4% (a Metal1 rail at the chip), and the scaled run exits 1; open
+       on revision C

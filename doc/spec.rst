@@ -123,7 +123,8 @@ Registers
 
 The register map is given in the interface document. Revision B adds one register, REVISION, at SPI
 address 0x09. It is read-only and returns eight bits in its low byte, and its upper byte reads 0.
-Revision B's frozen chip reads 0x20 and the late change 0x21. ID at 0x00 keeps 0xDE15.
+Revision C's frozen chip reads 0x30 and its late change 0x31 (revision B read 0x20 and 0x21). ID at
+0x00 keeps 0xDE15.
 
 Each REVISION bit comes from its own ``revision_tie`` wrapper (``u_reg_file/u_revision_0`` to
 ``u_revision_7``), whose value is set by a via in the layout (see Revision ties). The wrappers are kept
@@ -800,6 +801,24 @@ After a flush the ``vin_fifo`` writer drops input until the core side is out of 
 line k = 0 starts, so the core always restarts at the top of a field. The ``vout_fifo`` writer drops
 pixels until the line after the reader is out of reset.
 
+Reset distribution
+------------------
+
+``rst_n`` has no timing of its own in operation, but in scan shift it reaches every reset pin through
+the synchronisers' test bypass, bounded by an 11.4 ns ``max_delay``. From revision C each reset net gets
+a planned buffer tree at placement, ahead of the general repair (``flow/common/trees.tcl``): the pad's
+net to the synchronisers, each synchroniser's output at the chip, and the partition's ``rst_n`` from its
+port buffer. The loads are cut along the longer side of their box into leaves of at most eight pins (the
+Liberty's fanout limit) that span at most 150 um at the chip and 300 um in the partition, where the
+registers stand closer. A ``buf_1`` drives each leaf from the middle of its pins, and the levels above
+take eight buffers each (``buf_4`` then ``buf_8`` at the chip, ``buf_2`` then ``buf_8`` in the
+partition) up to a ``buf_16`` beside the driver. In revision B the repair step alone had strung up to
+five ``buf_1`` on these nets, one of them driving 286 fF, and ``rst_n`` reached its latest endpoint
+(``u_vin_fifo``'s clock gate enable) at 9.81 ns, against 7.70 ns on revision A. The chip's repair
+sessions also aim ``rst_n`` at 7.4 ns in scan shift, so that the reset logic behind the trees (the SRAM
+enables and clock gate enables that a reset holds off) is sized for it. The target is 7.70 ns at the slow
+corner, flat over both levels.
+
 
 Test
 ====
@@ -1115,10 +1134,18 @@ inputs take five ``sg13g2_tielo`` cells of at most eight inputs each, and the RE
 flops and the latch take one ``sg13g2_tiehi``.
 
 The spares are real clock sinks. The clock pins of the two flops and the clock gate, and the latch's
-GATE_N, join the core clock (``core_clk`` at the chip, ``clk`` in the partition) before the clock tree
-is built, so the tree balances them with every other sink. The flops' D is tied low, and they sit on the
-nearest scan chain (see Test), so a metal fix that uses one rewires only its D and Q and leaves the
-chain intact.
+GATE_N, join the clock of their region before the clock tree is built, so the tree balances them with
+every other sink. In the partition that is ``clk``. At the chip, from revision C, the north-east
+interior's upper cluster (spare05) and the three output-channel clusters (spare07 to spare09) stand among
+``vin_clk`` registers and join ``vin_clk``, and the other six join ``core_clk``. On revision B all ten
+were on ``core_clk``, and the four in ``vin_clk`` regions hung 12 sinks on a long branch of the centre
+tap that set the core clock's latency target. The flops' D is tied low, and they sit on the nearest
+scan chain (see Test), so a metal fix that uses one rewires only its D and Q and leaves the chain
+intact.
+
+The clock tree's latency balance leaves the spares out of each group's mean. A leaf that holds spares
+alone is delayed up to its tree's target like any other, but it never sets the target, and
+``make clock-insertion`` reports the insertion and skew with and without them.
 
 .. list-table:: Cluster places
    :header-rows: 1
@@ -1254,6 +1281,16 @@ groups). On the 3,490 um layout, flat over both levels, core_clk insertion is 2.
 in both modes; before the tree the partition's worst hold was -0.36 ns, at the line-store SRAM data
 inputs, where the macro asks for 0.86 ns of hold at the slow corner.
 
+On revision B the insertion rose to 3.332 ns. The tree's target is its latest group, and two kinds of
+group set it late: the spare leaves of the north-east (see Spare cells), and clock gates whose registers
+lie far apart. The blender's output gate clocked registers beside the blender and beside the output
+buffer's FIFO, 1.2 mm apart, and the far end of its tree was the latest ``core_clk`` sink. From
+revision C a clock gate whose registers span more than 500 um gets a copy for each cluster of them, cut
+at the widest gap along the longer side, before the taps are assigned (on the first build of revision
+C: the blender's two gates and one of ``vout_format``'s). The copies share the gate's enable and test
+input, so the logic is unchanged. The target is then 3.0 ns of insertion and 0.6 ns of skew over the
+functional sinks of both levels, which ``make clock-insertion`` holds at the slow corner, flat.
+
 
 Power plan
 ==========
@@ -1273,13 +1310,64 @@ The partition brings its grid out as pins on TopMetal1: pairs of 2.2 um straps (
 away) at a 50.4 um pitch over Metal1 rails. The chip's TopMetal2 straps land on them. Inside the
 partition the south and north line stores get Metal5 straps (2 um at a 12 um pitch) up to TopMetal1.
 The west line store is turned like OB3, and it takes its supply straight from the partition's TopMetal1
-straps, whose offset puts a VDD strap over the middle of its VDD! band. All straps must stay within the
-technology's DC electromigration limits.
+straps, whose offset puts a VDD strap over the middle of its VDD! band. All straps stay within the
+technology's DC electromigration limits (see Electromigration).
 
 The requirements allow 3% static drop per rail (36 mV at 1.2 V), and the drops of the two levels add.
 The partition gets 1% (12 mV) and the chip 2% (24 mV), and the sign-off configuration of each level
-holds its share. Static IR drop has not been measured yet, so the strap widths and pitches above are
-still to be confirmed by it.
+holds its share. Sign-off measures the drop at the typical corner on the workload's power, fed at the
+core supply pads. On release 2.2 it reads 0.41 mV (0.03%) in the partition and 2.49 mV (0.21%) at the
+chip, 2.50 mV with the late change, so the straps carry far more margin than the drop asks for.
+
+Electromigration
+----------------
+
+The grid is held to the DC current limits of the kit's process specification (SG13G2 Process
+Specification Rev. 1.2, section 2.15, Maximum Current Densities). They are given for 11 years at 105 C:
+
+=============================  =========================================  ==================================
+layer                          specification                              technology LEF (DCCURRENTDENSITY)
+=============================  =========================================  ==================================
+Metal1                         0.36 mA up to 0.36 um wide, then 1 mA/um   1 mA/um
+Metal2 to Metal5               0.6 mA up to 0.3 um wide, then 2 mA/um     2 mA/um
+TopMetal1                      15 mA/um                                   15 mA/um
+TopMetal2                      16 mA/um                                   16 mA/um
+Via1 to Via4                   0.4 mA a cut                               0.4 mA/um2 of cut (14.4 uA a cut)
+TopVia1                        1.4 mA a cut                               1.4 mA/um2 of cut (0.247 mA a cut)
+TopVia2                        10 mA a cut                                10 mA/um2 of cut (8.1 mA a cut)
+=============================  =========================================  ==================================
+
+The metal figures agree. For the cut layers the LEF carries the specification's numbers in a field that
+LEF defines per square micron of cut area, so read as LEF defines it, a 0.19 um Via1 cut would be allowed
+14.4 uA instead of 0.4 mA. We use the specification's per-cut figures, since they are the qualified
+values and the LEF's units are evidently a transcription of them, and the check prints the LEF reading
+of every cut layer beside them for information. The narrow-line currents of the specification are used
+as they stand, so a Metal1 line up to 0.36 um is allowed 0.36 mA whatever its width.
+
+Our hottest corner is 125 C, 20 C above the specification's basis. The specification gives no activation
+energy, so we derate every limit by Black's equation with a current exponent of 2 and an activation
+energy of 0.9 eV, usual for aluminium lines, which gives a factor of 0.50 for the same lifetime. That
+factor is an estimate. The currents come from the corner that draws the most, which is the fast one
+(1.32 V), while the limits are those of 125 C, so the two worst cases are taken together.
+
+``make em`` (``scripts/em_check.tcl`` and ``scripts/em_check.py``) measures it at each level on the routed
+database. It computes the core power at the three corners on the workload's activity from sign-off's
+simulation, with sign-off's extraction, and solves the VDD and VSS grids with OpenROAD's static analysis
+at the corner that draws the most. The chip is fed at its core supply pads, so the pads' connections to
+the ring are in the solution, and the partition at its TopMetal1 pins. At the chip the partition's own
+power is placed on its instance, so the TopVia2 cuts where the chip's TopMetal2 lands on the partition's
+pins carry it. Every segment is compared with its layer's limit at the width of its shape, and every via
+array's share of current is divided over its cuts. The check prints each layer's worst element with its
+place and fails on any element over its limit, on a layer, net or line that it cannot read, or on a
+solution whose total power differs from the cells' by more than 1%. ``make eco-em`` does the same for the
+late change. ``EM_LIMIT_SCALE_<layer>`` scales one layer's limit, which is how the check was seen to fail
+on release 2.2's chip with every limit just below its measured worst share.
+
+On release 2.2 nothing comes near a limit. The chip draws 21.3 mA at the fast corner (19.1 mA at
+typical), the partition 13.0 mA. The worst elements are Metal1 rails, at 28.4% of their derated limit at
+the chip and 17.6% in the partition. Metal3 to Metal5 straps over the SRAMs reach 12.1%, TopMetal1
+6.3%, TopMetal2 6.2%, and no via cut exceeds 4.6%. Read per square micron as the LEF has it, Via1 would
+reach 72% and still pass. These figures are in the run record "Grid electromigration and revision C".
 
 
 Size

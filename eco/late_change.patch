@@ -119,8 +119,8 @@ index 972a76f..f03db3f 100644
  );
  
    localparam logic [15:0] CHIP_ID = 16'hde15;
--  localparam logic [7:0]  REVISION = 8'h20;
-+  localparam logic [7:0]  REVISION = 8'h21;
+-  localparam logic [7:0]  REVISION = 8'h30;
++  localparam logic [7:0]  REVISION = 8'h31;
  
    logic [1:0]  toggle_s;
    logic        wr_toggle_q;
@@ -165,8 +165,8 @@ index 23971b4..8aa333e 100644
 +  localparam logic [6:0] RegCutThreshold = 7'h08;
    localparam logic [6:0] RegRevision = 7'h09;
    localparam logic [15:0] IdValue = 16'hDE15;
--  localparam logic [15:0] RevisionValue = 16'h0020;
-+  localparam logic [15:0] RevisionValue = 16'h0021;
+-  localparam logic [15:0] RevisionValue = 16'h0030;
++  localparam logic [15:0] RevisionValue = 16'h0031;
 +  localparam logic [15:0] CutThresholdReset = 16'hFFFF;
  
    // input line kinds

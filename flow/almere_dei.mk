@@ -44,7 +44,7 @@ $(CHIP_DIR)/2_floorplan.odb: $(CHIP_DIR)/2_2_scan.odb $(CHIP_FLOW)/pdn.tcl $(CHI
 
 # Placement with scan stitching
 $(CHIP_DIR)/3_place.odb: $(CHIP_DIR)/2_floorplan.odb $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/stitch.tcl \
-  constraints/almere_dei_func_scan.sdc
+  flow/common/trees.tcl constraints/almere_dei_func_scan.sdc
 	$(CHIP_OPENROAD) $(CHIP_FLOW)/place.tcl > $(CHIP_DIR)/logs/3_place.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/3_place.log; exit 1; }
 
 # Clock trees and repair, with the partition's views moved by its internal clock latency

@@ -41,20 +41,28 @@ $(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/6_0_frozen.odb $(ECO_DIR)/eco_patch.json $(EC
 	CHIP_SPEF_SLOW=$(CHIP_DIR)/6_final_slow.spef CHIP_SPEF_FAST=$(CHIP_DIR)/6_final_fast.spef \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl > $(ECO_DIR)/logs/6_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_1_eco.log; exit 1; }
 
-# The new nets' wires are timed only once they are routed, so a second round repairs the new logic on
-# the first round's own extraction
-$(ECO_DIR)/6_1_eco_slow.spef: $(ECO_DIR)/6_1_eco.odb $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/spef_corners.tcl
-	CHIP_STAGE=6_1_eco $(ECO_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(ECO_DIR)/logs/extract_6_1_eco.log 2>&1 \
-	  || { tail -30 $(ECO_DIR)/logs/extract_6_1_eco.log; exit 1; }
+# The new nets' wires are timed only once they are routed, so timing rounds repair the new logic and the
+# rerouted frozen nets on the extraction of the stage before: once on the first round's routes, and once
+# more after that round's antenna repair, whose diodes and reroutes change wires again. Each timing round's
+# antennas are mended in a session of their own.
+$(ECO_DIR)/%_slow.spef: $(ECO_DIR)/%.odb $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/spef_corners.tcl
+	CHIP_STAGE=$* $(ECO_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(ECO_DIR)/logs/extract_$*.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/extract_$*.log; exit 1; }
 
-$(ECO_DIR)/6_2_1_eco.odb: $(ECO_DIR)/6_1_eco_slow.spef $(ECO_FLOW)/eco_timing.tcl $(CHIP_TIMED)
-	CHIP_SPEF_SLOW=$< CHIP_SPEF_FAST=$(ECO_DIR)/6_1_eco_fast.spef ECO_TIMING_IN=6_1_eco ECO_TIMING_OUT=6_2_1_eco \
-	  $(ECO_OPENROAD) $(ECO_FLOW)/eco_timing.tcl > $(ECO_DIR)/logs/6_2_1_eco.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_1_eco.log; exit 1; }
+.PRECIOUS: $(ECO_DIR)/%_slow.spef
 
-$(ECO_DIR)/6_2_eco.odb: $(ECO_DIR)/6_2_1_eco.odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_FLOW)/sram_inputs.tcl flow/dei_edi/sram_pins.tcl \
+define ECO_TIMING_ROUND
+$(ECO_DIR)/$(2).odb: $(ECO_DIR)/$(1)_slow.spef $(ECO_FLOW)/eco_timing.tcl $(CHIP_TIMED)
+	CHIP_SPEF_SLOW=$(ECO_DIR)/$(1)_slow.spef CHIP_SPEF_FAST=$(ECO_DIR)/$(1)_fast.spef ECO_TIMING_IN=$(1) ECO_TIMING_OUT=$(2) \
+	  $(ECO_OPENROAD) $(ECO_FLOW)/eco_timing.tcl > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
+
+$(ECO_DIR)/$(3).odb: $(ECO_DIR)/$(2).odb $(CHIP_FLOW)/antenna_diodes.tcl $(CHIP_FLOW)/sram_inputs.tcl flow/dei_edi/sram_pins.tcl \
   scripts/antenna_margin.py $(CHIP_TIMED)
-	CHIP_ANTENNA_IN=6_2_1_eco CHIP_ANTENNA_OUT=6_2_eco CHIP_ANTENNA_GUIDES=6_2_1_eco CHIP_ANTENNA_HOLD=1 \
-	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/6_2_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/6_2_antenna.log; exit 1; }
+	CHIP_ANTENNA_IN=$(2) CHIP_ANTENNA_OUT=$(3) CHIP_ANTENNA_GUIDES=$(2) CHIP_ANTENNA_HOLD=1 \
+	  $(ECO_OPENROAD) $(CHIP_FLOW)/antenna_diodes.tcl > $(ECO_DIR)/logs/$(3)_antenna.log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(3)_antenna.log; exit 1; }
+endef
+$(eval $(call ECO_TIMING_ROUND,6_1_eco,6_2_1_eco,6_2_2_eco))
+$(eval $(call ECO_TIMING_ROUND,6_2_2_eco,6_2_3_eco,6_2_eco))
 
 # The REVISION bits of the patched netlist, set by moving Via1 alone, in a stage of its own after the reroute
 $(ECO_DIR)/6_3_revision.odb: $(ECO_DIR)/6_2_eco.odb $(ECO_DIR)/1_synth.v $(ECO_FLOW)/revision_via.tcl $(CHIP_FLOW)/revision.tcl
@@ -75,7 +83,7 @@ eco-moved: $(ECO_DIR)/6_final.odb
 	FROZEN_ODB=$(CHIP_DIR)/6_final.odb ECO_ODB=$(ECO_DIR)/6_final.odb openroad -python -exit scripts/eco_moved.py
 
 # The via edit against the stage before it: only Via1 cuts differ around the REVISION bits, and only in
-# the bits that the late change sets (0x20 to 0x21)
+# the bits that the late change sets (0x30 to 0x31)
 ECO_REVISION_BITS ?= 0
 .PHONY: revision-via
 revision-via: $(ECO_DIR)/6_3_revision.odb
@@ -86,8 +94,10 @@ revision-via: $(ECO_DIR)/6_3_revision.odb
 # The project's own checks on the ECO's netlist and its sign-off parasitics
 ECO_SIGNOFF = build/signoff/almere_dei_eco
 eco-checks:
-	$(MAKE) --no-print-directory flat-timing clock-insertion FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v FLAT_DIR=build/flat_timing_eco \
+	$(MAKE) --no-print-directory flat-timing flat-timing-kit clock-insertion FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v \
+	  FLAT_DIR=build/flat_timing_eco \
 	  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory net-shares-eco eco-em
 	BUILD=build/scan_shift_eco $(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_DIR)/6_final.v
 	BUILD=build/reset_x_eco RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" scripts/reset_x_check.sh
 	scripts/history_runs.sh $(ECO_SRC)

@@ -46,7 +46,8 @@ $(EDI_BUILD)/4_1_global.odb: $(EDI_BUILD)/3_pdn.odb flow/dei_edi/global_place.tc
 $(EDI_BUILD)/4_2_scan.odb: $(EDI_BUILD)/4_1_global.odb flow/dei_edi/scan.tcl $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_2_scan.log flow/dei_edi/scan.tcl
 
-$(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl flow/dei_edi/sram_pins.tcl $(EDI_COMMON)
+$(EDI_BUILD)/4_place.odb: $(EDI_BUILD)/4_2_scan.odb flow/dei_edi/place.tcl flow/dei_edi/sram_pins.tcl flow/common/trees.tcl \
+  $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/4_3_place.log flow/dei_edi/place.tcl
 	QT_QPA_PLATFORM=offscreen $(EDI_OPENROAD) -gui -log $(EDI_LOGS)/4_4_image.log flow/dei_edi/image.tcl
 
@@ -84,10 +85,12 @@ $(EDI_BUILD)/6_1_droute.odb: $(EDI_BUILD)/6_grt.odb flow/dei_edi/route.tcl $(EDI
 $(EDI_BUILD)/6_route.odb: $(EDI_BUILD)/6_1_droute.odb flow/dei_edi/antenna.tcl scripts/antenna_margin.py $(EDI_COMMON)
 	$(EDI_OPENROAD) -log $(EDI_LOGS)/6_2_antenna.log flow/dei_edi/antenna.tcl
 
-# The ECO reads sign-off's extraction at the slow corner, where the capacitance limits bind, in two
-# rounds, the second from the first one's database.
+# The ECO reads sign-off's extraction at the slow corner, where the capacitance limits bind, and at the
+# fast one for hold, in two rounds, the second from the first one's database.
 EDI_ECO_EXTRACT = HANDOFF_CORNER=slow HANDOFF_ODB=$(EDI_BUILD)/$(1).odb HANDOFF_SPEF=$(EDI_BUILD)/$(1).spef \
-  $(EDI_OPENROAD) -log $(EDI_LOGS)/extract_$(1).log flow/handoff/extract.tcl
+  $(EDI_OPENROAD) -log $(EDI_LOGS)/extract_$(1).log flow/handoff/extract.tcl && \
+  HANDOFF_CORNER=fast HANDOFF_ODB=$(EDI_BUILD)/$(1).odb HANDOFF_SPEF=$(EDI_BUILD)/$(1)_fast.spef \
+  $(EDI_OPENROAD) -log $(EDI_LOGS)/extract_$(1)_fast.log flow/handoff/extract.tcl
 EDI_ECO_DEPS = flow/dei_edi/eco.tcl flow/handoff/extract.tcl flow/handoff/parasitics.tcl $(EDI_COMMON)
 
 $(EDI_BUILD)/6_eco_1.odb: $(EDI_BUILD)/6_route.odb $(EDI_ECO_DEPS)

@@ -14,18 +14,23 @@ EDI_SPEF_FAST ?= build/signoff/dei_edi/parasitics/fast_1p32V_m40C.spef
 CHIP_SPEF_SLOW ?= build/signoff/almere_dei/parasitics/slow_1p08V_125C.spef
 CHIP_SPEF_FAST ?= build/signoff/almere_dei/parasitics/fast_1p32V_m40C.spef
 
-CLOCK_INSERTION_MAX_NS ?= 3.5
+# The plan's insertion target over the functional sinks, within the requirements' 3.5 ns
+CLOCK_INSERTION_MAX_NS ?= 3.0
 CLOCK_SKEW_MAX_NS ?= 0.6
 
+# Hold margin that flat timing asks for (0 on the flow platform's Liberty)
+FLAT_CELLS ?= platform
+FLAT_HOLD_MIN_NS ?= 0.0
+
 FLAT_ENV = FLAT_EDI_NETLIST=$(FLAT_EDI_NETLIST) FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_DIR=$(FLAT_DIR) \
-  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS)
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS) FLAT_CELLS=$(FLAT_CELLS) FLAT_HOLD_MIN_NS=$(FLAT_HOLD_MIN_NS)
 ifneq ($(FLAT_SPEF),no)
 FLAT_ENV += EDI_SPEF_SLOW=$(EDI_SPEF_SLOW) EDI_SPEF_FAST=$(EDI_SPEF_FAST) \
   CHIP_SPEF_SLOW=$(CHIP_SPEF_SLOW) CHIP_SPEF_FAST=$(CHIP_SPEF_FAST)
 endif
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing clock-insertion
+.PHONY: flat-timing flat-timing-kit clock-insertion
 
 # every mode and corner is timed before the verdict, each in its own session
 flat-timing:
@@ -44,6 +49,10 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# The same on the kit's standard-cell Liberty revision 0.1.4, with 30 ps of hold in every mode and corner
+flat-timing-kit:
+	@$(MAKE) --no-print-directory flat-timing FLAT_CELLS=kit FLAT_HOLD_MIN_NS=0.030 FLAT_DIR=$(FLAT_DIR)_kit
 
 clock-insertion:
 	@mkdir -p $(FLAT_DIR)

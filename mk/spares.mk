@@ -8,8 +8,8 @@ spare-list: $(EDI_BUILD)/6_final.odb $(CHIP_DIR)/6_final.odb
 	$(call SPARE_LIST,$(EDI_BUILD))
 	python3 scripts/spare_check.py $(EDI_BUILD)/reports/spares.txt 16
 	$(call SPARE_LIST,$(CHIP_DIR))
-	python3 scripts/spare_check.py $(CHIP_DIR)/reports/spares.txt 10 --revision 0x20
+	python3 scripts/spare_check.py $(CHIP_DIR)/reports/spares.txt 10 --revision 0x30
 
 spare-list-eco: $(ECO_DIR)/6_final.odb
 	$(call SPARE_LIST,$(ECO_DIR))
-	python3 scripts/spare_check.py $(ECO_DIR)/reports/spares.txt 10 --revision 0x21
+	python3 scripts/spare_check.py $(ECO_DIR)/reports/spares.txt 10 --revision 0x31

@@ -26,7 +26,7 @@ module reg_file (
 );
 
   localparam logic [15:0] CHIP_ID = 16'hde15;
-  localparam logic [7:0]  REVISION = 8'h20;
+  localparam logic [7:0]  REVISION = 8'h30;
 
   logic [1:0]  toggle_s;
   logic        wr_toggle_q;

@@ -36,6 +36,10 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     set kind flop
   }
   set level [expr {[string match u_edi/* $name] ? "partition" : "chip"}]
+  # Spare clusters are reported apart: their leaves are padded up to the target and never set it.
+  if {[regexp {^(u_edi/)?spare[0-9]+_} $name]} {
+    set kind spare
+  }
   dict lappend arrivals $kind,$level [list [get_property $pin arrival_max_rise] $name]
 }
 
@@ -48,7 +52,8 @@ proc spread {entries} {
 
 set all {}
 set flops {}
-foreach key {flop,chip flop,partition latch,chip latch,partition} {
+set spares {}
+foreach key {flop,chip flop,partition latch,chip latch,partition spare,chip spare,partition} {
   if {![dict exists $arrivals $key]} {
     continue
   }
@@ -56,9 +61,13 @@ foreach key {flop,chip flop,partition latch,chip latch,partition} {
   lassign [spread $entries] first last mean
   lassign [split $key ,] kind level
   puts [format "CLOCK %s %s: %d pins, %.3f to %.3f ns, mean %.3f, spread %.3f (latest %s)" $level \
-    [dict get {flop flops latch latches} $kind] \
+    [dict get {flop flops latch latches spare "spare registers"} $kind] \
     [llength $entries] [lindex $first 0] [lindex $last 0] $mean [expr {[lindex $last 0] - [lindex $first 0]}] \
     [lindex $last 1]]
+  if {$kind eq "spare"} {
+    lappend spares {*}$entries
+    continue
+  }
   lappend all {*}$entries
   if {$kind eq "flop"} {
     lappend flops {*}$entries
@@ -90,6 +99,12 @@ set skew [expr {[lindex $last 0] - [lindex $first 0]}]
 puts [format "CLOCK insertion %.3f ns at %s (limit %.2f)" $insertion [lindex $latest 1] $insertion_limit]
 puts [format "CLOCK skew over the flops %.3f ns, %s to %s (limit %.2f)" $skew [lindex $first 1] [lindex $last 1] \
   $skew_limit]
+if {[llength $spares]} {
+  set with_spares [spread [concat $all $spares]]
+  lassign [spread [concat $flops $spares]] first_all last_all
+  puts [format "CLOCK with the spares: insertion %.3f ns at %s, skew %.3f ns (not judged)" \
+    [lindex $with_spares 1 0] [lindex $with_spares 1 1] [expr {[lindex $last_all 0] - [lindex $first_all 0]}]]
+}
 if {[llength $estimates]} {
   puts "CLOCK estimate: [join $estimates {, }]"
 }

@@ -50,8 +50,10 @@ foreach direction {into out_of} {
 if {[llength $estimates]} {
   puts "FLAT $label estimate: [join $estimates {, }]"
 }
-if {$worst(setup) < 0 || $worst(hold) < 0} {
-  puts "FLAT $label FAIL"
+# FLAT_HOLD_MIN_NS asks for hold margin, as on the kit's Liberty revision 0.1.4
+set hold_bound [env_or FLAT_HOLD_MIN_NS 0.0]
+if {$worst(setup) < 0 || $worst(hold) < $hold_bound} {
+  puts [format "FLAT %s FAIL (hold bound %.3f ns)" $label $hold_bound]
   exit 1
 }
 puts "FLAT $label PASS"

@@ -61,7 +61,10 @@ eco_branch=$!
 wait $edi_branch
 wait $chip_branch
 step make flat-timing
+step make flat-timing-kit
 step make clock-insertion
+step make net-shares
+step make em
 step make scan-shift
 step make utilisation UTIL_EDI_ODB=build/dei_edi/6_final.odb UTIL_CHIP_ODB=build/almere_dei/6_final.odb
 step make spare-list

@@ -33,7 +33,7 @@ module almere_dei_tb;
   localparam logic [6:0] RegFieldCount = 7'h07;
   localparam logic [6:0] RegRevision = 7'h09;
   localparam logic [15:0] IdValue = 16'hDE15;
-  localparam logic [15:0] RevisionValue = 16'h0020;
+  localparam logic [15:0] RevisionValue = 16'h0030;
 
   // input line kinds
   localparam int KindBlank = 0;

@@ -100,6 +100,74 @@ proc gate_with_sinks {inst} {
   return 0
 }
 
+# Far gates
+# A clock gate whose registers span more than 500 um gets a copy for each cluster of them, cut at the widest
+# gap along the longer side. The blender's output gate held registers beside the blender and beside the
+# output buffer's FIFO, 1.2 mm apart, and its tree's far end was the latest core_clk sink by 0.35 ns.
+proc far_clusters {sinks} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($across, $up) <= 500 * $dbu || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set index [expr {$across >= $up ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] $index] $sink}]]
+  set cut 1
+  set widest 0
+  for {set position 1} {$position < [llength $ordered]} {incr position} {
+    set gap [expr {[lindex $ordered $position 0] - [lindex $ordered [expr {$position - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $position
+    }
+  }
+  set ordered [lmap entry $ordered {lindex $entry 1}]
+  return [concat [far_clusters [lrange $ordered 0 [expr {$cut - 1}]]] [far_clusters [lrange $ordered $cut end]]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]] || [string match spare* [$gate getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set clusters [far_clusters $sinks]
+  for {set copy 1} {$copy < [llength $clusters]} {incr copy} {
+    set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_far_$copy]
+    foreach term {CLK GATE SCE} {
+      [$driver findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_far_$copy]
+    [$driver findITerm GCLK] connect $net
+    foreach sink [lindex $clusters $copy] {
+      $sink disconnect
+      $sink connect $net
+    }
+    $driver setLocation {*}[$gate getLocation]
+    $driver setPlacementStatus PLACED
+    incr gate_copies
+  }
+  if {[llength $clusters] > 1} {
+    puts "far gate [$gate getName]: [llength $sinks] registers in [llength $clusters] clusters of [lmap cluster $clusters {llength $cluster}]"
+  }
+}
+puts "far gate copies: $gate_copies"
+
 # Where a sink's registers are: a clock gate counts at the middle of its own registers
 proc sink_um {iterm} {
   set inst [$iterm getInst]
@@ -241,13 +309,17 @@ foreach iterm $vin_macros {
 set vout_net [trunk clk_vout $vin_root [sc 45 55 700 20 1450 20 2200 20 2680 300 2680 1050 2680 1800 2680 2450]]
 move_pins [list $vout_pad_pin] $vout_net
 
-# Output port registers stand beside the east and north pads and are held in place
+# Output port registers stand beside the east and north pads and are held in place. The spare clusters
+# there are fixed too, but keep their masters and join the output group's leaves.
+proc is_spare {inst} {
+  return [string match spare* [$inst getName]]
+}
 set port_registers {}
 set vin_sinks {}
 foreach iterm $vin_cells {
   set inst [$iterm getInst]
   lassign [center_um $iterm] x y
-  if {[$inst getPlacementStatus] eq "FIRM" && ($x > 2500 * $core_scale || $y > 2500 * $core_scale)} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![is_spare $inst] && ($x > 2500 * $core_scale || $y > 2500 * $core_scale)} {
     lappend port_registers $iterm
   } else {
     lappend vin_sinks $iterm
@@ -509,10 +581,26 @@ proc grouped_clock_pins {} {
   return $found
 }
 
+# A group's mean leaves its spare registers out. A group of spares alone is listed in spare_groups: it is
+# delayed up to its tree's target but never sets it.
+set spare_groups {}
 proc group_means {} {
   set arrivals {}
+  set spares {}
   foreach {pin group} [grouped_clock_pins] {
-    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    if {[is_spare [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      dict lappend spares $group [get_property $pin arrival_max_rise]
+    } else {
+      dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {group times} $spares {
+    if {![dict exists $arrivals $group]} {
+      dict set arrivals $group $times
+      if {$group ni $::spare_groups} {
+        lappend ::spare_groups $group
+      }
+    }
   }
   return [dict map {group times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
@@ -560,7 +648,7 @@ for {set round 1} {$round <= 4} {incr round} {
     dict for {group mean} $means {
       set tree [tree_of [dict get $balance_roots $group]]
       dict set trees $group $tree
-      if {$mean > [dict get $targets $tree]} {
+      if {$group ni $spare_groups && $mean > [dict get $targets $tree]} {
         dict set targets $tree $mean
       }
     }
@@ -570,13 +658,17 @@ for {set round 1} {$round <= 4} {incr round} {
     set targets [dict create core $core_target sclk $core_target vin $video_target vin_in $video_target]
     puts [format "latency targets at slow: core_clk and SCLK %.3f ns, vin_clk %.3f ns" $core_target $video_target]
     foreach {group mean} [lsort -stride 2 -index 1 -real $means] {
-      puts [format "  group %s (%s): %.3f ns" $group [dict get $trees $group] $mean]
+      puts [format "  group %s (%s): %.3f ns%s" $group [dict get $trees $group] $mean \
+        [expr {$group in $spare_groups ? ", spares alone" : ""}]]
     }
   }
   set added 0
   if {$round == 1} {
     set latest {}
     dict for {group mean} $means {
+      if {$group in $spare_groups} {
+        continue
+      }
       set tap [[tap_of [dict get $balance_roots $group]] getName]
       if {![dict exists $latest $tap] || $mean > [dict get $latest $tap]} {
         dict set latest $tap $mean
@@ -607,6 +699,9 @@ proc report_tree_arrivals {} {
   set fast {}
   foreach {pin group} [grouped_clock_pins] {
     set tree [tree_of [dict get $::balance_roots $group]]
+    if {[is_spare [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+      set tree "$tree spares"
+    }
     dict lappend slow $tree [get_property $pin arrival_max_rise]
     dict lappend fast $tree [get_property $pin arrival_min_rise]
   }
@@ -638,7 +733,7 @@ set tree_cells [hold_tree_cells]
 # Slew and capacitance, with the test pins free as at placement. Setup and hold follow in both modes
 # (repair.tcl).
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose

@@ -55,16 +55,18 @@ foreach inst [$block getInsts] {
 }
 puts "stale antenna diodes taken out: $removed"
 
-# Slew and capacitance on the extracted wires, with margin for the new routes of changed nets
-repair_design -slew_margin 10 -cap_margin 20
+# Slew and capacitance on the extracted wires, held within 75% of the limits for the new routes of changed
+# nets and sign-off's own extraction
+repair_design -slew_margin 25 -cap_margin 25
 
 # Macro outputs over their capacitance limit
 buffer_macro_outputs ${stage_out}_macro_out
 
 # Setup, then hold, in both modes at both corners. Flat timing reads a few paths at the partition's
-# edge some picoseconds worse than the chip alone, so setup keeps 0.1 ns and hold 0.05 ns in hand.
+# edge some picoseconds worse than the chip alone, so setup keeps 0.1 ns in hand. Hold keeps 0.08 ns, for
+# 0.03 ns on the kit's Liberty revision 0.1.4, which reads the SRAM data inputs about 35 ps worse.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 hold_delay_cells ${stage_out}_hold
 
 # The video outputs' early end at the fast corner

@@ -287,7 +287,12 @@ place_revision_bits $strap_gap_x [expr {$channel_y0 + 30.0}]
 
 # spare clusters
 # Ten clusters of 21 cells, placed from the macros' outlines. They go in after the buffer removal above,
-# which would take their buffers, and their ties are kept from the tie repair below.
+# which would take their buffers, and their ties are kept from the tie repair below. Each cluster takes
+# the clock of the registers around it: the north-east interior's upper cluster and the output channels'
+# clusters stand among vin_clk registers, and on core_clk they hung 12 sinks on a long branch of the
+# core tree that set its latency target.
+set core_clock [[[$block findInst u_pad_core_clk/u_cell] findITerm p2c] getNet]
+set video_clock [[[$block findInst u_vin_clk_mux/u_cell] findITerm X] getNet]
 set anchors {}
 lappend anchors [list history_1 [expr {$hist_x0 + ($hist_x1 - $hist_x0) / 3.0}] [expr {($channel_y0 + $channel_y1) / 2}]]
 lappend anchors [list history_2 [expr {$hist_x0 + 2 * ($hist_x1 - $hist_x0) / 3.0}] [expr {($channel_y0 + $channel_y1) / 2}]]
@@ -295,13 +300,13 @@ lappend anchors [list motion_blend [expr {$hist_x0 + 10.0}] [expr {$channel_y1 -
 lappend anchors [list spi_registers [expr {$hist_x0 + 10.0}] [expr {$channel_y0 + 5.0}]]
 set interior_x [expr {($hist_x1 + $halo + $core_x + $core_scale * $plan_core) / 2 - 18.0}]
 lappend anchors [list north_east_1 $interior_x [expr {$hist0_y1 + ($ob3_y0 - $halo - $hist0_y1) / 3.0}]]
-lappend anchors [list north_east_2 $interior_x [expr {$hist0_y1 + 2 * ($ob3_y0 - $halo - $hist0_y1) / 3.0}]]
+lappend anchors [list north_east_2 $interior_x [expr {$hist0_y1 + 2 * ($ob3_y0 - $halo - $hist0_y1) / 3.0}] $video_clock]
 lappend anchors [list input_fifo [expr {$edi_x0 + ($edi_x1 - $edi_x0) / 4.0}] [expr {($core_y + $edi_y0 - $halo) / 2}]]
 set band_y [expr {($edi_y1 + $halo + $ob_y0 - $halo) / 2 - 8.0}]
-lappend anchors [list output_north_1 [expr {$ob_x0 + ($ob_x1 - $ob_x0) / 3.0}] $band_y]
-lappend anchors [list output_north_2 [expr {$ob_x0 + 2 * ($ob_x1 - $ob_x0) / 3.0}] $band_y]
-lappend anchors [list output_east [expr {($ob_x1 + $ob3_x0) / 2 - 18.0}] [expr {($ob3_y0 + $ob3_y1) / 2}]]
-place_spare_clusters [[[$block findInst u_pad_core_clk/u_cell] findITerm p2c] getNet] $anchors
+lappend anchors [list output_north_1 [expr {$ob_x0 + ($ob_x1 - $ob_x0) / 3.0}] $band_y $video_clock]
+lappend anchors [list output_north_2 [expr {$ob_x0 + 2 * ($ob_x1 - $ob_x0) / 3.0}] $band_y $video_clock]
+lappend anchors [list output_east [expr {($ob_x1 + $ob3_x0) / 2 - 18.0}] [expr {($ob3_y0 + $ob3_y1) / 2}] $video_clock]
+place_spare_clusters $core_clock $anchors
 
 # One tie cell for each load, then shared along the macros' pin edges
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO

@@ -23,11 +23,42 @@ read_sdc constraints/almere_dei_func_scan.sdc
 global_connect
 write_db $chip_dir/3_2_scan.odb
 
+# Reset trees
+# The rst_n pad's net to the synchronisers, and each synchroniser's output, get planned trees ahead of the
+# general repair, whose buf_1 chains had put rst_n's latest reset pin 2 ns later in scan shift than on the
+# first layout.
+source [file dirname [info script]]/../common/trees.tcl
+set reset_nets [list [[[$block findInst u_pad_rst_n/u_cell] findITerm p2c] getNet]]
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_[a-z_]+_rst_sync)/} [$inst getName] -> sync]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match $sync/* [$net getName]] &&
+        [llength [$net getITerms]] > $tree_fanout + 1} {
+      lappend reset_nets $net
+    }
+  }
+}
+if {[llength $reset_nets] != 5} {
+  error "reset trees: expected the pad's net and four synchroniser outputs, found [lmap net $reset_nets {$net getName}]"
+}
+foreach net $reset_nets {
+  reset_tree [$net getName]
+}
+
+# Long wires
+# The blender's out_interp wires run about 900 um to the output buffer's FIFO, each from a nand2_1, and
+# reached 88% of the slew limit.
+strengthen_long_wires 600
+
 # Slew, capacitance and fanout, then legal rows. The resizer leaves nets that case analysis
-# holds constant alone, so scan_en and test_mode are freed for the repair.
+# holds constant alone, so scan_en and test_mode are freed for the repair. The margins keep every net
+# within 80% of its slew and capacitance limits.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 buffer_macro_outputs macro_out
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO

@@ -649,7 +649,7 @@ foreach net [$block getNets] {
 # The new nets have no extracted parasitics, so repair works on wires estimated from placement.
 estimate_parasitics -placement
 report_scenes "with the new logic, wires estimated"
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 place_new_cells $frozen_insts

@@ -1,6 +1,6 @@
-# Late change, second round: the new logic repaired against the extraction of the routed first round
+# Late change, timing rounds: the new logic repaired against the extraction of the routed stage before
 # (CHIP_SPEF_SLOW and CHIP_SPEF_FAST), with every frozen cell held, and every frozen net but those that the
-# first round's reroute left near their slew limit
+# reroutes left near their slew or capacitance limit
 source flow/almere_dei/load.tcl
 package require json
 set stage_in $::env(ECO_TIMING_IN)
@@ -36,22 +36,27 @@ foreach inst $new_insts {
     }
   }
 }
-# Frozen nets over their slew limit on the first round's extraction. The first round's router reroutes frozen
-# nets beside the new cells, and on release 2.1's chip it took u_blender/_0000_, a nand2_1 over about 900 um,
-# from 2.20 ns to 2.62 ns against 2.51 ns at slow. These nets are left to repair_design, which buffers them
-# with a 10% margin. Their drivers stay held; their loads are released for repair_design alone, since the
-# resizer puts no buffer before a held pin, and each load's own nets stay held, so that it is not resized. The masters
-# of all frozen cells are compared after the repairs, and a change stops the stage.
-set slew_margin 0.10
-sta::redirect_string_begin
-report_check_types -max_slew -max_count 200 -digits 3 -scenes {func_slow func_fast shift_slow shift_fast}
-set report [sta::redirect_string_end]
-set slew_pins 0
+# Frozen nets near their slew or capacitance limit on the extraction of the stage before. The late change's
+# router reroutes frozen nets beside the new cells, and on release 2.1's chip it took u_blender/_0000_, a
+# nand2_1 over about 900 um, from 2.20 ns to 2.62 ns against 2.51 ns at slow. Every frozen net above 80% of
+# a limit is left to repair_design, which holds it within that share. Their drivers stay held; their loads
+# are released for repair_design alone, since the resizer puts no buffer before a held pin, and each load's
+# own nets stay held, so that it is not resized. The masters of all frozen cells are compared after the
+# repairs, and a change stops the stage.
+set margin 0.20
+set checked_pins 0
 set slew_nets [dict create]
-foreach line [split $report "\n"] {
-  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
-    incr slew_pins
-    if {$slack >= 0} {
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check -max_count 1000 -digits 3 -scenes {func_slow func_fast shift_slow shift_fast}
+  set report [sta::redirect_string_end]
+  set pins 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+      continue
+    }
+    incr pins
+    if {$limit <= 0 || $value <= (1.0 - $margin) * $limit} {
       continue
     }
     set pin_object [get_pins -quiet $pin]
@@ -60,17 +65,20 @@ foreach line [split $report "\n"] {
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin_object]]]
     if {$net ne "NULL" && ![dict exists $new_nets $net]} {
-      dict set slew_nets $net [expr {max($slew, [dict exists $slew_nets $net] ? [dict get $slew_nets $net] : 0)}]
+      set share [expr {$value / $limit}]
+      dict set slew_nets $net [expr {max($share, [dict exists $slew_nets $net] ? [dict get $slew_nets $net] : 0)}]
     }
   }
+  if {$pins == 0} {
+    error "no pin read from the $check report:\n$report"
+  }
+  incr checked_pins $pins
 }
-if {$slew_pins == 0} {
-  error "no pin read from the max slew report:\n$report"
+dict for {net share} $slew_nets {
+  puts [format "frozen net above %.0f%% of a limit, left to repair: %s (%.0f%% at its worst pin)" \
+    [expr {100 * (1.0 - $margin)}] [$net getName] [expr {100 * $share}]]
 }
-dict for {net slew} $slew_nets {
-  puts "frozen net over its slew limit, left to repair: [$net getName] ($slew ns at its worst pin)"
-}
-puts "frozen nets over their slew limit: [dict size $slew_nets] (of $slew_pins pins read)"
+puts "frozen nets above [expr {round(100 * (1.0 - $margin))}]% of a limit: [dict size $slew_nets] (of $checked_pins pins read)"
 
 set marks {}
 foreach inst $frozen_insts {
@@ -98,12 +106,12 @@ foreach inst $frozen_insts {
 
 # Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
 # 11), and the new logic has only the buffers that synthesis and the first round gave it.
-repair_design -slew_margin [expr {round(100 * $slew_margin)}]
+repair_design -slew_margin [expr {round(100 * $margin)}] -cap_margin [expr {round(100 * $margin)}]
 foreach inst $frozen_insts {
   $inst setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 
 set changed 0
 dict for {inst master} $masters {

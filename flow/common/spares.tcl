@@ -1,5 +1,5 @@
 # Spare-cell clusters for metal-only fixes, placed and fixed at the floorplan stage
-# Usage: source flow/common/spares.tcl; place_spare_clusters CLOCK_NET {{REGION X_UM Y_UM} ...}
+# Usage: source flow/common/spares.tcl; place_spare_clusters CLOCK_NET {{REGION X_UM Y_UM ?CLUSTER_CLOCK_NET?} ...}
 
 # cluster contents: role, cell, clock pin
 set spare_contents {
@@ -153,7 +153,10 @@ proc place_spare_clusters {clock_net anchors} {
 
   set number 0
   foreach anchor $anchors {
-    lassign $anchor region x_um y_um
+    lassign $anchor region x_um y_um cluster_clock
+    if {$cluster_clock eq ""} {
+      set cluster_clock $clock_net
+    }
     set prefix [format spare%02d $number]
     incr number
 
@@ -170,7 +173,7 @@ proc place_spare_clusters {clock_net anchors} {
           continue
         }
         if {$pin eq $clock_pin} {
-          $iterm connect $clock_net
+          $iterm connect $cluster_clock
         } elseif {$pin in $::spare_high_pins} {
           lappend high_pins $iterm
         } else {
@@ -238,8 +241,8 @@ proc place_spare_clusters {clock_net anchors} {
         }
       }
     }
-    puts [format "spare cluster %s %-24s %d cells at %.2f %.2f um" $prefix $region [llength $all] \
-      [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+    puts [format "spare cluster %s %-24s %d cells at %.2f %.2f um, clock %s" $prefix $region [llength $all] \
+      [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [$cluster_clock getName]]
   }
 }
 

@@ -144,7 +144,7 @@ detailed_placement
 
 # The copies load each enable with more gate inputs.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # line-store SRAMs
 set srams {}

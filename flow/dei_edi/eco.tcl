@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 # after listing every driver within 15% and then 23% of its limit. Every driver within 5% of the 300 fF
 # limit is now listed. A scan flop among them gets the _2 size, whose output takes 600 fF, and a port
 # buffer of size 1 the next size up.
-read_spef $::env(EDI_BUILD)/$eco_in.spef
+read_spef -corner slow $::env(EDI_BUILD)/$eco_in.spef
+read_spef -corner fast $::env(EDI_BUILD)/${eco_in}_fast.spef
 set_max_capacitance 0.285 [current_design]
 with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
 puts $capacitance_report
@@ -45,7 +46,15 @@ foreach line [split $capacitance_report "\n"] {
   }
 }
 
-# Only the resized cells may move. Legalising moved their neighbours too, whose rerouted nets then grew.
+# Slew and capacitance within 75% of their limits, for 80% on sign-off's extraction after the new routes.
+# Hold keeps 0.08 ns in hand at both corners and in scan shift, since the kit's Liberty revision 0.1.4
+# reads the line-store SRAMs' data inputs about 35 ps worse than the flow's copy.
+repair_design -slew_margin 25 -cap_margin 25
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.08
+set_case_analysis 0 [get_ports scan_en]
+
+# Only the resized and added cells may move. Legalising moved their neighbours too, whose rerouted nets then grew.
 # Nets that a resized cell joins are routed again all the same, and one pb_line output went from under
 # 255 fF to 308.4 fF that way in revision B's first runs, so a second round reads the first one's
 # extraction.

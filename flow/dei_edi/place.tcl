@@ -15,8 +15,53 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 
+# Reset tree
+# rst_n fans out to every register here. Timing-driven global placement leaves its own buf_1 tree on it,
+# which goes, and the port buffer then drives a planned tree.
+source flow/common/trees.tcl
+set block [ord::get_db_block]
+set placer_buffers {}
+set nets [list [[$block findBTerm rst_n] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend placer_buffers [$inst getName]
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "buffers on rst_n from global placement: [llength $placer_buffers]"
+# remove_buffers with no names would take every buffer, the clock's too
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+
 buffer_ports
-repair_design
+
+set reset_net [[$block findBTerm rst_n] getNet]
+set port_loads {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+if {[llength $port_loads] == 1 && [string match sg13g2_buf* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  foreach iterm [[[lindex $port_loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set reset_net [$iterm getNet]
+    }
+  }
+}
+# The registers stand close here, so leaves may span 300 um, and the levels above them are lighter than
+# the chip's.
+reset_tree [$reset_net getName] 300 {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+
+# Long wires, then slew, capacitance and fanout within 80% of their limits
+strengthen_long_wires 600
+repair_design -slew_margin 20 -cap_margin 20
 
 # SRAM ties
 # Global placement took the west SRAM's tie cells some 450 um from their pins (revision A), and their long

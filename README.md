@@ -25,6 +25,14 @@ byte, and the late change from release 2.2's first build, whose database the cle
 
 ## Status
 
+Revision C of the base is in progress on main and is not signed off: the grid's DC electromigration
+measured, the core clock's insertion brought back within the plan's 3.0 ns, planned reset trees, every
+internal net held within 80% of its slew and capacitance limits, and 30 ps of hold on the kit's newer
+Liberty, with REVISION reading 0x30 and 0x31 with the late change (`doc/spec.rst`, rows W1 to W5 of
+`doc/design_review.rst`, `runs/33_em_revision_c.rst`). Until revision C is released as 3.0, the status
+and the table below are release 2.2's, and `make signoff` on main builds revision C; release 2.2 is built
+from its commit as release 1.1 is below.
+
 **Release 2.2 is signed off and released at all three levels, the partition `dei_edi`, the chip
 `almere_dei` and the late change `almere_dei_eco`, from the sources and flows of commit ad46563** (the
 commits after it change only the recorded figures, the open items and the documents). `signoff/pending`
@@ -103,6 +111,8 @@ in `runs/28_release_1v1.rst`.
 | routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
 | output window | 1.0 to 6.5 ns after vout_clk | 3.20 to 5.75 ns at slow, 1.24 to 2.55 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
 | static IR drop | 3% per rail (1% partition, 2% chip) | partition 0.03%; chip 0.21% from the supply pads | 0.21% | sign-off `ir` |
+| supply current density (DC electromigration) | within the technology's limits: SG13G2 Process Specification Rev. 1.2, section 2.15, derated to 125 C by 0.50 (an estimate) | worst element 28.4% of its limit (a Metal1 rail, VDD, fast corner, 21.3 mA); partition 17.6%; straps at most 12.1%, TopMetal1 6.3%, TopMetal2 6.2%, via cuts at most 4.6% | 28.4% | `make em`, `make eco-em` (on release 2.2's databases, after its release) |
+| slew and capacitance margin | (revision C plan: every internal signal net within 80% of its limits at slow, on sign-off's extraction) | not met by release 2.2: 9 chip nets above 80% (worst 92.6% of slew at `u_ob3`'s A_DIN[4], 90.0% of capacitance), 14 in the partition (worst 99.3% of slew at `u_ls0`'s A_DIN[0], 91.3% of capacitance) | not measured | `make net-shares`, `make net-shares-eco` (on release 2.2's databases, after its release) |
 | power, typical, workload | | 39.6 mW (chip level; the partition adds 14.0 mW) | 39.7 mW | sign-off `power` |
 | scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
@@ -188,9 +198,11 @@ both levels. It takes about 13 minutes on four threads.
 
 rebuilds both levels from the sources to GDS (`make edi-gds`, the partition's views from its routed
 database, `make chip-final`), runs `signoff run` at each level, and then the project's own checks: flat
-timing over both levels (`make flat-timing`), core_clk insertion and skew from it (`make
-clock-insertion`), the shift simulation through the eight chains (`make scan-shift`), the four-state
-reset check (`make reset-x`) and flat utilisation (`make utilisation`). It then builds the late change
+timing over both levels on the platform's and the kit's Liberty (`make flat-timing flat-timing-kit`),
+core_clk insertion and skew from it (`make clock-insertion`, against the plan's 3.0 ns), the nets'
+slew and capacitance shares (`make net-shares`), the grid's electromigration (`make em`), the shift
+simulation through the eight chains (`make scan-shift`), the four-state reset check (`make reset-x`) and
+flat utilisation (`make utilisation`). It then builds the late change
 on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
 runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`,
 which adds the width runs of `scripts/history_runs.sh` to the chip's checks).
@@ -214,6 +226,12 @@ their routed databases, into `build/handoff/`, with one extraction a corner), `h
 the late change's database), `handoff-compare` (each hand-off SPEF against sign-off's, and the chip
 models' port slack beside sign-off's),
 `handoff-correlation` (the chip models' port slack against sign-off's, by port group and corner),
+`em` and `eco-em` (DC electromigration of the VDD and VSS grids of the partition and the chip, or of the
+partition and the late change, from OpenROAD's static grid analysis at the corner that draws the most,
+into `build/em/` and `build/em_eco/`; `EM_LIMIT_SCALE_<layer>` scales a layer's limit), `net-shares` and
+`net-shares-eco` (every internal signal net's slew and capacitance as a share of its limit at slow, on
+sign-off's extraction, with each level's ten highest; fails above 80%), `flat-timing-kit` (flat timing
+on the kit's standard-cell Liberty 0.1.4, which asks for 30 ps of hold),
 `spare-list` and `spare-list-eco` (the spare clusters and REVISION bits listed from each routed level and
 held to the specification), `revision-via` (the late change's via edit: only Via1 changes around the
 REVISION bits, and only in bit 0), `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
