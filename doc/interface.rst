@@ -295,9 +295,9 @@ addr     name           access  reset   bits
 0x08     CUT_THRESHOLD  RW      0xFFFF  [15:0] scene-cut threshold of the late change (ECO).
                                         The clear flag is set at a field's end when the
                                         field's motion total >> 8 exceeds it
-0x09     REVISION       RO      0x0020  [7:0] layout revision, set in Via1. 0x0020 on
-                                        revision B's frozen chip and 0x0021 with the
-                                        late change
+0x09     REVISION       RO      0x0030  [7:0] layout revision, set in Via1. 0x0030 on
+                                        revision C's frozen chip and 0x0031 with the
+                                        late change (revision B: 0x0020 and 0x0021)
 0x0A-0F  spare          RO      0       writes ignored
 others   -              RO      0       writes ignored
 =======  =============  ======  ======  ===================================================
@@ -324,8 +324,8 @@ and leaves it clear after one that sums 1,279.
 
 REVISION tells the layouts apart. Each of its eight bits is driven by a tie-high or a tie-low cell,
 chosen by a single Via1 in the layout, so a metal fix can change any bit by moving that via. The change
-is an edit of Via1 and Metal1 or Metal2 alone. The late change moves bit 0's via, so it reads 0x0021.
-On release 1.1 (revision A) address 0x09 is spare and reads 0.
+is an edit of Via1 and Metal1 or Metal2 alone. The late change moves bit 0's via, so it reads 0x0031 on
+revision C (0x0021 on revision B). On release 1.1 (revision A) address 0x09 is spare and reads 0.
 
 
 Partition ports

@@ -1495,3 +1495,43 @@ revision A. Revision B is signed off at the same limits as revision A.
 Revision B is measured in the run records of releases 2.0 to 2.2 in ``runs/``, and the README gives its
 current figures. The figures in this document's sections are revision A's or were measured before it,
 unless a section names a revision B release.
+
+Revision C
+----------
+
+Revision C (release 3.0, in progress) rebuilds the base to win back the margin that revision B spent,
+and measures the grid's electromigration. It keeps revision B's function, pins, floorplan, macros,
+spares, revision ties and die, and revision B stays buildable from its release commit. Every margin
+below holds on the frozen chip and again on the late change.
+
+- The spare clusters take the clock of their region, far clock gates are copied by cluster, and spare
+  leaves never set the latency target (see Spare cells and Clock plan). The target is 3.0 ns of
+  ``core_clk`` insertion and 0.6 ns of skew over the functional sinks of both levels.
+- Every reset net has a planned tree, and ``rst_n`` must reach its latest endpoint in scan shift by
+  7.70 ns at the slow corner, flat (see Reset distribution, ``make reset-arrival``).
+- At placement, a signal net whose pins span more than 600 um is not left to a cell of the smallest
+  drive: its driver takes the next size up, or a ``buf_4`` goes beside it where there is none. On
+  revision B a ``nand2_1`` drove each of the blender's 900 um ``out_interp`` wires, and
+  ``out_interp[10]`` reached 88% of its slew limit.
+- Every internal signal net is held within 80% of its slew and capacitance limits at the slow corner on
+  sign-off's extraction (``make net-shares``). The repairs keep 20% of each limit at placement and after
+  the tree and 25% on the global routes and in the ECO rounds at both levels, and the partition's ECO
+  repairs slew and capacitance as well as resizing its heavy drivers. The pads' outside pins, which carry
+  the specified 8 pF and 10 pF board loads, are held to the pad tables' range as before and are not
+  counted. Each SRAM output above 80% of its 64 fF limit gets a buffer beside its pin.
+- Hold keeps at least 30 ps in every mode and corner when timed flat on the kit's cell Liberty revision
+  0.1.4 (``make flat-timing-kit``), beside sign-off on the flow platform's revision 0.1.3. The two
+  revisions read the SRAM data inputs' hold about 35 ps apart, so the chip's repairs after global routing
+  and the partition's ECO, which now times the fast corner on its own extraction too, keep 0.08 ns of hold.
+- The late change repairs every net above 80% of a limit, its own and the frozen nets that it reroutes,
+  in a timing round before its antenna repair and in another after it, with 0.08 ns of hold margin.
+- The grid's electromigration is measured at both levels (see Electromigration).
+- REVISION reads 0x30, and 0x31 with the late change. Revision C's late change carries its own patches,
+  which differ from revision B's only in the REVISION value and the spare and revision checks'
+  expectations.
+
+The die is fixed and the utilisation check stops at 48.0%, so these margins share about 4,500 um2 of
+cells over both levels once the late change's 7,100 um2 is reserved. The reset trees replace the repair
+step's buffer chains and the gate copies remove latency padding, which pays for part of the rest. If
+the margins do not fit, they give way in this order: the hold margin on 0.1.4, then the long-wire
+margin, then the reset arrival. The electromigration limits and the insertion target do not give way.

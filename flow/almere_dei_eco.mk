@@ -94,7 +94,7 @@ revision-via: $(ECO_DIR)/6_3_revision.odb
 # The project's own checks on the ECO's netlist and its sign-off parasitics
 ECO_SIGNOFF = build/signoff/almere_dei_eco
 eco-checks:
-	$(MAKE) --no-print-directory flat-timing flat-timing-kit clock-insertion FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v \
+	$(MAKE) --no-print-directory flat-timing flat-timing-kit clock-insertion reset-arrival FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v \
 	  FLAT_DIR=build/flat_timing_eco \
 	  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory net-shares-eco eco-em

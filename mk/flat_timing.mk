@@ -30,7 +30,7 @@ FLAT_ENV += EDI_SPEF_SLOW=$(EDI_SPEF_SLOW) EDI_SPEF_FAST=$(EDI_SPEF_FAST) \
 endif
 FLAT_STA = sta -no_init -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing flat-timing-kit clock-insertion
+.PHONY: flat-timing flat-timing-kit clock-insertion reset-arrival
 
 # every mode and corner is timed before the verdict, each in its own session
 flat-timing:
@@ -62,5 +62,19 @@ clock-insertion:
 	grep '^CLOCK' $(FLAT_DIR)/clock_insertion.log; \
 	if [ $$status -ne 0 ] && ! grep -Eq '^CLOCK (FAIL|ERROR)' $(FLAT_DIR)/clock_insertion.log; then \
 	  echo "CLOCK did not finish:"; tail -5 $(FLAT_DIR)/clock_insertion.log; \
+	fi; \
+	exit $$status
+
+# rst_n's latest arrival in scan shift at the slow corner, flat, against the revision's 7.70 ns
+RESET_ARRIVAL_MAX_NS ?= 7.70
+.PHONY: reset-arrival
+reset-arrival:
+	@mkdir -p $(FLAT_DIR)
+	@$(FLAT_ENV) RESET_ARRIVAL_MAX_NS=$(RESET_ARRIVAL_MAX_NS) \
+	  $(FLAT_STA) scripts/reset_arrival.tcl > $(FLAT_DIR)/reset_arrival.log 2>&1; \
+	status=$$?; \
+	grep '^RESET' $(FLAT_DIR)/reset_arrival.log; \
+	if [ $$status -ne 0 ] && ! grep -Eq '^RESET (FAIL|ERROR)' $(FLAT_DIR)/reset_arrival.log; then \
+	  echo "RESET did not finish:"; tail -5 $(FLAT_DIR)/reset_arrival.log; \
 	fi; \
 	exit $$status

@@ -63,6 +63,7 @@ wait $chip_branch
 step make flat-timing
 step make flat-timing-kit
 step make clock-insertion
+step make reset-arrival
 step make net-shares
 step make em
 step make scan-shift

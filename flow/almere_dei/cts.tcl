@@ -635,7 +635,15 @@ proc tap_of {pin} {
   return $upper
 }
 
-# Round 1 delays each tap by what all its groups share, later rounds each group by what is left.
+# Round 1 delays each tap by what all its groups share, later rounds each group by what is left. The
+# partition's internal latency comes from its routed views, while the chip's groups are estimated here:
+# on revision C's first build they came out 0.14 ns earlier once routed and the partition's flops did
+# not, so the partition's flops set the insertion (3.021 ns). Its pin is aimed edi_lead ahead of the
+# target.
+set edi_lead 0.15
+proc lead_of {group} {
+  return [expr {$group eq "clk_core_edi" ? $::edi_lead : 0.0}]
+}
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set means [group_means]
@@ -676,7 +684,7 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set tap_tree $tap [dict get $trees $group]
     }
     dict for {tap mean} $latest {
-      set shortfall [expr {[dict get $targets [dict get $tap_tree $tap]] - $mean}]
+      set shortfall [expr {[dict get $targets [dict get $tap_tree $tap]] - [lead_of $tap] - $mean}]
       puts [format "tap %s: latest group %.3f ns, %.3f ns short" $tap $mean $shortfall]
       incr added [delay_pin [[$block findInst $tap] findITerm A] $shortfall]
     }
@@ -685,7 +693,7 @@ for {set round 1} {$round <= 4} {incr round} {
       if {![dict exists $trees $group]} {
         dict set trees $group [tree_of [dict get $balance_roots $group]]
       }
-      set shortfall [expr {[dict get $targets [dict get $trees $group]] - $mean}]
+      set shortfall [expr {[dict get $targets [dict get $trees $group]] - [lead_of $group] - $mean}]
       incr added [delay_pin [dict get $balance_roots $group] $shortfall [expr {$round == 4 ? 0.5 : 0.0}]]
     }
   }

@@ -62,9 +62,10 @@ repair_design -slew_margin 25 -cap_margin 25
 # Macro outputs over their capacitance limit
 buffer_macro_outputs ${stage_out}_macro_out
 
-# Setup, then hold, in both modes at both corners. Flat timing reads a few paths at the partition's
-# edge some picoseconds worse than the chip alone, so setup keeps 0.1 ns in hand. Hold keeps 0.08 ns, for
-# 0.03 ns on the kit's Liberty revision 0.1.4, which reads the SRAM data inputs about 35 ps worse.
+# Setup, then hold, in both modes at both corners, the fast one on both Liberty revisions. Flat timing
+# reads a few paths at the partition's edge some picoseconds worse than the chip alone, so setup keeps
+# 0.1 ns in hand. Hold keeps 0.08 ns: on revision C's first build, flat timing on the kit's Liberty read
+# a scan shift path from the core tree into the video tree 0.04 ns worse than the chip alone did.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 hold_delay_cells ${stage_out}_hold

@@ -94,13 +94,12 @@ report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {fan
 # on the long nets between the history channel and the centre.
 # The margins leave room for the detailed router's wires, which came out longer than the guides: on
 # extracted wires some nets were over their limits that passed here without them. Nets are held within 75%
-# of their slew and capacitance limits here, for 80% on the extracted layout. Hold keeps 0.08 ns, since the
-# kit's Liberty revision 0.1.4 reads the SRAM data inputs' hold about 35 ps worse than the flow's copy.
+# of their slew and capacitance limits here, for 80% on the extracted layout.
 set tree_cells [hold_tree_cells]
 repair_design -slew_margin 25 -cap_margin 25
 for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin 0.05
   buffer_macro_outputs grt_macro_out_$round
   global_route -start_incremental
   detailed_placement

@@ -55,12 +55,19 @@ proc chip_repair_sdc {} {
 # Both modes at both corners, as scenes func_slow, func_fast, shift_slow and shift_fast, so that repair
 # sees the functional setup while it mends the shift hold. Given extracted parasitics (a SPEF for each
 # corner), each scene reads its corner's.
-proc chip_load_modes {stage {spef {}} {func_extra {}}} {
+proc chip_load_modes {stage {spef {}} {func_extra {}} {kit_hold 0}} {
   global chip_dir platform_dir
   foreach corner {slow fast} {
     foreach file [chip_libraries $corner] {
       read_liberty $file
     }
+  }
+  # With kit_hold, both modes are timed at the fast corner a second time with the kit's cell Liberty
+  # revision 0.1.4, which reads some hold paths 35 to 60 ps worse than the flow's copy, so that the hold
+  # repair keeps its margin on both. The two copies have one library name and are told apart by file.
+  set kit_cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  if {$kit_hold} {
+    read_liberty $kit_cells
   }
   read_db $chip_dir/$stage.odb
   # The routed clock trees are timed as built. A command after read_sdc acts on the last mode read, whatever
@@ -99,6 +106,11 @@ proc chip_load_modes {stage {spef {}} {func_extra {}}} {
         set parasitics [list -spef spef_$corner]
       }
       define_scene ${mode}_$corner -mode $mode -liberty [chip_libraries $corner] {*}$parasitics
+    }
+    if {$kit_hold} {
+      set files [lreplace [chip_libraries fast] 0 0 $kit_cells]
+      define_scene ${mode}_fast_kit -mode $mode -liberty $files \
+        {*}[expr {[dict exists $spef fast] ? [list -spef spef_fast] : {}}]
     }
   }
   source $platform_dir/setRC.tcl
@@ -154,7 +166,7 @@ proc mend_antennas {fill_cells drc_report} {
 # A session on a routed stage with both modes at both corners, timed on the extracted parasitics that
 # CHIP_SPEF_SLOW and CHIP_SPEF_FAST name
 proc eco_session {stage} {
-  chip_load_modes $stage [dict create slow $::env(CHIP_SPEF_SLOW) fast $::env(CHIP_SPEF_FAST)] [chip_repair_sdc]
+  chip_load_modes $stage [dict create slow $::env(CHIP_SPEF_SLOW) fast $::env(CHIP_SPEF_FAST)] [chip_repair_sdc] 1
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 

@@ -300,8 +300,8 @@ foreach inst $new_insts {
 # The new registers form one segment of the chain that passes nearest them. It goes in after the frozen
 # flop nearest their centre whose chain successor follows it directly, with both on core_clk's rising
 # edge like the new registers, so that no lockup latch is needed. A synchroniser's first stage keeps its
-# second stage as its only load. The segment's first scan input and the scan enables join their frozen
-# nets through the taps below.
+# second stage as its only load, and no segment ends on one. The segment's first scan input and the scan
+# enables join their frozen nets through the taps below.
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   set edge rise
@@ -349,7 +349,8 @@ foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
     }
   }
   if {[llength $successors] != 1 || [clock_source $flop] ne $core_clock
-      || [clock_source [[lindex $successors 0] getInst]] ne $core_clock} {
+      || [clock_source [[lindex $successors 0] getInst]] ne $core_clock
+      || [string match */meta* [[[lindex $successors 0] getInst] getName]]} {
     continue
   }
   set insert_after [list $flop $chain_net [lindex $successors 0]]
@@ -379,8 +380,17 @@ foreach inst $order {
     [$inst findITerm Q] connect $net
   }
 }
+# The segment's last output reaches the frozen flop through a delay cell of its own. That flop is held, so
+# the repair can put no hold buffer in front of its scan input, and on revision C's first build it stopped
+# there (RSZ-3009, insert_buffer with no loads).
+set tail [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] eco_scan_tail]
+set tail_net [odb::dbNet_create $block eco_scan_tail_net]
+[$tail findITerm A] connect $net
+[$tail findITerm X] connect $tail_net
+$tail setLocation {*}[[$successor getInst] getLocation]
+$tail setPlacementStatus PLACED
 $successor disconnect
-$successor connect $net
+$successor connect $tail_net
 puts "scan: [llength $order] new flops after [$flop getName] (net [$chain_net getName]), ahead of [[$successor getInst] getName], from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 
 # Clock pins

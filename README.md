@@ -199,7 +199,8 @@ both levels. It takes about 13 minutes on four threads.
 rebuilds both levels from the sources to GDS (`make edi-gds`, the partition's views from its routed
 database, `make chip-final`), runs `signoff run` at each level, and then the project's own checks: flat
 timing over both levels on the platform's and the kit's Liberty (`make flat-timing flat-timing-kit`),
-core_clk insertion and skew from it (`make clock-insertion`, against the plan's 3.0 ns), the nets'
+core_clk insertion and skew from it (`make clock-insertion`, against the plan's 3.0 ns), `rst_n`'s
+latest arrival in scan shift (`make reset-arrival`, against revision C's 7.70 ns), the nets'
 slew and capacitance shares (`make net-shares`), the grid's electromigration (`make em`), the shift
 simulation through the eight chains (`make scan-shift`), the four-state reset check (`make reset-x`) and
 flat utilisation (`make utilisation`). It then builds the late change
@@ -231,7 +232,8 @@ partition and the late change, from OpenROAD's static grid analysis at the corne
 into `build/em/` and `build/em_eco/`; `EM_LIMIT_SCALE_<layer>` scales a layer's limit), `net-shares` and
 `net-shares-eco` (every internal signal net's slew and capacitance as a share of its limit at slow, on
 sign-off's extraction, with each level's ten highest; fails above 80%), `flat-timing-kit` (flat timing
-on the kit's standard-cell Liberty 0.1.4, which asks for 30 ps of hold),
+on the kit's standard-cell Liberty 0.1.4, which asks for 30 ps of hold), `reset-arrival` (`rst_n`'s
+latest arrival at a `max_delay` endpoint, flat, in scan shift at slow; release 2.2: 9.812 ns),
 `spare-list` and `spare-list-eco` (the spare clusters and REVISION bits listed from each routed level and
 held to the specification), `revision-via` (the late change's via edit: only Via1 changes around the
 REVISION bits, and only in bit 0), `pinout` (writes `doc/pinout.rst` from the routed chip), `eco-rtl`, `eco-synth`, `eco-route`,
