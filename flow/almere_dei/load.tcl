@@ -309,9 +309,9 @@ proc route_changed {before fill_cells drc_report {antennas 1}} {
 
 # Macro outputs
 # The resizer leaves an SRAM's data outputs over the macro's 64 fF limit (71 fF on one database, 90 fF
-# at placement), since it can't resize the driver. Each macro output above 80% of its capacitance limit
-# gets a buffer beside its pin.
-proc buffer_macro_outputs {prefix} {
+# at placement), since it can't resize the driver. Each macro output above a share of its capacitance
+# limit (80% by default) gets a buffer beside its pin.
+proc buffer_macro_outputs {prefix {share 0.8}} {
   set report [file join $::chip_dir reports ${prefix}_capacitance.rpt]
   file mkdir [file dirname $report]
   report_check_types -max_capacitance -max_count 2000 > $report
@@ -323,7 +323,7 @@ proc buffer_macro_outputs {prefix} {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> pin_name limit load]} {
       continue
     }
-    if {$limit <= 0 || $load <= 0.8 * $limit} {
+    if {$limit <= 0 || $load <= $share * $limit} {
       continue
     }
     set pin [get_pins -quiet $pin_name]

@@ -413,7 +413,9 @@ proc tree_nets {root} {
   return $nets
 }
 # A new clock gate and the buffers behind it add about 0.5 ns, so a gate on a leaf net clocked its
-# registers up to 0.5 ns after the frozen flops (flat skew 0.718 ns). Each gate instead takes the tree net,
+# registers up to 0.5 ns after the frozen flops (flat skew 0.718 ns). A leaf is a net with flops or latches
+# among its loads: on revision C's first build a net of clock gates counted as one, and the register
+# file's new gate took a net 1.2 ns before the flops (flat skew 1.295 ns). Each gate instead takes the tree net,
 # out of the delay cells' branches (they set the port registers' skew) and under the fanout limit, whose
 # arrival lies nearest 0.5 ns before the nearest leaf's, with 0.05 ns a 100 um against distance. A net
 # over 150 um away is not taken: a gate 395 um from its net loaded that branch of the register file's
@@ -438,7 +440,7 @@ foreach {iterm ref} $clock_pins {
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
         incr sinks
-        if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        if {[regexp {^sg13g2_(sdf|df|dll)} [[[$load getInst] getMaster] getName]]} {
           incr registers
         }
       }

@@ -38,12 +38,14 @@ foreach inst $new_insts {
 }
 # Frozen nets near their slew or capacitance limit on the extraction of the stage before. The late change's
 # router reroutes frozen nets beside the new cells, and on release 2.1's chip it took u_blender/_0000_, a
-# nand2_1 over about 900 um, from 2.20 ns to 2.62 ns against 2.51 ns at slow. Every frozen net above 80% of
-# a limit is left to repair_design, which holds it within that share. Their drivers stay held; their loads
+# nand2_1 over about 900 um, from 2.20 ns to 2.62 ns against 2.51 ns at slow. Every frozen net above 75% of
+# a limit is left to repair_design, which holds it within that share, so that sign-off reads it within 80%
+# (a history SRAM output that the late change taps read 80.8% on revision C's first build, with 80% here).
+# An SRAM output among them gets a buffer beside its pin, since the resizer can't size a macro. Their drivers stay held; their loads
 # are released for repair_design alone, since the resizer puts no buffer before a held pin, and each load's
 # own nets stay held, so that it is not resized. The masters of all frozen cells are compared after the
 # repairs, and a change stops the stage.
-set margin 0.20
+set margin 0.25
 set checked_pins 0
 set slew_nets [dict create]
 foreach check {max_slew max_capacitance} {
@@ -107,6 +109,7 @@ foreach inst $frozen_insts {
 # Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
 # 11), and the new logic has only the buffers that synthesis and the first round gave it.
 repair_design -slew_margin [expr {round(100 * $margin)}] -cap_margin [expr {round(100 * $margin)}]
+buffer_macro_outputs eco_${stage_out}_macro_out [expr {1.0 - $margin}]
 foreach inst $frozen_insts {
   $inst setDoNotTouch 1
 }

@@ -46,10 +46,12 @@ foreach line [split $capacitance_report "\n"] {
   }
 }
 
-# Slew and capacitance within 75% of their limits, for 80% on sign-off's extraction after the new routes.
-# Hold keeps 0.08 ns in hand at both corners and in scan shift, since the kit's Liberty revision 0.1.4
-# reads the line-store SRAMs' data inputs about 35 ps worse than the flow's copy.
-repair_design -slew_margin 25 -cap_margin 25
+# Slew within 75% of its limits and capacitance within 70%, for 80% on sign-off's extraction after the new
+# routes: on revision C's first build a buffer that the second round added at 75% of its capacitance
+# limit reached 81.6% once routed. Hold keeps 0.08 ns in hand at both corners and in scan shift, since
+# the kit's Liberty revision 0.1.4 reads the line-store SRAMs' data inputs about 35 ps worse than the
+# flow's copy.
+repair_design -slew_margin 25 -cap_margin 30
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.08
 set_case_analysis 0 [get_ports scan_en]
