@@ -1525,6 +1525,10 @@ below holds on the frozen chip and again on the late change.
   and the partition's ECO, which now times the fast corner on its own extraction too, keep 0.08 ns of hold.
 - The late change repairs every net above 80% of a limit, its own and the frozen nets that it reroutes,
   in a timing round before its antenna repair and in another after it, with 0.08 ns of hold margin.
+- The delay cells ahead of the video output pads, which set the window's early end at the fast corner,
+  take the long cell (``dlygate4sd3_1``) for whole 0.24 ns steps and the short one (``dlygate4sd1_1``)
+  for the rest. A long cell for a scan output's last few tens of picoseconds cost the window's late end
+  0.6 ns at the slow corner on revision C's first build.
 - The grid's electromigration is measured at both levels (see Electromigration).
 - REVISION reads 0x30, and 0x31 with the late change. Revision C's late change carries its own patches,
   which differ from revision B's only in the REVISION value and the spare and revision checks'

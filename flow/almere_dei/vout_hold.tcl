@@ -22,9 +22,12 @@ foreach port [get_ports {vout_p0[*] vout_p1[*]}] {
 
 # The resizer leaves the nets into the output pads alone, so delay cells go in by hand ahead of the
 # pads whose outputs change first, until each meets the margin. The window's late end is at the slow
-# corner, on other outputs, which gain only the delay of their own cells.
+# corner, on other outputs, which gain only the delay of their own cells. Whole steps take the long delay
+# cell and the rest the short one: a long cell for the last 0.06 ns of a scan output's shortfall cost
+# the window's late end 0.6 ns at slow on revision C's first build.
 set margin 0.15
 set step 0.24
+set fine_step 0.06
 set added 0
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
@@ -36,10 +39,14 @@ for {set round 1} {$round <= 2} {incr round} {
     regexp {^(vout_p[01])\[(\d+)\]$} [get_name $port] -> bus bit
     set drive [[[[$block findInst u_pad_${bus}_$bit/u_cell] findITerm c2p] getNet] getFirstOutput]
     set pin [get_pins [[$drive getInst] getName]/A]
-    for {set index 0} {$index < int(ceil(($margin - $slack) / $step))} {incr index} {
-      incr added
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name vout_delay_$added \
-        -net_name vout_delay_net_$added
+    set coarse [expr {int(($margin - $slack) / $step)}]
+    set fine [expr {int(ceil(($margin - $slack - $coarse * $step) / $fine_step))}]
+    foreach {count cell} [list $coarse sg13g2_dlygate4sd3_1 $fine sg13g2_dlygate4sd1_1] {
+      for {set index 0} {$index < $count} {incr index} {
+        incr added
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name vout_delay_$added \
+          -net_name vout_delay_net_$added
+      }
     }
   }
 }

@@ -1,0 +1,124 @@
+Grid electromigration and revision C
+====================================
+
+Two things happen in this record. The grid's DC electromigration is measured for the first time, on
+release 2.2's routed databases, by a check of the project's own. And revision C of the base, which
+wins back the margin that revision B spent, gets its first builds. Revision C is not released here:
+its clean ``make signoff RELEASE=1`` is still to be run, and every figure of revision C below comes
+from trial builds, named in each section.
+
+Grid electromigration on release 2.2
+------------------------------------
+
+``make em`` and ``make eco-em`` (``scripts/em_check.tcl``, ``scripts/em_check.py``) ran on the
+databases of release 2.2's clean run (sources and flows of ad46563), with the activity and extraction
+of its sign-off runs, on 4 threads: 494 s for the partition and the chip, 426 s for the partition and
+the late change, 1.7 GB at most. The limits are those of the SG13G2 Process Specification Rev. 1.2,
+section 2.15, derated by 0.50 to 125 C (Black's equation with a current exponent of 2 and 0.9 eV, an
+estimate, since the specification gives no activation energy); the specification is quoted layer by
+layer in the specification document, section Electromigration.
+
+The corner is the one that draws the most current. It is the fast one at every level::
+
+    EM dei_edi corner slow 1.08 V 125 C: core 11.426 mW, VDD current 10.580 mA
+    EM dei_edi corner typ 1.20 V 25 C: core 14.002 mW, VDD current 11.668 mA
+    EM dei_edi corner fast 1.32 V -40 C: core 17.189 mW, VDD current 13.022 mA  <- analysed
+    EM almere_dei corner slow 1.08 V 125 C: core 18.796 mW, VDD current 17.403 mA
+    EM almere_dei corner typ 1.20 V 25 C: core 22.929 mW, VDD current 19.108 mA
+    EM almere_dei corner fast 1.32 V -40 C: core 28.171 mW, VDD current 21.341 mA  <- analysed
+
+The typical corner's power equals sign-off's (14.002 against 14.0017 mW in the partition, 22.929 against
+22.946 mW of core power at the chip), which checks the activity's annotation. Each layer's worst element,
+as a share of its derated limit (the LEF's per-square-micron reading of each cut layer in brackets, for
+information only):
+
+=========  =============  =============  =============  =============  ==============  ==============
+layer      dei_edi VDD    dei_edi VSS    chip VDD       chip VSS       late chg VDD    late chg VSS
+=========  =============  =============  =============  =============  ==============  ==============
+Metal1     17.55          12.75          28.37          27.93          28.42           27.99
+Via1       2.33 (64.4)    2.56 (71.0)    2.35 (65.0)    2.59 (71.8)    2.35 (65.1)     2.60 (71.9)
+Metal2     no element     no element     2.02           2.00           2.02            2.00
+Via2       2.33 (64.4)    2.56 (71.0)    2.03 (56.4)    1.89 (52.5)    2.04 (56.4)     1.90 (52.5)
+Metal3     no element     no element     12.05          9.23           12.07           9.24
+Via3       2.33 (64.4)    2.56 (71.0)    2.00 (55.3)    1.87 (51.8)    2.00 (55.4)     1.87 (51.8)
+Metal4     0.08           0.05           12.06          9.23           12.08           9.25
+Via4       2.33 (64.4)    2.56 (71.0)    2.01 (55.8)    1.89 (52.2)    2.02 (55.8)     1.89 (52.3)
+Metal5     0.06           0.03           12.05          9.23           12.07           9.24
+TopVia1    1.66 (9.4)     1.83 (10.4)    2.67 (15.1)    2.92 (16.6)    2.67 (15.1)     2.93 (16.6)
+TopMetal1  0.00           0.00           4.98           6.29           4.99            6.30
+TopVia2    no element     no element     4.07 (5.0)     4.58 (5.7)     4.08 (5.0)      4.59 (5.7)
+TopMetal2  no element     no element     6.15           5.17           6.16            5.18
+=========  =============  =============  =============  =============  ==============  ==============
+
+No element is over its limit, so no strap, pitch or via count changes. The worst is a Metal1 rail of
+the chip, 0.0624 mA on 0.44 um against 0.220 mA, at (333.1, 2502.4) to (352.3, 2502.4) um. The pad ring's
+18 um TopMetal1 ring on VSS carries 8.49 mA at x = 309 um (6.3%), and a 15-cut TopVia2 array at the chip
+carries 0.20 mA a cut (4.1%).
+
+How the solver's via currents are read was settled on the solver's own netlist (``write_pg_spice``):
+each via resistor stands for a whole number of cuts, the cuts of an array nearest each pair of nodes,
+so the check divides a resistor's current by its cuts, and fails unless the cuts of every array add up
+to the array's count in the database (46,502 arrays on the chip's VDD). The databases carry the flow's
+own layer resistances, so the check sets the technology LEF's before it solves, as sign-off does.
+
+The failing case is the chip's own run judged with each layer's limit scaled to 0.99 of its measured
+worst share (``EM_LIMIT_SCALE_<layer>``)::
+
+    EM almere_dei VDD FAIL: 9 layers over their limit, worst 101.32%
+    EM almere_dei VSS FAIL: 4 layers over their limit
+    exit status 1
+
+An unreadable line, an empty net, a segment missing from the solver's netlist, a missing netlist,
+missing parasitics or a missing activity file each stop the check with exit status 2.
+
+What this check does not see, and stays listed:
+
+- The partition is fed over its TopMetal1 pins, so its own TopMetal1 straps read 0%; at the chip, the
+  solver draws the partition's whole current through three points of each of its pins, not through its
+  real spread.
+- The pads' own current (16.7 mW at typical, most of it on IOVDD) is left out of the core grid, and
+  IOVDD and IOVSS are not analysed.
+- Where two shapes merely touch, the check takes the widest chain of touching shapes. Judged by the
+  solver's own width there, three links in the partition would read over 100% (VDD 212% at
+  (228.5, 15.6) um), and the chip's worst would be 91.5%; these are cells' Metal1 pin fingers overlapping
+  a rail by a few nanometres.
+- The worst static drop in this analysis is 5.44 mV at the fast corner, against sign-off's 2.49 mV at
+  typical; the currents' split over the four VDD pads is close to sign-off's, and the difference was not
+  traced further.
+- About 4.5% of the chip's pins get no activity (pins fed only from macro outputs), close to the 5% at
+  which the check stops; cell power is about 0.05 mW short for it.
+
+Release 2.2 against revision C's new checks
+-------------------------------------------
+
+Revision C adds project checks for its margins. On release 2.2's databases and sign-off files they give:
+
+- ``make net-shares``: 9 chip nets above 80% of a limit (slew 92.6% at ``u_ob3``'s A_DIN[4], 88.0% on
+  ``u_blender/_0000_`` at ``out_interp[10]``; capacitance up to 90.0%), 14 in the partition (slew 99.3% at
+  ``u_ls0``'s A_DIN[0]; capacitance up to 91.3% on ``pb_line`` register outputs). Exit status 2.
+- ``make reset-arrival``: ``rst_n`` latest at 9.812 ns, at ``u_vin_fifo/_2251_/GATE`` (bound 7.70 ns),
+  exit status 1.
+- ``make clock-insertion`` against the plan's 3.0 ns: 3.332 ns, over.
+
+These are the failing cases of the new checks. The kit Liberty's hold, +0.013 ns in scan shift at the
+fast corner, is release 2.1's measurement on the same chip.
+
+Revision C, first builds
+------------------------
+
+What changed, by commit (``c0df5b9``, ``09fa534``, ``3fa56ff``): spare clusters clocked by region,
+far clock gates copied by cluster, spares left out of the latency targets, the partition's pin aimed
+0.15 ns ahead of the core target, planned reset trees at both levels, long-wire drivers, slew and
+capacitance margins in every repair, hold margins and the kit Liberty's fast corner in the chip's ECO
+rounds, and the late change's two timing rounds; the specification's Revision C section lists them.
+
+Trial A is revision C's chip flow on release 2.2's partition (a copy of its build), 8 threads, before
+the partition's pin lead and the kit corner were added. Trial E is revision C's partition from global
+placement on, 6 threads. ``signoff run --only`` of the layout and timing checks (DRC, LVS and the
+function checks left out) ran on each.
+
+RESULTS_TABLE
+
+Not run on revision C yet: its clean run and release runs, DRC, LVS, the function checks, the stricter
+antenna deck, hand-off correlation, electromigration (its activity needs sign-off's power run on the
+final netlists) and the scan shift and four-state simulations.
