@@ -52,6 +52,32 @@ foreach line [split $capacitance_report "\n"] {
 # the kit's Liberty revision 0.1.4 reads the line-store SRAMs' data inputs about 35 ps worse than the
 # flow's copy.
 repair_design -slew_margin 25 -cap_margin 30
+
+# SRAM outputs
+# The resizer can't size a macro, and left a line-store data output at 79.7% of its 64 fF limit on
+# revision C's first build. Each SRAM output above 75% of its capacitance limit gets a buffer beside its pin.
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count 5000 -scenes slow
+set report [sta::redirect_string_end]
+set sram_buffers 0
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> pin_name limit load]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$limit <= 0 || $load <= 0.75 * $limit || [llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_out_${eco_out}_[incr sram_buffers]
+}
+puts "SRAM output buffers: $sram_buffers"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.08
 set_case_analysis 0 [get_ports scan_en]
