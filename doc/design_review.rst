@@ -440,7 +440,9 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        left out of every group's mean, so a spare leaf is padded to the target and never sets it, and
        insertion is reported with and without them.
      - ``make clock-insertion`` on the chip and the late change, sign-off's output checks
-     - open
+     - open: on the first build of both levels, 2.831 ns and 0.303 ns of skew (3.332 and 0.485 ns on
+       release 2.2), 2.831 and 0.332 ns with the spares; the output window's late end fell to +0.214 ns
+       through one delay cell, which ``86a086b`` mends
    * - W2
      - The fixed die leaves about 4,500 um2 for every margin: 47.85% on the chip and 47.94% with the late
        change against the 48.0% check leave 11,556 um2, or 4,456 um2 once the late change's 7,100 um2 is
@@ -451,7 +453,8 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        margins give way in the order hold on 0.1.4, long wires, reset, with electromigration and
        insertion never giving way.
      - ``make utilisation`` on the chip and the late change
-     - open
+     - open: 47.87% on the first build of both levels and 47.97% with a late change on its chip
+       (release 2.2: 47.85% and 47.94%)
    * - W3
      - The late change could spend every new margin. Its reroute raised one net's slew by 19% (2.20 to
        2.62 ns), it added 15 to 20 ps of insertion on both earlier bases, it lowered shift hold at fast
@@ -463,7 +466,9 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        repair and in another after it. The pads' outside pins, whose 8 pF and 10 pF loads lie above any
        80% rule by specification, are left out of the count.
      - ``make eco-checks``: flat timing on both Liberty revisions, ``make net-shares-eco``
-     - open
+     - open: the late change's first build showed three faults of its flow (a hold repair stopped at a
+       held scan input, a clock gate on a net 1.2 ns early, an SRAM output at 80.8% that the selection
+       missed), fixed in ``09fa534``, ``3fa56ff`` and later; not yet built to the end
    * - W4
      - Revision B's late-change patches cannot build on revision C. They rewrite REVISION from 0x20 to
        0x21 in the register file and the bench, so on sources holding 0x30 those hunks are rejected and
@@ -474,7 +479,8 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        (0x30 to 0x31) and the spare and revision checks' expectations. Revision B's stay at its release
        commit, and the run record shows the difference.
      - ``make eco-rtl``, the bench's read of 0x09 on the late change's netlist, ``make revision-via``
-     - open: ``make eco-rtl``'s patches apply to revision C's sources
+     - open: ``make eco-rtl``'s patches apply to revision C's sources and its synthesis keeps the
+       late change's gate names; the bench's read of 0x31 on the late change's netlist is still to run
    * - W5
      - The electromigration check could not be seen to fail, and its cut limits were misread. About
        45 mA on the grid against tens of mA per TopMetal1 strap means that a strap narrowed to minimum

@@ -1539,3 +1539,9 @@ cells over both levels once the late change's 7,100 um2 is reserved. The reset t
 step's buffer chains and the gate copies remove latency padding, which pays for part of the rest. If
 the margins do not fit, they give way in this order: the hold margin on 0.1.4, then the long-wire
 margin, then the reset arrival. The electromigration limits and the insertion target do not give way.
+
+The first builds of revision C (run record "Grid electromigration and revision C") meet every target
+but one partition net: insertion 2.831 ns with 0.303 ns of skew, ``rst_n`` at 7.169 ns, hold at least
++0.058 ns on the kit's 0.1.4 Liberty, no chip net above 80% of a limit and one partition net at 81.6%,
+electromigration at most 28.0%, and 47.87% utilisation, 47.97% with a late change. Revision C has not
+been signed off or released yet.

@@ -95,9 +95,9 @@ Revision C adds project checks for its margins. On release 2.2's databases and s
 
 - ``make net-shares``: 9 chip nets above 80% of a limit (slew 92.6% at ``u_ob3``'s A_DIN[4], 88.0% on
   ``u_blender/_0000_`` at ``out_interp[10]``; capacitance up to 90.0%), 14 in the partition (slew 99.3% at
-  ``u_ls0``'s A_DIN[0]; capacitance up to 91.3% on ``pb_line`` register outputs). Exit status 2.
-- ``make reset-arrival``: ``rst_n`` latest at 9.812 ns, at ``u_vin_fifo/_2251_/GATE`` (bound 7.70 ns),
-  exit status 1.
+  ``u_ls0``'s A_DIN[0]; capacitance up to 91.3% on ``pb_line`` register outputs). It fails.
+- ``make reset-arrival``: ``rst_n`` latest at 9.812 ns, at ``u_vin_fifo/_2251_/GATE`` (bound 7.70 ns).
+  It fails.
 - ``make clock-insertion`` against the plan's 3.0 ns: 3.332 ns, over.
 
 These are the failing cases of the new checks. The kit Liberty's hold, +0.013 ns in scan shift at the
@@ -106,7 +106,7 @@ fast corner, is release 2.1's measurement on the same chip.
 Revision C, first builds
 ------------------------
 
-What changed, by commit (``c0df5b9``, ``09fa534``, ``3fa56ff``): spare clusters clocked by region,
+What changed, by commit (``c0df5b9``, ``09fa534``, ``3fa56ff``, ``86a086b``, ``820021b``): spare clusters clocked by region,
 far clock gates copied by cluster, spares left out of the latency targets, the partition's pin aimed
 0.15 ns ahead of the core target, planned reset trees at both levels, long-wire drivers, slew and
 capacitance margins in every repair, hold margins and the kit Liberty's fast corner in the chip's ECO
@@ -117,8 +117,116 @@ the partition's pin lead and the kit corner were added. Trial E is revision C's 
 placement on, 6 threads. ``signoff run --only`` of the layout and timing checks (DRC, LVS and the
 function checks left out) ran on each.
 
-RESULTS_TABLE
+Trial E2 is revision C's partition from global placement on (6 threads), with the chip of revision C's
+flow built against it from synthesis on (8 threads), the partition's pin lead and the kit corner
+included; its late change is built with the fixes of ``3fa56ff`` and the frozen-net pin lookup below.
+Trial A is the chip flow on release 2.2's partition, before the lead and the kit corner. Sign-off ran
+with ``--only placement,grid,routing,antenna,power,ir,parasitics,corners,slack,clocks,electrical,sdc,
+constrained,exceptions`` (and ``frozen`` on the late change); the project checks ran on those runs'
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 2.2 (clean run of ad46563)
+     - trial A (chip on release 2.2's partition)
+     - trial E2 (revision C, both levels)
+   * - partition setup / hold, sign-off
+     - +1.840 / +0.047 ns
+     - (release 2.2's partition)
+     - +1.636 / +0.075 ns
+   * - chip setup (output window's late end) / hold, sign-off
+     - +0.347 / +0.060 ns
+     - +0.192 / +0.082 ns
+     - +0.214 / +0.085 ns
+   * - flat hold, fast corner, flow Liberty (func / shift)
+     - +0.047 / +0.047 ns
+     - +0.047 / +0.047 ns
+     - +0.075 / +0.075 ns
+   * - flat hold, fast corner, kit Liberty 0.1.4 (func / shift)
+     - +0.029 / +0.013 ns (release 2.1's chip)
+     - +0.029 / +0.009 ns (fails 0.030)
+     - +0.058 / +0.058 ns
+   * - ``core_clk`` insertion / skew, flat, functional sinks
+     - 3.332 / 0.485 ns
+     - 3.021 / 0.484 ns (latest: partition flops)
+     - 2.831 / 0.303 ns
+   * - the same with the spares
+     - not reported
+     - 3.021 / 0.508 ns
+     - 2.831 / 0.332 ns
+   * - latency target at the tree stage (core_clk and SCLK)
+     - 3.131 ns
+     - 2.817 ns
+     - 2.817 ns
+   * - ``rst_n`` latest arrival, scan shift, slow, flat
+     - 9.812 ns (``u_vin_fifo/_2251_/GATE``)
+     - 5.542 ns
+     - 7.169 ns (``u_edi/u_line_store/pins[78]``)
+   * - nets above 80% of a limit, slow (chip / partition)
+     - 9 / 14
+     - 0 / (release 2.2's)
+     - 0 / 1 (81.6% of capacitance)
+   * - highest slew share (chip / partition)
+     - 92.6% / 99.3%
+     - 72.5% / -
+     - 72.5% / 74.4%
+   * - highest capacitance share (chip / partition)
+     - 90.0% / 91.3%
+     - 74.5% / -
+     - 74.5% / 81.6%
+   * - ``out_interp[10]``'s slew at its flop, slow
+     - 2.206 ns (88.0%)
+     - below 1.52 ns (not among the ten highest)
+     - 1.308 ns (52.2%)
+   * - cell area, utilisation (flat)
+     - 886,530 um2, 47.85%
+     - 888,005 um2, 47.87%
+     - 888,205 um2, 47.87% (partition 593,565, chip 294,640)
+   * - chip clock power, typical
+     - 5.98 mW
+     - not compared
+     - 5.49 mW
+   * - electromigration, worst element (chip / partition)
+     - 28.4% / 17.6%
+     - not run
+     - 28.0% / 18.6% (Metal1 rails, fast corner, 20.9 mA at the chip)
+
+The late change on trial A's chip moved 0 of 13,905 frozen cells and added 553; with it utilisation is
+47.97% (895,345 um2), sign-off setup +0.192 ns and hold +0.084 ns, ``rst_n`` 5.566 ns, ``frozen``
+passes. Its first build showed three faults of the late-change flow, each fixed and then run again:
+
+- Its hold repair stopped with ``RSZ-3009`` (insert_buffer with no loads): the segment's last scan output
+  fed a held frozen flop. The segment now ends through a delay cell of its own (``eco_scan_tail``).
+- Its new register file gate took a tree net 1.2 ns before the flops, since a net of clock gates counted
+  as a leaf: flat skew 1.295 ns. A leaf is now a net with flops or latches.
+- A history SRAM output that it taps read 80.8% of its capacitance limit on sign-off's extraction, and the
+  frozen-net selection had missed it: a net with a bus index in its name was looked up again by its timing
+  name and not found. The net now comes from the pin's database object, and the selection takes every
+  frozen net above 75%.
+
+Causes of the losses over 20 ps, as far as traced:
+
+- The output window's late end (+0.347 to +0.192 and +0.214 ns): ``vout_p0[7]``, a scan output behind its
+  select, got a fourth long delay cell at the tree stage (+0.6 ns at slow) for a shortfall of a few tens of
+  picoseconds at fast. ``86a086b`` takes whole steps in ``dlygate4sd3_1`` and the rest in
+  ``dlygate4sd1_1``; on trial A's tree stage the window's late slack goes from +0.307 to +0.591 ns and the
+  early one from +0.177 to +0.201 ns. It is not yet built to the end.
+- The partition's setup (+1.840 to +1.636 ns): its worst path is now chain 7's last flop to ``scan_out[7]``
+  in functional mode, where revision B's was an SRAM enable; not traced further.
+- ``rst_n``'s arrival is later on trial E2 (7.169 ns) than on trial A (5.542 ns) because the partition's
+  planned tree lost time in the later repairs: ``repair_design`` put ``buf_1`` repeaters on its two upper
+  levels' long wires (``wire10970``, 1.0 ns, and ``max_cap10969``, 0.8 ns). It is within 7.70 ns; holding
+  those nets from the repair was not tried.
+
+The partition's one net over 80% (``u_line_store/max_cap10964``, a buffer that its ECO's second round
+added at 75% of its limit) is gone on trial E3, the same partition with its ECO's capacitance held within
+70%: no net above 80%, worst 79.7% at a line-store SRAM output. ``820021b`` adds a buffer at each SRAM
+output above 75% in the partition's ECO; it is not yet built.
 
 Not run on revision C yet: its clean run and release runs, DRC, LVS, the function checks, the stricter
-antenna deck, hand-off correlation, electromigration (its activity needs sign-off's power run on the
-final netlists) and the scan shift and four-state simulations.
+antenna deck, hand-off correlation, and the scan shift and four-state simulations. The figures above
+come from builds at 6 and 8 threads and from sources before ``86a086b`` and ``820021b``, so the clean
+run's will differ.

@@ -21,7 +21,9 @@ SRAM input and at every gate within 5% of its limit); its clean ``make signoff R
 chip and the late change from global route on, with the partition byte for byte as in run 30; its late
 change's release failed on one frozen net's slew. Release 2.2 (run 32) changes only the late change's
 second round, which buffers a frozen net that the late change's reroute takes over its slew limit; its
-clean ``make signoff RELEASE=1`` rebuilt the partition and the chip byte for byte as in run 31.
+clean ``make signoff RELEASE=1`` rebuilt the partition and the chip byte for byte as in run 31. Run 33
+measures the grid's electromigration on release 2.2 and makes the first builds of revision C, which is
+not released yet.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +548,14 @@ clean ``make signoff RELEASE=1`` rebuilt the partition and the chip byte for byt
      - 0
      - 539 added
      - 47.9% flat
+   * - :doc:`33_em_revision_c`
+     - both levels
+     - 3fa56ff
+     - grid electromigration on release 2.2 (worst 28.4% of its limit), and revision C's first builds of both levels (trial E2, sign-off's layout and timing checks only): insertion 2.831 ns, ``rst_n`` 7.169 ns, hold +0.058 ns on the kit's Liberty, one partition net at 81.6% of its capacitance limit; not released
+     - +0.214
+     - 0
+     - +0.075
+     - 0
+     - not run
+     - 888,205 um2 of cells
+     - 47.87% flat

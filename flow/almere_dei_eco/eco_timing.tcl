@@ -61,11 +61,22 @@ foreach check {max_slew max_capacitance} {
     if {$limit <= 0 || $value <= (1.0 - $margin) * $limit} {
       continue
     }
-    set pin_object [get_pins -quiet $pin]
-    if {$pin_object eq ""} {
+    # The net is taken from the pin's own database object: a net named with a bus index, such as an
+    # SRAM's data output, is not found again by its timing name. Ports and the pads' outside pins carry
+    # the board's loads, which lie above the pads' limits by specification, and are left alone.
+    set name [string map {[ \\[ ] \\]} $pin]
+    set pin_object [get_pins -quiet $name]
+    if {[llength $pin_object] != 1} {
+      if {[llength [get_ports -quiet $name]] == 1} {
+        continue
+      }
+      error "frozen net check: no single pin $pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin_object]
+    if {[[[$iterm getInst] getMaster] isPad]} {
       continue
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin_object]]]
+    set net [$iterm getNet]
     if {$net ne "NULL" && ![dict exists $new_nets $net]} {
       set share [expr {$value / $limit}]
       dict set slew_nets $net [expr {max($share, [dict exists $slew_nets $net] ? [dict get $slew_nets $net] : 0)}]
@@ -109,7 +120,18 @@ foreach inst $frozen_insts {
 # Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
 # 11), and the new logic has only the buffers that synthesis and the first round gave it.
 repair_design -slew_margin [expr {round(100 * $margin)}] -cap_margin [expr {round(100 * $margin)}]
-buffer_macro_outputs eco_${stage_out}_macro_out [expr {1.0 - $margin}]
+set macro_buffers 0
+dict for {net share} $slew_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  lassign [iterm_xy $driver] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_${stage_out}_macro_out_[incr macro_buffers]
+}
+puts "SRAM outputs buffered: $macro_buffers"
 foreach inst $frozen_insts {
   $inst setDoNotTouch 1
 }

@@ -29,14 +29,21 @@ Revision C of the base is in progress on main and is not signed off: the grid's 
 measured, the core clock's insertion brought back within the plan's 3.0 ns, planned reset trees, every
 internal net held within 80% of its slew and capacitance limits, and 30 ps of hold on the kit's newer
 Liberty, with REVISION reading 0x30 and 0x31 with the late change (`doc/spec.rst`, rows W1 to W5 of
-`doc/design_review.rst`, `runs/33_em_revision_c.rst`). Until revision C is released as 3.0, the status
-and the table below are release 2.2's, and `make signoff` on main builds revision C; release 2.2 is built
-from its commit as release 1.1 is below.
+`doc/design_review.rst`, `runs/33_em_revision_c.rst`). Its first builds, from the sources of 3fa56ff
+at 6 and 8 threads with sign-off's layout and timing checks only, meet the plan's targets but one:
+core_clk insertion 2.831 ns with 0.303 ns of skew (release 2.2: 3.332 and 0.485 ns), `rst_n` at 7.169 ns
+(9.812 ns), hold at least +0.058 ns on the kit's Liberty 0.1.4 (+0.013 ns), no chip net above 80% of a
+limit (9 on release 2.2) and one partition net at 81.6% (14), grid electromigration at most 28.0% of its
+limit, and 47.87% utilisation. The output window's late end fell from +0.347 to +0.214 ns there through
+one delay cell, which 86a086b mends, and the partition's net is mended in 820021b; neither is built to
+the end yet. Until revision C is released as 3.0, the status and the table below are release 2.2's,
+`signoff/pending` holds revision C's open items, and `make signoff` on main builds revision C; release 2.2
+is built from its commit as release 1.1 is below.
 
 **Release 2.2 is signed off and released at all three levels, the partition `dei_edi`, the chip
 `almere_dei` and the late change `almere_dei_eco`, from the sources and flows of commit ad46563** (the
-commits after it change only the recorded figures, the open items and the documents). `signoff/pending`
-is empty. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone
+commits up to 709d619 change only the recorded figures, the open items and the documents). At its
+release `signoff/pending` was empty. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone
 of ad46563 with an empty `build/`, whose sign-off step at each level is the release run (`signoff run
 --release`) on that build's own files (`runs/32_release_2v2.rst`). The clone was moved on to d1fecd8
 (recorded figures) and 4b0f2b8 (open items), which change only `runs/signoff.csv` and `signoff/pending`,
