@@ -468,7 +468,9 @@ covering runs are the first builds of revision C and release 2.2's databases, in
      - ``make eco-checks``: flat timing on both Liberty revisions, ``make net-shares-eco``
      - open: the late change's first build showed three faults of its flow (a hold repair stopped at a
        held scan input, a clock gate on a net 1.2 ns early, an SRAM output at 80.8% that the selection
-       missed), fixed in ``09fa534``, ``3fa56ff`` and later; not yet built to the end
+       missed), fixed in ``09fa534``, ``3fa56ff`` and ``3c440be``; built again with the fixes on revision
+       C's first chip, it keeps insertion 2.831 ns, skew 0.303 ns, ``rst_n`` 7.203 ns, no net above 80%
+       and +0.058 ns of hold on 0.1.4, with 0 frozen cells moved
    * - W4
      - Revision B's late-change patches cannot build on revision C. They rewrite REVISION from 0x20 to
        0x21 in the register file and the bench, so on sources holding 0x30 those hunks are rejected and

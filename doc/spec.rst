@@ -1543,5 +1543,5 @@ margin, then the reset arrival. The electromigration limits and the insertion ta
 The first builds of revision C (run record "Grid electromigration and revision C") meet every target
 but one partition net: insertion 2.831 ns with 0.303 ns of skew, ``rst_n`` at 7.169 ns, hold at least
 +0.058 ns on the kit's 0.1.4 Liberty, no chip net above 80% of a limit and one partition net at 81.6%,
-electromigration at most 28.0%, and 47.87% utilisation, 47.97% with a late change. Revision C has not
-been signed off or released yet.
+electromigration at most 28.0%, and 47.87% utilisation, 47.97% with the late change, which keeps every
+one of these margins. Revision C has not been signed off or released yet.

@@ -194,6 +194,13 @@ extraction.
      - not run
      - 28.0% / 18.6% (Metal1 rails, fast corner, 20.9 mA at the chip)
 
+Trial E2's late change, with every fix below, moved 0 of 13,822 frozen cells and added 539. Sign-off's
+layout and timing checks pass with ``frozen`` (setup +0.214 ns, hold +0.081 ns), and so do its project
+checks: insertion 2.831 ns and skew 0.303 ns (0.332 ns with the spares), ``rst_n`` 7.203 ns, no net above
+80% of a limit, hold +0.058 ns in both modes at fast on the kit's Liberty 0.1.4 (+0.075 ns on the flow's),
+electromigration at most 28.05%, utilisation 47.97% (895,310 um2). Its timing rounds found no frozen net
+above 75% before or after the antenna round.
+
 The late change on trial A's chip moved 0 of 13,905 frozen cells and added 553; with it utilisation is
 47.97% (895,345 um2), sign-off setup +0.192 ns and hold +0.084 ns, ``rst_n`` 5.566 ns, ``frozen``
 passes. Its first build showed three faults of the late-change flow, each fixed and then run again:
