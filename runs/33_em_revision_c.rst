@@ -15,8 +15,8 @@ databases of release 2.2's clean run (sources and flows of ad46563), with the ac
 of its sign-off runs, on 4 threads: 494 s for the partition and the chip, 426 s for the partition and
 the late change, 1.7 GB at most. The limits are those of the SG13G2 Process Specification Rev. 1.2,
 section 2.15, derated by 0.50 to 125 C (Black's equation with a current exponent of 2 and 0.9 eV, an
-estimate, since the specification gives no activation energy); the specification is quoted layer by
-layer in the specification document, section Electromigration.
+estimate, since the process specification gives no activation energy). The Almere-DEI specification's
+section Electromigration quotes them layer by layer beside the technology LEF's.
 
 The corner is the one that draws the most current. It is the fast one at every level::
 
@@ -213,6 +213,18 @@ passes. Its first build showed three faults of the late-change flow, each fixed 
   frozen-net selection had missed it: a net with a bus index in its name was looked up again by its timing
   name and not found. The net now comes from the pin's database object, and the selection takes every
   frozen net above 75%.
+
+Revision C's late-change patches differ from revision B's (at its release commit 709d619) in the
+REVISION value alone, and the spare and revision checks' expectations change with it::
+
+    eco/late_change.patch, register file:  -REVISION = 8'h20 / +8'h21   becomes   -8'h30 / +8'h31
+    eco/late_change.patch, bench:          -16'h0020 / +16'h0021        becomes   -16'h0030 / +16'h0031
+    mk/spares.mk:                          --revision 0x20 and 0x21     become    0x30 and 0x31
+
+``eco/bench_invariants.patch`` is unchanged. Both patches apply to revision C's sources (``make
+eco-rtl``), and the late change's synthesis keeps the clock gate names that ``[frozen]`` lists
+(``u_history/_3755_``, ``u_reg_file/_560_``). The bench's read of 0x31 on the late change's routed
+netlist was not run.
 
 Causes of the losses over 20 ps, as far as traced:
 
