@@ -243,7 +243,10 @@ Causes of the losses over 20 ps, as far as traced:
 The partition's one net over 80% (``u_line_store/max_cap10964``, a buffer that its ECO's second round
 added at 75% of its limit) is gone on trial E3, the same partition with its ECO's capacitance held within
 70%: no net above 80%, worst 79.7% at a line-store SRAM output. ``820021b`` adds a buffer at each SRAM
-output above 75% in the partition's ECO; it is not yet built.
+output above 75% in the partition's ECO. Its partition, built from the sources of ``86a086b`` with that
+ECO at 8 threads (the first stage of the next clean build's sources), put 2 buffers at SRAM outputs and
+reads no net above 80% on its extraction with sign-off's rules: worst slew 72.5% and capacitance 72.4%,
+SRAM outputs at most 68.4%.
 
 Not run on revision C yet: its clean run and release runs, DRC, LVS, the function checks, the stricter
 antenna deck, hand-off correlation, and the scan shift and four-state simulations. The figures above
