@@ -98,10 +98,12 @@ Revision C adds project checks for its margins. On release 2.2's databases and s
   ``u_ls0``'s A_DIN[0]; capacitance up to 91.3% on ``pb_line`` register outputs). It fails.
 - ``make reset-arrival``: ``rst_n`` latest at 9.812 ns, at ``u_vin_fifo/_2251_/GATE`` (bound 7.70 ns).
   It fails.
-- ``make clock-insertion`` against the plan's 3.0 ns: 3.332 ns, over.
+- ``make clock-insertion`` now holds the plan's 3.0 ns. It was not run again on release 2.2, whose
+  recorded insertion is 3.332 ns; it failed on trial A below (3.021 ns).
+- ``make flat-timing-kit`` asks for 30 ps of hold on the kit's Liberty. It was not run on release 2.2,
+  whose chip read +0.013 ns there on release 2.1's run; it failed on trial A below (+0.009 ns).
 
-These are the failing cases of the new checks. The kit Liberty's hold, +0.013 ns in scan shift at the
-fast corner, is release 2.1's measurement on the same chip.
+The first two are the failing cases of those checks on release 2.2's files.
 
 Revision C, first builds
 ------------------------
