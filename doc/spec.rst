@@ -1515,16 +1515,20 @@ below holds on the frozen chip and again on the late change.
   ``out_interp[10]`` reached 88% of its slew limit.
 - Every internal signal net is held within 80% of its slew and capacitance limits at the slow corner on
   sign-off's extraction (``make net-shares``). The repairs keep 20% of each limit at placement and after
-  the tree and 25% on the global routes and in the ECO rounds at both levels, and the partition's ECO
-  repairs slew and capacitance as well as resizing its heavy drivers. The pads' outside pins, which carry
-  the specified 8 pF and 10 pF board loads, are held to the pad tables' range as before and are not
-  counted. Each SRAM output above 80% of its 64 fF limit gets a buffer beside its pin.
+  the tree, and 25% on the chip's global routes and in its ECO rounds. The partition's ECO repairs slew
+  within 75% and capacitance within 70% as well as resizing its heavy drivers. The pads' outside pins,
+  which carry the specified 8 pF and 10 pF board loads, are held to the pad tables' range as before and
+  are not counted. An SRAM output gets a buffer beside its pin above 80% of its 64 fF limit at the chip
+  and above 75% in the partition's ECO.
 - Hold keeps at least 30 ps in every mode and corner when timed flat on the kit's cell Liberty revision
   0.1.4 (``make flat-timing-kit``), beside sign-off on the flow platform's revision 0.1.3. The two
-  revisions read the SRAM data inputs' hold about 35 ps apart, so the chip's repairs after global routing
-  and the partition's ECO, which now times the fast corner on its own extraction too, keep 0.08 ns of hold.
-- The late change repairs every net above 80% of a limit, its own and the frozen nets that it reroutes,
-  in a timing round before its antenna repair and in another after it, with 0.08 ns of hold margin.
+  revisions read some hold paths 35 to 60 ps apart (the SRAM data inputs, and scan shift paths from the
+  core tree into the video tree). The chip's ECO rounds therefore time the fast corner on both revisions
+  and keep 0.08 ns of hold, and the partition's ECO, which now times the fast corner on its own
+  extraction too, keeps 0.08 ns.
+- The late change repairs every net above 75% of a limit, its own and the frozen nets that it reroutes,
+  and buffers a frozen SRAM output among them, in a timing round before its antenna repair and in another
+  after it, with 0.08 ns of hold margin on both Liberty revisions.
 - The delay cells ahead of the video output pads, which set the window's early end at the fast corner,
   take the long cell (``dlygate4sd3_1``) for whole 0.24 ns steps and the short one (``dlygate4sd1_1``)
   for the rest. A long cell for a scan output's last few tens of picoseconds cost the window's late end
