@@ -234,7 +234,9 @@ Causes of the losses over 20 ps, as far as traced:
   select, got a fourth long delay cell at the tree stage (+0.6 ns at slow) for a shortfall of a few tens of
   picoseconds at fast. ``86a086b`` takes whole steps in ``dlygate4sd3_1`` and the rest in
   ``dlygate4sd1_1``; on trial A's tree stage the window's late slack goes from +0.307 to +0.591 ns and the
-  early one from +0.177 to +0.201 ns. It is not yet built to the end.
+  early one from +0.177 to +0.201 ns. On the chip of the current flow, built at 8 threads on the
+  partition below, the window's late slack at slow reads +0.614 ns at the final stage on the flow's
+  extraction (release 2.2: +0.347 ns); sign-off was not run on it.
 - The partition's setup (+1.840 to +1.636 ns): its worst path is now chain 7's last flop to ``scan_out[7]``
   in functional mode, where revision B's was an SRAM enable; not traced further.
 - ``rst_n``'s arrival is later on trial E2 (7.169 ns) than on trial A (5.542 ns) because the partition's

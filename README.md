@@ -36,7 +36,8 @@ core_clk insertion 2.831 ns with 0.303 ns of skew (release 2.2: 3.332 and 0.485 
 limit (9 on release 2.2) and one partition net at 81.6% (14), grid electromigration at most 28.0% of its
 limit, and 47.87% utilisation; the late change built on that chip keeps each of them, with 0 frozen
 cells moved and 47.97% utilisation. The output window's late end fell from +0.347 to +0.214 ns there through
-one delay cell, which 86a086b mends (not yet built to the end), and the partition's net is mended in
+one delay cell, which 86a086b mends (+0.614 ns on the flow's extraction of a chip built with it; sign-off
+not yet run), and the partition's net is mended in
 820021b, whose partition, built at 8 threads, reads no net above 80% (worst 72.4%). Until revision C is released as 3.0, the status and the table below are release 2.2's,
 `signoff/pending` holds revision C's open items, and `make signoff` on main builds revision C; release 2.2
 is built from its commit as release 1.1 is below.
