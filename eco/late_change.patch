@@ -29,7 +29,7 @@ index b2f62f6..2a3d6a5 100644
  
  endmodule
 diff --git a/rtl/motion_history.sv b/rtl/motion_history.sv
-index 965fb81..5659749 100644
+index a13e948..0214714 100644
 --- a/rtl/motion_history.sv
 +++ b/rtl/motion_history.sv
 @@ -3,11 +3,13 @@
@@ -47,7 +47,7 @@ index 965fb81..5659749 100644
    input  logic        flush,
  
    input  logic        pix_valid,
-@@ -90,6 +92,12 @@ module motion_history (
+@@ -91,6 +93,12 @@ module motion_history (
    logic [3:0]  merged;
    logic [3:0]  blk_new;
  
@@ -60,7 +60,7 @@ index 965fb81..5659749 100644
    logic        op_write;
    logic        op_read;
    logic        op_part;
-@@ -178,6 +186,21 @@ module motion_history (
+@@ -180,6 +188,21 @@ module motion_history (
      end
    end
  
@@ -82,31 +82,17 @@ index 965fb81..5659749 100644
    // the prefetch for the line after this one
    assign next_sum      = {1'b0, cur_k} + {10'd0, cur_fld} + 11'd1;
    assign next_in_range = next_sum >= 11'd2 && next_sum <= {1'b0, cfg_lines} + 11'd1;
-@@ -195,7 +218,7 @@ module motion_history (
-         pred_k     <= cur_k + 10'd1;
-         pred_fld   <= cur_fld;
+@@ -200,7 +223,7 @@ module motion_history (
+         // A complete field writes words 0 to this line's last word of every block row. Words past them keep
+         // older history, which counts only if a complete field wrote it since the clear flag was last set.
          if (cur_part && cur_final && field_ok) begin
 -          clear <= 1'b0;
 +          clear <= scene_cut;
-         end
-       end
-     end
-@@ -338,7 +361,12 @@ module motion_history (
- 
-   always_ff @(posedge clk) begin
-     if (rst_n) begin
--      assert (!(word_done && seq_busy)) else $error("history word done while the sequence is busy");
-+      // A word may close once the sequence has made its last access. The last word of a line of 8 modulo
-+      // 128 pixels closes at step 7 of the word before's sequence, whose steps 5 to 8 are empty.
-+      assert (!(word_done && seq_busy && (p_rd_two || seq_step < 4'd5)))
-+        else $error("history word done before the sequence's last access");
-+      assert (!(seq_busy && !p_rd_two && seq_step >= 4'd5 && (op_read || op_write)))
-+        else $error("history access in the steps that a word may cut");
-       assert (!(|(sram_en & read_d1))) else $error("history SRAM accessed in the cycle after a read");
-       assert (cap2_valid == |read_d2) else $error("history read data not taken two cycles after the read");
-       if (cap2_valid) begin
+           if (clear || x9[10:7] > hist_top) begin
+             hist_top <= x9[10:7];
+           end
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
-index 972a76f..f03db3f 100644
+index c1d2a13..612591f 100644
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
 @@ -22,11 +22,12 @@ module reg_file (
@@ -149,7 +135,7 @@ index 972a76f..f03db3f 100644
        default: read_value = '0;
      endcase
 diff --git a/tb/almere_dei_tb.sv b/tb/almere_dei_tb.sv
-index 23971b4..8aa333e 100644
+index 5d581b9..f63ece7 100644
 --- a/tb/almere_dei_tb.sv
 +++ b/tb/almere_dei_tb.sv
 @@ -1,4 +1,4 @@

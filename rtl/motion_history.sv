@@ -37,6 +37,7 @@ module motion_history (
   logic [9:0]  pred_k;
   logic        pred_fld;
   logic        field_ok;
+  logic [3:0]  hist_top;
 
   // pixel at cycle 9
   logic [10:0] x9;
@@ -165,7 +166,8 @@ module motion_history (
 
   assign hold_raw  = hist_bank[bank][4*blk +: 4];
   assign part_raw  = part_bank[bank][4*blk +: 4];
-  assign hold      = (cur_part && !clear) ? hold_raw : 4'd0;
+  // A word past hist_top holds no complete field's history since the clear flag was last set, and reads as 0.
+  assign hold      = (cur_part && !clear && x9[10:7] <= hist_top) ? hold_raw : 4'd0;
   assign hold_less = (hold == 4'd0) ? 4'd0 : hold - 4'd1;
   assign merged    = max4(max4(max_now, part_raw), hold_less);
   assign blk_new   = cur_odd ? merged : max_now;
@@ -189,13 +191,19 @@ module motion_history (
       pred_k     <= '0;
       pred_fld   <= 1'b0;
       clear      <= 1'b1;
+      hist_top   <= '0;
     end else begin
       if (word_done && eol9) begin
         pred_valid <= 1'b1;
         pred_k     <= cur_k + 10'd1;
         pred_fld   <= cur_fld;
+        // A complete field writes words 0 to this line's last word of every block row. Words past them keep
+        // older history, which counts only if a complete field wrote it since the clear flag was last set.
         if (cur_part && cur_final && field_ok) begin
           clear <= 1'b0;
+          if (clear || x9[10:7] > hist_top) begin
+            hist_top <= x9[10:7];
+          end
         end
       end
     end
@@ -338,7 +346,12 @@ module motion_history (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(word_done && seq_busy)) else $error("history word done while the sequence is busy");
+      // A word may close once the sequence has made its last access. The last word of a line of 8 modulo
+      // 128 pixels closes at step 7 of the word before's sequence, whose steps 5 to 8 are empty.
+      assert (!(word_done && seq_busy && (p_rd_two || seq_step < 4'd5)))
+        else $error("history word done before the sequence's last access");
+      assert (!(seq_busy && !p_rd_two && seq_step >= 4'd5 && (op_read || op_write)))
+        else $error("history access in the steps that a word may cut");
       assert (!(|(sram_en & read_d1))) else $error("history SRAM accessed in the cycle after a read");
       assert (cap2_valid == |read_d2) else $error("history read data not taken two cycles after the read");
       if (cap2_valid) begin
