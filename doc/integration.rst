@@ -138,9 +138,15 @@ the frame's 24th rising SCLK edge.
    * - LINE_CYCLES, FIELD_COUNT
      - 0x06, 0x07
      - line time in core cycles and completed fields, to see that the video runs
+   * - CUT_THRESHOLD
+     - 0x08
+     - scene-cut threshold of the late change
+   * - REVISION
+     - 0x09
+     - layout revision, set in metal
    * - spare
-     - 0x08 to 0x0F
-     - reserved for the late change
+     - 0x0A to 0x0F
+     - reserved
 
 The full register map, with every bit and the order of requests that meet on one register, is in the
 interface document (Registers, Where requests meet).

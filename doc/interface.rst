@@ -121,7 +121,8 @@ A line is EAV, horizontal blanking, SAV, then W active samples. Sample x of a li
 chroma is Cb for even x and Cr for odd x. W is counted between SAV and the next EAV, and T is the number
 of clocks from one EAV to the next. Both are measured on every line and must stay the same within a
 field. In service W = 1920 and T = 2200. The chip accepts W as a multiple of 24 up to 1,920, T even,
-and T >= W + 152.
+and W + 152 <= T <= 4,094. In traffic ``vin_clk`` may stop only from 48 clocks after an EAV until that
+line's SAV. The outputs then hold.
 
 Fields
 ------
@@ -238,10 +239,12 @@ later launches pixels 0 and 1 of the original line of pair k, with
 
 ::
 
-   R = W/2 + 120        (1,080 in service, 144 for W = 48)
+   R = W/2 + 119        (1,079 in service, 143 for W = 48)
 
 and the interpolated line starts Lout clocks after that. A pair starts for every input line, so pairs
-abut. When no input line starts, the output holds blanking level.
+abut. A pair that starts ends any pair still being sent. After W or T changes between fields, the output
+is free from the pair of the last line in the old format until the pair of the second line in the new
+format starts. When no input line starts, the output holds blanking level.
 
 How the pairs resume after a reset is given under Resets (Output after a reset).
 
@@ -431,8 +434,9 @@ Where requests meet
      - Defined only when written with both domains in reset (see Registers).
    * - history word, read and write
      - Within a line the read of a word always precedes its write. A block row's partial word is
-       written in its first line (h even) and read in its second (h odd). While the clear flag is set
-       the history-word read (Hold) is taken as 0, and the partial-word read is used as read.
+       written in its first line (h even) and read in its second (h odd). While the clear flag is set,
+       and for a word above HTOP (see Resets), the history-word read (Hold) is taken as 0, and the
+       partial-word read is used as read.
    * - clear flag at a field's end (late change)
      - The set from a motion total over CUT_THRESHOLD replaces the clear in the same cycle. A reset of
        the core datapath in that cycle wins and leaves the flag set. A field cut short before line
@@ -504,7 +508,8 @@ only after a further edge of the handshake. A side therefore never runs before i
 of the other pointer has read 0 in an earlier cycle, which leaves a cycle for a pointer bit that
 resolves late. Immediate assertions in both FIFOs check this.
 Both clocks must run for the handshake, so a soft reset never ends while the other domain's clock is
-stopped (STATUS shows it). Under ``rst_n`` both sides are reset together and no handshake is needed.
+stopped (STATUS shows it). After ``rst_n`` both sides start stopped and complete the handshake once
+both clocks run, so STATUS[0] and [1] read 1 until ``vin_clk`` runs.
 A read of STATUS returns the reset bits as sampled within 4 core cycles of its 8th rising SCLK edge, so
 a domain that leaves reset later in that frame still reads as held.
 
@@ -513,6 +518,12 @@ was processed, with no flush since, has written its last history word (line h = 
 short by a flush or by missing lines leaves it set. With the late change, a field whose motion total
 exceeds CUT_THRESHOLD sets the flag at that same point instead of clearing it (see Registers), and the
 core reset also clears the motion total.
+
+A complete field writes history words 0 to L = (W-1) >> 7 of every block row. At the same point the
+chip sets HTOP, the last word that complete fields have written since the flag was last set, to the
+field's L when the flag was set, and to the larger of HTOP and L when it was clear. A word above HTOP
+reads as 0, as under the flag, so the first complete field at a larger W reads its extra words as 0,
+and the fields after it read what it wrote.
 
 Ports during reset
 ------------------

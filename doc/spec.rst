@@ -17,9 +17,10 @@ and the first synthesis kept 15 as the value that brings the design nearest 30,0
 Sizes below are written in D where the RTL derives them from N_DIR.
 
 This document is the plan, with its floorplan and clocking. What is seen at the ports and registers is
-specified in the interface document. It describes revision B (release 2.0), which rebuilds both levels
-with spare cells, a REVISION register set in the layout and antenna diodes at the line-store inputs, so
-that later fixes can be made in metal alone. Release 1.1 is revision A (see Implementation status).
+specified in the interface document. It describes revision C, which keeps revision B's spare cells,
+REVISION register set in the layout and antenna diodes at the line-store inputs, so that later fixes can
+be made in metal alone, and wins back the margins that revision B spent (see Revision C). Releases 2.0
+to 2.2 are revision B and release 1.1 is revision A (see Implementation status).
 
 
 Data flow
@@ -232,7 +233,7 @@ a < 2048 and HIST1 otherwise (bit 11), and a[10:0] is the word.
 ::
 
    Hold      = history of the pixel's block as read at the start of the line
-               (0 while the clear flag is set)
+               (0 while the clear flag is set, and 0 for a word w > HTOP)
    h even:     partial(bx) = max of lp over the block's 8 pixels        -> spare word
    h odd:      q    = max(partial(bx), max of lp over this line's 8 pixels)
                Hnew = max(q, Hold - 1)          (Hold - 1 saturates at 0) -> history word
@@ -261,8 +262,17 @@ Any reset of the core datapath sets the clear flag, and while it is set the hist
 is taken as 0. The spare partial-word read is used as read, because a block row's second line takes
 part only right after its first line, which wrote that word. The flag is cleared when a field whose line k = 0 was processed, with no FIFO flush since, completes
 the history write of its last history line (h = Hf-1). A field cut short by a flush or by missing lines
-leaves the flag as it was. So every history word has been written by a complete field before any read
-returns it. A set wins over a clear in the same cycle. The core reset sets the flag through the
+leaves the flag as it was.
+
+A complete field writes words 0 to L of every block row, where L = (W-1) >> 7 is the word that holds its
+lines' last pixel, and the words past L keep what they held. The history controller therefore keeps
+HTOP, the last word that complete fields have written since the flag was last set. A complete field
+that ends while the flag is set makes HTOP its own L, and one that ends while the flag is clear raises
+HTOP to its L if that is larger. Hold is taken as 0 for a word above HTOP. For example, after fields
+at W = 48 (L = 0) a field at W = 288 (L = 2) reads blocks 16 and up as 0, and once it completes, HTOP is
+2 and the next field reads all three words. So every history word has been written by a complete field
+since the flag was last set before any read returns it, however W changes between fields. A set wins
+over a clear in the same cycle. The core reset sets the flag through the
 flop's asynchronous reset, so it always wins. The late change keeps that order, and at the clear it
 leaves the flag set when the field's motion total exceeds CUT_THRESHOLD (see the next section).
 
@@ -642,13 +652,13 @@ clock after the interpolated line's read of address i at e0 + R + T/2 + i - 2::
 The original line's reads are T/2 earlier and bind less.
 
 ================  =======  =======  ===========  ==========  ===========
-line              W/2+49   T/2+44   R = W/2+120  margin low  margin high
+line              W/2+49   T/2+44   R = W/2+119  margin low  margin high
 ================  =======  =======  ===========  ==========  ===========
-W 1920, T 2200    1,009    1,144    1,080        71          64
-W 48, T 328       73       208      144          71          64
+W 1920, T 2200    1,009    1,144    1,079        70          65
+W 48, T 328       73       208      143          70          65
 ================  =======  =======  ===========  ==========  ===========
 
-Both lines keep T = W + 280, so the margins are the same. R = W/2 + 120 sits near the middle of the
+Both lines keep T = W + 280, so the margins are the same. R = W/2 + 119 sits near the middle of the
 window and absorbs a change of several stages in any of the latencies above. The offset needs
 T >= W + 152.
 

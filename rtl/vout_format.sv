@@ -1,4 +1,4 @@
-// Output formatter. Every input line starts an output line pair R = W/2 + 120 clocks after its first
+// Output formatter. Every input line starts an output line pair R = W/2 + 119 clocks after its first
 // active sample reaches vin_capture: the original line, then the interpolated one, each T/2 clocks with
 // the active clocks first, EAV after them and SAV in the last two clocks. The frame line counter n runs
 // through 2*Hf + 45 lines and is only reloaded when the pair of a field's line k=0 does not find it at
@@ -27,7 +27,8 @@ module vout_format (
   output logic [19:0] vout_p1
 );
 
-  // the pair starts this many clocks after the pending count is loaded, less W/2 + 120
+  // counted from the registered line pulse; with the start edge, the buffer read and the output register
+  // it gives R = W/2 + 119
   localparam logic [10:0] START_OFFSET = 11'd114;
   localparam logic [1:0]  BLANK = 2'd0;
   localparam logic [1:0]  DATA  = 2'd1;
