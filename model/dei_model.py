@@ -117,6 +117,10 @@ def interpolate_line(luma, chroma, port_b, k, settings):
 class DeinterlacerModel:
     """Pixel function with the motion history that carries from field to field.
 
+    The width may change between fields (set width before process_field). The history is kept per block
+    row and block whatever the width, and hist_top is the last word that complete fields have written
+    since the clear flag was set; blocks of a word above it read a Hold of 0.
+
     With late_change set, the model also sums the field's motion and sets the clear flag for the next
     field when the total exceeds cut_threshold (the CUT_THRESHOLD register).
     """
@@ -128,6 +132,7 @@ class DeinterlacerModel:
         self.history = {}
         self.spare = {}
         self.clear = True
+        self.hist_top = 0
         self.field_count = 0
         self.late_change = late_change
         self.cut_threshold = CUT_THRESHOLD_RESET
@@ -135,6 +140,7 @@ class DeinterlacerModel:
 
     def core_reset(self):
         self.clear = True
+        self.hist_top = 0
         self.field_count = 0
         self.motion_total = 0
 
@@ -143,6 +149,9 @@ class DeinterlacerModel:
 
     def blocks(self):
         return self.width // 8
+
+    def last_word(self):
+        return (self.width - 1) >> 7
 
     def process_field(self, luma, chroma, port_b, field, consist=2, motion_shift=2, stop=None):
         """Run live lines k = 0 .. stop-1 (default all Hf+2) and return their (original, interpolated) pairs."""
@@ -178,6 +187,8 @@ class DeinterlacerModel:
             block_level = [int(level[8 * b:8 * b + 8].max()) for b in range(blocks)]
             if not self.clear:
                 for b in range(blocks):
+                    if b >> 4 > self.hist_top:
+                        continue
                     if (block_row, b) not in self.history:
                         raise RuntimeError("history block (%d, %d) read before any write" % (block_row, b))
                     hold[8 * b:8 * b + 8] = self.history[(block_row, b)]
@@ -187,7 +198,13 @@ class DeinterlacerModel:
                 for b in range(blocks):
                     partial = max(self.spare[b], block_level[b])
                     self.history[(block_row, b)] = max(partial, int(hold[8 * b]) - 1, 0)
+
+                # the line's last word is written whole, with 0 in its blocks past the line end
+                for b in range(blocks, 16 * (self.last_word() + 1)):
+                    self.history[(block_row, b)] = 0
             if history_line == self.field_lines - 1:
+                if self.clear or self.last_word() > self.hist_top:
+                    self.hist_top = self.last_word()
                 self.clear = self.scene_cut()
 
         # blend
