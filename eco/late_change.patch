@@ -135,7 +135,7 @@ index c1d2a13..612591f 100644
        default: read_value = '0;
      endcase
 diff --git a/tb/almere_dei_tb.sv b/tb/almere_dei_tb.sv
-index 5d581b9..f63ece7 100644
+index 4109838..be9b623 100644
 --- a/tb/almere_dei_tb.sv
 +++ b/tb/almere_dei_tb.sv
 @@ -1,4 +1,4 @@
@@ -144,7 +144,7 @@ index 5d581b9..f63ece7 100644
  `timescale 1ns / 1ps
  
  module almere_dei_tb;
-@@ -31,9 +31,11 @@ module almere_dei_tb;
+@@ -32,9 +32,11 @@ module almere_dei_tb;
    localparam logic [6:0] RegStatus = 7'h05;
    localparam logic [6:0] RegLineCycles = 7'h06;
    localparam logic [6:0] RegFieldCount = 7'h07;
@@ -157,7 +157,7 @@ index 5d581b9..f63ece7 100644
  
    // input line kinds
    localparam int KindBlank = 0;
-@@ -149,6 +151,7 @@ module almere_dei_tb;
+@@ -152,6 +154,7 @@ module almere_dei_tb;
    // register shadow
    logic [15:0] shadow_consist;
    logic [15:0] shadow_motion;
@@ -165,7 +165,7 @@ index 5d581b9..f63ece7 100644
  
    // check accounting
    int pixel_checks;
-@@ -295,6 +298,7 @@ module almere_dei_tb;
+@@ -332,6 +335,7 @@ module almere_dei_tb;
      line_length = word(3);
      shadow_consist = 16'(word(4));
      shadow_motion = 16'(word(5));
@@ -173,7 +173,7 @@ index 5d581b9..f63ece7 100644
      field_count = word(6);
      event_count = word(7);
      lead_lines = word(8);
-@@ -800,6 +804,12 @@ module almere_dei_tb;
+@@ -900,6 +904,12 @@ module almere_dei_tb;
      check_read(RegConsist, shadow_consist, 16'h000F, label);
      check_read(RegMotion, shadow_motion, 16'h0007, label);
      check_read(RegControl, 16'h0000, 16'h0003, label);
@@ -186,7 +186,7 @@ index 5d581b9..f63ece7 100644
    endtask
  
    // events
-@@ -922,6 +932,7 @@ module almere_dei_tb;
+@@ -1022,6 +1032,7 @@ module almere_dei_tb;
          spi_write(7'(a), 16'(b));
          if (7'(a) == RegConsist) shadow_consist = 16'(b);
          if (7'(a) == RegMotion) shadow_motion = 16'(b);
@@ -194,16 +194,16 @@ index 5d581b9..f63ece7 100644
          check_read(7'(a), 16'(b), register_mask(7'(a)), label);
        end
  
-@@ -972,7 +983,7 @@ module almere_dei_tb;
+@@ -1072,7 +1083,7 @@ module almere_dei_tb;
    task automatic spi_suite(input string label);
      logic [63:0] in_bits;
      logic [15:0] data;
 -    logic [6:0] unused[4] = '{7'h08, 7'h0F, 7'h2A, 7'h7F};
 +    logic [6:0] unused[4] = '{7'h0A, 7'h0F, 7'h2A, 7'h7F};
      resets_applied++;
-     fork
-       spi_write(RegControl, 16'h0003);
-@@ -989,6 +1000,7 @@ module almere_dei_tb;
+     hold_domains();
+     check_read(RegControl, 16'h0003, 16'h0003, "CONTROL");
+@@ -1083,6 +1094,7 @@ module almere_dei_tb;
      check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION");
      spi_write(RegRevision, ~RevisionValue);
      check_read(RegRevision, RevisionValue, 16'hFFFF, "REVISION after a write");
@@ -211,7 +211,7 @@ index 5d581b9..f63ece7 100644
  
      // read-write registers
      for (int i = 0; i < 2; i++) begin
-@@ -1000,6 +1012,8 @@ module almere_dei_tb;
+@@ -1094,6 +1106,8 @@ module almere_dei_tb;
        check_read(RegConsist, ~pattern, 16'h000F, "CONSIST pattern");
        spi_write(RegMotion, pattern ^ 16'h0001);
        check_read(RegMotion, pattern ^ 16'h0001, 16'h0007, "MOTION pattern");
@@ -220,7 +220,7 @@ index 5d581b9..f63ece7 100644
      end
      spi_write(RegFieldLines, 16'hFFFF);
      check_read(RegFieldLines, 16'h03FE, 16'h03FF, "FIELD_LINES all ones");
-@@ -1040,6 +1054,7 @@ module almere_dei_tb;
+@@ -1134,6 +1148,7 @@ module almere_dei_tb;
      spi_write(RegFieldLines, 16'(field_lines));
      spi_write(RegConsist, shadow_consist);
      spi_write(RegMotion, shadow_motion);
@@ -228,7 +228,7 @@ index 5d581b9..f63ece7 100644
      check_read(RegFieldLines, 16'(field_lines), 16'h03FF, "FIELD_LINES restored");
      spi_write(RegControl, 16'h0000);
      reset_end(1'b1, 1'b1, write_land_edge);
-@@ -1067,6 +1082,7 @@ module almere_dei_tb;
+@@ -1161,6 +1176,7 @@ module almere_dei_tb;
      check_read(RegMotion, 16'd2, 16'hFFFF, "MOTION after rst_n inside a frame");
      check_read(RegConsist, 16'd2, 16'hFFFF, "CONSIST after rst_n inside a frame");
      check_read(RegControl, 16'd0, 16'hFFFF, "CONTROL after rst_n inside a frame");

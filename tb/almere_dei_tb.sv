@@ -16,6 +16,7 @@ module almere_dei_tb;
   localparam int FlagComplete = 2;
   localparam int CaseLineCycles = 1;
   localparam int CaseTestPins = 2;
+  localparam int CaseHeldSetup = 4;
   localparam int OptHoldStatus = 1;
   localparam int OptFirstWrite = 2;
   localparam int OptHeldPair = 4;
@@ -103,9 +104,8 @@ module almere_dei_tb;
   int width;
   int field_lines;
   int line_length;
-  int out_length;
+  int stride;
   int frame_lines;
-  int pair_delay;
   int field_count;
   int event_count;
   int lead_lines;
@@ -125,6 +125,9 @@ module almere_dei_tb;
   int fld_min_rows[MaxFields];
   int fld_flags[MaxFields];
   int fld_start[MaxFields];
+  int fld_width[MaxFields];
+  int fld_length[MaxFields];
+  longint fld_edge[MaxFields];
   int fld_rows[MaxFields];
   int fld_pixel_errors[MaxFields];
   logic [MaxRows-1:0] fld_row_mask[MaxFields];
@@ -174,6 +177,7 @@ module almere_dei_tb;
   int held_errors;
   int coverage_errors;
   int realignments;
+  int free_pairs;
   int resets_applied;
   int errors;
   int reports;
@@ -273,8 +277,40 @@ module almere_dei_tb;
     if (due > $realtime) #(due - $realtime);
   endtask
 
+  // Each field's lines take its W and T, the lines before the first field the first field's, and the
+  // lines after the last field the last field's.
+  function automatic int format_field(input int line);
+    int found;
+    found = 0;
+    for (int f = 1; f < field_count; f++) begin
+      if (line >= fld_start[f]) found = f;
+    end
+    return found;
+  endfunction
+
+  function automatic int width_of(input int line);
+    return field_count > 0 ? fld_width[format_field(line)] : width;
+  endfunction
+
+  function automatic int length_of(input int line);
+    return field_count > 0 ? fld_length[format_field(line)] : line_length;
+  endfunction
+
   function automatic longint line_edge(input int line, input int position);
-    return 64'(1) + longint'(line) * longint'(line_length) + longint'(position);
+    int f;
+    if (field_count == 0) return 64'(1) + longint'(line) * longint'(line_length) + longint'(position);
+    if (line < fld_start[0]) return 64'(1) + longint'(line) * longint'(fld_length[0]) + longint'(position);
+    f = format_field(line);
+    return fld_edge[f] + longint'(line - fld_start[f]) * longint'(fld_length[f]) + longint'(position);
+  endfunction
+
+  function automatic int pair_offset(input int line_width);
+    return line_width / 2 + 120;
+  endfunction
+
+  function automatic bit format_changes(input int line);
+    if (line > 0 && (width_of(line - 1) != width_of(line) || length_of(line - 1) != length_of(line))) return 1'b1;
+    return line + 1 < total_lines && (width_of(line + 1) != width_of(line) || length_of(line + 1) != length_of(line));
   endfunction
 
   // case file
@@ -285,6 +321,7 @@ module almere_dei_tb;
 
   task automatic load_case();
     int base;
+    int format_word;
     if (!$value$plusargs("test=%s", test_name)) fail_now("no +test=NAME given");
     for (int i = 0; i < MemWords; i++) mem[i] = '0;
     $readmemh({"tests/cases/", test_name, ".hex"}, mem);
@@ -309,9 +346,8 @@ module almere_dei_tb;
     vin_offset = real'(word(17)) / 1000.0;
     if (field_count > MaxFields || event_count > MaxEvents || 2 * field_lines > MaxRows)
       fail_now("case file tables too large");
-    out_length = line_length / 2;
     frame_lines = 2 * field_lines + 45;
-    pair_delay = width / 2 + 120;
+    stride = width;
     total_lines = lead_lines;
     for (int f = 0; f < field_count; f++) begin
       base = field_base + 8 * f;
@@ -322,6 +358,20 @@ module almere_dei_tb;
       fld_check_end[f] = word(base + 4);
       fld_min_rows[f] = word(base + 5);
       fld_flags[f] = word(base + 6);
+
+      // format word: 0 for the header's W and T, else T/2 in bits 19:8 and W/8 in bits 7:0
+      format_word = word(base + 7);
+      fld_width[f] = format_word == 0 ? width : 8 * (format_word & 'hFF);
+      fld_length[f] = format_word == 0 ? line_length : 2 * (format_word >> 8);
+      if (fld_width[f] % 24 != 0 || fld_width[f] > 1920 || fld_length[f] < fld_width[f] + 152)
+        fail_now($sformatf("field %0d gives W=%0d and T=%0d, outside the interface's formats", f, fld_width[f],
+                           fld_length[f]));
+      if (format_word != 0) $display("field %0d: W=%0d T=%0d", f, fld_width[f], fld_length[f]);
+      if (fld_width[f] > stride) stride = fld_width[f];
+      fld_edge[f] = f == 0 ? 64'(1) + longint'(lead_lines) * longint'(fld_length[0])
+                           : fld_edge[f - 1] + longint'(fld_pre[f - 1] + fld_active[f - 1] + fld_post[f - 1])
+                                               * longint'(fld_length[f - 1]);
+
       fld_start[f] = total_lines;
       fld_rows[f] = 0;
       fld_pixel_errors[f] = 0;
@@ -374,6 +424,9 @@ module almere_dei_tb;
     int k;
     int kind;
     logic fbit;
+    int width;
+    int length;
+    bit free;
   } pair_t;
 
   pair_t pairs[$];
@@ -384,17 +437,21 @@ module almere_dei_tb;
     int k;
     logic fbit;
     logic vbit;
+    int line_width;
+    int length;
     int sav;
     int x;
     logic [9:0] code;
     pair_t pair;
-    sav = line_length - width - 4;
     for (int line = 0; line < total_lines; line++) begin
       line_info(line, field, kind, k, fbit, vbit);
-      for (int position = 0; position < line_length; position++) begin
+      line_width = width_of(line);
+      length = length_of(line);
+      sav = length - line_width - 4;
+      for (int position = 0; position < length; position++) begin
         @(posedge vin_clk);
         #(InputDelay);
-        x = position - (line_length - width);
+        x = position - (length - line_width);
         if (position < 4 || (position >= sav && position < sav + 4)) begin
           case (position < 4 ? position : position - sav)
             0: code = 10'h3FF;
@@ -407,17 +464,20 @@ module almere_dei_tb;
           pa_d = BlankPixel;
           pb_d = 10'($urandom);
         end else begin
-          pa_d = kind == KindLive ? mem[pa_base + (field * field_lines + k) * width + x] : BlankPixel;
+          pa_d = kind == KindLive ? mem[pa_base + (field * field_lines + k) * stride + x] : BlankPixel;
           pb_d = kind == KindBlank ? 10'($urandom)
-                                   : mem[pb_base + (field * (field_lines + 2) + k) * width + x][9:0];
+                                   : mem[pb_base + (field * (field_lines + 2) + k) * stride + x][9:0];
         end
         if (x == 0) begin
-          pair.edge_no = vclk + longint'(pair_delay);
+          pair.edge_no = vclk + longint'(pair_offset(line_width));
           pair.line = line;
           pair.field = field;
           pair.k = k;
           pair.kind = kind;
           pair.fbit = fbit;
+          pair.width = line_width;
+          pair.length = length;
+          pair.free = format_changes(line);
           pairs.push_back(pair);
         end
       end
@@ -482,7 +542,7 @@ module almere_dei_tb;
           run_trusted = 1'b0;
         end
         // the core takes the field when its first active sample comes after the core reset
-        capture = current.edge_no - longint'(pair_delay) + 1;
+        capture = current.edge_no - longint'(pair_offset(current.width)) + 1;
         if (capture >= core_release_edge && capture < core_release_edge + ReleaseMargin)
           report("bench", "core reset released too close to a field's line k=0");
         if (current.field >= 0 && (fld_flags[current.field] & FlagSync) != 0 &&
@@ -517,7 +577,7 @@ module almere_dei_tb;
     else blank_checks++;
     if (p0 !== want0 || p1 !== want1) begin
       where = $sformatf("line n=%0d clock %0d of %0d (input field %0d k=%0d): p0=%05h p1=%05h, expected %05h %05h",
-                        line_n, position, out_length, current.field, current.k, p0, p1, want0, want1);
+                        line_n, position, current.length / 2, current.field, current.k, p0, p1, want0, want1);
       if (group == "code") code_errors++;
       else blank_errors++;
       report(group == "code" ? "timing code" : "blanking", where);
@@ -532,7 +592,7 @@ module almere_dei_tb;
     logic [19:0] want1;
     field = current.field;
     row = line_n - 41;
-    address = exp_base + ((field * (field_lines + 2) + current.k) * 2 + which) * width + 2 * clock;
+    address = exp_base + ((field * (field_lines + 2) + current.k) * 2 + which) * stride + 2 * clock;
     want0 = mem[address];
     want1 = mem[address + 1];
     pixel_checks++;
@@ -553,7 +613,7 @@ module almere_dei_tb;
   // reached the output buffer.
   task automatic check_held(input int which, input int clock, input logic [19:0] p0, input logic [19:0] p1);
     int address;
-    address = exp_base + ((held_field * (field_lines + 2) + held_k) * 2 + which) * width + 2 * clock;
+    address = exp_base + ((held_field * (field_lines + 2) + held_k) * 2 + which) * stride + 2 * clock;
     held_checks++;
     if (p0 !== mem[address] || p1 !== mem[address + 1]) begin
       held_errors++;
@@ -566,6 +626,8 @@ module almere_dei_tb;
   task automatic check_clock(input longint edge_no, input logic [19:0] p0, input logic [19:0] p1);
     int which;
     int clock;
+    int half;
+    int out_length;
     logic [9:0] code;
     while (pairs.size() > 0 && pairs[0].edge_no < edge_no) begin
       report("bench", "pair start passed without a check");
@@ -573,6 +635,7 @@ module almere_dei_tb;
     end
     if (pairs.size() > 0 && pairs[0].edge_no == edge_no) begin
       current = pairs.pop_front();
+      if (current.free) free_pairs++;
       have_pair = 1'b1;
       pair_shown = pair_state(current);
       pair_position = 0;
@@ -583,14 +646,26 @@ module almere_dei_tb;
       if (!framing_valid) check_unsynced(edge_no, 0, 0, p0, p1);
       return;
     end
-    if (pair_position >= line_length) begin
-      if (!driver_done || pairs.size() > 0) report("bench", "no input line started within one line time");
+    if (pair_position >= current.length) begin
+      if (!current.free && (!driver_done || pairs.size() > 0))
+        report("bench", "no input line started within one line time");
       have_pair = 1'b0;
       return;
     end
+    half = current.width / 2;
+    out_length = current.length / 2;
     which = pair_position >= out_length ? 1 : 0;
     clock = pair_position - which * out_length;
     if (clock == 0) begin_line(which);
+
+    // After W or T changes, the output is free from the pair of the old format's last line until the pair
+    // of the new format's second line starts. Those pairs still count output lines, but the frame and
+    // active-run measurements start again after them.
+    if (current.free) begin
+      run_trusted = 1'b0;
+      previous_v_known = 1'b0;
+      return;
+    end
 
     // next line number, needed by the SAV
     if (clock == out_length - 2) begin
@@ -607,7 +682,7 @@ module almere_dei_tb;
     end
 
     // frame measurement from the decoded EAV
-    if (clock == width / 2 + 1) begin
+    if (clock == half + 1) begin
       if (previous_v_known && previous_v && !p1[17]) begin
         if (run_trusted && last_run_start >= 0) begin
           frames_measured++;
@@ -638,16 +713,16 @@ module almere_dei_tb;
       previous_v_known = 1'b1;
     end
 
-    if (clock < width / 2) begin
+    if (clock < half) begin
       if (line_v) expect_pair("blank", p0, p1, BlankPixel, BlankPixel, clock);
       else if (content_valid && current.kind != KindBlank && current.field >= 0 &&
                current.k < fld_check_end[current.field])
         check_pixels(which, clock, p0, p1);
       else if (held_known)
         check_held(which, clock, p0, p1);
-    end else if (clock == width / 2 || clock == out_length - 2) begin
+    end else if (clock == half || clock == out_length - 2) begin
       expect_pair("code", p0, p1, CodeOnes, '0, clock);
-    end else if (clock == width / 2 + 1) begin
+    end else if (clock == half + 1) begin
       code = xyz(1'b0, line_v, 1'b1);
       expect_pair("code", p0, p1, '0, {code, code}, clock);
     end else if (clock == out_length - 1) begin
@@ -662,15 +737,19 @@ module almere_dei_tb;
   // effect, then blanking level with no codes, and from the first pair on vertical blanking lines.
   task automatic check_unsynced(input longint edge_no, input int which, input int clock, input logic [19:0] p0,
                                 input logic [19:0] p1);
+    int half;
+    int out_length;
     logic [9:0] code;
-    if (have_pair && pair_shown == PairUnsure && which == 0 && clock == width / 2) begin
+    half = current.width / 2;
+    out_length = current.length / 2;
+    if (have_pair && pair_shown == PairUnsure && which == 0 && clock == half) begin
       if (p0 === CodeOnes && p1 === '0) pair_shown = PairOn;
       else pair_shown = PairOff;
     end
     if (have_pair && pair_shown == PairOn) begin
-      if (clock == width / 2 || clock == out_length - 2) begin
+      if (clock == half || clock == out_length - 2) begin
         expect_pair("code", p0, p1, CodeOnes, '0, clock);
-      end else if (clock == width / 2 + 1) begin
+      end else if (clock == half + 1) begin
         code = xyz(1'b0, 1'b1, 1'b1);
         expect_pair("code", p0, p1, '0, {code, code}, clock);
       end else if (clock == out_length - 1) begin
@@ -788,13 +867,34 @@ module almere_dei_tb;
     endcase
   endfunction
 
+  // CONTROL = 0x0003, both domains in reset from the write's landing
+  task automatic hold_domains();
+    fork
+      spi_write(RegControl, 16'h0003);
+      begin
+        @(write_landed);
+        reset_begin(1'b1, 1'b1);
+      end
+    join
+  endtask
+
   // registers after rst_n; the first frame starts in the first SCLK cycle after the release
   task automatic program_registers(input bit first_read, input string label);
+    bit held;
+    held = (case_flags & CaseHeldSetup) != 0;
     #2.0;
     if (first_read) check_read(RegId, IdValue, 16'hFFFF, {label, ", first frame after reset (read)"});
+
+    // both domains held in reset while the static registers are written
+    if (held) hold_domains();
     spi_write(RegFieldLines, 16'(field_lines));
     spi_write(RegConsist, shadow_consist);
     spi_write(RegMotion, shadow_motion);
+    if (held) begin
+      spi_write(RegControl, 16'h0000);
+      reset_end(1'b1, 1'b1, write_land_edge);
+      check_status(16'h0004, 16'h0007, {label, ", first frame after the release of both soft resets"});
+    end
     check_read(RegFieldLines, 16'(field_lines), 16'h03FF,
                {label, first_read ? "" : ", written in the first frame after reset"});
     check_read(RegConsist, shadow_consist, 16'h000F, label);
@@ -974,13 +1074,7 @@ module almere_dei_tb;
     logic [15:0] data;
     logic [6:0] unused[4] = '{7'h08, 7'h0F, 7'h2A, 7'h7F};
     resets_applied++;
-    fork
-      spi_write(RegControl, 16'h0003);
-      begin
-        @(write_landed);
-        reset_begin(1'b1, 1'b1);
-      end
-    join
+    hold_domains();
     check_read(RegControl, 16'h0003, 16'h0003, "CONTROL");
     check_status(16'h0007, 16'h0007, "both domains held in reset");
     check_read(RegId, IdValue, 16'hFFFF, "ID");
@@ -1252,6 +1346,7 @@ module almere_dei_tb;
                release_errors, release_errors == 0 ? "PASS" : "FAIL");
     $display("CHECK resets: %0d resets applied, %0d scheduling errors: %s", resets_applied, schedule_errors,
              schedule_errors == 0 ? "PASS" : "FAIL");
+    if (free_pairs > 0) $display("line pairs not checked after a change of W or T: %0d", free_pairs);
     if ((case_flags & CaseTestPins) != 0)
       $display("CHECK test mode: %0d checks of vout_clk and rst_n, %0d errors: %s", test_checks, test_errors,
                test_errors == 0 && test_checks == 3 ? "PASS" : "FAIL");
@@ -1294,6 +1389,7 @@ module almere_dei_tb;
     count_edges = 1'b0;
     coverage_errors = 0;
     realignments = 0;
+    free_pairs = 0;
     resets_applied = 0;
     errors = 0;
     reports = 0;
@@ -1328,7 +1424,7 @@ module almere_dei_tb;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     load_case();
 
-    limit = (real'(total_lines) * real'(line_length) * vin_period) * 1.25 + 100000.0;
+    limit = real'(line_edge(total_lines, 0)) * vin_period * 1.25 + 100000.0;
     fork
       begin
         #(limit);
@@ -1352,7 +1448,7 @@ module almere_dei_tb;
     events_done = 1'b1;
     wait (driver_done);
     while (pairs.size() > 0) @(posedge vin_clk);
-    repeat (line_length + 8) @(posedge vin_clk);
+    repeat (length_of(total_lines - 1) + 8) @(posedge vin_clk);
     if ((case_flags & CaseTestPins) != 0) test_pins();
 
     summary();

@@ -46,6 +46,7 @@ COMPLETE = 2
 # case flags
 READ_LINE_CYCLES = 1
 TEST_PINS = 2
+HELD_SETUP = 4
 
 # soft reset options
 HOLD_STATUS = 1
@@ -171,12 +172,12 @@ def saturating_port_b(luma, field_lines):
 # case container
 
 class Case:
-    def __init__(self, name, width, field_lines, consist=2, motion=2, seed=1):
+    def __init__(self, name, width, field_lines, consist=2, motion=2, seed=1, line_length=None):
         assert field_lines % 2 == 0, "FIELD_LINES holds even values only"
         self.name = name
         self.width = width
         self.field_lines = field_lines
-        self.line_length = width + 280
+        self.line_length = width + 280 if line_length is None else line_length
         self.consist = consist
         self.motion = motion
         self.start_consist = consist
@@ -209,12 +210,16 @@ class Case:
     # fields
 
     def add_field(self, field, luma, chroma, port_b, active=None, post=2, stop=None, check_end=None,
-                  sync=False, status=True, extra_pre=0):
+                  sync=False, status=True, extra_pre=0, width=None, line_length=None):
         hf = self.field_lines
         active = hf if active is None else active
         stop = hf + 2 if stop is None else stop
         check_end = stop if check_end is None else check_end
         pre = self.pre_lines(field) + extra_pre
+        width = self.width if width is None else width
+        line_length = self.line_length if line_length is None else line_length
+        assert width % 24 == 0 and width <= 1920 and line_length % 2 == 0 and line_length >= width + 152
+        self.model.width = width
 
         # registers as seen at the field start
         if status:
@@ -223,27 +228,48 @@ class Case:
                 self.read(self.upcoming(5), 0, REG_FIELD_COUNT, self.model.field_count, 0xFFFF)
 
         pairs = self.model.process_field(luma, chroma, port_b, field, self.consist, self.motion, stop)
-        expected = np.zeros((hf + 2, 2, self.width), dtype=np.int64)
+        expected = np.zeros((hf + 2, 2, width), dtype=np.int64)
         for k, pair in enumerate(pairs):
             expected[k, 0] = pair[0]
             expected[k, 1] = pair[1]
 
         # a reset in line k = stop can cut the pair of line stop-1 short
         required = check_end if active < hf or stop == hf + 2 else max(0, stop - 1)
-        rows = set()
-        for k in range(min(required, active + (post if active == hf else 0))):
-            for which in range(2):
-                row = 2 * k + which + field - 4
-                if 0 <= row < 2 * hf:
-                    rows.add(row)
+        shown = min(required, active + (post if active == hf else 0))
         complete = check_end == hf + 2 and active == hf and post == 2
-        entry = dict(field=field, pre=pre, active=active, post=post, check_end=check_end,
-                     min_rows=len(rows), flags=(SYNC if sync else 0) | (COMPLETE if complete else 0),
-                     luma=np.asarray(luma), chroma=np.asarray(chroma), port_b=np.asarray(port_b),
-                     expected=expected, start=self.next_line)
+
+        # After a change of W or T the pair of the old format's last line is not checked.
+        if self.fields and self.fields[-1]["format"] != (width, line_length):
+            before = self.fields[-1]
+            last = hf + before["post"] - 1 if before["post"] else before["active"] - 1
+            if last < before["shown"]:
+                before["shown"] = max(0, last)
+                before["min_rows"] = self.rows_shown(before["field"], before["shown"])
+                before["flags"] &= ~COMPLETE
+
+        entry = dict(field=field, pre=pre, active=active, post=post, check_end=check_end, shown=shown,
+                     min_rows=self.rows_shown(field, shown), flags=(SYNC if sync else 0) | (COMPLETE if complete else 0),
+                     format=(width, line_length), luma=np.asarray(luma), chroma=np.asarray(chroma),
+                     port_b=np.asarray(port_b), expected=expected, start=self.next_line)
         self.fields.append(entry)
         self.next_line += pre + active + post
         return len(self.fields) - 1
+
+    def rows_shown(self, field, pairs):
+        rows = set()
+        for k in range(pairs):
+            for which in range(2):
+                row = 2 * k + which + field - 4
+                if 0 <= row < 2 * self.field_lines:
+                    rows.add(row)
+        return len(rows)
+
+    def format_word(self, entry):
+        # 0 for the header's W and T, else T/2 in bits 19:8 and W/8 in bits 7:0
+        width, line_length = entry["format"]
+        if (width, line_length) == (self.width, self.line_length):
+            return 0
+        return (line_length // 2) << 8 | width // 8
 
     # events
 
@@ -279,21 +305,21 @@ class Case:
         self.event(EV_CLOCK_STOP, line, position, a=kind, c=4, d=0x7)
         self.model.core_reset()
 
-    def write_file(self):
+    def write_file(self, generator="tests/cases/make_cases.py"):
         hf = self.field_lines
-        width = self.width
+        stride = max([self.width] + [entry["format"][0] for entry in self.fields])
         nfields = len(self.fields)
         field_base = HEADER_WORDS
         event_base = field_base + FIELD_WORDS * nfields
         pa_base = event_base + EVENT_WORDS * len(self.events)
-        pb_base = pa_base + nfields * hf * width
-        exp_base = pb_base + nfields * (hf + 2) * width
-        total = exp_base + nfields * (hf + 2) * 2 * width
+        pb_base = pa_base + nfields * hf * stride
+        exp_base = pb_base + nfields * (hf + 2) * stride
+        total = exp_base + nfields * (hf + 2) * 2 * stride
         assert total < 1 << 18, "case %s too large" % self.name
 
         header = [0] * HEADER_WORDS
         header[0] = MAGIC
-        header[1] = width
+        header[1] = self.width
         header[2] = hf
         header[3] = self.line_length
         header[4] = self.start_consist
@@ -312,25 +338,31 @@ class Case:
         header[17] = self.vin_offset_ps
         header[18] = total
 
+        # every line of pixel data takes the case's largest width, narrower lines padded with 0
+        def padded(values):
+            values = np.asarray(values, dtype=np.int64)
+            pad = [(0, 0)] * (values.ndim - 1) + [(0, stride - values.shape[-1])]
+            return np.pad(values, pad).reshape(-1).tolist()
+
         words = list(header)
         for entry in self.fields:
             words += [entry["field"], entry["pre"], entry["active"], entry["post"], entry["check_end"],
-                      entry["min_rows"], entry["flags"], 0]
+                      entry["min_rows"], entry["flags"], self.format_word(entry)]
         events = sorted(self.events, key=lambda item: (item[1], item[2]))
         for item in events:
             words += item
         for entry in self.fields:
-            words += ((entry["luma"] << 10) | entry["chroma"]).reshape(-1).tolist()
+            words += padded((entry["luma"] << 10) | entry["chroma"])
         for entry in self.fields:
-            words += entry["port_b"].reshape(-1).tolist()
+            words += padded(entry["port_b"])
         for entry in self.fields:
-            words += entry["expected"].reshape(-1).tolist()
+            words += padded(entry["expected"])
         assert len(words) == total
         assert all(0 <= word < 1 << 20 for word in words)
 
         path = os.path.join(OUTPUT_DIR, self.name + ".hex")
         with open(path, "w") as handle:
-            handle.write("// Generated by tests/cases/make_cases.py from model/dei_model.py; do not edit.\n")
+            handle.write("// Generated by %s from model/dei_model.py; do not edit.\n" % generator)
             for start in range(0, len(words), 8):
                 handle.write(" ".join("%05x" % word for word in words[start:start + 8]) + "\n")
         return path, len(words)
