@@ -8,6 +8,13 @@ synth = "build/almere_dei/1_synth.v"
 odb = "build/almere_dei/6_final.odb"
 gds = "build/almere_dei/6_final.gds"
 
+# The bench's twelve runs are taken, so this runs as a second bench of the same top: a line width of 8
+# modulo 128, whose last history word closes while the word before's access sequence runs
+[[extra_bench]]
+top = "almere_dei_tb"
+files = ["tb/almere_dei_tb.sv"]
+plusargs = ["+test=width_264"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/almere_dei.sdc", "constraints/almere_dei_func_scan.sdc"]
