@@ -8,12 +8,14 @@ synth = "build/almere_dei/1_synth.v"
 odb = "build/almere_dei/6_final.odb"
 gds = "build/almere_dei/6_final.gds"
 
-# The bench's twelve runs are taken, so this runs as a second bench of the same top: a line width of 8
-# modulo 128, whose last history word closes while the word before's access sequence runs
+# The bench's twelve runs are taken, so these run as a second bench of the same top: a line width of 8
+# modulo 128, whose last history word closes while the word before's access sequence runs, and fields whose
+# width changes between 48, 288 and 408 with no reset, whose history words past those that complete fields
+# have written since the clear flag was set must read 0
 [[extra_bench]]
 top = "almere_dei_tb"
 files = ["tb/almere_dei_tb.sv"]
-plusargs = ["+test=width_264"]
+plusargs = ["+test=width_264", "+test=width_grow"]
 
 [[mode]]
 name = "func"

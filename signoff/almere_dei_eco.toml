@@ -16,11 +16,14 @@ except = ["u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "u_history
 reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3755_, _560_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell. The new registers are scan flops in one segment of a chain, inserted by location after the nearest frozen scan flop whose successor is no synchroniser stage, which the ECO stage's log names (on revision C's first build: after u_reg_file/line_cycles[1], ahead of u_reg_file/line_cnt[6]): that flop's output net now also feeds the segment's first scan input through a tap, and the next flop's scan input takes the segment's last output through a delay cell of the late change (eco_scan_tail). The rewired net is not listed under except, since [frozen] keeps no netlist and would fail a name that matches no change. The REVISION bit 0 changes by its Via1 alone, which moves no cell"
 
 # Line widths of 8 modulo 128 pixels, where the last history word closes while the word before's access
-# sequence runs; the bench's twelve runs are taken, so they run as a second bench of the same top
+# sequence runs, and fields whose width changes with no reset, whose history words past those that complete
+# fields have written since the clear flag was set must read 0, with and without a scene cut between; the
+# bench's twelve runs are taken, so they run as a second bench of the same top
 [[extra_bench]]
 top = "almere_dei_tb"
 files = ["build/eco/src/tb/almere_dei_tb.sv"]
-plusargs = ["+test=width_264", "+test=width_648", "+test=width_1032", "+test=width_1416", "+test=width_1800"]
+plusargs = ["+test=width_264", "+test=width_648", "+test=width_1032", "+test=width_1416", "+test=width_1800",
+            "+test=width_grow", "+test=width_cut"]
 
 [[mode]]
 name = "func"
