@@ -264,8 +264,9 @@ part only right after its first line, which wrote that word. The flag is cleared
 the history write of its last history line (h = Hf-1). A field cut short by a flush or by missing lines
 leaves the flag as it was.
 
-A complete field writes words 0 to L of every block row, where L = (W-1) >> 7 is the word that holds its
-lines' last pixel, and the words past L keep what they held. The history controller therefore keeps
+A complete field writes words 0 to L of every block row in full, with 0 for the blocks past the line's
+end, where L = (W-1) >> 7 is the word that holds its lines' last pixel. The words past L keep what they
+held. The history controller therefore keeps
 HTOP, the last word that complete fields have written since the flag was last set. A complete field
 that ends while the flag is set makes HTOP its own L, and one that ends while the flag is clear raises
 HTOP to its L if that is larger. Hold is taken as 0 for a word above HTOP. For example, after fields

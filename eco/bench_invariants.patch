@@ -1,6 +1,8 @@
+diff --git a/rtl/almere_dei.sv b/rtl/almere_dei.sv
+index 2a3d6a5..ae472fe 100644
 --- a/rtl/almere_dei.sv
 +++ b/rtl/almere_dei.sv
-@@ -259,6 +259,25 @@
+@@ -259,6 +259,25 @@ module almere_dei (
      .rst_sync_n (rst_dp_n)
    );
  
@@ -26,9 +28,11 @@
    reset_sync u_vin_rst_sync (
      .clk        (clk_vin),
      .rst_n      (rst_pad_n),
+diff --git a/rtl/edi/edi_window.sv b/rtl/edi/edi_window.sv
+index 5600dff..6d3551e 100644
 --- a/rtl/edi/edi_window.sv
 +++ b/rtl/edi/edi_window.sv
-@@ -165,6 +165,31 @@
+@@ -165,6 +165,31 @@ module edi_window #(
  
    assign valid_w = valid_c & ~flush;
  
@@ -60,9 +64,11 @@
    // cost terms for pixel x+2: tap OUTER_REACH-m of an outer row, INNER_TOP-m of an
    // inner row, holds pixel x+m
    for (genvar i = 0; i < N_DIR; i++) begin : g_terms
+diff --git a/rtl/edi/line_store.sv b/rtl/edi/line_store.sv
+index c7eaee3..b849938 100644
 --- a/rtl/edi/line_store.sv
 +++ b/rtl/edi/line_store.sv
-@@ -162,6 +162,19 @@
+@@ -162,6 +162,19 @@ module line_store #(
    assign padding = (pad_count != 5'd0);
    assign group_open = active & (phase != 2'd0);
  
@@ -82,9 +88,11 @@
    // SRAM schedule: reads on the first entry of a group, the live write on the last
    logic read_slot;
    logic read_row0;
+diff --git a/rtl/vin_fifo.sv b/rtl/vin_fifo.sv
+index 4983a2e..b015ae3 100644
 --- a/rtl/vin_fifo.sv
 +++ b/rtl/vin_fifo.sv
-@@ -193,6 +193,14 @@
+@@ -193,6 +193,14 @@ module vin_fifo (
      end
    end
  
@@ -99,9 +107,11 @@
    // Flush check. A side that runs again after a flush must have seen the other side's pointer at 0 in
    // an earlier cycle, which leaves one cycle for a pointer bit that resolves late in its synchroniser.
    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+diff --git a/rtl/vout_fifo.sv b/rtl/vout_fifo.sv
+index 46608aa..08dde9a 100644
 --- a/rtl/vout_fifo.sv
 +++ b/rtl/vout_fifo.sv
-@@ -120,6 +120,13 @@
+@@ -120,6 +120,13 @@ module vout_fifo #(
      end
    end
  
@@ -115,9 +125,11 @@
    // read side (vin)
    synchronizer #(.WIDTH(7)) u_wr_sync (
      .clk   (rd_clk),
+diff --git a/rtl/vout_format.sv b/rtl/vout_format.sv
+index 9cc2b35..4e56937 100644
 --- a/rtl/vout_format.sv
 +++ b/rtl/vout_format.sv
-@@ -99,6 +99,13 @@
+@@ -100,6 +100,13 @@ module vout_format (
      end
    end
  
