@@ -53,6 +53,32 @@ foreach net $reset_nets {
 # reached 88% of the slew limit.
 strengthen_long_wires 600
 
+# Spare cells are fixed from the floorplan on, and the resizer would size a spare flop in place over its
+# neighbour (spare07_flop0, chain 7's last flop, to sdfrbpq_2 for its 3 mm wire to scan_out[7] on
+# revision C's chip). A long wire from a spare gets a buffer beside it instead.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spare_wires 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare[0-9]+_} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) / double($dbu) <= 600} {
+      continue
+    }
+    set driver_pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [pin_um $iterm] \
+      -buffer_name spare_wire_[incr spare_wires] -net_name spare_wire_net_$spare_wires
+    puts "spare wire [$net getName] from [$inst getName]"
+  }
+}
+
 # Slew, capacitance and fanout, then legal rows. The resizer leaves nets that case analysis
 # holds constant alone, so scan_en and test_mode are freed for the repair. The margins keep every net
 # within 80% of its slew and capacitance limits.
