@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 THREADS ?= 4
 EDI_THREADS ?= $(THREADS)
+BENCH_THREADS ?= $(THREADS)
 export TMPDIR ?= /tmp
 
 # Sources keep the date of their last content change, so a new checkout beside a kept build/ redoes only
@@ -13,15 +14,33 @@ include flow/almere_dei.mk
 include flow/almere_dei_eco.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all test bench mutants design-json edi-ci chip-early edi-early check-placed
+.PHONY: all test test-benches test-layout bench eco-bench mutants design-json edi-ci chip-early edi-early eco-early \
+  check-placed
 
 all: edi-abstract chip-place
 
-# the README's test command: what CI runs on every landing
-test: bench edi-ci edi-early chip-early
+# The README's test command, which CI runs on every landing. The benches keep all threads but one busy,
+# and the partition's placement and the early checks, which use little more than one thread at any count,
+# run beside them on the last. Each branch runs its steps in turn. The benches' branch patches the late
+# change first, so that a patch that no longer applies fails at once. Placement differs with the thread
+# count, so repeat a partition failure of CI with THREADS=1 EDI_THREADS=1.
+TEST_JOBS = $(if $(filter 1,$(THREADS)),1,2)
+TEST_BENCH_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
+
+test:
+	$(MAKE) --no-print-directory -j$(TEST_JOBS) --output-sync=recurse test-benches test-layout \
+	  BENCH_THREADS=$(TEST_BENCH_THREADS) THREADS=1 EDI_THREADS=1
+
+test-benches: eco-rtl bench eco-bench
+test-layout: edi-ci edi-early chip-early eco-early
+.NOTPARALLEL: test-benches test-layout
 
 bench:
-	signoff run signoff/almere_dei.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/almere_dei.toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage
+
+# the late change's patched sources, with the width runs as a second bench
+eco-bench: $(ECO_RTL_DIR)/design.json
+	signoff run signoff/almere_dei_eco.toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage
 
 design-json:
 	python3 scripts/design_json.py
@@ -35,10 +54,13 @@ edi-ci: $(EDI_BUILD)/4_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(EDI_BUILD)/4_place.odb
 
 edi-early: $(EDI_BUILD)/4_place.odb
-	signoff run signoff/dei_edi.toml --early $(EDI_BUILD)/4_place.odb
+	signoff run signoff/dei_edi.toml -j $(THREADS) --early $(EDI_BUILD)/4_place.odb
 
 chip-early: $(CHIP_DIR)/1_synth.odb
-	signoff run signoff/almere_dei.toml --early $(CHIP_DIR)/1_synth.v
+	signoff run signoff/almere_dei.toml -j $(THREADS) --early $(CHIP_DIR)/1_synth.v
+
+eco-early: $(ECO_DIR)/1_synth.v
+	signoff run signoff/almere_dei_eco.toml -j $(THREADS) --early $(ECO_DIR)/1_synth.v
 
 # README picture of the routed chip, committed with this rule as its generator
 PICTURE_ODB ?= $(CHIP_DIR)/6_final.odb

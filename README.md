@@ -127,7 +127,7 @@ in `runs/28_release_1v1.rst`.
 | reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
 | DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3, `electrical` 19 of 19 | sign-off runs |
 | antennas across the partition's edge | (sign-off does not check them) | partition GDS and chip GDS: no gate marked by the stricter deck (release 2.0's chip: 4 gates at 200.3 and 200.4) | no gate marked | `make strict-antenna` |
-| coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, in CI |
+| coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, which CI runs on the chip and on the late change with its width runs |
 
 Weaknesses of release 2.2, which no check of the specification fails and which stay listed:
 
@@ -197,11 +197,16 @@ The test command, which CI runs (`.ci/run`):
 
     make test
 
-It runs `signoff run signoff/almere_dei.toml --only lock,design,bench,mutants,coverage`, synthesis and
-placement of `dei_edi` held by `scripts/check_placed.tcl` (a constraint that matches nothing, an
-unconstrained endpoint, an illegal macro, an unconnected supply) and `scripts/check_floorplan.py`
-(utilisation, halos, pin sides, macro orientation, chains, routing layers), and `signoff run --early` on
-both levels. It takes about 13 minutes on four threads.
+It runs two branches side by side. The first patches the late change's sources from `eco/`
+(`make eco-rtl`), so that a patch that no longer applies to the frozen sources fails at once. It then runs
+`signoff run --only lock,design,bench,mutants,coverage` on three threads, for the frozen chip
+(`signoff/almere_dei.toml`) and for the late change (`signoff/almere_dei_eco.toml`), whose coverage and
+mutant checks also run its second bench, the width runs. The second branch runs on one thread. It
+synthesises and places `dei_edi`, holds the placement to `scripts/check_placed.tcl` (a constraint that
+matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply) and
+`scripts/check_floorplan.py` (utilisation, halos, pin sides, macro orientation, chains, routing layers),
+and runs `signoff run --early` on the placed partition, on the chip's synthesised netlist and on the late
+change's (`make eco-synth`). It fails if any step fails, and takes about 20 minutes on four threads.
 
     make signoff
 
