@@ -63,9 +63,13 @@ foreach check {max_slew max_capacitance} {
     }
     # The net is taken from the pin's own database object: a net named with a bus index, such as an
     # SRAM's data output, is not found again by its timing name. Ports and the pads' outside pins carry
-    # the board's loads, which lie above the pads' limits by specification, and are left alone.
+    # the board's loads, which lie above the pads' limits by specification, and are left alone. A bracket
+    # in an instance name is escaped, while a macro's bus pin (an SRAM's A_DOUT[3]) is found only as written.
     set name [string map {[ \\[ ] \\]} $pin]
     set pin_object [get_pins -quiet $name]
+    if {[llength $pin_object] != 1} {
+      set pin_object [get_pins -quiet $pin]
+    }
     if {[llength $pin_object] != 1} {
       if {[llength [get_ports -quiet $name]] == 1} {
         continue
