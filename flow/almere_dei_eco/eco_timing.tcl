@@ -130,7 +130,7 @@ dict for {net share} $slew_nets {
   if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
     continue
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  set pin [get_pins "[string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
   lassign [iterm_xy $driver] x y
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_${stage_out}_macro_out_[incr macro_buffers]
