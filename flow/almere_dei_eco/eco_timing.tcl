@@ -132,8 +132,12 @@ dict for {net share} $slew_nets {
   }
   set pin [get_pins "[string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
   lassign [iterm_xy $driver] x y
+
+  # the resizer puts no buffer after a held driver (RSZ-3003), and the SRAM itself does not change
+  [$driver getInst] setDoNotTouch 0
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_${stage_out}_macro_out_[incr macro_buffers]
+  [$driver getInst] setDoNotTouch 1
 }
 puts "SRAM outputs buffered: $macro_buffers"
 foreach inst $frozen_insts {
