@@ -1559,4 +1559,9 @@ The first builds of revision C (run record "Grid electromigration and revision C
 but one partition net: insertion 2.831 ns with 0.303 ns of skew, ``rst_n`` at 7.169 ns, hold at least
 +0.058 ns on the kit's 0.1.4 Liberty, no chip net above 80% of a limit and one partition net at 81.6%,
 electromigration at most 28.0%, and 47.87% utilisation, 47.97% with the late change, which keeps every
-one of these margins. Revision C has not been signed off or released yet.
+one of these margins. The build with the history mend (run record "History words past the written
+ones, and revision C's build with the mend") meets the insertion, net-share, kit-hold, electromigration
+and utilisation targets at the chip and the late change, and misses two: ``rst_n`` arrives at 8.261 ns
+(8.304 ns with the late change) through ``buf_1`` repeaters on the partition's reset tree, and one
+crossing path, FIELD_LINES into ``u_vout_format/v_q``, misses setup by 0.048 ns (0.279 ns with the late
+change). Revision C has not been signed off or released yet.

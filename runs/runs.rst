@@ -559,3 +559,40 @@ not released yet.
      - not run
      - 888,205 um2 of cells
      - 47.87% flat
+   * - :doc:`34_history_words`
+     - partition
+     - 80400d6
+     - revision C with the history mend, built at 8 threads and run through sign-off with ``--record``:
+       SIGNOFF PASS (27 checks)
+     - +1.641
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 593,781 um2
+     - 67.0%
+   * - :doc:`34_history_words`
+     - chip
+     - 5ea5f15
+     - the same build's chip: every sign-off check but ``slack`` passes, which misses one crossing path
+       (``cfg_lines`` to ``u_vout_format/v_q``, listed); every project check passes but ``reset-arrival``
+       (8.261 ns) and flat timing on that path
+     - -0.048
+     - -0.048
+     - +0.083
+     - 0
+     - 0
+     - 297,280 um2
+     - 47.9% flat
+   * - :doc:`34_history_words`
+     - late change
+     - f4f27a5
+     - the late change on that chip: 0 of 13,930 frozen cells moved, 526 added; sign-off misses the same
+       path (listed)
+     - -0.279
+     - -0.279
+     - +0.081
+     - 0
+     - 0
+     - 304,300 um2
+     - 47.9% flat

@@ -1,44 +1,44 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,293457
+almere_dei,cell_area_um2,297280
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9916
+almere_dei,excepted_endpoints,9906
 almere_dei,exceptions,35
-almere_dei,hold_slack_ns,0.060184
+almere_dei,hold_slack_ns,0.082613
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,39.6157
-almere_dei,setup_slack_ns,0.34723
-almere_dei,synth_cells,8699
-almere_dei,timed_endpoints,14679
-almere_dei,wire_length_um,1.35926e+06
+almere_dei,power_mw,39.1813
+almere_dei,setup_slack_ns,-0.047937
+almere_dei,synth_cells,8738
+almere_dei,timed_endpoints,14702
+almere_dei,wire_length_um,1.36269e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,300557
+almere_dei_eco,cell_area_um2,304300
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
-almere_dei_eco,excepted_endpoints,10114
+almere_dei_eco,excepted_endpoints,10102
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.052936
+almere_dei_eco,hold_slack_ns,0.081233
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,39.6776
-almere_dei_eco,setup_slack_ns,0.333804
+almere_dei_eco,power_mw,39.241
+almere_dei_eco,setup_slack_ns,-0.278929
 almere_dei_eco,synth_cells,8964
-almere_dei_eco,timed_endpoints,14925
-almere_dei_eco,wire_length_um,1.42051e+06
+almere_dei_eco,timed_endpoints,14947
+almere_dei_eco,wire_length_um,1.42417e+06
 dei_edi,bench_line_cycles,2258
-dei_edi,cell_area_um2,594209
+dei_edi,cell_area_um2,593781
 dei_edi,core_area_um2,2.06708e+06
 dei_edi,die_area_um2,2.0944e+06
 dei_edi,excepted_endpoints,0
 dei_edi,exceptions,1
-dei_edi,hold_slack_ns,0.046686
+dei_edi,hold_slack_ns,0.0807
 dei_edi,period_ns,11.4286
-dei_edi,power_mw,14.0573
-dei_edi,setup_slack_ns,1.83981
+dei_edi,power_mw,14.03
+dei_edi,setup_slack_ns,1.64149
 dei_edi,synth_cells,25433
-dei_edi,timed_endpoints,35012
-dei_edi,wire_length_um,1.84075e+06
+dei_edi,timed_endpoints,34992
+dei_edi,wire_length_um,1.8838e+06

@@ -13,7 +13,7 @@ gds = "build/almere_dei_eco/6_final.gds"
 start = "build/almere_dei/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_history/motion_total*", "u_reg_file/cfg_cut_threshold*", "u_history/_3718_", "u_reg_file/_560_", "eco_clkbuf_*"]
-reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3718_, _560_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell. The new registers are scan flops in one segment of a chain, inserted by location after the nearest frozen scan flop whose successor is no synchroniser stage, which the ECO stage's log names (on revision C's first build: after u_reg_file/line_cycles[1], ahead of u_reg_file/line_cnt[6]): that flop's output net now also feeds the segment's first scan input through a tap, and the next flop's scan input takes the segment's last output through a delay cell of the late change (eco_scan_tail). The rewired net is not listed under except, since [frozen] keeps no netlist and would fail a name that matches no change. The REVISION bit 0 changes by its Via1 alone, which moves no cell"
+reason = "the late change adds the field motion total and the cut threshold registers and their two clock gates (_3718_, _560_ as synthesis named them), which join the core clock's tree through their own buffers (eco_clkbuf_*); added gates, taps and diodes move no frozen cell. The new registers are scan flops in one segment of a chain, inserted by location after the nearest frozen scan flop whose successor is no synchroniser stage, which the ECO stage's log names (on revision C's build with the history mend: after u_reg_file/line_cnt[4], ahead of u_reg_file/line_cnt[3]): that flop's output net now also feeds the segment's first scan input through a tap, and the next flop's scan input takes the segment's last output through a delay cell of the late change (eco_scan_tail). The rewired net is not listed under except, since [frozen] keeps no netlist and would fail a name that matches no change. The REVISION bit 0 changes by its Via1 alone, which moves no cell"
 
 # Line widths of 8 modulo 128 pixels, where the last history word closes while the word before's access
 # sequence runs, and fields whose width changes with no reset, whose history words past those that complete

@@ -9,38 +9,64 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip of release 2.2 on its 3,490 um die, whose database is release 2.1's byte
-for byte, from the clean `make signoff RELEASE=1` of commit 515e3cf, drawn from the first build's
-byte-identical copy (`make picture`, signal wiring shown, supplies hidden):
-the partition on the west as its abstract, the history SRAMs in the east channel, the output buffer
-SRAMs along the north edge.
+The picture is the routed chip of revision C with the history mend on its 3,490 um die, from the build
+of `runs/34_history_words.rst` (`make picture`, signal wiring shown, supplies hidden): the partition on
+the west as its abstract, the history SRAMs in the east channel, the output buffer SRAMs along the north
+edge.
 
 ![routed partition](doc/layout_edi.png) ![late change](doc/layout_eco.png)
 
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`), and on
 the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
 the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
-cells; the partition from release 2.0's clean run, whose partition releases 2.1 and 2.2 keep byte for
-byte, and the late change from release 2.2's first build, whose database the clean run's equals.
+cells, both from the same build.
 
 ## Status
 
-Revision C of the base is in progress on main and is not signed off: the grid's DC electromigration
-measured, the core clock's insertion brought back within the plan's 3.0 ns, planned reset trees, every
-internal net held within 80% of its slew and capacitance limits, and 30 ps of hold on the kit's newer
-Liberty, with REVISION reading 0x30 and 0x31 with the late change (`doc/spec.rst`, rows W1 to W5 of
-`doc/design_review.rst`, `runs/33_em_revision_c.rst`). Its first builds, from the sources of 3fa56ff
-at 6 and 8 threads with sign-off's layout and timing checks only, meet the plan's targets but one:
-core_clk insertion 2.831 ns with 0.303 ns of skew (release 2.2: 3.332 and 0.485 ns), `rst_n` at 7.169 ns
-(9.812 ns), hold at least +0.058 ns on the kit's Liberty 0.1.4 (+0.013 ns), no chip net above 80% of a
-limit (9 on release 2.2) and one partition net at 81.6% (14), grid electromigration at most 28.0% of its
-limit, and 47.87% utilisation; the late change built on that chip keeps each of them, with 0 frozen
-cells moved and 47.97% utilisation. The output window's late end fell from +0.347 to +0.214 ns there through
-one delay cell, which 86a086b mends (+0.614 ns on the flow's extraction of a chip built with it; sign-off
-not yet run), and the partition's net is mended in
-820021b, whose partition, built at 8 threads, reads no net above 80% (worst 72.4%). Until revision C is released as 3.0, the status and the table below are release 2.2's,
-`signoff/pending` holds revision C's open items, and `make signoff` on main builds revision C; release 2.2
-is built from its commit as release 1.1 is below.
+Main builds revision C of the base with the history mend. Releases 2.2 and earlier read history words
+that no complete field had written once W grows between fields with no core reset (after fields at
+W = 48, a field at W = 288 took words 1 and 2 from the SRAMs' power-up contents and could blend still
+blocks for up to 15 fields), and the frozen RTL's history assertion stopped its simulation at widths of
+8 modulo 128. Revision C keeps `hist_top`, the last word that complete fields have written since the
+clear flag was last set, and reads every word above it as 0 (specification, Clear flag). The bench's
+`width_grow` and `width_cut` cases fail on the RTL before the mend and pass on it, and `width_264` runs
+on the frozen RTL (`runs/34_history_words.rst`).
+
+The base was rebuilt with the mend from an empty build folder at 8 threads at both levels, and each
+level was then run through sign-off with `--record` on that build's own files (`runs/34_history_words.rst`).
+The flows and sources are those of f4f27a5: the partition's stages ran from 80400d6 and the chip's from
+5ea5f15, which differ from it only in files that those stages do not read. It is not signed off. The
+partition gives SIGNOFF PASS. The chip and the late change miss setup on one path alone, which they
+share, and every other sign-off check passes at the chip, LVS and DRC among them (SIGNOFF FAIL on `slack`
+alone, since the path was listed only after the run), and so does every other check at the late change, its `frozen` check among them. The path runs from
+`u_reg_file/cfg_lines`, the static FIELD_LINES setting, into `u_vout_format/v_q` in the `vin_clk` domain
+against its 11.4 ns `max_delay`. Ten hold delay cells that the chip's first ECO round put in
+`u_vout_format` (about 6.7 ns) lie on it, with a `nand2_2` that drives 276 fF. The mend, a repeater on
+that wire and a hold repair that leaves this cone its setup, by ECO on the routed chip, was not run.
+
+| figure | target | release 2.2 | revision C, chip | revision C, late change |
+|---|---|---|---|---|
+| partition setup / hold | met | +1.840 / +0.047 ns | +1.641 / +0.081 ns (SIGNOFF PASS, 27 checks) | as the chip |
+| setup, slow, OCV | met | +0.347 ns | -0.048 ns on the crossing path above | -0.279 ns on the same path |
+| hold | met | +0.081 ns | +0.083 ns (fast), +0.083 ns in shift | +0.081 ns (fast), +0.081 ns in shift |
+| flat timing, platform / kit Liberty 0.1.4 | met, kit hold 0.030 ns | +0.347 / hold +0.013 ns | setup -0.048 / -0.185 ns on that path, hold +0.081 / +0.053 ns | setup -0.279 / -0.423 ns on that path, hold +0.081 / +0.058 ns |
+| core_clk insertion / skew | 3.0 ns (plan) / 0.6 ns | 3.332 / 0.485 ns | 2.837 / 0.309 ns | 2.868 / 0.340 ns |
+| `rst_n` latest arrival, scan shift | 7.70 ns (revision C) | 9.812 ns | 8.261 ns, not met | 8.304 ns, not met |
+| nets above 80% of slew or capacitance limit | none | 9 chip, 14 partition | none (worst 72.7% chip, 72.5% partition) | none (worst 78.5%) |
+| grid electromigration, worst element | within the limit | 28.4% | 28.00% (chip Metal1), partition 18.34% | 28.04% |
+| power, typical, workload | | 39.6 mW (+14.0 mW partition) | 39.18 mW (+14.03 mW partition) | 39.24 mW |
+| static IR drop | 3% | 0.21% | 0.205% | 0.206% |
+| utilisation | 48% | 47.9% | 47.9% | 48.0% (47.9999%, within the target) |
+| scan chains | balanced within 10% | 962 to 973 flops | 963 to 975 flops (1.2%), every bit shifts | 963 to 1,015 flops (5.1%), every bit shifts |
+| moved cells (late change) | 3% | 0 of 13,859 | | 0 of 13,930, 526 added |
+
+The `rst_n` arrival misses revision C's 7.70 ns because the partition's repair put `buf_1` repeaters on
+the upper wires of its reset tree. The four-state reset check passes, and the spare clusters read
+REVISION 0x30 at the chip.
+
+Revision C is not released. Release 2.2 (commit ad46563) stays the last release of all three levels and
+carries the history defect above; the table below is release 2.2's. `signoff/pending` holds what revision
+C still misses.
 
 **Release 2.2 is signed off and released at all three levels, the partition `dei_edi`, the chip
 `almere_dei` and the late change `almere_dei_eco`, from the sources and flows of commit ad46563** (the
@@ -200,13 +226,15 @@ The test command, which CI runs (`.ci/run`):
 It runs two branches side by side. The first patches the late change's sources from `eco/`
 (`make eco-rtl`), so that a patch that no longer applies to the frozen sources fails at once. It then runs
 `signoff run --only lock,design,bench,mutants,coverage` on three threads, for the frozen chip
-(`signoff/almere_dei.toml`) and for the late change (`signoff/almere_dei_eco.toml`), whose coverage and
-mutant checks also run its second bench, the width runs. The second branch runs on one thread. It
+(`signoff/almere_dei.toml`) and for the late change (`signoff/almere_dei_eco.toml`). The coverage and
+mutant checks of each also run its second bench: `width_264` and `width_grow` on the frozen chip, the
+five width runs, `width_grow` and `width_cut` on the late change. The second branch runs on one thread. It
 synthesises and places `dei_edi`, holds the placement to `scripts/check_placed.tcl` (a constraint that
 matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply) and
 `scripts/check_floorplan.py` (utilisation, halos, pin sides, macro orientation, chains, routing layers),
 and runs `signoff run --early` on the placed partition, on the chip's synthesised netlist and on the late
-change's (`make eco-synth`). It fails if any step fails, and takes about 20 minutes on four threads.
+change's (`make eco-synth`). It fails if any step fails. On a clean clone of f4f27a5 it took 21 minutes
+30 seconds on four threads with layout runs beside it, a little over CI's 20-minute aim.
 
     make signoff
 
