@@ -91,15 +91,25 @@ revision-via: $(ECO_DIR)/6_3_revision.odb
 	  openroad -python -exit scripts/revision_via_check.py > $(ECO_DIR)/logs/revision_via.log 2>&1; \
 	  status=$$?; grep REVISION_VIA $(ECO_DIR)/logs/revision_via.log; exit $$status
 
-# The project's own checks on the ECO's netlist and its sign-off parasitics
+# The project's own checks on the ECO's netlist and its sign-off parasitics. Each is a target of its own
+# and make runs them with -k, so that every check runs after another has failed, and eco-checks fails if
+# any did.
 ECO_SIGNOFF = build/signoff/almere_dei_eco
+ECO_FLAT = FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v FLAT_DIR=build/flat_timing_eco \
+  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ECO_FLAT_CHECKS = eco-flat-timing eco-flat-timing-kit eco-clock-insertion eco-reset-arrival
+ECO_CHECKS = $(ECO_FLAT_CHECKS) net-shares-eco eco-em eco-scan-shift eco-reset-x eco-history-runs eco-utilisation \
+  revision-via spare-list-eco
+.PHONY: $(ECO_FLAT_CHECKS) eco-scan-shift eco-reset-x eco-history-runs eco-utilisation
 eco-checks:
-	$(MAKE) --no-print-directory flat-timing flat-timing-kit clock-insertion reset-arrival FLAT_CHIP_NETLIST=$(ECO_DIR)/6_final.v \
-	  FLAT_DIR=build/flat_timing_eco \
-	  CHIP_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHIP_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-	$(MAKE) --no-print-directory net-shares-eco eco-em
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS)
+$(ECO_FLAT_CHECKS):
+	$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_FLAT)
+eco-scan-shift:
 	BUILD=build/scan_shift_eco $(MAKE) --no-print-directory scan-shift CHIP_NETLIST=$(ECO_DIR)/6_final.v
+eco-reset-x:
 	BUILD=build/reset_x_eco RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" scripts/reset_x_check.sh
+eco-history-runs:
 	scripts/history_runs.sh $(ECO_SRC)
+eco-utilisation:
 	$(MAKE) --no-print-directory utilisation UTIL_EDI_ODB=$(EDI_BUILD)/6_final.odb UTIL_CHIP_ODB=$(ECO_DIR)/6_final.odb
-	$(MAKE) --no-print-directory revision-via spare-list-eco

@@ -62,6 +62,71 @@ repair_design -slew_margin 25 -cap_margin 25
 # Macro outputs over their capacitance limit
 buffer_macro_outputs ${stage_out}_macro_out
 
+# Long wires on tight paths
+# A logic gate or small buffer whose net spans more than 600 um, on a path with less than 1 ns of setup
+# slack at the slow corner, gets a buf_8 beside it that takes the whole wire. Placement gives such a
+# driver only one size up (strengthen_long_wires), and the setup repair weighs the wire on estimates
+# only. On revision C's first chip with the history mend, u_vout_format's nand2_2 drove 1.9 mm to the
+# cell ahead of v_q (276 fF, 1.35 ns of slew) on the FIELD_LINES crossing into vin_clk, a path that also
+# carries ten delay cells of scan capture's hold repair; sign-off read it 0.048 ns short of its 11.4 ns.
+proc long_wire_repeaters {length_um slack_ns prefix} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM" ||
+        [regexp {^sg13g2_buf_(4|8|16)$} [$master getName]]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isClocked]} {
+        set clocked 1
+      }
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$clocked || $span <= $length_um} {
+      continue
+    }
+    # a database name keeps the escapes of synthesis's names; one written without them needs them here
+    set pin_name [$inst getName]/[[$driver getMTerm] getName]
+    set driver_pin [get_pins -quiet $pin_name]
+    if {[llength $driver_pin] != 1} {
+      set driver_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $driver_pin] != 1} {
+      error "long wire [$net getName]: no timing pin for its driver [$inst getName]"
+    }
+    set slack [get_property $driver_pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $slack_ns} {
+      continue
+    }
+    lappend wires $driver_pin $driver [$net getName] [$master getName] $span $slack
+  }
+  set added 0
+  foreach {driver_pin driver name master span slack} $wires {
+    lassign [iterm_xy $driver] x y
+    set loads [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"]
+    incr added
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+    puts [format "long wire %s: %.0f um from %s, setup slack %.3f ns" $name $span $master $slack]
+  }
+  puts "long-wire repeaters: $added"
+}
+long_wire_repeaters 600 1.0 ${stage_out}_long_wire
+
 # Setup, then hold, in both modes at both corners, the fast one on both Liberty revisions. Flat timing
 # reads a few paths at the partition's edge some picoseconds worse than the chip alone, so setup keeps
 # 0.1 ns in hand. Hold keeps 0.08 ns: on revision C's first build, flat timing on the kit's Liberty read
