@@ -100,9 +100,13 @@ $(CHIP_DIR)/%_fast.spef: $(CHIP_DIR)/%_slow.spef
 # kept for the ECO rounds' records, though make reaches them through patterns only
 .PRECIOUS: $(CHIP_DIR)/%_slow.spef $(CHIP_DIR)/%_fast.spef $(CHIP_DIR)/reports/vout_slack_%_fast.txt $(CHIP_DIR)/6_%_1_eco.odb
 
-# The ECO stage on the routed database, in two rounds, each against the flow's own extraction of its
+# The ECO stage on the routed database, in three rounds, each against the flow's own extraction of its
 # input (or a sign-off run's, CHIP_ECO_SPEF_SLOW and CHIP_ECO_SPEF_FAST from its parasitics folder). Each
 # round finds its work in its own reports (eco.tcl); its antennas are mended in a session of their own.
+# A round times the wires of the cells that it adds on estimates only, so the last round repairs the
+# second's on extraction: on revision C's chip the second round's long-wire buffer on the FIELD_LINES
+# crossing left u_vout_format/v_q's scan-capture hold at +0.03 ns on the final extraction (0.00 ns on
+# the kit's Liberty 0.1.4), where that round's own report had read 0.08 ns over scan shift's hold.
 CHIP_ECO_SPEF = $(if $(CHIP_ECO_SPEF_SLOW),$(CHIP_ECO_SPEF_SLOW) $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1)_slow.spef $(CHIP_DIR)/$(1)_fast.spef)
 CHIP_ECO_ENV = CHIP_SPEF_SLOW=$(or $(CHIP_ECO_SPEF_SLOW),$(CHIP_DIR)/$(1)_slow.spef) CHIP_SPEF_FAST=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$(1)_fast.spef)
 
@@ -111,7 +115,7 @@ $(CHIP_DIR)/reports/vout_slack_%_fast.txt: $(CHIP_DIR)/%.odb $(call CHIP_ECO_SPE
 	CHIP_SPEF=$(or $(CHIP_ECO_SPEF_FAST),$(CHIP_DIR)/$*_fast.spef) CHIP_STAGE=$* CHIP_CORNER=fast CHIP_WINDOW_NO_STOP=1 \
 	  $(CHIP_STAGE) $(CHIP_FLOW)/vout_window.tcl > $(CHIP_DIR)/logs/vout_slack_$*.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/vout_slack_$*.log; exit 1; }
 
-# Round 1 from the routed stage, round 2 from round 1. The rules are written out for each round, because
+# Round 1 from the routed stage, round 2 from round 1, round 3 from round 2. The rules are written out for each round, because
 # make uses a pattern rule only once in a chain of intermediate files and would find no rule for round 2.
 define CHIP_ECO_ROUND
 $(CHIP_DIR)/6_$(1)_1_eco.odb: $(CHIP_DIR)/$(2).odb $(CHIP_DIR)/reports/vout_slack_$(2)_fast.txt \
@@ -128,10 +132,11 @@ $(CHIP_DIR)/6_$(1)_eco.odb: $(CHIP_DIR)/6_$(1)_1_eco.odb $(CHIP_FLOW)/antenna_di
 endef
 $(eval $(call CHIP_ECO_ROUND,3,6_route))
 $(eval $(call CHIP_ECO_ROUND,4,6_3_eco))
+$(eval $(call CHIP_ECO_ROUND,5,6_4_eco))
 
 # Final views, then the GDS with the partition's, the seal ring and fill
-$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_4_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
-	CHIP_FINAL_FROM=6_4_eco $(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
+$(CHIP_DIR)/6_final.odb: $(CHIP_DIR)/6_5_eco.odb $(CHIP_FLOW)/final.tcl $(CHIP_TIMED)
+	CHIP_FINAL_FROM=6_5_eco $(CHIP_STAGE) $(CHIP_FLOW)/final.tcl > $(CHIP_DIR)/logs/6_final.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_final.log; exit 1; }
 
 $(CHIP_DIR)/6_final.gds: $(CHIP_DIR)/6_final.odb scripts/chip_gds.sh scripts/chip_fill_feol.py scripts/fill_metal.py scripts/density_windows.py $(wildcard build/dei_edi/6_final.gds)
 	scripts/chip_gds.sh $(CHIP_DIR) > $(CHIP_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(CHIP_DIR)/logs/6_gds.log; exit 1; }

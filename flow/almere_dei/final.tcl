@@ -1,6 +1,6 @@
 # Chip final views: database, DEF and netlist, then parasitics and timing at both corners
 source [file dirname [info script]]/load.tcl
-chip_load [expr {[info exists ::env(CHIP_FINAL_FROM)] ? $::env(CHIP_FINAL_FROM) : "6_4_eco"}] \
+chip_load [expr {[info exists ::env(CHIP_FINAL_FROM)] ? $::env(CHIP_FINAL_FROM) : "6_5_eco"}] \
   constraints/almere_dei_func_scan.sdc
 set block [ord::get_db_block]
 set reports $chip_dir/reports

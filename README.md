@@ -253,7 +253,7 @@ Branches that share no file run side by side (the partition's sign-off beside th
 chip's GDS and sign-off beside the late change), each logged under `build/signoff_all/`. Pin the thread
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
 fails if any step fails. The chip's flow no longer names cells of one database:
-its ECO stage (`flow/almere_dei/eco.tcl`, two rounds) finds its work in its own reports on the flow's
+its ECO stage (`flow/almere_dei/eco.tcl`, three rounds) finds its work in its own reports on the flow's
 extraction, scaled to sign-off's corners. `make signoff RELEASE=1` makes each level's sign-off step its
 release run (`signoff run --release`) on the same build. Its last run from an empty `build/` took 4 hours 15 minutes on this 15-core machine, beside other runs, and is recorded in `runs/32_release_2v2.rst`.
 A release reads the recorded figures in `runs/signoff.csv`: after a change that moves them, renew them
@@ -264,7 +264,7 @@ memory.
 
 Other targets: `make edi-place`, `edi-cts`, `edi-grt`, `edi-route`, `edi-final`, `edi-gds`,
 `edi-abstract` (`EDI_ABSTRACT_SOURCE=6_final` for the routed views), `chip-place`, `chip-cts`, `chip-grt`,
-`chip-route`, `chip-final` (through the two ECO rounds `6_3_eco` and `6_4_eco`), `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
+`chip-route`, `chip-final` (through the three ECO rounds `6_3_eco`, `6_4_eco` and `6_5_eco`), `handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from
 their routed databases, into `build/handoff/`, with one extraction a corner), `handoff-eco` (the same for
 the late change's database), `handoff-compare` (each hand-off SPEF against sign-off's, and the chip
 models' port slack beside sign-off's),
