@@ -225,7 +225,7 @@ The test command, which CI runs (`.ci/run`):
 
 It runs two branches side by side. The first patches the late change's sources from `eco/`
 (`make eco-rtl`), so that a patch that no longer applies to the frozen sources fails at once. It then runs
-`signoff run --only lock,design,bench,mutants,coverage` on three threads, for the frozen chip
+`signoff run --only lock,design,bench,mutants,coverage` on seven threads, for the frozen chip
 (`signoff/almere_dei.toml`) and for the late change (`signoff/almere_dei_eco.toml`). The coverage and
 mutant checks of each also run its second bench: `width_264` and `width_grow` on the frozen chip, the
 five width runs, `width_grow` and `width_cut` on the late change. The second branch runs on one thread. It
@@ -233,8 +233,9 @@ synthesises and places `dei_edi`, holds the placement to `scripts/check_placed.t
 matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply) and
 `scripts/check_floorplan.py` (utilisation, halos, pin sides, macro orientation, chains, routing layers),
 and runs `signoff run --early` on the placed partition, on the chip's synthesised netlist and on the late
-change's (`make eco-synth`). It fails if any step fails. On a clean clone of f4f27a5 it took 21 minutes
-30 seconds on four threads with layout runs beside it, a little over CI's 20-minute aim.
+change's (`make eco-synth`). It fails if any step fails. `.ci/run` gives it eight threads: on a clean
+clone of 151723e, with an empty HOME and layout runs beside it, it passed in 12 minutes 43 seconds, within
+CI's 20-minute aim (on four threads, on f4f27a5, it had taken 21 minutes 30 seconds).
 
     make signoff
 
