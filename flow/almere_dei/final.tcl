@@ -31,6 +31,26 @@ puts "signal ports on Metal5: $moved_ports"
 source [file dirname [info script]]/revision.tcl
 revision_join
 
+# Names that start with a digit
+# The ECO rounds name their cells and nets after their stage (6_4_1_eco_long_wire_2), and write_verilog
+# escapes a name for a slash or a bracket but not for a leading digit, so a top-level one made the
+# netlist unreadable (sign-off's netlist export and flat timing stopped on a syntax error). Each such
+# name takes the prefix chip_.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regexp {^[0-9]} $name]} {
+    continue
+  }
+  set taken [expr {[string match *dbInst* $object] ? [$block findInst chip_$name] : [$block findNet chip_$name]}]
+  if {$taken ne "NULL"} {
+    error "cannot rename $name: chip_$name exists"
+  }
+  $object rename chip_$name
+  incr renamed
+}
+puts "names that started with a digit: $renamed"
+
 # The router's patches live in the database and the DEF only, so both are written first.
 write_db $chip_dir/6_final.odb
 write_def $chip_dir/6_final.def
