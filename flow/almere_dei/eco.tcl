@@ -133,9 +133,10 @@ long_wire_repeaters 600 1.0 ${stage_out}_long_wire
 # a scan shift path from the core tree into the video tree 0.04 ns worse than the chip alone did.
 # The hold repair leaves at least 0.3 ns of setup on the paths that it delays. Scan capture clocks the
 # video flops about 1 ns after the register file, so the static FIELD_LINES crossing into them needs
-# hold, and on revision C's first build with the history mend the first round's hold repair strung ten
-# delay cells along that crossing's setup path, from +1.832 ns to -0.419 ns on its estimate; the third
-# round's took it from +0.745 to +0.15 ns on a rebuild. The reroute of a round has cost up to 0.17 ns.
+# hold. On revision C's first build with the history mend, the first round's hold repair put four delay
+# cells on that crossing's longest path, beside six of the repair after the tree, and took it from
+# +1.832 to -0.419 ns on its estimate; on a rebuild with the long-wire buffers the third round's took it
+# from +0.745 to +0.15 ns on the final extraction. A round's reroute has cost that path up to 0.17 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.3
 hold_delay_cells ${stage_out}_hold
