@@ -1524,11 +1524,14 @@ below holds on the frozen chip and again on the late change.
   drive: its driver takes the next size up, or a ``buf_4`` goes beside it where there is none. On
   revision B a ``nand2_1`` drove each of the blender's 900 um ``out_interp`` wires, and
   ``out_interp[10]`` reached 88% of its slew limit.
-- In each of the chip's ECO rounds, before its setup repair, a logic gate or small buffer (below
+- In each of the chip's three ECO rounds, before its setup repair, a logic gate or small buffer (below
   ``buf_4``) that drives such a net on a path with less than 1 ns of setup slack at the slow corner gets
-  a ``buf_8`` beside it that takes the whole wire. On revision C's first build with the history mend,
-  the hold repair of scan capture put ten delay cells on the FIELD_LINES crossing into ``vin_clk``, where
-  a ``nand2_2`` also drove 1.9 mm, and sign-off read that path 0.048 ns short of its 11.4 ns bound.
+  a ``buf_8`` beside it that takes the whole wire, and the rounds' hold repair leaves at least 0.3 ns of
+  setup on the paths that it delays. Scan capture clocks the video flops about 1 ns after the register
+  file, so the static FIELD_LINES crossing into ``vin_clk`` needs hold there. On revision C's first build
+  with the history mend the hold repairs had put ten delay cells on that crossing's longest path, where a
+  ``nand2_2`` also drove 1.9 mm, and sign-off read it 0.048 ns short of its 11.4 ns bound (run record
+  "The FIELD_LINES crossing: long-wire buffers and hold repair with setup kept").
 - Every internal signal net is held within 80% of its slew and capacitance limits at the slow corner on
   sign-off's extraction (``make net-shares``). The repairs keep 20% of each limit at placement and after
   the tree, and 25% on the chip's global routes and in its ECO rounds. The partition's ECO repairs slew

@@ -23,7 +23,10 @@ change's release failed on one frozen net's slew. Release 2.2 (run 32) changes o
 second round, which buffers a frozen net that the late change's reroute takes over its slew limit; its
 clean ``make signoff RELEASE=1`` rebuilt the partition and the chip byte for byte as in run 31. Run 33
 measures the grid's electromigration on release 2.2 and makes the first builds of revision C, which is
-not released yet.
+not released yet. Run 34 rebuilds revision C with the history mend from an empty build folder; its chip
+and late change missed setup on one crossing path, and run 35 rebuilds both from the chip's first ECO
+round on that build with the ECO stage's long-wire buffers, setup kept by its hold repair and a third
+round.
 
 .. list-table::
    :header-rows: 1
@@ -596,3 +599,27 @@ not released yet.
      - 0
      - 304,300 um2
      - 47.9% flat
+   * - :doc:`35_crossing_path`
+     - chip
+     - c663882
+     - run 34's chip rebuilt from its first ECO round (long-wire buffers, 0.3 ns of setup kept by the hold
+       repair, a third round, digit-leading names renamed): SIGNOFF PASS (29 checks); every project check
+       passes but ``reset-arrival`` (8.261 ns)
+     - +0.633
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 297,370 um2
+     - 47.9% flat
+   * - :doc:`35_crossing_path`
+     - late change
+     - c663882
+     - the late change on that chip: 0 of 13,935 frozen cells moved, 528 added; SIGNOFF PASS (30 checks); its project checks miss ``reset-arrival`` (8.342 ns), two nets above 80% and utilisation
+     - +0.611
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 304,420 um2
+     - 48.0015% flat (over the 48.0% target)

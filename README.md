@@ -10,7 +10,7 @@ edge-directed interpolator) and a 96-pad ring.
 ![routed chip](doc/layout.png)
 
 The picture is the routed chip of revision C with the history mend on its 3,490 um die, from the build
-of `runs/34_history_words.rst` (`make picture`, signal wiring shown, supplies hidden): the partition on
+of `runs/35_crossing_path.rst` (`make picture`, signal wiring shown, supplies hidden): the partition on
 the west as its abstract, the history SRAMs in the east channel, the output buffer SRAMs along the north
 edge.
 
@@ -19,7 +19,8 @@ edge.
 On the left, the routed partition `dei_edi` with its three line-store SRAMs (`make picture-edi`), and on
 the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
 the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
-cells, both from the same build.
+cells. The partition's picture is from the build of `runs/34_history_words.rst`, whose partition the
+chip of `runs/35_crossing_path.rst` holds, and the late change's from the latter.
 
 ## Status
 
@@ -32,37 +33,55 @@ clear flag was last set, and reads every word above it as 0 (specification, Clea
 `width_grow` and `width_cut` cases fail on the RTL before the mend and pass on it, and `width_264` runs
 on the frozen RTL (`runs/34_history_words.rst`).
 
-The base was rebuilt with the mend from an empty build folder at 8 threads at both levels, and each
-level was then run through sign-off with `--record` on that build's own files (`runs/34_history_words.rst`).
-The flows and sources are those of f4f27a5: the partition's stages ran from 80400d6 and the chip's from
-5ea5f15, which differ from it only in files that those stages do not read. It is not signed off. The
-partition gives SIGNOFF PASS. The chip and the late change miss setup on one path alone, which they
-share, and every other sign-off check passes at the chip, LVS and DRC among them (SIGNOFF FAIL on `slack`
-alone, since the path was listed only after the run), and so does every other check at the late change, its `frozen` check among them. The path runs from
-`u_reg_file/cfg_lines`, the static FIELD_LINES setting, into `u_vout_format/v_q` in the `vin_clk` domain
-against its 11.4 ns `max_delay`. Ten hold delay cells that the chip's first ECO round put in
-`u_vout_format` (about 6.7 ns) lie on it, with a `nand2_2` that drives 276 fF. The mend, a repeater on
-that wire and a hold repair that leaves this cone its setup, by ECO on the routed chip, was not run.
+The base was rebuilt with the mend from an empty build folder at 8 threads at both levels
+(`runs/34_history_words.rst`). Its partition gives SIGNOFF PASS, but its chip and late change missed
+setup on one path alone, the static FIELD_LINES setting (`u_reg_file/cfg_lines`) into
+`u_vout_format/v_q` in the `vin_clk` domain against its 11.4 ns `max_delay`: scan capture clocks the
+video flops about 1 ns after the register file, the hold repairs had put ten delay cells on that
+crossing's longest path, and a `nand2_2` drove 1.9 mm on it. The chip's ECO stage now gives a long
+wire on a tight path a `buf_8` beside its driver, its hold repair leaves at least 0.3 ns of setup on the
+paths that it delays, it runs a third round that repairs the second's new cells on extraction, and the
+final stage renames cells and nets whose names start with a digit, which `write_verilog` left
+unescaped (`runs/35_crossing_path.rst`).
+
+The chip was rebuilt with those changes from its first ECO round on, in a copy of run 34's build folder
+(the partition, the chip's stages up to its routed database and the partition's sign-off as run 34 made
+them), at 8 threads, and the late change on it; each level then ran through sign-off with `--record` on
+that build's own files. The chip's ECO rounds ran from the flows of df71d21 and its final stage from
+c663882, which differs from df71d21 only in that stage's script; the chip's earlier stages and the
+partition's ran from 5ea5f15 and 80400d6, which differ from c663882 only in files that those stages do
+not read. The later commits change only documents, the run record, pictures, the recorded figures, the
+open items and a comment in `eco.tcl`. The chip gives SIGNOFF PASS (29 checks, LVS 26 of 26 and DRC 3 of 3
+among them), with the partition's SIGNOFF PASS of run 34 on the same partition build. The late change gives SIGNOFF PASS (30 checks, `frozen` 7 of 7, LVS 26 of 26 and
+DRC 3 of 3 among them). The FIELD_LINES crossing is closed at both. Revision C is signed off at all three
+levels on this build, but three of its own targets stay open (below), and no clean `make signoff
+RELEASE=1` of one commit has been run on it.
 
 | figure | target | release 2.2 | revision C, chip | revision C, late change |
 |---|---|---|---|---|
-| partition setup / hold | met | +1.840 / +0.047 ns | +1.641 / +0.081 ns (SIGNOFF PASS, 27 checks) | as the chip |
-| setup, slow, OCV | met | +0.347 ns | -0.048 ns on the crossing path above | -0.279 ns on the same path |
-| hold | met | +0.081 ns | +0.083 ns (fast), +0.083 ns in shift | +0.081 ns (fast), +0.081 ns in shift |
-| flat timing, platform / kit Liberty 0.1.4 | met, kit hold 0.030 ns | +0.347 / hold +0.013 ns | setup -0.048 / -0.185 ns on that path, hold +0.081 / +0.053 ns | setup -0.279 / -0.423 ns on that path, hold +0.081 / +0.058 ns |
-| core_clk insertion / skew | 3.0 ns (plan) / 0.6 ns | 3.332 / 0.485 ns | 2.837 / 0.309 ns | 2.868 / 0.340 ns |
-| `rst_n` latest arrival, scan shift | 7.70 ns (revision C) | 9.812 ns | 8.261 ns, not met | 8.304 ns, not met |
-| nets above 80% of slew or capacitance limit | none | 9 chip, 14 partition | none (worst 72.7% chip, 72.5% partition) | none (worst 78.5%) |
-| grid electromigration, worst element | within the limit | 28.4% | 28.00% (chip Metal1), partition 18.34% | 28.04% |
+| partition setup / hold | met | +1.840 / +0.047 ns | +1.641 / +0.081 ns (SIGNOFF PASS, 27 checks, run 34) | as the chip |
+| setup, slow, OCV | met | +0.347 ns | +0.633 ns (the output window's late end, `vout_p1[9]`) | +0.611 ns (the same output) |
+| FIELD_LINES crossing (`cfg_lines` to `v_q`) | met | | +0.978 ns (-0.048 ns on run 34) | +0.721 ns (-0.279 ns on run 34) |
+| hold | met | +0.081 ns | +0.083 ns (fast, functional) | +0.081 ns (fast, scan shift) |
+| flat timing, platform / kit Liberty 0.1.4 | met, kit hold 0.030 ns | +0.347 / hold +0.013 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.052 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.057 ns |
+| core_clk insertion / skew | 3.0 ns (plan) / 0.6 ns | 3.332 / 0.485 ns | 2.837 / 0.309 ns | 2.837 / 0.309 ns |
+| `rst_n` latest arrival, scan shift | 7.70 ns (revision C) | 9.812 ns | 8.261 ns, not met | 8.342 ns, not met |
+| nets above 80% of slew or capacitance limit | none | 9 chip, 14 partition | none (worst 72.7% chip, 72.5% partition) | two, not met: 80.5% slew (frozen `net3689`), 89.8% capacitance (the late change's `net5669`) |
+| grid electromigration, worst element | within the limit | 28.4% | 28.00% (chip Metal1), partition 18.34% | 28.05% |
 | power, typical, workload | | 39.6 mW (+14.0 mW partition) | 39.18 mW (+14.03 mW partition) | 39.24 mW |
-| static IR drop | 3% | 0.21% | 0.205% | 0.206% |
-| utilisation | 48% | 47.9% | 47.9% | 48.0% (47.9999%, within the target) |
+| static IR drop | 3% | 0.21% | 0.21% (2.47 mV) | 0.21% (2.47 mV) |
+| utilisation | 48% | 47.9% | 47.9% (891,155 um2 of cells) | 48.0015%, not met (898,202 um2, 116 um2 over) |
 | scan chains | balanced within 10% | 962 to 973 flops | 963 to 975 flops (1.2%), every bit shifts | 963 to 1,015 flops (5.1%), every bit shifts |
-| moved cells (late change) | 3% | 0 of 13,859 | | 0 of 13,930, 526 added |
+| moved cells (late change) | 3% | 0 of 13,859 | | 0 of 13,935, 528 added |
 
 The `rst_n` arrival misses revision C's 7.70 ns because the partition's repair put `buf_1` repeaters on
-the upper wires of its reset tree. The four-state reset check passes, and the spare clusters read
-REVISION 0x30 at the chip.
+the upper wires of its reset tree. The late change misses two more of revision C's own
+targets, each listed in `signoff/pending`: flat utilisation reads 48.0015%, 116 um2 over the 48.0% target
+(run 34's late change had 5 um2 to spare, and the chip's four long-wire buffers take 94 um2, three of them
+on nets with +0.8 ns of setup), and two nets stand above 80% of a limit (a frozen scan-enable `buf_1`
+that its reroute lengthened, at 80.5% of slew, and its own `eco_fanout5671`, at 89.8% of capacitance).
+The four-state reset check, the width runs and scan shift pass at both chips, and the spare clusters read
+REVISION 0x30 at the chip and 0x31 with the late change.
 
 Revision C is not released. Release 2.2 (commit ad46563) stays the last release of all three levels and
 carries the history defect above; the table below is release 2.2's. `signoff/pending` holds what revision
