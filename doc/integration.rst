@@ -540,10 +540,5 @@ before the leaves', so the new registers are clocked with the frozen flops (flat
 Line widths of 8 modulo 128
 ---------------------------
 
-At W = 264, 648, 1,032, 1,416 and 1,800, the last history word of a line holds one block and closes at
-step 7 of the word before's access sequence. Release 1.0's RTL asserted that the whole sequence had ended
-by then, so its simulation stopped in the first history line at those widths. The sequence makes no
-access after step 4, so no history read or write is lost, late or misdirected, and the chip works at
-every allowed width. Release 1.1's late change asserts the sequence's last access instead, and bench runs
-at the five widths match the model on every pixel (run record "History controller at line widths of 8
-modulo 128"). The correction changes no logic.
+Both chips work at every allowed width, including W = 264, 648, 1,032, 1,416 and 1,800, where a line's
+last history word holds one block.

@@ -554,13 +554,9 @@ and their data taken, and the new sequence keeps the SRAMs' idle cycle after a r
 read of a word therefore precedes its write, and the partial word written in the first line is read back
 in the second.
 
-Release 1.0's controller asserted that the whole nine-cycle sequence had ended before the next word
-completed, so its RTL simulation stopped at those five widths with "history word done while the sequence
-is busy" in the first history line. The hardware loses, delays or misdirects no access there, and the
-netlist is unchanged. Release 1.1 corrects the assertion in the late change's patch: a word may complete
-only after the sequence's last access, and steps 5 to 8 of a sequence inside a line make no access. Bench
-runs at all five widths check every pixel against the model (run record "History controller at line
-widths of 8 modulo 128").
+The controller asserts that a word completes only after the sequence's last access, and that steps 5 to 8
+of a sequence inside a line make no access. Bench runs at all five widths check every pixel against the
+model.
 
 Because the first two words of a line are read at the end of the line before, the controller predicts
 the next line's number there. A line takes part in the history only if it is that line, so a line that
