@@ -63,12 +63,15 @@ repair_design -slew_margin 25 -cap_margin 25
 buffer_macro_outputs ${stage_out}_macro_out
 
 # Long wires on tight paths
-# A logic gate or small buffer whose net spans more than 600 um, on a path with less than 1 ns of setup
+# A logic gate or small buffer whose net spans more than 600 um, on a path with less than 0.5 ns of setup
 # slack at the slow corner, gets a buf_8 beside it that takes the whole wire. Placement gives such a
 # driver only one size up (strengthen_long_wires), and the setup repair weighs the wire on estimates
 # only. On revision C's first chip with the history mend, u_vout_format's nand2_2 drove 1.9 mm to the
 # cell ahead of v_q (276 fF, 1.35 ns of slew) on the FIELD_LINES crossing into vin_clk, a path that also
 # carries ten delay cells of scan capture's hold repair; sign-off read it 0.048 ns short of its 11.4 ns.
+# Under 0.5 ns a path cannot give both the 0.3 ns of setup that the hold repair keeps and the up to
+# 0.17 ns that a round's reroute has cost. A path with more keeps its wire, since each buf_8 takes
+# 23.6 um2 of the fixed die.
 proc long_wire_repeaters {length_um slack_ns prefix} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -125,7 +128,7 @@ proc long_wire_repeaters {length_um slack_ns prefix} {
   }
   puts "long-wire repeaters: $added"
 }
-long_wire_repeaters 600 1.0 ${stage_out}_long_wire
+long_wire_repeaters 600 0.5 ${stage_out}_long_wire
 
 # Setup, then hold, in both modes at both corners, the fast one on both Liberty revisions. Flat timing
 # reads a few paths at the partition's edge some picoseconds worse than the chip alone, so setup keeps
