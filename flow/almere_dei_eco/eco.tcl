@@ -155,6 +155,42 @@ foreach net [lsort -unique $lost_loads] {
 }
 puts "frozen nets left without loads: $dead"
 
+# Synthesis's buffers
+# Synthesis sized the patch's buffers on its own load estimates, for a netlist that the placement below
+# does not keep: on revision C they took 245 um2 (a buf_16 and a buf_8 each on ten loads, over the fanout
+# limit, and a buf_8 on each of two frozen nets, behind the tap that every frozen net's new loads get
+# anyway). Each goes, its loads joining its input's net, and repair buffers and sizes the placed nets by
+# their own wires. A buffer stays where it drives a port, or frozen pins from a frozen net.
+set unbuffered 0
+set unbuffered_area 0.0
+foreach inst $new_insts {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]] > 0} {
+    continue
+  }
+  set in_new [expr {[lsearch -exact [dict values $new_nets] $in] >= 0}]
+  set loads [lmap iterm [$out getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  set frozen_loads [lmap iterm $loads {expr {[lsearch -exact $new_insts [$iterm getInst]] >= 0 ? [continue] : $iterm}}]
+  if {!$in_new && [llength $frozen_loads]} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  set master [$inst getMaster]
+  set unbuffered_area [expr {$unbuffered_area + [$master getWidth] * double([$master getHeight]) / 1e6}]
+  set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  incr unbuffered
+}
+puts [format "synthesis buffers taken out of the patch: %d (%.1f um2)" $unbuffered $unbuffered_area]
+
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new $inst 1
@@ -481,6 +517,9 @@ foreach {iterm ref} $clock_pins {
 # The new logic's loads on a frozen net sit behind buffers of their own, at most 8 loads each, driven
 # from the copy of the net (through the frozen buffers) that lies nearest and has room, so that no frozen
 # net takes more than one load a group and repair never has to rebuffer a frozen net.
+# A tap is a buf_1 where its branch spans at most 300 um, and a buf_2 beyond: a buf_1 over a longer
+# branch took a buf_8 repeater from repair_design, which buffers a wire before it resizes its driver.
+# Repair then sizes the taps by their paths' slack.
 set taps 0
 set new_loads [dict create]
 foreach inst $new_insts {
@@ -529,7 +568,20 @@ dict for {net loads} $new_loads {
     if {$best eq {}} {
       error "no driven copy of [$net getName]"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco_tap_$taps]
+    # the branch runs from the copy's driver to the group's loads
+    lassign [iterm_xy [[lindex $best 0] getFirstOutput]] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    foreach iterm $group {
+      lassign [iterm_xy $iterm] x y
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set span [expr {($x_max - $x_min + $y_max - $y_min) / 1000.0}]
+    set tap_master [expr {$span > 300 ? "sg13g2_buf_2" : "sg13g2_buf_1"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_master] eco_tap_$taps]
     set branch [odb::dbNet_create $block eco_tapnet_$taps]
     incr taps
     lassign $best copy full
