@@ -121,8 +121,12 @@ foreach inst $frozen_insts {
   dict set masters $inst [[$inst getMaster] getName]
 }
 
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_before $inst 1
+}
 # Buffer removal is left out: on this database the resizer's unbuffer move crashed (stitchTrees, signal
-# 11), and the new logic has only the buffers that synthesis and the first round gave it.
+# 11), and the new logic has only the buffers that the first round gave it.
 repair_design -slew_margin [expr {round(100 * $margin)}] -cap_margin [expr {round(100 * $margin)}]
 set macro_buffers 0
 dict for {net share} $slew_nets {
@@ -145,6 +149,49 @@ foreach inst $frozen_insts {
 }
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+
+# The round's own buffers
+# The extraction read has no wires for the nets that this round's repair made, so the resizer timed them
+# on pin loads alone: on revision C's first build with the history mend the second round split core_reset
+# with two buf_1, and one of them drove 0.269 pF on sign-off's extraction, 89.8% of its limit. Those nets
+# are repaired once more on wires estimated from their placement, with every other cell and net held.
+set round_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before $inst]} {
+    lappend round_insts $inst
+  }
+}
+if {[llength $round_insts]} {
+  set round_nets [dict create]
+  set round_set [dict create]
+  foreach inst $round_insts {
+    dict set round_set $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set round_nets [$iterm getNet] 1
+      }
+    }
+  }
+  set round_marks {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $round_set $inst]} {
+      lappend round_marks $inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $round_nets $net] && [$net getSigType] ni {POWER GROUND}} {
+      lappend round_marks $net [$net isDoNotTouch]
+      $net setDoNotTouch 1
+    }
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin [expr {round(100 * $margin)}] -cap_margin [expr {round(100 * $margin)}]
+  foreach {object mark} $round_marks {
+    $object setDoNotTouch $mark
+  }
+}
+puts "cells of this round's repair, repaired again on estimated wires: [llength $round_insts]"
 
 set changed 0
 dict for {inst master} $masters {
