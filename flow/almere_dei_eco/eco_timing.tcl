@@ -172,12 +172,19 @@ if {[llength $round_insts]} {
       }
     }
   }
+  # the loads of those nets are released too, since the resizer puts no buffer before a held pin; their
+  # other nets stay held, so that none is resized, and the masters' comparison below holds that
+  dict for {net on} $round_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set round_set [$iterm getInst] 1
+      }
+    }
+  }
   set round_marks {}
   foreach inst [$block getInsts] {
-    if {![dict exists $round_set $inst]} {
-      lappend round_marks $inst [$inst isDoNotTouch]
-      $inst setDoNotTouch 1
-    }
+    lappend round_marks $inst [$inst isDoNotTouch]
+    $inst setDoNotTouch [expr {![dict exists $round_set $inst]}]
   }
   foreach net [$block getNets] {
     if {![dict exists $round_nets $net] && [$net getSigType] ni {POWER GROUND}} {
