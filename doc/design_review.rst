@@ -453,8 +453,10 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        margins give way in the order hold on 0.1.4, long wires, reset, with electromigration and
        insertion never giving way.
      - ``make utilisation`` on the chip and the late change
-     - open: 47.87% on the first build of both levels and 47.97% with a late change on its chip
-       (release 2.2: 47.85% and 47.94%)
+     - open until revision C's clean run: 47.9% on the build of ``runs/36_utilisation.rst`` and
+       47.9955% with its late change, 348 um2 under the target, with area recovered at its cause (the
+       late change's taps sized by their branch and synthesis's buffers taken out of its patch, and the
+       chip's long-wire buffers kept to paths under 0.5 ns of setup); no margin had to give way
    * - W3
      - The late change could spend every new margin. Its reroute raised one net's slew by 19% (2.20 to
        2.62 ns), it added 15 to 20 ps of insertion on both earlier bases, it lowered shift hold at fast

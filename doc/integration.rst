@@ -9,16 +9,11 @@ forwarded ``vout_clk``. A host sets it up over SPI. These notes are for the boar
 take the chip over. The pins and their places are listed in the pinout document, and every behaviour
 seen at the pins and registers is specified in the interface document, which these notes do not repeat.
 
-The partition, the chip and its late change are signed off and released (release 1.0) on the 3,490 um
-layout below: one clean ``make signoff`` of commit e6b38a6 from an empty build folder gave SIGNOFF PASS
-at every level, and ``signoff run --release`` passed at each (run record "Second clean make signoff, and
-release 1.0"). Release 1.1 changes only the late change (see Late change). One clean ``make signoff``
-of commit 5cd4e68 rebuilt the partition and the chip byte for byte as release 1.0's, built the late
-change, and gave SIGNOFF PASS at every level; the partition's and the chip's release runs passed, and the
-late change's release run passed on a build with the same layout, while its run on the clean build's own
-files is still open (run record "Clean make signoff, and release 1.1"). Releases 2.0 to 2.2 are revision
-B of the base; release 2.2 is signed off and released at all three levels (run record "Release 2.2: the
-late change's slew repair, clean make signoff and release runs"), and the README gives its figures. The
+Release 2.2 (commit ad46563, revision B) is the last release of the partition, the chip and its late
+change on the 3,490 um layout below, each signed off and released from one clean ``make signoff`` (run
+record "Release 2.2: the late change's slew repair, clean make signoff and release runs"). Where a
+section names a release, its figures are that release's. Revision C, which main builds, keeps the
+pins, floorplan, macros and die, and is neither signed off nor released; the README gives its state. The
 weaknesses that remain are listed at the end.
 
 

@@ -1436,77 +1436,26 @@ the masks and the one-hot select. Both FIFOs hold their 16 entries in flops, 36 
 Implementation status
 =====================
 
-The figures below were measured at commit af0de49. Placement ran in the project's own Tcl stages on
-4 threads at the slow corner, with 5% derates, the full uncertainty, scan flops and clock gates in, and
-ideal clocks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - figure, at placement, ideal clocks
-     - ``dei_edi``
-     - ``almere_dei``
-   * - cells
-     - 27,249
-     - 11,888
-   * - WNS / TNS, slow corner
-     - +1.77 ns / 0
-     - +0.22 ns / 0
-   * - worst hold, before the clock tree
-     - -0.36 ns at the SRAM data inputs
-     - not reported
-   * - utilisation
-     - 64.1% of its own area
-     - 49.4% flat over both levels
-   * - scan
-     - 8 chains of 680 to 681 flops
-     - 24 lockup latches, chains traced pad to pad
-
-All eleven testbench runs pass (workload, pictures, spi, reset_core, reset_video, reset_chip, cut_field,
-video_after_core, reset_sweep_a, reset_sweep_b and frame_wrap) in about 13 s under ``signoff``, and the
-workload's line time is given under Throughput. At that commit the mutant check caught 25 of 30 mutants
-(bar 26) and 18 of 20 in control logic; with the later runs it catches 27 of 30 and 20 of 20 at the chip,
-and 28 of 30 and 18 of 20 at the partition, where the held output pair and a wider line were added to
-the bench for two survivors. A twelfth run, clock_stop, was added later.
-
-Since then both levels have been routed to GDS. One clean ``make signoff`` of commit e6b38a6, from an
-empty build folder, gave SIGNOFF PASS at the partition, the chip and the late change, and
-``signoff run --release`` passed at each level (release 1.0, run record "Second clean make signoff, and
-release 1.0"). The released chip is 3,490 um square with 47.8% flat utilisation, meets 87.5 MHz with
-+0.265 ns of setup slack and +0.050 ns of hold slack at the worst corner and mode, and uses 38.2 mW at
-the chip level and 13.7 mW in the partition on the bench's workload (typical corner). Its mutant checks
-catch 27 of 30 at the chip and 28 of 30 at the partition as a release counts them. The README gives the
-current figures. The run records in ``runs/`` hold the figures of each stage, and the
-four-state reset simulation, the scan shift simulation and flat timing now run on the routed netlists.
-
-Release 1.1 changes only the late change. Its 40 new registers are scan flops in chain 1, the history
-controller's assertion allows a line's last word to close once the access sequence has made its last
-access (see Motion history memory), and bench runs cover every width of 8 modulo 128. Built on release 1.0's
-routed chip, it gives SIGNOFF PASS with 0 of 14,770 frozen cells moved and 519 added (run record "Late
-change with scan, on the released chip"). One clean ``make signoff`` of commit 5cd4e68 built the same
-layout and gave SIGNOFF PASS at every level, and the release runs passed at the partition and the chip;
-the late change's release run on that clean build's own files is still open (run record "Clean make
-signoff, and release 1.1").
+Release 1.1 is revision A (commit 8a88e3b), releases 2.0 to 2.2 are revision B, and release 2.2 (commit
+ad46563) is the last release of all three levels (run record "Release 2.2: the late change's slew
+repair, clean make signoff and release runs"). It reads history words that no complete field has
+written once W grows between fields with no core reset, which revision C mends (see Clear flag). Main
+builds revision C, which is not released. The figures in this document's sections are revision A's or
+were measured before it, unless a section names a revision B release or revision C; the run records in
+``runs/`` hold the figures of each run.
 
 Revision B
 ----------
 
-Release 1.1 is revision A and stays buildable from its commit 8a88e3b. Revision B (release 2.0) changes
-the base for the first time since the RTL freeze. It adds the REVISION register (see Registers), the
-spare clusters, revision ties and line-store antenna diodes (see Floorplan), and it builds the chip
-against partition views from sign-off's scaled extraction (see Partition) and hands off chip models that
-time the video outputs (see Constraints). The late change is then applied to revision B as it was to
-revision A. Revision B is signed off at the same limits as revision A.
-
-Revision B is measured in the run records of releases 2.0 to 2.2 in ``runs/``, and the README gives its
-current figures. The figures in this document's sections are revision A's or were measured before it,
-unless a section names a revision B release.
+Revision B changed the base for the first time since the RTL freeze. It adds the REVISION register (see
+Registers), the spare clusters, revision ties and line-store antenna diodes (see Floorplan), builds the
+chip against partition views from sign-off's scaled extraction (see Partition) and hands off chip models
+that time the video outputs (see Constraints). The late change is applied to it as to revision A.
 
 Revision C
 ----------
 
-Revision C (release 3.0, in progress) rebuilds the base to win back the margin that revision B spent,
+Revision C rebuilds the base to win back the margin that revision B spent,
 and measures the grid's electromigration. It keeps revision B's function, pins, floorplan, macros,
 spares, revision ties and die, and revision B stays buildable from its release commit. Every margin
 below holds on the frozen chip and again on the late change.
@@ -1521,13 +1470,14 @@ below holds on the frozen chip and again on the late change.
   revision B a ``nand2_1`` drove each of the blender's 900 um ``out_interp`` wires, and
   ``out_interp[10]`` reached 88% of its slew limit.
 - In each of the chip's three ECO rounds, before its setup repair, a logic gate or small buffer (below
-  ``buf_4``) that drives such a net on a path with less than 1 ns of setup slack at the slow corner gets
-  a ``buf_8`` beside it that takes the whole wire, and the rounds' hold repair leaves at least 0.3 ns of
-  setup on the paths that it delays. Scan capture clocks the video flops about 1 ns after the register
-  file, so the static FIELD_LINES crossing into ``vin_clk`` needs hold there. On revision C's first build
-  with the history mend the hold repairs had put ten delay cells on that crossing's longest path, where a
-  ``nand2_2`` also drove 1.9 mm, and sign-off read it 0.048 ns short of its 11.4 ns bound (run record
-  "The FIELD_LINES crossing: long-wire buffers and hold repair with setup kept").
+  ``buf_4``) that drives such a net on a path with less than 0.5 ns of setup slack at the slow corner
+  gets a ``buf_8`` beside it that takes the whole wire, and the rounds' hold repair leaves at least
+  0.3 ns of setup on the paths that it delays. Under 0.5 ns a path cannot give both that 0.3 ns and the
+  up to 0.17 ns that a round's reroute has cost. Scan capture clocks the video flops about 1 ns after
+  the register file, so the static FIELD_LINES crossing into ``vin_clk`` needs hold there, and the hold
+  repairs put their delay cells on that crossing's longest path, where a ``nand2_2`` drives 1.9 mm; that
+  wire is the one that the rule buffers (run record "The FIELD_LINES crossing: long-wire buffers and
+  hold repair with setup kept").
 - Every internal signal net is held within 80% of its slew and capacitance limits at the slow corner on
   sign-off's extraction (``make net-shares``). The repairs keep 20% of each limit at placement and after
   the tree, and 25% on the chip's global routes and in its ECO rounds. The partition's ECO repairs slew
@@ -1543,7 +1493,11 @@ below holds on the frozen chip and again on the late change.
   extraction too, keeps 0.08 ns.
 - The late change repairs every net above 75% of a limit, its own and the frozen nets that it reroutes,
   and buffers a frozen SRAM output among them, in a timing round before its antenna repair and in another
-  after it, with 0.08 ns of hold margin on both Liberty revisions.
+  after it, with 0.08 ns of hold margin on both Liberty revisions. A round's own new nets, which the
+  extraction that it reads does not hold, are repaired once more on wires estimated from placement.
+- The late change spends no area that no limit needs: synthesis's buffers leave the patch before
+  placement, and repair buffers the placed nets; a tap on a frozen net is a ``buf_1`` up to a 300 um
+  branch and a ``buf_2`` beyond.
 - The delay cells ahead of the video output pads, which set the window's early end at the fast corner,
   take the long cell (``dlygate4sd3_1``) for whole 0.24 ns steps and the short one (``dlygate4sd1_1``)
   for the rest. A long cell for a scan output's last few tens of picoseconds cost the window's late end
@@ -1559,13 +1513,13 @@ step's buffer chains and the gate copies remove latency padding, which pays for 
 the margins do not fit, they give way in this order: the hold margin on 0.1.4, then the long-wire
 margin, then the reset arrival. The electromigration limits and the insertion target do not give way.
 
-The first builds of revision C (run record "Grid electromigration and revision C") meet every target
-but one partition net: insertion 2.831 ns with 0.303 ns of skew, ``rst_n`` at 7.169 ns, hold at least
-+0.058 ns on the kit's 0.1.4 Liberty, no chip net above 80% of a limit and one partition net at 81.6%,
-electromigration at most 28.0%, and 47.87% utilisation, 47.97% with the late change, which keeps every
-one of these margins. The build with the history mend (run record "History words past the written
-ones, and revision C's build with the mend") meets the insertion, net-share, kit-hold, electromigration
-and utilisation targets at the chip and the late change, and misses two: ``rst_n`` arrives at 8.261 ns
-(8.304 ns with the late change) through ``buf_1`` repeaters on the partition's reset tree, and one
-crossing path, FIELD_LINES into ``u_vout_format/v_q``, misses setup by 0.048 ns (0.279 ns with the late
-change). Revision C has not been signed off or released yet.
+Revision C is not signed off: no clean ``make signoff`` of one commit has been run on it, and it is not
+released. Its current build (run record "Utilisation of revision C's late change: area recovered at its
+cause") gives SIGNOFF PASS at the partition, the chip and the late change, and meets every target above
+but the reset arrival: ``core_clk`` insertion 2.837 ns with 0.309 ns of skew (2.843 and 0.316 ns with
+the late change), hold at least +0.052 ns on the kit's 0.1.4 Liberty (+0.060 ns), no internal net above
+80% of a limit (worst 72.7%; 79.3% with the late change), electromigration at most 28.00% (28.05%),
+and utilisation 47.9% (47.9955% with the late change, 348 um2 under the target). ``rst_n`` arrives at
+8.261 ns (8.309 ns) through ``buf_1`` repeaters on the partition's reset tree, over the 7.70 ns target.
+Setup is +0.633 ns at the chip (+0.611 ns with the late change), at the output window's late
+end, and hold +0.083 ns (+0.081 ns with the late change).

@@ -26,7 +26,8 @@ measures the grid's electromigration on release 2.2 and makes the first builds o
 not released yet. Run 34 rebuilds revision C with the history mend from an empty build folder; its chip
 and late change missed setup on one crossing path, and run 35 rebuilds both from the chip's first ECO
 round on that build with the ECO stage's long-wire buffers, setup kept by its hold repair and a third
-round.
+round. Run 36 rebuilds the chip's ECO rounds and the late change on run 35's build so that the late change
+fits the 48.0% utilisation target.
 
 .. list-table::
    :header-rows: 1
@@ -623,3 +624,29 @@ round.
      - 0
      - 304,420 um2
      - 48.0015% flat (over the 48.0% target)
+   * - :doc:`36_utilisation`
+     - chip
+     - 7d8b1cf
+     - run 35's chip rebuilt from its first ECO round with the long-wire buffer only under 0.5 ns of setup
+       (three ``buf_8`` fewer): SIGNOFF PASS (29 checks); every project check passes but ``reset-arrival``
+       (8.261 ns)
+     - +0.633
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 297,299 um2
+     - 47.9% flat
+   * - :doc:`36_utilisation`
+     - late change
+     - 7d8b1cf
+     - the late change on that chip, without synthesis's buffers, with taps sized by branch and each
+       timing round's own nets repaired on estimated wires: 0 of 13,932 frozen cells moved, 517 added;
+       SIGNOFF PASS (30 checks); its project checks miss ``reset-arrival`` alone (8.309 ns)
+     - +0.611
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 303,957 um2
+     - 47.9955% flat

@@ -1,34 +1,34 @@
 name,figure,value
 almere_dei,bench_line_cycles,2258
-almere_dei,cell_area_um2,297375
+almere_dei,cell_area_um2,297299
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9906
+almere_dei,excepted_endpoints,9904
 almere_dei,exceptions,35
 almere_dei,hold_slack_ns,0.082526
 almere_dei,max_delays_ns,11.4
 almere_dei,multicycles,3
 almere_dei,period_ns,11.4286
-almere_dei,power_mw,39.1823
-almere_dei,setup_slack_ns,0.633148
+almere_dei,power_mw,39.1831
+almere_dei,setup_slack_ns,0.633263
 almere_dei,synth_cells,8738
-almere_dei,timed_endpoints,14702
-almere_dei,wire_length_um,1.36271e+06
+almere_dei,timed_endpoints,14701
+almere_dei,wire_length_um,1.36272e+06
 almere_dei_eco,bench_line_cycles,2258
-almere_dei_eco,cell_area_um2,304422
+almere_dei_eco,cell_area_um2,303957
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
 almere_dei_eco,excepted_endpoints,10102
 almere_dei_eco,exceptions,35
-almere_dei_eco,hold_slack_ns,0.081278
+almere_dei_eco,hold_slack_ns,0.081028
 almere_dei_eco,max_delays_ns,11.4
 almere_dei_eco,multicycles,3
 almere_dei_eco,period_ns,11.4286
-almere_dei_eco,power_mw,39.2427
-almere_dei_eco,setup_slack_ns,0.611346
+almere_dei_eco,power_mw,39.2447
+almere_dei_eco,setup_slack_ns,0.611386
 almere_dei_eco,synth_cells,8964
 almere_dei_eco,timed_endpoints,14947
-almere_dei_eco,wire_length_um,1.42414e+06
+almere_dei_eco,wire_length_um,1.42022e+06
 dei_edi,bench_line_cycles,2258
 dei_edi,cell_area_um2,593781
 dei_edi,core_area_um2,2.06708e+06

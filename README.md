@@ -9,8 +9,8 @@ edge-directed interpolator) and a 96-pad ring.
 
 ![routed chip](doc/layout.png)
 
-The picture is the routed chip of revision C with the history mend on its 3,490 um die, from the build
-of `runs/35_crossing_path.rst` (`make picture`, signal wiring shown, supplies hidden): the partition on
+The picture is the routed chip of revision C on its 3,490 um die, from the build of
+`runs/36_utilisation.rst` (`make picture`, signal wiring shown, supplies hidden): the partition on
 the west as its abstract, the history SRAMs in the east channel, the output buffer SRAMs along the north
 edge.
 
@@ -20,221 +20,111 @@ On the left, the routed partition `dei_edi` with its three line-store SRAMs (`ma
 the right the late change's area beside the history controller (`make picture-eco`), with the new cells,
 the new scan flops among them, their taps on frozen nets and clock buffers in green among the frozen
 cells. The partition's picture is from the build of `runs/34_history_words.rst`, whose partition the
-chip of `runs/35_crossing_path.rst` holds, and the late change's from the latter.
+chip of `runs/36_utilisation.rst` holds, and the late change's from the latter.
 
 ## Status
 
-Main builds revision C of the base with the history mend. Releases 2.2 and earlier read history words
-that no complete field had written once W grows between fields with no core reset (after fields at
-W = 48, a field at W = 288 took words 1 and 2 from the SRAMs' power-up contents and could blend still
-blocks for up to 15 fields), and the frozen RTL's history assertion stopped its simulation at widths of
-8 modulo 128. Revision C keeps `hist_top`, the last word that complete fields have written since the
-clear flag was last set, and reads every word above it as 0 (specification, Clear flag). The bench's
-`width_grow` and `width_cut` cases fail on the RTL before the mend and pass on it, and `width_264` runs
-on the frozen RTL (`runs/34_history_words.rst`).
+Main builds revision C of the base. Releases 2.2 and earlier read history words that no complete field
+had written once W grows between fields with no core reset (after fields at W = 48, a field at W = 288
+took words 1 and 2 from the SRAMs' power-up contents and could blend still blocks for up to 15 fields).
+Revision C keeps `hist_top`, the last word that complete fields have written since the clear flag was
+last set, and reads every word above it as 0 (specification, Clear flag); the bench's `width_grow` and
+`width_cut` cases fail on the RTL before the mend and pass on it (`runs/34_history_words.rst`).
 
-The base was rebuilt with the mend from an empty build folder at 8 threads at both levels
-(`runs/34_history_words.rst`). Its partition gives SIGNOFF PASS, but its chip and late change missed
-setup on one path alone, the static FIELD_LINES setting (`u_reg_file/cfg_lines`) into
-`u_vout_format/v_q` in the `vin_clk` domain against its 11.4 ns `max_delay`: scan capture clocks the
-video flops about 1 ns after the register file, the hold repairs had put ten delay cells on that
-crossing's longest path, and a `nand2_2` drove 1.9 mm on it. The chip's ECO stage now gives a long
-wire on a tight path a `buf_8` beside its driver, its hold repair leaves at least 0.3 ns of setup on the
-paths that it delays, it runs a third round that repairs the second's new cells on extraction, and the
-final stage renames cells and nets whose names start with a digit, which `write_verilog` left
-unescaped (`runs/35_crossing_path.rst`).
+**Revision C is not signed off.** The requirements call a design signed off when one clean `make
+signoff` of one commit gives SIGNOFF PASS at every level and the project's scripts pass; no such run has
+been made on revision C, and it is not released. On the build of `runs/36_utilisation.rst` each level
+gives SIGNOFF PASS, and the project's checks pass except `rst_n`'s arrival. That build is a
+copy of run 35's build folder: its partition, the partition's sign-off and the chip's stages up to the
+routed database are run 34's (from an empty build folder at 8 threads; the partition's stages from the
+sources of 80400d6, the chip's from 5ea5f15, which differ from 7d8b1cf only in files that those stages do
+not read). The chip's three ECO rounds, final stage and GDS and the whole late change ran again at
+8 threads from the flows of 7d8b1cf. The commits after it change only documents, the run record, the
+recorded figures (`runs/signoff.csv`), pictures and the open items.
 
-The chip was rebuilt with those changes from its first ECO round on, in a copy of run 34's build folder
-(the partition, the chip's stages up to its routed database and the partition's sign-off as run 34 made
-them), at 8 threads, and the late change on it; each level then ran through sign-off with `--record` on
-that build's own files. The chip's ECO rounds ran from the flows of df71d21 and its final stage from
-c663882, which differs from df71d21 only in that stage's script; the chip's earlier stages and the
-partition's ran from 5ea5f15 and 80400d6, which differ from c663882 only in files that those stages do
-not read. The later commits change only documents, the run record, pictures, the recorded figures, the
-open items and a comment in `eco.tcl`. The chip gives SIGNOFF PASS (29 checks, LVS 26 of 26 and DRC 3 of 3
-among them), with the partition's SIGNOFF PASS of run 34 on the same partition build. The late change gives SIGNOFF PASS (30 checks, `frozen` 7 of 7, LVS 26 of 26 and
-DRC 3 of 3 among them). The FIELD_LINES crossing is closed at both. Revision C is signed off at all three
-levels on this build, but three of its own targets stay open (below), and no clean `make signoff
-RELEASE=1` of one commit has been run on it.
+Release 2.2 (commit ad46563, revision B) is the last release of all three levels
+(`runs/32_release_2v2.rst`), and it carries the history defect above.
 
-| figure | target | release 2.2 | revision C, chip | revision C, late change |
-|---|---|---|---|---|
-| partition setup / hold | met | +1.840 / +0.047 ns | +1.641 / +0.081 ns (SIGNOFF PASS, 27 checks, run 34) | as the chip |
-| setup, slow, OCV | met | +0.347 ns | +0.633 ns (the output window's late end, `vout_p1[9]`) | +0.611 ns (the same output) |
-| FIELD_LINES crossing (`cfg_lines` to `v_q`) | met | | +0.978 ns (-0.048 ns on run 34) | +0.721 ns (-0.279 ns on run 34) |
-| hold | met | +0.081 ns | +0.083 ns (fast, functional) | +0.081 ns (fast, scan shift) |
-| flat timing, platform / kit Liberty 0.1.4 | met, kit hold 0.030 ns | +0.347 / hold +0.013 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.052 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.057 ns |
-| core_clk insertion / skew | 3.0 ns (plan) / 0.6 ns | 3.332 / 0.485 ns | 2.837 / 0.309 ns | 2.837 / 0.309 ns |
-| `rst_n` latest arrival, scan shift | 7.70 ns (revision C) | 9.812 ns | 8.261 ns, not met | 8.342 ns, not met |
-| nets above 80% of slew or capacitance limit | none | 9 chip, 14 partition | none (worst 72.7% chip, 72.5% partition) | two, not met: 80.5% slew (frozen `net3689`), 89.8% capacitance (the late change's `net5669`) |
-| grid electromigration, worst element | within the limit | 28.4% | 28.00% (chip Metal1), partition 18.34% | 28.05% |
-| power, typical, workload | | 39.6 mW (+14.0 mW partition) | 39.18 mW (+14.03 mW partition) | 39.24 mW |
-| static IR drop | 3% | 0.21% | 0.21% (2.47 mV) | 0.21% (2.47 mV) |
-| utilisation | 48% | 47.9% | 47.9% (891,155 um2 of cells) | 48.0015%, not met (898,202 um2, 116 um2 over) |
-| scan chains | balanced within 10% | 962 to 973 flops | 963 to 975 flops (1.2%), every bit shifts | 963 to 1,015 flops (5.1%), every bit shifts |
-| moved cells (late change) | 3% | 0 of 13,859 | | 0 of 13,935, 528 added |
+| figure | target | chip (`almere_dei`) | late change (`almere_dei_eco`) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at each level | PASS, 29 checks; the partition's PASS of run 34 (27 checks) on the same partition build | PASS, 30 checks, `frozen` 7 of 7 |
+| partition setup / hold | met | +1.641 / +0.081 ns | as the chip |
+| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | +0.633 ns (the output window's late end, `vout_p1[9]`), +0.785 ns between registers | +0.611 ns (the same output), +0.771 ns between registers |
+| FIELD_LINES crossing (`cfg_lines` to `v_q`, 11.4 ns `max_delay`) | met | at least +0.785 ns in sign-off, whose worst setup inside the chip is an SRAM read at +0.785 ns; +0.98 ns on the flow's final extraction | at least +0.771 ns in sign-off (an SRAM read at +0.771 ns is its worst inside the chip); +0.78 ns on the flow's final extraction |
+| hold | met | +0.083 ns (fast corner, both modes) | +0.081 ns (fast corner, both modes) |
+| flat timing, platform / kit Liberty 0.1.4 | met; hold 0.030 ns on 0.1.4 (revision C) | setup +0.454 / +0.418 ns, hold +0.081 / +0.052 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.060 ns |
+| throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 |
+| line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as the chip |
+| cells | about 30,000 | 31,065 logic cells at synthesis (22,897 partition, 8,168 chip), N_DIR = 15; 14,637 placed at the chip and 29,873 in the partition | 517 cells added in layout |
+| moved cells (late change) | at most 3% | | 0 of 13,932 frozen standard cells moved, resized or removed; 517 added |
+| outline | die at most 3,490 um square | 3,490 x 3,490 um, core 7,770,544 um2 | as the chip |
+| utilisation (cells and SRAMs of both levels over the core) | 48% | 47.9% (891,079 um2 of cells) | 47.9955% (897,738 um2 of cells, 348 um2 under the target) |
+| core_clk insertion / skew over the flops of both levels | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.837 / 0.309 ns | 2.843 / 0.316 ns |
+| `rst_n` latest arrival, scan shift, slow | 7.70 ns (revision C) | 8.261 ns, not met | 8.309 ns, not met |
+| internal nets above 80% of a slew or capacitance limit, slow | none (revision C) | none (worst 72.7% chip, 72.5% partition) | none (worst 79.3%, the frozen scan-enable `net3689` after the late change's reroute) |
+| routing | no overflow, clean | 0 router markers; sign-off's routing and antenna checks pass | 0 router markers; sign-off's routing and antenna checks pass |
+| static IR drop | 3% per rail | 0.21% (2.47 mV) at the chip, 0.03% in the partition | 0.21% (2.47 mV) |
+| grid electromigration, worst element | within the technology's limits (derated to 125 C, an estimate) | 28.00% (chip Metal1, VDD), partition 18.34% | 28.05% (Metal1, VDD) |
+| power, typical, workload | | 39.18 mW (+14.03 mW partition) | 39.24 mW |
+| scan | 8 chains, balanced within 10% | 963 to 975 flops (1.2%), every bit shifts | 963 to 1,015 flops (5.1%), every bit shifts |
+| reset | no output unknown after reset | none unknown (`make reset-x`) | none unknown on the patched RTL; the five width runs pass |
+| DRC, LVS | clean | DRC 3 of 3, LVS 26 of 26 | DRC 3 of 3, LVS 26 of 26 |
+| antennas across the partition's edge | no gate above 200 on the stricter deck | not run on revision C | not run on revision C |
+| coverage / mutants | 90% lines and branches | 100% / 100%; 27 of 30 mutants, 20 of 20 in control logic | 100% / 99.8%; 27 of 30 mutants, 20 of 20 in control logic |
+| REVISION | 0x30, 0x31 with the late change | 0x30 (`make spare-list`) | 0x31, by one Via1 (`make revision-via`) |
 
-The `rst_n` arrival misses revision C's 7.70 ns because the partition's repair put `buf_1` repeaters on
-the upper wires of its reset tree. The late change misses two more of revision C's own
-targets, each listed in `signoff/pending`: flat utilisation reads 48.0015%, 116 um2 over the 48.0% target
-(run 34's late change had 5 um2 to spare, and the chip's four long-wire buffers take 94 um2, three of them
-on nets with +0.8 ns of setup), and two nets stand above 80% of a limit (a frozen scan-enable `buf_1`
-that its reroute lengthened, at 80.5% of slew, and its own `eco_fanout5671`, at 89.8% of capacitance).
-The four-state reset check, the width runs and scan shift pass at both chips, and the spare clusters read
-REVISION 0x30 at the chip and 0x31 with the late change.
+Open, each a row of `signoff/pending`:
 
-Revision C is not released. Release 2.2 (commit ad46563) stays the last release of all three levels and
-carries the history defect above; the table below is release 2.2's. `signoff/pending` holds what revision
-C still misses.
+- release: no clean `make signoff RELEASE=1` of one commit on revision C, so no figure above is signed
+  off in the requirements' sense; the stricter antenna deck and the hand-off correlation were not run on
+  it.
+- reset-arrival: `rst_n` reaches `u_edi/u_line_store/pins[78]`'s reset pin at 8.261 ns (8.309 ns with the late change) in
+  scan shift at slow, over revision C's 7.70 ns, through `buf_1` repeaters that the partition's repair put
+  on the upper wires of its reset tree; a partition rebuild that keeps the planned tree's drive there was
+  not tried.
 
-**Release 2.2 is signed off and released at all three levels, the partition `dei_edi`, the chip
-`almere_dei` and the late change `almere_dei_eco`, from the sources and flows of commit ad46563** (the
-commits up to 709d619 change only the recorded figures, the open items and the documents). At its
-release `signoff/pending` was empty. The figures come from one `make signoff THREADS=8 EDI_THREADS=8 RELEASE=1` from a fresh clone
-of ad46563 with an empty `build/`, whose sign-off step at each level is the release run (`signoff run
---release`) on that build's own files (`runs/32_release_2v2.rst`). The clone was moved on to d1fecd8
-(recorded figures) and 4b0f2b8 (open items), which change only `runs/signoff.csv` and `signoff/pending`,
-files that no make rule reads. The partition's and the chip's release runs gave SIGNOFF PASS
-(28 and 30 checks, release true; `lock` is not applicable in a clone without the locked limits, and
-passes at all three levels in the working checkout). The late change's release step in that invocation was stopped, since it
-had started while the clone still held release 2.1's pending row for its `electrical` check, which
-sign-off fails once nothing fails under it; the late change's release run by hand on the same build's own
-files, after the move, gave SIGNOFF PASS (31 checks, release true). Every project check passed at the
-chip and at the late change. The stricter antenna deck marks no gate on the chip's GDS (release 2.1's, equal by `strmcmp`) nor on the late change's GDS, so no
-gate is above the specification's 200 (`make strict-antenna`; the late change's on the first build's GDS,
-which `strmcmp` finds equal to the clean run's).
+Weaknesses that no check fails:
 
-Release 2.2 changes only the late change's flow from release 2.1, whose late change had failed its
-release on `electrical` alone: the frozen net `u_blender/_0000_`, a `nand2_1` driving about 900 um to
-`u_blender/out_interp[10]`, read 2.624 ns of slew against the 2.507 ns limit after the late change's
-router had rerouted it. The late change's second round now takes every frozen net over its slew limit on
-the first round's extraction and lets the resizer buffer it with a 10% margin, its driver and loads held
-in place and size (`flow/almere_dei_eco/eco_timing.tcl`). On this chip that adds one `buf_1` beside the
-driver: the flop's input now sees 1.03 ns, the late change's setup between registers rose from +0.245 to
-+0.893 ns, and no other check's worst slack lost anything. The partition and the chip are release 2.1's,
-byte for byte.
-
-**Release 2.1 (commit 515e3cf, record `runs/31_release_2v1.rst`)** changed only the chip's flow from
-release 2.0: the chip got the partition's two antenna rules, a diode beside every signal-driven input of
-its six SRAMs before global route (332 diodes), and, after each ECO round and the late change's, a diode
-beside every gate within 5% of its cumulative limit and beside every SRAM input whose net has none. On
-release 2.0 the stricter deck had marked 4 gates on two chip nets at 200.3 and 200.4, one inside an
-output-buffer SRAM; both nets now carry a diode. It signed off and released the partition and the chip;
-its late change's release failed on `electrical` alone, as above, so release 2.0 (commit 44f1181) stayed
-the last release of the late change until 2.2.
-
-**Release 2.0 (commit 44f1181 for its sources and flows, record `runs/30_release_2v0.rst`)** is revision B
-of the base. What changed from release 1.1:
-
-1. Spare cells for metal-only fixes: 16 clusters of 21 cells in the partition and 10 in the chip (two
-   scan flops, a clock gate, a lockup latch, four NAND2, four NOR2, two inverters, two MUX2, two XOR2, two
-   AOI21, a buffer, and their ties), placed and fixed at the floorplan, the flops clocked by the tree and
-   stitched onto the chains (`flow/common/spares.tcl`; `make spare-list` lists them from each routed
-   database and holds them to the specification).
-2. A REVISION register at SPI address 0x09: 0x20, and 0x21 with the late change, whose bit 0 changes by
-   one Via1 in a stage of its own (`make revision-via`).
-3. Antenna protection at the line stores: SRAM ties beside their pins, a diode at every signal-driven
-   SRAM input, and diodes at gates within 5% of the limit. The stricter antenna deck marks no gate on the
-   partition's GDS, where it marked 18 on release 1.1; on release 2.0's chip GDS it still marked 4 gates
-   on two chip nets (200.3 and 200.4), which release 2.1 mends.
-4. The partition's timing views are written from sign-off's scaled extraction, one session a corner, and
-   the chip is built and signed off against them.
-5. The chip's hand-off models carry sign-off's 5% input derates and time the video outputs against
-   `vout_clk`; `make handoff-correlation` holds them to sign-off by port group (largest difference
-   0.126 ns, at the video outputs' hold).
-6. The late change is applied on revision B's routed chip as before: 0 of 13,859 frozen standard cells
-   moved, resized or removed, 538 added.
-
-The RTL of the base changed for revision B only by the REVISION register (`rtl/revision_tie.sv` and its
-read in the register file). In the table, every figure comes from release 2.2's clean run of ad46563
-(`runs/32_release_2v2.rst`), whose partition and chip are release 2.1's byte for byte; release 2.1's
-figures are in `runs/31_release_2v1.rst`, release 2.0's in `runs/30_release_2v0.rst` and release 1.1's
-in `runs/28_release_1v1.rst`.
-
-| target | specification | chip (3,490 um layout) | late change (ECO) | where |
-|---|---|---|---|---|
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | partition +1.840 ns; chip +0.347 ns (output window's late end), +0.747 ns between registers; flat +0.347 ns | +0.893 ns between registers, +0.334 ns (output); flat +0.334 ns | sign-off runs, `make flat-timing` |
-| hold | met | partition +0.047 ns; chip +0.114 ns (slow) and +0.081 ns (fast), shift +0.060 ns; flat +0.114 / +0.047 ns, shift +0.047 ns (inside the partition) | +0.114 ns (slow) and +0.083 ns (fast), shift +0.053 ns; flat +0.114 / +0.047 ns, shift +0.047 ns | sign-off runs, flat |
-| throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 | bench workload |
-| line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as frozen | bench assertions |
-| cells | about 30,000 (22,500 partition, 8,000 chip) | 31,038 logic cells at synthesis (22,897 partition, 8,141 chip), N_DIR = 15; 14,549 placed at the chip and 29,858 in the partition, 702 spare cells and 332 SRAM-input diodes among them; the locked ceilings of 45,000 and 16,000 are twice the estimates | chip 8,964 at synthesis; 539 cells added in layout (one of them the slew repair's buffer) | synthesis, sign-off `placement`, `make eco-moved` |
-| moved cells (late change) | at most 3% | | 0 of 13,859 | `make eco-moved` |
-| outline | die at most 3,490 um square (goal) | 3,490 x 3,490 um, core 7,770,544 um2 | as frozen | sign-off `goals` |
-| utilisation | 48% | 47.9% (47.85%) flat on the routed levels, spares and diodes included | 47.9% | `make utilisation` |
-| core clock insertion / skew | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 3.332 ns / 0.485 ns over 6,803 flops of both levels, slow corner | 3.332 ns / 0.469 ns | `make clock-insertion`, flat |
-| routing | no overflow, clean | 0 global-route overflow, 0 router markers and 0 antenna nets at both levels; signals on Metal1 to Metal5 | sign-off's routing and antenna checks pass | sign-off `routing`, `antenna` |
-| output window | 1.0 to 6.5 ns after vout_clk | 3.20 to 5.75 ns at slow, 1.24 to 2.55 ns at fast, on sign-off's parasitics | output setup and hold pass in sign-off | `vout_window.tcl`, sign-off |
-| static IR drop | 3% per rail (1% partition, 2% chip) | partition 0.03%; chip 0.21% from the supply pads | 0.21% | sign-off `ir` |
-| supply current density (DC electromigration) | within the technology's limits: SG13G2 Process Specification Rev. 1.2, section 2.15, derated to 125 C by 0.50 (an estimate) | worst element 28.4% of its limit (a Metal1 rail, VDD, fast corner, 21.3 mA); partition 17.6%; straps at most 12.1%, TopMetal1 6.3%, TopMetal2 6.2%, via cuts at most 4.6% | 28.4% | `make em`, `make eco-em` (on release 2.2's databases, after its release) |
-| slew and capacitance margin | (revision C plan: every internal signal net within 80% of its limits at slow, on sign-off's extraction) | not met by release 2.2: 9 chip nets above 80% (worst 92.6% of slew at `u_ob3`'s A_DIN[4], 90.0% of capacitance), 14 in the partition (worst 99.3% of slew at `u_ls0`'s A_DIN[0], 91.3% of capacitance) | not measured | `make net-shares`, `make net-shares-eco` (on release 2.2's databases, after its release) |
-| power, typical, workload | | 39.6 mW (chip level; the partition adds 14.0 mW) | 39.7 mW | sign-off `power` |
-| scan | 8 chains, balanced within 10% | 962 to 973 flops a chain (1.1%), spare flops included; every bit shifts through on the routed netlists | 962 to 1,012 flops (4.9%), the 40 new scan flops in chain 0; every bit shifts through | `make scan-shift` |
-| reset | no output unknown after reset | none unknown (`make reset-x`, Icarus, four-state) | none unknown on the patched RTL; width runs at W = 8 modulo 128 pass | RTL |
-| DRC, LVS | clean | partition clean; chip LVS 26 of 26, DRC 3 of 3 (back-end, front-end and density rules; the kit's extra rules are left out of a release at this size) | LVS 26 of 26, DRC 3 of 3, `electrical` 19 of 19 | sign-off runs |
-| antennas across the partition's edge | (sign-off does not check them) | partition GDS and chip GDS: no gate marked by the stricter deck (release 2.0's chip: 4 gates at 200.3 and 200.4) | no gate marked | `make strict-antenna` |
-| coverage | 90% lines and branches | 100% of both at each level | 100% of lines, 99.8% of branches | sign-off `coverage`, which CI runs on the chip and on the late change with its width runs |
-
-Weaknesses of release 2.2, which no check of the specification fails and which stay listed:
-
-- The blender's `out_interp` flops stand about 900 um north of the blender's logic, beside the output
-  buffer, and in the chip a `nand2_1` drives each of those wires: `out_interp[10]`'s net carries 238 fF
-  at 2.20 ns of slew, 88% of its 2.507 ns limit, and the setup between registers is +0.747 ns (+1.090 ns on
-  release 2.0, whose repair had placed a long-wire buffer differently); the output window, +0.347 ns,
-  still bounds the chip's clock. The late change buffers that net after its reroute (above), but the chip
-  was not rebuilt for it: region constraints for the blender's output flops or a repeater at the chip's
-  own repair were not tried (`runs/31_release_2v1.rst`, `runs/32_release_2v2.rst`).
-- The late change's slew repair buffers only frozen nets that are over their limit on the first round's
-  extraction. A frozen net that the later antenna round reroutes is not looked at again by the flow;
-  sign-off's `electrical` check reads it.
-- The core clock's insertion rose from 2.945 ns (release 1.1) to 3.332 ns, over the plan's 3.0 ns and
-  within the specification's 3.5 ns. Four spare clusters hang 12 clock sinks on the centre tap, whose tree the tree
-  builder made three buffer stages deeper, and every other tap was delayed to match its latest group.
-  SCLK follows the same target. A spare flop's clock gate could be moved to a shallower leaf; it was not
-  tried (`runs/30_release_2v0.rst`).
-- The reset's fanout buffering is made of `buf_1` cells by the flow's repair: in scan shift, `rst_n`
-  reaches `u_vin_fifo`'s clock gate enable at 9.81 ns against its 11.4 ns `max_delay` on release 2.0
-  (7.70 ns on release 1.1), with one `buf_1` driving 286 fF at 1.79 ns of slew (`runs/30_release_2v0.rst`);
-  on release 2.1 that check's slack is +1.252 ns against +1.254 ns.
-- Both levels are built and signed off on the flow platform's standard-cell Liberty (revision 0.1.3).
-  Timed flat on the kit's revision 0.1.4 (`make flat-timing FLAT_CELLS=kit`), release 2.1's chip passes
-  with less margin: +0.289 ns setup and +0.029 ns hold at the fast corner in functional mode, and
-  +0.013 ns hold in scan shift at the fast corner (`runs/31_release_2v1.rst`; release 2.0's layout had
-  +0.010 ns there).
+- Seventeen of the chip's cells carry `eco_` in their names: the long-wire `buf_8` and three SRAM-output
+  buffers of its ECO rounds, named after their stage (`u_vout_format/6_4_1_eco_long_wire_15654`), and 13
+  antenna diodes. The late change takes every cell whose name holds `eco_` as new, so it does not hold
+  those 17 in its repairs; `make eco-moved` and sign-off's `frozen` check find every frozen cell in
+  place on this build.
+- The FIELD_LINES crossing carries ten delay cells for scan capture's hold (the video flops are clocked
+  about 1 ns after the register file in that mode), which leave 0.23 to 0.99 ns of hold slack; a hold fix
+  at the crossing's start points would free most of its setup. Not tried.
+- The chip's 858 hold delay cells take 14,120 um2 of cells and its 601 wire repeaters 10,235 um2; they
+  were not examined for cells that no path needs.
+- The chip's final report, with both corners in one session, reads `vout_clk` at -2.96 ns (a generated
+  clock's latency mixes the corners there); sign-off and `flow/almere_dei/vout_window.tcl`, one corner a
+  session, read the output window's late end at +0.633 ns.
+- The late change's last antenna round comes after its last timing round, so its diodes and reroutes are
+  read only by sign-off's `electrical` check and `make net-shares-eco`. The frozen scan-enable `buf_1`
+  net `net3689`, which the late change's router lengthens, reads 79.3% of its slew limit there (66.0% at
+  the chip), within the 80% target by 0.7 points.
 - Survivors of the mutant checks: chip 7, 19 and 21 and partition 24, 98 and 110 change nothing at the
-  ports for inputs that the interface allows (`runs/13_mutants.rst`). Their invariants are asserted in
-  the late change's RTL and hold on every run, but the mutant check simulates the RTL without assertions,
-  so they catch none of them. Partition survivor 12 is caught by the partition's own bench, which a
-  release does not count. The late change's survivor 95 needs a field bit that changes while a line pair
-  waits, which the interface rules out; its invariant is asserted (`runs/25_survivor_invariants.rst`).
-- The width runs form a second bench of the late change, since sign-off allows twelve runs a bench and
-  the late change has twelve. Sign-off runs them in its coverage and mutant checks, not on the netlists,
-  and a release does not count them; `make eco-checks` runs them too.
+  ports for inputs that the interface allows (`runs/13_mutants.rst`); their invariants are asserted in
+  the late change's RTL, but the mutant check simulates the RTL without assertions. Partition survivor 12
+  is caught by the partition's own bench, which a release does not count.
+- The width and history runs form second benches, since sign-off allows twelve runs a bench and both
+  chips have twelve. Sign-off runs them in its coverage and mutant checks, not on the netlists, and a
+  release does not count them; `make eco-checks` runs the width runs on the late change.
+- When W shrinks between fields, the first pair of the new format is cut in its first half and the
+  output line counter advances by one instead of two; it falls in vertical blanking before the next
+  k = 0 realignment, so nothing shows at the pins.
 - The late change's scan segment is inserted by location; the frozen net that it taps is named in
-  `[frozen]`'s reason and in the ECO stage's log, not under `except`, since `[frozen]` keeps no netlist and
-  sign-off fails an `except` name that matches no change.
+  `[frozen]`'s reason and in the ECO stage's log, not under `except`, since `[frozen]` keeps no netlist.
 - The REVISION register has no toggle-coverage exclusion as the plan asks: sign-off's coverage counts
   lines and branches, the wrapper has neither, and an exclusion that matches no point fails.
 - The spare clusters carry five tie-low cells and one tie-high each, where the plan has one tie, since
   the kit's fanout limit of 8 binds them.
+- `make test` places the partition at one thread in CI, where the layout flow uses eight, so a CI
+  placement failure repeats at `THREADS=1 EDI_THREADS=1`.
 
-The bench passes all twelve runs at both levels and on the routed netlists; the mutant check catches 27 of
-30 at the chip (bar 26) and 20 of 20 in control logic (bar 14), and 28 of 30 at the partition in a release
-(18 of 20 in control logic). The partition's own bench (`tests/dei_edi_tb.sv`, an extra bench of its
-configuration) is not counted by a release and does not run in sign-off's netlist simulation.
-
-**Release 1.1 (commit 8a88e3b)** changed only the late change and the hand-off of release 1.0: the history
-controller's assertion at line widths of 8 modulo 128, full scan for the late change's 40 registers, the
-survivors' invariants, and one extraction a corner for the hand-off. One clean `make signoff` of 5cd4e68
-gave SIGNOFF PASS at all three levels; `signoff run --release` passed at the partition and the chip on
-byte-identical layouts, and the late change's release run on that clean build's own files was not made
-(ended by the out-of-memory killer with three chip-level runs side by side), so it stood on the identical
-build of `runs/27_eco_scan.rst` (`runs/28_release_1v1.rst`). Release 1.1 is built from its commit: clone
-the repository, `git checkout 8a88e3b`, and run `make signoff THREADS=8 EDI_THREADS=8` with an empty
-`build/`.
-
-**Release 1.0 (commit f7c3c0b)** signed off at all three levels from one clean `make signoff` of e6b38a6,
-on layouts byte-identical to those of the first clean run (661c942), with `signoff run --release` passing
-at each level (`runs/23_release.rst`). The RTL of the base was frozen at commit 37f693e.
+Earlier releases and their records: 2.2 (ad46563, `runs/32_release_2v2.rst`), 2.1 (515e3cf,
+`runs/31_release_2v1.rst`) and 2.0 (44f1181, `runs/30_release_2v0.rst`) are revision B; 1.1 (8a88e3b,
+`runs/28_release_1v1.rst`) is revision A with the late change's scan; 1.0 (f7c3c0b, `runs/23_release.rst`)
+is the first. `runs/runs.rst` lists every run that decided something.
 
 ## Using it
 
