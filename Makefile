@@ -21,9 +21,10 @@ all: edi-abstract chip-place
 
 # The README's test command, which CI runs on every landing. The benches keep all threads but one busy,
 # and the partition's placement and the early checks, which use little more than one thread at any count,
-# run beside them on the last. Each branch runs its steps in turn. The benches' branch patches the late
-# change first, so that a patch that no longer applies fails at once. Placement differs with the thread
-# count, so repeat a partition failure of CI with THREADS=1 EDI_THREADS=1.
+# run beside them on the last, after the self-test of make kit-drc on small layouts. Each branch runs its
+# steps in turn. The benches' branch patches the late change first, so that a patch that no longer applies
+# fails at once. Placement differs with the thread count, so repeat a partition failure of CI with
+# THREADS=1 EDI_THREADS=1.
 TEST_JOBS = $(if $(filter 1,$(THREADS)),1,2)
 TEST_BENCH_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 
@@ -32,7 +33,7 @@ test:
 	  BENCH_THREADS=$(TEST_BENCH_THREADS) THREADS=1 EDI_THREADS=1
 
 test-benches: eco-rtl bench eco-bench
-test-layout: edi-ci edi-early chip-early eco-early
+test-layout: kit-drc-selftest edi-ci edi-early chip-early eco-early
 .NOTPARALLEL: test-benches test-layout
 
 bench:

@@ -33,6 +33,8 @@ gatpoly_length = 5.0
 gatpoly_width = 1.4
 gatpoly_pitch_x = 10.0
 gatpoly_pitch_y = 2.5
+# GatPoly:Filler ends 0.25 um beyond the Activ:Filler that it crosses, over the 0.18 um end cap (GFil.j)
+gatpoly_end_cap = 0.25
 
 # The largest front-end fill spacing to cell content is 1.5 um (Activ:Filler to the PWell:block edge).
 # Cell outlines are grown by it, so no cell shape needs to be looked at.
@@ -63,7 +65,7 @@ gatpoly_inset_x = (gatpoly_pitch_x - gatpoly_length) / 2
 main_cell, main_footprint = make_fill_cell(
     "almere_fill_feol", 2, gatpoly_inset_x, gatpoly_inset_x + gatpoly_length)
 small_cell, small_footprint = make_fill_cell(
-    "almere_fill_feol_small", 1, activ_inset, activ_inset + activ_size)
+    "almere_fill_feol_small", 1, activ_inset - gatpoly_end_cap, activ_inset + activ_size + gatpoly_end_cap)
 
 # Metal and via layers, in every purpose, never block front-end fill
 back_end = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}

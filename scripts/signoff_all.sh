@@ -1,7 +1,8 @@
 #!/bin/bash
 # Rebuild both levels to GDS, then run sign-off at each level and the project's own checks.
 # Branches that share no file run side by side: the partition's sign-off beside the chip's stages, and,
-# once the chip's routed database is final, the chip's GDS and sign-off beside the late change. Every step
+# once the chip's routed database is final, the chip's GDS and sign-off beside the late change; the kit's
+# rules that sign-off leaves out (make kit-drc, kit-drc-eco) run beside each level's sign-off. Every step
 # runs even after another has failed, and the exit status is 1 if any failed. Each branch's output goes to
 # build/signoff_all/BRANCH.log, and each step's start, end and status to build/signoff_all/steps.log.
 # With RELEASE=1 each level's sign-off is its release run (--release), on the same build.
@@ -45,15 +46,19 @@ step make build/almere_dei/6_final.odb EDI_ABSTRACT_SOURCE=6_final THREADS=$thre
 # (the late change's scan shift has a build folder of its own)
 (
   step make chip-final EDI_ABSTRACT_SOURCE=6_final THREADS=$threads
+  step make kit-drc THREADS=4 > $out/kit_drc.log 2>&1 &
   step signoff run signoff/almere_dei.toml "${release[@]}"
+  wait
 ) > $out/chip.log 2>&1 &
 chip_branch=$!
 (
   step make eco-rtl
   step make eco-final THREADS=$threads
+  step make kit-drc-eco THREADS=4 > $out/kit_drc_eco.log 2>&1 &
   step make eco-moved
   step signoff run signoff/almere_dei_eco.toml "${release[@]}"
   step make eco-checks
+  wait
 ) > $out/eco.log 2>&1 &
 eco_branch=$!
 

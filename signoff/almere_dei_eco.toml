@@ -34,7 +34,8 @@ name = "shift"
 sdc = ["constraints/almere_dei_shift.sdc", "constraints/almere_dei_shift_scan_en.sdc"]
 
 [decks]
-# the extra rules take over an hour on this die, and a release leaves them out at this size
+# the extra rules take over an hour on this die, and a release leaves them out at this size; make kit-drc
+# (kit-drc-eco) runs the kit's extra deck on the whole GDS beside sign-off
 extra_rules = false
 
 [[macro]]

@@ -19,9 +19,13 @@ global_connect_all
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The ring sits in the 30 um between the pad cells and the core and
-# takes its feed from the pad ring's own supply buses.
+# takes its feed from the pad ring's own supply buses. TopMetal2 runs across, and the kit's rules want
+# 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR): the two rings
+# stand 5.0 um apart, and the inner ring 3.0 um off the core keeps 5.86 um from the last TopMetal2 strap
+# below the core's top edge (its edge 2.86 um inside the core). The outer ring's edge stays 25 um off
+# the core, where it was with 10 um rings 3 um apart.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 2.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.5 -spacings 5.0 -core_offsets 3.0 \
   -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
