@@ -499,3 +499,21 @@ covering runs are the first builds of revision C and release 2.2's databases, in
      - ``make em`` and ``make eco-em`` on release 2.2, and the failing run
      - closed on release 2.2: worst 28.4% (a Metal1 rail at the chip), and the scaled run exits 1; open
        on revision C
+   * - W6
+     - The chip GDS broke two of the kit's layout rules that sign-off did not report. The small 5 x 5 um
+       front-end fill cell drew its GatPoly:Filler flush with its Activ:Filler, with no end cap (GFil.j,
+       0.18 um; 7,352 such cells on the chip), and the core ring's TopMetal2 sides, 10 um wide, stood
+       3 um apart, with the last TopMetal2 strap inside the core's top edge 4.86 um from the inner ring
+       (TM2.bR, 5 um beside a line wider than 5 um over a run of more than 50 um). Sign-off leaves the
+       kit's extra deck, which holds GFil.j, out at this size, and the kit's main deck states TM2.bR but
+       finds no pair of it.
+     - high
+     - The small fill cell's GatPoly:Filler ends 0.25 um beyond its Activ:Filler. The rings are 8.5 um
+       wide and 5 um apart, 3 um off the core, which leaves 5.86 um to that strap and keeps the outer
+       edge 25 um off the core. ``make kit-drc`` and ``kit-drc-eco`` run the kit's extra deck and an
+       own TM2.bR script on the whole chip GDS, and ``make kit-drc-selftest`` shows both failing on
+       layouts drawn to break them.
+     - ``make kit-drc``, ``make kit-drc-eco``, ``make kit-drc-selftest``
+     - open: on the clean build of 12bb740 (``runs/37_kit_rules.rst``) TM2.bR reads 0 markers on the
+       whole GDS of the chip and the late change, and the extra deck 0 markers on the chip's front-end
+       fill layers; its run on the whole GDS had not ended

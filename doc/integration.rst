@@ -447,9 +447,10 @@ Known limits and unchecked items
      - their LEFs carry no antenna values, so sign-off does not see them; the figure is from the kit's
        deck made stricter, run for 177 minutes on the released chip GDS; whether the gates' nets cross
        the partition's edge was not traced
-   * - the kit's extra DRC rules
-     - not run
-     - they take over an hour on this die and are left out of sign-off at this size
+   * - the kit's extra DRC rules, and TM2.bR
+     - run by ``make kit-drc`` and ``make kit-drc-eco`` on the whole chip GDS (``runs/37_kit_rules.rst``)
+     - sign-off leaves the extra deck out at this size, and the kit's main deck finds no pair of TM2.bR;
+       an own script measures that rule
    * - ``Pad.fR``
      - 1,117 markers
      - where the kit's bond pads meet their I/O cells, noted and not counted by sign-off

@@ -1303,8 +1303,12 @@ Power plan
 ==========
 
 The chip's VDD and VSS run as straps on TopMetal1 (vertical) and TopMetal2 (horizontal) over the whole
-core, 6 um wide at a 60 um pitch, with Metal1 rails along the rows. A 10 um ring on both layers sits in
-the 30 um between the pad cells and the core and takes its feed from the pad ring's own supply buses.
+core, 6 um wide at a 60 um pitch, with Metal1 rails along the rows. A ring on both layers sits in the
+30 um between the pad cells and the core and takes its feed from the pad ring's own supply buses: VDD and
+VSS 8.5 um wide and 5 um apart, 3 um off the core, its outer edge 25 um off the core. The kit's rules
+want 5 um of TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR), which
+the ring's TopMetal2 sides keep between them and to the last TopMetal2 strap inside the core's top edge
+(5.86 um).
 
 The SRAMs block Metal1 to Metal4 and bring their supplies up as Metal4 stripes across their short side.
 On an SRAM in R0 or MX, Metal5 straps cross those stripes and are tied up to TopMetal1 (4 um at a 25 um

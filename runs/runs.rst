@@ -650,3 +650,17 @@ fits the 48.0% utilisation target.
      - 0
      - 303,957 um2
      - 47.9955% flat
+   * - :doc:`37_kit_rules`
+     - chip
+     - 12bb740
+     - ``make signoff THREADS=8 EDI_THREADS=8`` from an empty build folder, with the small fill cell's
+       GatPoly end caps and the core ring 5 um apart: the chip passes every check of sign-off but
+       ``record`` (9,900 excepted endpoints, 9,904 recorded from run 36); 0 TM2.bR markers on the whole
+       GDS, 0 markers of the kit's extra deck on its front-end fill layers
+     - +0.642
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 297,473 um2
+     - 47.9% flat

@@ -3,7 +3,7 @@ almere_dei,bench_line_cycles,2258
 almere_dei,cell_area_um2,297299
 almere_dei,core_area_um2,7.77054e+06
 almere_dei,die_area_um2,1.21801e+07
-almere_dei,excepted_endpoints,9904
+almere_dei,excepted_endpoints,9900
 almere_dei,exceptions,35
 almere_dei,hold_slack_ns,0.082526
 almere_dei,max_delays_ns,11.4
@@ -18,7 +18,7 @@ almere_dei_eco,bench_line_cycles,2258
 almere_dei_eco,cell_area_um2,303957
 almere_dei_eco,core_area_um2,7.77054e+06
 almere_dei_eco,die_area_um2,1.21801e+07
-almere_dei_eco,excepted_endpoints,10102
+almere_dei_eco,excepted_endpoints,10096
 almere_dei_eco,exceptions,35
 almere_dei_eco,hold_slack_ns,0.081028
 almere_dei_eco,max_delays_ns,11.4

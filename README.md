@@ -32,56 +32,63 @@ last set, and reads every word above it as 0 (specification, Clear flag); the be
 `width_cut` cases fail on the RTL before the mend and pass on it (`runs/34_history_words.rst`).
 
 **Revision C is not signed off.** The requirements call a design signed off when one clean `make
-signoff` of one commit gives SIGNOFF PASS at every level and the project's scripts pass; no such run has
-been made on revision C, and it is not released. On the build of `runs/36_utilisation.rst` each level
-gives SIGNOFF PASS, and the project's checks pass except `rst_n`'s arrival. That build is a
-copy of run 35's build folder: its partition, the partition's sign-off and the chip's stages up to the
-routed database are run 34's (from an empty build folder at 8 threads; the partition's stages from the
-sources of 80400d6, the chip's from 5ea5f15, which differ from 7d8b1cf only in files that those stages do
-not read). The chip's three ECO rounds, final stage and GDS and the whole late change ran again at
-8 threads from the flows of 7d8b1cf. The commits after it change only documents, the run record, the
-recorded figures (`runs/signoff.csv`), pictures and the open items.
+signoff` of one commit gives SIGNOFF PASS at every level and the project's scripts pass. The figures
+below come from `make signoff THREADS=8 EDI_THREADS=8` of 12bb740 from an empty build folder
+(`runs/37_kit_rules.rst`). On it the partition gives SIGNOFF PASS. The chip and the late change pass
+every check of sign-off but `record`, which compared their figures with `runs/signoff.csv` as run 36
+had left it: this build has 9,900 and 10,096 endpoints under a timing exception, where run 36 had
+9,904 and 10,102. The file now holds this build's counts (renewed with `--only exceptions --record`), so
+that run gave SIGNOFF FAIL on them and a run on this build would not; none was made. Of the project's
+checks, `rst_n`'s arrival fails, as before; the late change's checks (`make eco-checks`) and the kit's
+extra deck on the whole GDS (`make kit-drc`, `kit-drc-eco`) had not ended when these figures were
+written. The commits after 12bb740 change only documents, the run record and `runs/signoff.csv`.
 
 Release 2.2 (commit ad46563, revision B) is the last release of all three levels
 (`runs/32_release_2v2.rst`), and it carries the history defect above.
 
 | figure | target | chip (`almere_dei`) | late change (`almere_dei_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at each level | PASS, 29 checks; the partition's PASS of run 34 (27 checks) on the same partition build | PASS, 30 checks, `frozen` 7 of 7 |
+| sign-off | SIGNOFF PASS at each level | 29 checks pass, `record` fails (above); the partition SIGNOFF PASS, 28 checks, with the kit's extra rules | 30 checks pass, `frozen` 7 of 7, `record` fails (above) |
 | partition setup / hold | met | +1.641 / +0.081 ns | as the chip |
-| core clock, slow corner, OCV | 87.5 MHz (11.43 ns) | +0.633 ns (the output window's late end, `vout_p1[9]`), +0.785 ns between registers | +0.611 ns (the same output), +0.771 ns between registers |
-| FIELD_LINES crossing (`cfg_lines` to `v_q`, 11.4 ns `max_delay`) | met | at least +0.785 ns in sign-off, whose worst setup inside the chip is an SRAM read at +0.785 ns; +0.98 ns on the flow's final extraction | at least +0.771 ns in sign-off (an SRAM read at +0.771 ns is its worst inside the chip); +0.78 ns on the flow's final extraction |
-| hold | met | +0.083 ns (fast corner, both modes) | +0.081 ns (fast corner, both modes) |
-| flat timing, platform / kit Liberty 0.1.4 | met; hold 0.030 ns on 0.1.4 (revision C) | setup +0.454 / +0.418 ns, hold +0.081 / +0.052 ns | setup +0.454 / +0.418 ns, hold +0.081 / +0.060 ns |
+| core clock, slow corner, OCV, with the FIELD_LINES crossing's 11.4 ns `max_delay` | 87.5 MHz (11.43 ns) | worst setup +0.642 ns | worst setup +0.642 ns |
+| hold | met | +0.081 ns (fast corner) | +0.079 ns (fast corner) |
+| flat timing, platform / kit Liberty 0.1.4 | met; hold 0.030 ns on 0.1.4 (revision C) | setup +0.451 / +0.415 ns, hold +0.081 / +0.047 ns | not finished on this build |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as the chip |
-| cells | about 30,000 | 31,065 logic cells at synthesis (22,897 partition, 8,168 chip), N_DIR = 15; 14,637 placed at the chip and 29,873 in the partition | 517 cells added in layout |
-| moved cells (late change) | at most 3% | | 0 of 13,932 frozen standard cells moved, resized or removed; 517 added |
+| cells | about 30,000 | 31,065 logic cells at synthesis (22,897 partition, 8,168 chip), N_DIR = 15; 14,646 placed at the chip and 29,873 in the partition | 513 cells added in layout |
+| moved cells (late change) | at most 3% | | 0 of 13,940 frozen standard cells moved, resized or removed; 513 added |
 | outline | die at most 3,490 um square | 3,490 x 3,490 um, core 7,770,544 um2 | as the chip |
-| utilisation (cells and SRAMs of both levels over the core) | 48% | 47.9% (891,079 um2 of cells) | 47.9955% (897,738 um2 of cells, 348 um2 under the target) |
-| core_clk insertion / skew over the flops of both levels | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.837 / 0.309 ns | 2.843 / 0.316 ns |
-| `rst_n` latest arrival, scan shift, slow | 7.70 ns (revision C) | 8.261 ns, not met | 8.309 ns, not met |
-| internal nets above 80% of a slew or capacitance limit, slow | none (revision C) | none (worst 72.7% chip, 72.5% partition) | none (worst 79.3%, the frozen scan-enable `net3689` after the late change's reroute) |
+| utilisation (cells and SRAMs of both levels over the core) | 48% | 47.9% (891,253 um2 of cells) | not finished on this build (sign-off reads 304,072 um2 of chip cells, run 36's late change 303,957 um2 at 47.9955%) |
+| core_clk insertion / skew over the flops of both levels | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.841 / 0.309 ns | not finished on this build |
+| `rst_n` latest arrival, scan shift, slow | 7.70 ns (revision C) | 8.250 ns, not met | not finished on this build (run 36: 8.309 ns) |
+| internal nets above 80% of a slew or capacitance limit, slow | none (revision C) | none (worst 74.2% chip, 72.5% partition) | not finished on this build |
 | routing | no overflow, clean | 0 router markers; sign-off's routing and antenna checks pass | 0 router markers; sign-off's routing and antenna checks pass |
 | static IR drop | 3% per rail | 0.21% (2.47 mV) at the chip, 0.03% in the partition | 0.21% (2.47 mV) |
-| grid electromigration, worst element | within the technology's limits (derated to 125 C, an estimate) | 28.00% (chip Metal1, VDD), partition 18.34% | 28.05% (Metal1, VDD) |
+| grid electromigration, worst element | within the technology's limits (derated to 125 C, an estimate) | 28.90% (chip Metal1), partition 18.34% | not finished on this build |
 | power, typical, workload | | 39.18 mW (+14.03 mW partition) | 39.24 mW |
-| scan | 8 chains, balanced within 10% | 963 to 975 flops (1.2%), every bit shifts | 963 to 1,015 flops (5.1%), every bit shifts |
-| reset | no output unknown after reset | none unknown (`make reset-x`) | none unknown on the patched RTL; the five width runs pass |
-| DRC, LVS | clean | DRC 3 of 3, LVS 26 of 26 | DRC 3 of 3, LVS 26 of 26 |
+| scan | 8 chains, balanced within 10% | 963 to 975 flops (1.2%), every bit shifts | not finished on this build |
+| reset | no output unknown after reset | none unknown (`make reset-x`) | not finished on this build |
+| DRC, LVS | clean | sign-off: DRC 3 of 3, LVS 26 of 26 | sign-off: DRC 3 of 3, LVS 26 of 26 |
+| the kit's rules that sign-off leaves out | clean | TM2.bR: 0 markers (`scripts/tm2_wide_space.drc`, whole GDS); the extra deck: 0 markers on the front-end fill layers of the whole GDS, the run on the whole GDS not finished | TM2.bR: 0 markers (whole GDS); the extra deck: see the run record |
 | antennas across the partition's edge | no gate above 200 on the stricter deck | not run on revision C | not run on revision C |
 | coverage / mutants | 90% lines and branches | 100% / 100%; 27 of 30 mutants, 20 of 20 in control logic | 100% / 99.8%; 27 of 30 mutants, 20 of 20 in control logic |
-| REVISION | 0x30, 0x31 with the late change | 0x30 (`make spare-list`) | 0x31, by one Via1 (`make revision-via`) |
+| REVISION | 0x30, 0x31 with the late change | 0x30 (`make spare-list`) | not finished on this build (run 36: 0x31, by one Via1) |
 
 Open, each a row of `signoff/pending`:
 
 - release: no clean `make signoff RELEASE=1` of one commit on revision C, so no figure above is signed
   off in the requirements' sense; the stricter antenna deck and the hand-off correlation were not run on
   it.
-- reset-arrival: `rst_n` reaches `u_edi/u_line_store/pins[78]`'s reset pin at 8.261 ns (8.309 ns with the late change) in
-  scan shift at slow, over revision C's 7.70 ns, through `buf_1` repeaters that the partition's repair put
-  on the upper wires of its reset tree; a partition rebuild that keeps the planned tree's drive there was
-  not tried.
+- reset-arrival: `rst_n` reaches `u_edi/u_line_store/pins[78]`'s reset pin at 8.250 ns on this build
+  (8.309 ns with the late change on run 36's) in scan shift at slow, over revision C's 7.70 ns, through
+  `buf_1` repeaters that the partition's repair put on the upper wires of its reset tree; a partition
+  rebuild that keeps the planned tree's drive there was not tried.
+
+Not finished on this build, so not known: the kit's extra deck on the whole chip GDS and on the late
+change's (`make kit-drc`, `kit-drc-eco`, one thread in deep mode, still running after more than two
+hours), and the late change's project checks (`make eco-checks`). The two rules that the chip GDS broke
+before 12bb740 read clean where they were measured: TM2.bR 0 markers on the whole GDS of both levels, and
+the extra deck 0 markers on the whole chip's front-end fill layers (GFil.j among them).
 
 Weaknesses that no check fails:
 
@@ -138,7 +145,7 @@ It runs two branches side by side. The first patches the late change's sources f
 (`signoff/almere_dei.toml`) and for the late change (`signoff/almere_dei_eco.toml`). The coverage and
 mutant checks of each also run its second bench: `width_264` and `width_grow` on the frozen chip, the
 five width runs, `width_grow` and `width_cut` on the late change. The second branch runs on one thread. It
-synthesises and places `dei_edi`, holds the placement to `scripts/check_placed.tcl` (a constraint that
+first runs `make kit-drc-selftest` (below) on small layouts, then synthesises and places `dei_edi`, holds the placement to `scripts/check_placed.tcl` (a constraint that
 matches nothing, an unconstrained endpoint, an illegal macro, an unconnected supply) and
 `scripts/check_floorplan.py` (utilisation, halos, pin sides, macro orientation, chains, routing layers),
 and runs `signoff run --early` on the placed partition, on the chip's synthesised netlist and on the late
@@ -154,11 +161,15 @@ timing over both levels on the platform's and the kit's Liberty (`make flat-timi
 core_clk insertion and skew from it (`make clock-insertion`, against the plan's 3.0 ns), `rst_n`'s
 latest arrival in scan shift (`make reset-arrival`, against revision C's 7.70 ns), the nets'
 slew and capacitance shares (`make net-shares`), the grid's electromigration (`make em`), the shift
-simulation through the eight chains (`make scan-shift`), the four-state reset check (`make reset-x`) and
-flat utilisation (`make utilisation`). It then builds the late change
+simulation through the eight chains (`make scan-shift`), the four-state reset check (`make reset-x`),
+flat utilisation (`make utilisation`), and, beside the chip's sign-off, the kit's layout rules that
+sign-off leaves out on this die (`make kit-drc`: the kit's extra deck `sg13g2_maximal.drc` on the whole
+chip GDS, with its filler rules, and TopMetal2's space beside wide lines, TM2.bR, which the kit's main deck
+states but finds no pair of). It then builds the late change
 on the frozen chip's routed database (`make eco-rtl eco-final`), counts moved cells (`make eco-moved`),
 runs `signoff run signoff/almere_dei_eco.toml` and the project's checks on the ECO (`make eco-checks`,
-which adds the width runs of `scripts/history_runs.sh` to the chip's checks).
+which adds the width runs of `scripts/history_runs.sh` to the chip's checks), with `make kit-drc-eco`
+beside them.
 Branches that share no file run side by side (the partition's sign-off beside the chip's stages; the
 chip's GDS and sign-off beside the late change), each logged under `build/signoff_all/`. Pin the thread
 count, since a run repeats exactly only at the same count: `make signoff THREADS=8 EDI_THREADS=8`. It
@@ -192,7 +203,10 @@ REVISION bits, and only in bit 0), `pinout` (writes `doc/pinout.rst` from the ro
 `eco-final` (the late change: patched sources, their synthesis, the ECO on the frozen routed database,
 its GDS; the late change is `eco/late_change.patch` and then `eco/bench_invariants.patch`), `eco-moved`
 (frozen standard cells moved, resized or removed, against 3%), `eco-checks` (the project's scripts on the
-ECO), `history-runs` (the width runs with the history controller's access trace), `strict-antenna` (the kit's antenna deck made stricter, on the chip GDS; about three hours) and `strict-antenna-trace` (the instance and input nets of each gate it marks), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
+ECO), `history-runs` (the width runs with the history controller's access trace), `kit-drc` and `kit-drc-eco` (`scripts/kit_drc.sh`: the kit's extra deck and `scripts/tm2_wide_space.drc`
+on the chip's or the late change's GDS, into `build/kit_drc/`; any marker fails), `kit-drc-selftest`
+(the same script on layouts drawn by `scripts/kit_drc_cases.py` to break GFil.j and TM2.bR, which must
+fail, and on a clean one, which must pass), `strict-antenna` (the kit's antenna deck made stricter, on the chip GDS; about three hours) and `strict-antenna-trace` (the instance and input nets of each gate it marks), `picture`, `picture-edi`, `picture-eco`, `design-json` (writes `design.json`
 and `designs/dei_edi.json` from the RTL folders). `THREADS` sets the thread count (default 4). `build/` may be a link to a cache
 folder; a stage is redone when the content of its inputs changes.
 
