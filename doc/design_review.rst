@@ -515,5 +515,5 @@ covering runs are the first builds of revision C and release 2.2's databases, in
        layouts drawn to break them.
      - ``make kit-drc``, ``make kit-drc-eco``, ``make kit-drc-selftest``
      - open: on the clean build of 12bb740 (``runs/37_kit_rules.rst``) TM2.bR reads 0 markers on the
-       whole GDS of the chip and the late change, and the extra deck 0 markers on the chip's front-end
-       fill layers; its run on the whole GDS had not ended
+       whole GDS of the chip and the late change, and the extra deck 0 markers on the front-end fill
+       layers of both; its run on the whole GDS had not ended

@@ -96,7 +96,8 @@ Late change::
 ``signoff run ... --only exceptions --record`` (each with an output folder of its own) then wrote this
 build's counts, 9,900 and 10,096, into ``runs/signoff.csv``; no full sign-off run followed.
 
-On the late change's GDS: ``scripts/tm2_wide_space.drc`` 0 TM2.bR markers.
+On the late change's GDS: ``scripts/tm2_wide_space.drc`` 0 TM2.bR markers; the kit's extra deck on its
+Activ:Filler and GatPoly:Filler layers alone, as on the chip, 0 markers (386 s).
 
 Project checks
 --------------
@@ -117,9 +118,12 @@ What had not ended when this record was written
 - ``make kit-drc`` and ``make kit-drc-eco``: the kit's extra deck in deep mode on the whole GDS, started
   at 19:16 and 19:44 UTC, one busy thread each, 5 to 6 GB each, no marker count yet. Their
   ``oom_score_adj`` was raised so that the sign-off runs beside them would be spared first.
-- ``make eco-checks`` (started 21:19 UTC), and the steps of ``make signoff`` after the chip branch,
-  which waits for ``make kit-drc``.
-- The late change's front-end fill layers through the extra deck by hand (started 21:19 UTC).
+- ``make eco-checks`` (started 21:19 UTC) had run flat timing (platform setup +0.451 ns, hold
+  +0.079 ns; kit 0.1.4 setup +0.415 ns, hold +0.047 ns functional and +0.057 ns in scan shift),
+  insertion 2.879 ns with 0.348 ns of skew, ``rst_n`` 8.299 ns (over 7.70 ns), and net shares (none
+  above 80%, worst 78.8% of slew at the frozen scan-enable ``net3689``); its EM, shift, reset, width,
+  utilisation, REVISION and spare checks had not ended. The steps of ``make signoff`` after the chip
+  branch, which waits for ``make kit-drc``, had not started.
 
 What was not run
 ----------------

@@ -39,7 +39,7 @@ every check of sign-off but `record`, which compared their figures with `runs/si
 had left it: this build has 9,900 and 10,096 endpoints under a timing exception, where run 36 had
 9,904 and 10,102. The file now holds this build's counts (renewed with `--only exceptions --record`), so
 that run gave SIGNOFF FAIL on them and a run on this build would not; none was made. Of the project's
-checks, `rst_n`'s arrival fails, as before; the late change's checks (`make eco-checks`) and the kit's
+checks, `rst_n`'s arrival fails, as before; part of the late change's checks (`make eco-checks`) and the kit's
 extra deck on the whole GDS (`make kit-drc`, `kit-drc-eco`) had not ended when these figures were
 written. The commits after 12bb740 change only documents, the run record and `runs/signoff.csv`.
 
@@ -52,16 +52,16 @@ Release 2.2 (commit ad46563, revision B) is the last release of all three levels
 | partition setup / hold | met | +1.641 / +0.081 ns | as the chip |
 | core clock, slow corner, OCV, with the FIELD_LINES crossing's 11.4 ns `max_delay` | 87.5 MHz (11.43 ns) | worst setup +0.642 ns | worst setup +0.642 ns |
 | hold | met | +0.081 ns (fast corner) | +0.079 ns (fast corner) |
-| flat timing, platform / kit Liberty 0.1.4 | met; hold 0.030 ns on 0.1.4 (revision C) | setup +0.451 / +0.415 ns, hold +0.081 / +0.047 ns | not finished on this build |
+| flat timing, platform / kit Liberty 0.1.4 | met; hold 0.030 ns on 0.1.4 (revision C) | setup +0.451 / +0.415 ns, hold +0.081 / +0.047 ns | setup +0.451 / +0.415 ns, hold +0.079 / +0.047 ns |
 | throughput | 2,593 core cycles a line | 2,258 (`FIGURE line_cycles`) | 2,258 |
 | line-store read to blended pixel | 15 cycles | 13 at most, asserted on every word | as the chip |
 | cells | about 30,000 | 31,065 logic cells at synthesis (22,897 partition, 8,168 chip), N_DIR = 15; 14,646 placed at the chip and 29,873 in the partition | 513 cells added in layout |
 | moved cells (late change) | at most 3% | | 0 of 13,940 frozen standard cells moved, resized or removed; 513 added |
 | outline | die at most 3,490 um square | 3,490 x 3,490 um, core 7,770,544 um2 | as the chip |
 | utilisation (cells and SRAMs of both levels over the core) | 48% | 47.9% (891,253 um2 of cells) | not finished on this build (sign-off reads 304,072 um2 of chip cells, run 36's late change 303,957 um2 at 47.9955%) |
-| core_clk insertion / skew over the flops of both levels | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.841 / 0.309 ns | not finished on this build |
-| `rst_n` latest arrival, scan shift, slow | 7.70 ns (revision C) | 8.250 ns, not met | not finished on this build (run 36: 8.309 ns) |
-| internal nets above 80% of a slew or capacitance limit, slow | none (revision C) | none (worst 74.2% chip, 72.5% partition) | not finished on this build |
+| core_clk insertion / skew over the flops of both levels | 3.5 ns / 0.6 ns (plan: 3.0 ns) | 2.841 / 0.309 ns | 2.879 / 0.348 ns |
+| `rst_n` latest arrival, scan shift, slow | 7.70 ns (revision C) | 8.250 ns, not met | 8.299 ns, not met |
+| internal nets above 80% of a slew or capacitance limit, slow | none (revision C) | none (worst 74.2% chip, 72.5% partition) | none (worst 78.8%, the frozen scan-enable `net3689` after the late change's reroute) |
 | routing | no overflow, clean | 0 router markers; sign-off's routing and antenna checks pass | 0 router markers; sign-off's routing and antenna checks pass |
 | static IR drop | 3% per rail | 0.21% (2.47 mV) at the chip, 0.03% in the partition | 0.21% (2.47 mV) |
 | grid electromigration, worst element | within the technology's limits (derated to 125 C, an estimate) | 28.90% (chip Metal1), partition 18.34% | not finished on this build |
@@ -69,7 +69,7 @@ Release 2.2 (commit ad46563, revision B) is the last release of all three levels
 | scan | 8 chains, balanced within 10% | 963 to 975 flops (1.2%), every bit shifts | not finished on this build |
 | reset | no output unknown after reset | none unknown (`make reset-x`) | not finished on this build |
 | DRC, LVS | clean | sign-off: DRC 3 of 3, LVS 26 of 26 | sign-off: DRC 3 of 3, LVS 26 of 26 |
-| the kit's rules that sign-off leaves out | clean | TM2.bR: 0 markers (`scripts/tm2_wide_space.drc`, whole GDS); the extra deck: 0 markers on the front-end fill layers of the whole GDS, the run on the whole GDS not finished | TM2.bR: 0 markers (whole GDS); the extra deck: see the run record |
+| the kit's rules that sign-off leaves out | clean | TM2.bR: 0 markers (`scripts/tm2_wide_space.drc`, whole GDS); the extra deck: 0 markers on the front-end fill layers of the whole GDS, the run on the whole GDS not finished | TM2.bR: 0 markers (whole GDS); the extra deck: 0 markers on the front-end fill layers of the whole GDS, the run on the whole GDS not finished |
 | antennas across the partition's edge | no gate above 200 on the stricter deck | not run on revision C | not run on revision C |
 | coverage / mutants | 90% lines and branches | 100% / 100%; 27 of 30 mutants, 20 of 20 in control logic | 100% / 99.8%; 27 of 30 mutants, 20 of 20 in control logic |
 | REVISION | 0x30, 0x31 with the late change | 0x30 (`make spare-list`) | not finished on this build (run 36: 0x31, by one Via1) |
@@ -80,15 +80,15 @@ Open, each a row of `signoff/pending`:
   off in the requirements' sense; the stricter antenna deck and the hand-off correlation were not run on
   it.
 - reset-arrival: `rst_n` reaches `u_edi/u_line_store/pins[78]`'s reset pin at 8.250 ns on this build
-  (8.309 ns with the late change on run 36's) in scan shift at slow, over revision C's 7.70 ns, through
+  (8.299 ns with the late change) in scan shift at slow, over revision C's 7.70 ns, through
   `buf_1` repeaters that the partition's repair put on the upper wires of its reset tree; a partition
   rebuild that keeps the planned tree's drive there was not tried.
 
 Not finished on this build, so not known: the kit's extra deck on the whole chip GDS and on the late
 change's (`make kit-drc`, `kit-drc-eco`, one thread in deep mode, still running after more than two
-hours), and the late change's project checks (`make eco-checks`). The two rules that the chip GDS broke
+hours), and the rest of the late change's project checks (`make eco-checks`: flat timing, insertion, `rst_n` and net shares had run). The two rules that the chip GDS broke
 before 12bb740 read clean where they were measured: TM2.bR 0 markers on the whole GDS of both levels, and
-the extra deck 0 markers on the whole chip's front-end fill layers (GFil.j among them).
+the extra deck 0 markers on the front-end fill layers of the whole GDS of both (GFil.j among them).
 
 Weaknesses that no check fails:
 
